@@ -1,0 +1,294 @@
+Tubesnout-NSE specification
+===========================
+
+Tubesnout-NSE separates the noise on one line port of the 800G coherent DSP into white ASE and correlated nonlinear interference (NLI). Once per window it reports the ASE floor, the amplitude and phase NLI, and the total amplitude and phase error power. It taps 32 soft symbols a core cycle (16 for each polarization) from carrier recovery and it carries the 512-bit soft-bit bus from carrier recovery to the FEC decoder across the block.
+
+The block is built in ASAP7 as eight hardened copies of ``nse_partition`` under ``nse_top``. Each partition handles four consecutive symbols of one polarization. The top registers the tap, hands each partition its symbols, runs the windows, drains and combines the partitions' results, and fits them. Configuration and results travel on a register ring that runs on its own clock. The ports and registers are given in the interface specification (``doc/interface.rst``). This document gives the function, the pipelines, the floorplan and the clocking.
+
+Clocks, modes and corners
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Uncertainty (hold, setup)
+   * - ``clk``
+     - ``clk``
+     - 909 ps (1.1 GHz)
+     - 10 ns
+     - 8 ps, 30 ps
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 5.0 ns (200 MHz), asynchronous to ``clk``
+     - 10 ns
+     - 8 ps, 150 ps (``shift``: 8 ps, 30 ps)
+
+The core clock follows from the line rate: 123.2 GBd at 112 symbols a cycle for each polarization is 1.1 GHz. In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both are 1 and both clocks shift at 100 MHz. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on cells and nets and 10% on the SRAMs, whose timing view is typical only. Power and IR drop are taken at TT.
+
+Sizing parameter
+----------------
+
+``LAGS`` is the number of lags beyond lag 0 (2 to 4, set in ``nse_pkg``). ``HISTORY = max(LAGS, 2)`` earlier symbols of each polarization travel with the tap, because the pattern index needs two earlier symbols and the correlator needs ``LAGS``. The first synthesis counted cells at ``LAGS = 3``; the choice is recorded under `Size`_.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Format
+   * - Symbol
+     - 20 bits: ``i[7:0]`` in bits 7:0 and ``q[7:0]`` in bits 15:8 (two's complement soft values), ``decision[3:0]`` in bits 19:16
+   * - Decision
+     - I level code in bits 1:0, Q level code in bits 3:2; codes 0, 1, 2, 3 stand for levels -3, -1, +1, +3
+   * - Decided point
+     - 32 times the level, so the points sit at -96, -32, +32 and +96 soft-value units
+   * - Ring
+     - 0 inner (both levels +-1, energy 2), 1 middle (one level +-3, energy 10), 2 outer (both +-3, energy 18)
+   * - Pattern index
+     - 6 bits: ``{ring(n-2), ring(n-1), ring(n)}``, two bits each; 27 of the 64 addresses are used
+   * - Pattern energy ``E(p)``
+     - the sum of the three ring energies, one of 6, 14, 22, 30, 38, 46, 54
+   * - Error ``e``
+     - soft value minus decided point, each part -224 to +223 (9 bits)
+   * - Rotated error
+     - radial ``r`` and tangential ``t``, each saturated to -255..+255 (9 bits)
+   * - Bin entry
+     - 64 bits: ``sum[47:0]`` in bits 47:0, ``count[15:0]`` in bits 63:48
+   * - Lag accumulator
+     - 38 bits, two's complement, in each partition
+   * - Result
+     - 32 bits, two's complement, 8 fraction bits
+
+Error unit
+----------
+
+For a symbol with soft value ``(i, q)`` and level codes ``(cI, cQ)``, the levels are ``LI = 2 cI - 3`` and ``LQ = 2 cQ - 3``, and the error is ``eI = i - 32 LI`` and ``eQ = q - 32 LQ``. The error is turned into the decided point's frame:
+
+* ``u = eI LI + eQ LQ`` and ``v = eQ LI - eI LQ``
+* ``r = sat((u g) >>> 8)`` and ``t = sat((v g) >>> 8)``
+
+where ``>>>`` is an arithmetic shift (rounding toward minus infinity), ``sat`` clamps to -255..+255, and ``g`` is ``round(256 / |L|)`` for the ring: 181 (inner), 81 (middle) and 60 (outer). The clamp is needed because a decision error can make ``|r|`` reach 316, which would wrap a 9-bit multiplier input. For example, soft value (+127, +127) decided as (-96, -96) gives ``e = (223, 223)``, ``u = -1338`` and ``r = -314``, which is clamped to -255.
+
+Lag correlator
+--------------
+
+For every symbol ``n`` of the current cycle and every lag ``k`` from 0 to ``LAGS``, the correlator forms ``r[n] r[n-k]`` (amplitude) and ``t[n] t[n-k]`` (phase). These are the in-phase terms of ``eps[n] conj(eps[n-k])``; the quadrature terms are not formed, because no result reads them. Symbol ``n-k`` is taken from the same tap word, from its history fields where ``n-k`` lies before the word's first symbol. The history fields are used as the tap gives them, whatever happened in earlier cycles.
+
+Each partition sums the products of its four symbols and accumulates them over the window into ``2 + 2 LAGS`` accumulators: ``RR[k]`` and ``TT[k]``. A product lies within +-65,025, so four of them need 19 bits and 262,144 cycles of them need 37 bits plus sign. When the window-end marker passes, the accumulators are copied, including that cycle's products, into snapshot registers and start again from zero.
+
+Bin engine
+----------
+
+A lane is one symbol position within a partition, so each partition has four lanes and the block has 32. Each lane has two macros, bank A and bank B, each a ``fakeregfile_64x64`` with one read and one write port on ``clk``. In every valid cycle the lane reads the bin at the symbol's pattern index in its accumulating bank, adds ``r[n]^2 + t[n]^2`` to the sum and 1 to the count, and writes the entry back. The sum never overflows (262,144 times 130,050 is under 2^36). In this revision the 16-bit count wraps.
+
+Bin engine pipeline, one lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - B0
+     - holds pattern index, squared error, bank bit and valid; drives the accumulating bank's read address; compares its index and bank with B1 and B2
+   * - B1
+     - takes the macro's read data, or the entry in B2 or B3 where index and bank match (B2 first), adds the squared error and 1
+   * - B2
+     - drives the new entry, index and write enable into the bank's write port
+   * - B3
+     - keeps the entry written in the previous cycle, for forwarding
+
+A write lands at the end of B2, so an entry read two cycles later would come from the same clock edge as the write. A read and a write of one address on one edge are undefined in the macro model, so a bin hit again within two cycles is taken from B2 or B3 instead. Forwarding needs both the index and the bank bit to match, so the last symbols of one window never feed the first symbols of the next. Back-to-back hits on one bin in every cycle are handled at full rate.
+
+Bank swap, drain and clear
+--------------------------
+
+The window-end marker travels down an ungated one-bit pipeline beside the ungated symbol-valid pipeline, so it reaches every stage at a fixed latency even in a cycle without a symbol. The symbol that travels with the marker belongs to the window that ends. At B0 each symbol takes the current bank bit, and after the marker has passed B0 every lane's bank bit flips in the same cycle.
+
+The bank that was accumulating is drained by the top through the drain port. For each drain cycle, each partition reads its four idle banks at the drain address, adds the four lanes and returns one sum and one count four cycles later; two cycles after the read it writes the entry to zero. Drain addresses 64 and up return the lag snapshots in place of bins. The top drains the 27 used pattern addresses and then the snapshots. The idle bank's clocks run only while it is drained or cleared, and the accumulating bank's clocks run in every cycle.
+
+After a core reset both banks of every lane are written to zero over 64 cycles, and tap data is ignored until that clear has finished (`Reset`_).
+
+Partition pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - P0
+     - input register: ``sym_valid``, ``window_end`` and the 4 + ``HISTORY`` symbols
+   * - P1
+     - error, ring and pattern index of each symbol
+   * - P2
+     - rotation and clamp
+   * - P3, P4
+     - ``8 + 8 LAGS`` signed 9 x 9 multipliers in two stages
+   * - P5 (B0)
+     - four-symbol sums and accumulation; the bin engine's B0 takes the lag-0 sum ``rr + tt`` and the index
+   * - B1 to B3
+     - bin engine
+
+The valid and window-end pipelines are never clock gated. The other stage registers sit behind clock gates that are enabled by the valid bit that has reached them, so the datapath is stopped in cycles without a symbol.
+
+Window controller
+-----------------
+
+A window is ``W`` consecutive ``clk`` cycles at the tap port, with ``W`` set over the ring from 4,096 to 262,144 (``WINDOW_LENGTH``). Every cycle counts, and only cycles with ``tap_valid`` high add symbols. Windows follow each other with no gap while the block is enabled. The length and the enable are read at the start of each window, so a change applies to the next window and the current one runs to its end.
+
+Results
+-------
+
+At the end of each window the top drains the 32 lanes and the eight partitions' snapshots and forms, with ``C(p)`` the sum over lanes of the 16-bit counts and ``S(p)`` the sum over lanes of the sums for pattern ``p``:
+
+* ``Nb = sum C(p)``, ``A1 = sum C(p) E(p)``, ``A2 = sum C(p) E(p)^2``, ``S0 = sum S(p)``, ``S1 = sum S(p) E(p)``
+* ``D = Nb A2 - A1^2`` and ``Na = A2 S0 - A1 S1``
+* ``R[k]`` and ``T[k]``, the sums over the eight partitions of ``RR[k]`` and ``TT[k]``
+* ``N``, the window's symbol count: 32 for each cycle with ``tap_valid`` high
+
+The ASE floor is the intercept ``a`` of the weighted least-squares line ``m(p) = a + b E(p)`` through the per-pattern mean squared error ``m(p) = S(p) / C(p)``, weighted by ``C(p)``, which is ``Na / D``. The NLI is the intercept at lag 0 of the least-squares line through ``R[1]`` to ``R[LAGS]`` (and ``T``), divided by ``N``. With the lags at 1 to ``LAGS`` the intercept has fixed coefficients:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LAGS``
+     - Intercept numerator ``X``
+     - Divisor ``c``
+   * - 2
+     - ``2 R[1] - R[2]``
+     - 1
+   * - 3
+     - ``4 R[1] + R[2] - 2 R[3]``
+     - 3
+   * - 4
+     - ``2 R[1] + R[2] - R[4]``
+     - 2
+
+With ``q(x, y) = sat32(trunc(256 x / y))``, where ``trunc`` rounds toward zero and ``sat32`` clamps to a signed 32-bit value, the results are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Value
+     - When the divisor is zero
+   * - ASE floor
+     - ``q(Na, D)``
+     - 0 (``D = 0``)
+   * - NLI amplitude
+     - ``q(X_R, c N)``
+     - 0 (``N = 0``)
+   * - NLI phase
+     - ``q(X_T, c N)``
+     - 0 (``N = 0``)
+   * - Amplitude power
+     - ``q(R[0], N)``
+     - 0 (``N = 0``)
+   * - Phase power
+     - ``q(T[0], N)``
+     - 0 (``N = 0``)
+
+The no-fit status bit is set when ``N`` or ``D`` is zero: a window without symbols, or one whose patterns all have one energy (every symbol on the inner ring gives ``D = 36 N^2 - (6 N)^2 = 0``). No division is made by a zero divisor, and ``window_done`` still pulses. The lag-0 powers let you compare the total error power with the ASE floor plus the NLI.
+
+In this revision a count that passes 65,535 wraps, so a pattern that takes over a quarter of one lane's symbols in a long window gives ``C(p)`` and ``Nb`` too small and the ASE floor is wrong. Uniform 16QAM puts at most one eighth of a lane's symbols on one pattern (middle, middle, middle), which at the longest window is 32,768 and does not wrap.
+
+Drain and fit timing
+--------------------
+
+The results of a window are written, and ``window_done`` pulses, exactly 1,024 ``clk`` cycles after the window's last cycle at the tap port. The fit runs in a fixed number of cycles and then waits for that count, so software and the testbench see a constant latency. This is the ``fit_cycles`` figure, against a goal of at most 4,096 (the shortest window), so the drain and fit of one window always end before the next window ends.
+
+Drain and fit sequence:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - wait for the last old-window write to pass B3 (drain starts 16 cycles after ``window_end`` at the partition ports)
+     - 16
+   * - 27 bin addresses and ``2 + 2 LAGS`` snapshots, four cycles through the partitions, partition adder tree
+     - about 50
+   * - count-weighted sums, by shift-and-add as the patterns stream in (``E(p)`` takes seven values)
+     - 0 extra
+   * - four wide products on one sequential multiplier: ``Nb A2``, ``A1 A1``, ``A2 S0``, ``A1 S1``
+     - about 200
+   * - five divisions on one restoring divider
+     - about 450
+
+The plan counted three divisions. The lag-0 powers add two, which still fits well inside the 1,024-cycle latency.
+
+Operand bounds for the datapath widths, with at most 2^23 symbols a window: ``Nb`` 24 bits, ``A1`` 29 bits, ``A2`` 35 bits, ``S0`` 41 bits, ``S1`` 47 bits, ``Na`` and ``256 Na`` 76 and 84 bits signed, ``D`` 59 bits, ``R[k]`` 41 bits signed and ``X`` 44 bits signed.
+
+Soft-bit bus
+------------
+
+The bus has three register stages, at the west end, the middle and the east end of the strip, so its latency is exactly three cycles, the FEC team's ceiling. Only the valid bits are reset. The bus takes no part in the separator's function.
+
+Register ring
+-------------
+
+Configuration and results travel on ``ring_clk`` over an 8-bit ring with a valid bit. The frame format and registers are in the interface specification. The ring enters the top node and passes the partitions in floorplan order (south row west to east, then north row east to west), then leaves at ``ring_out_*``. Each node has a fixed latency of two ``ring_clk`` cycles, so a frame leaves 18 cycles after it enters.
+
+Values cross between ``clk`` and ``ring_clk`` only as held data qualified by a toggle. The sender loads a hold register and flips its toggle; the receiver passes the toggle through a two-stage synchronizer, compares it with its last-seen flop and loads the held data when they differ. Three crossings exist:
+
+* configuration (``CONTROL`` and ``WINDOW_LENGTH``), ring to core, sent at each write of either register
+* results (the five results, ``SYMBOL_COUNT``, ``WINDOW_COUNT`` and the no-fit bit), core to ring, sent at each results write
+* partition status, core to ring in each partition, sent when the bank clear ends and at each window end
+
+A sender sends at most once every 30 ns (a ring frame) or 4,096 cycles (a window), while the receiver needs at most four cycles of its own clock, so the held data is stable whenever it is loaded.
+
+Reset
+-----
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are asynchronous active-low inputs. Every flop has a synchronous reset or none, because ASAP7 has no scan flop with an asynchronous reset. Each reset passes a two-stage synchronizer into each of the two clock domains. The core reset in ``clk`` goes to the top's core logic and, through two pipeline registers, to every partition, so that all eight partitions and the top leave reset in the same cycle. In ``test_mode`` the synchronizers are bypassed and the resets follow the ports.
+
+Every crossing's toggle, synchronizer and last-seen flops are reset by either reset, each in its own domain. When either reset ends, the ring sends its configuration to the core once and the core sends its results and status to the ring once, so that a reset of one domain alone never leaves the two sides apart.
+
+Minimum length: hold each reset low for at least 4 ``ring_clk`` cycles and 16 ``clk`` cycles (20 ns with the functional clocks). This covers the synchronizer in the slower domain, the reset pipeline and the crossings' handshakes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Core (``clk``)
+     - Ring (``ring_clk``)
+   * - core reset alone
+     - windows stop; the pipelines, window count and results are cleared; after the reset the banks are cleared (64 cycles), the ring's configuration is loaded and, if enabled, windows start again
+     - frames keep flowing; reads return the last copied results until the core's reset values are copied once after the reset
+   * - ring reset alone
+     - windows keep running; after the reset the core loads the ring's reset configuration (enable 0), so the current window completes and no new one starts
+     - registers return to their reset values, frames in flight are lost, and ``ring_out_valid`` is low; after the reset the core's current results are copied once
+   * - both
+     - as a core reset
+     - as a ring reset
+
+No port accepts a transfer while the logic behind it is in reset: tap words are ignored in core reset and during the bank clear, soft-bit words are dropped in core reset, and ring bytes are dropped in ring reset. After a ring reset each node drops bytes until it has seen ``ring_in_valid`` low, so a frame cut by the reset is dropped whole.
+
+Floorplan
+---------
+
+The top is a rectangle about 1.6 times as wide as it is tall. The four X-polarization partitions sit in the south row and the four Y-polarization partitions in the north row, ordered west to east by symbol index, so each partition's history comes from its west neighbor. The north row is flipped (MX) so that every partition's ports face the central strip. Channels between partitions are at most 12 um. The strip holds all top logic: the tap registers next to their column, the bus stages at the west end, middle and east end, and the window, drain, fit and ring logic in the middle. The bus and the tap cross the partitions on M6 and M7, so partitions route M1 to M5 only. The bus enters west and leaves east, the tap enters north, and the ring, window-done, clocks, resets and test ports are on the south edge.
+
+In a partition the eight macros sit at the edge away from the strip, in four columns of two (bank A above bank B for one lane), turned so that lanes 0 and 1 face one channel and lanes 2 and 3 another. Each channel holds its two lanes' bin engines beside the macro pins and keeps room for the later overflow change. The input register, error units and multipliers fill the strip side, so the tap's fan-out never reaches the macro pins. The accumulators and snapshots sit in the band between the two channels. The macros stay in R0, MY, MX or R180, because their pins are on M4 on one edge and must be reached from the side.
+
+The partition's ports are on its strip-facing edge. Each side of a partition port registers it and gets 45% of the period for its part of the wire.
+
+Clock, power and scan
+---------------------
+
+Each partition builds its own ``clk`` tree (insertion delay about 250 ps at SS, LVT buffers, M5 clock wires). The macros' inputs need 50 ps of hold at every corner, more than a flop's clock-to-output at FF, so the macro clock pins take a branch about 40 ps earlier than the bin-engine flops, which the write paths can afford. ``wmask_in`` is tied high. The top's tree balances its own flops against the partitions' clock pins plus their insertion delay, so that flops on either side of a partition port lie within 30 ps.
+
+Partitions have M1 and M2 rails and M5 straps, which also reach the macros' M4 supply pins, and their supply pins are those M5 straps. The top adds M6 and M7 straps over the whole die, and its supply pins are its M7 straps. The static IR-drop limit of 2% a rail is shared: 0.6% inside a partition and 1.4% in the top, counting 2 mW for each macro. The macro's Liberty gives 1.345 pJ a clock edge, about 6 mW with both clocks free-running, and the runs record that figure too.
+
+Cells are LVT, with SLVT only where timing needs it (at most 35% of all cells). Clock gates are ASAP7 ICG cells behind a wrapper, with the test enable on ``scan_en``. Each partition has two scan chains and the top has sixteen, each a partition chain followed by a share of the top's flops. The ``ring_clk`` flops sit on their own chain segments behind lockup latches, and no chain ends on a synchronizer's first stage.
+
+Size
+----
+
+The requirements estimate a partition at 25,000 placed cells and the top at 15,000, of which the bus pipeline is 1,539 flops, for about 215,000 in all.
