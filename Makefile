@@ -1,0 +1,44 @@
+# Tubesnout-NSE build
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+
+export TMPDIR := /tmp
+PYTHON ?= python3
+JOBS ?= 8
+
+.PHONY: help cases model-test bench-partition bench-top function ci signoff clean
+
+help:
+	@echo "make cases        regenerate tests/cases from the reference model"
+	@echo "make model-test   unit tests of the model and the project's own checks"
+	@echo "make function     signoff lock, design and bench at both levels"
+	@echo "make ci           what CI runs"
+	@echo "make signoff      every level to GDS, then the sign-off command and the own checks"
+
+# reference model cases
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model-test:
+	$(PYTHON) -m pytest -q tests
+
+# sign-off function checks
+bench-partition:
+	signoff run signoff/nse_partition.toml -j $(JOBS) --only lock,design,bench --out build/signoff/function-nse_partition
+
+bench-top:
+	signoff run signoff/nse_top.toml -j $(JOBS) --only lock,design,bench --out build/signoff/function-nse_top
+
+function: bench-partition bench-top
+
+# continuous integration
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf build/*
+
+-include flow/nse_partition.mk
+-include flow/nse_top.mk

@@ -1,0 +1,92 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below gives the failing case they worked through, its severity, the fix that is now in the specification, and the test or run that covers it. Bench runs are named as in the verification plan (``doc/verification.rst``), and flow runs as in ``runs/``. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``W`` = 4,096 and ``tap_valid`` low in cycles 4,092 to 4,101, a gated input stage never loads the window-end marker: no bank swap, an empty bank is drained, and the next window reports two windows.
+     - high
+     - ``sym_valid`` and ``window_end`` travel in ungated one-bit pipelines of fixed latency; gated stages are enabled by the valid bit that has reached them; the drain starts 16 cycles after ``window_end``
+     - bench run ``gaps``
+   * - R2
+     - The last symbol of one window and the first of the next hit bin 21 in one lane; forwarding by address alone writes the old count into the cleared bank (513 instead of 1). About 99.5% of windows would corrupt a lane under uniform 16QAM.
+     - high
+     - each symbol carries its bank bit through B0 to B3; forwarding needs bank and address to match
+     - bench run ``forward``
+   * - R3
+     - Two configuration writes flip the toggle back to 0; a core reset alone clears the last-seen flop to 0, so no reload happens and the core stays disabled while the ring reads enable 1.
+     - high
+     - each reset is synchronized into both domains; every crossing's flops are reset by either reset; both sides send once when either reset ends
+     - bench runs ``core_reset``, ``ring_reset`` and ``reset_min``
+   * - R4
+     - Uniform 16QAM puts one eighth of a lane's symbols on (middle, middle, middle); at a window of 1,048,576 cycles that count is 131,072 and wraps twice.
+     - high
+     - longest window 262,144 cycles, so a count wraps only when one pattern takes over a quarter of a lane's symbols; the overflow change keeps its purpose
+     - bench run ``long``
+   * - R5
+     - A window without valid symbols gives ``N = 0`` and ``D = 0``; all symbols on the inner ring give ``D = 36 N^2 - (6 N)^2 = 0``. A restoring divider returns all ones.
+     - medium
+     - no division by a zero divisor; those results are zero, the no-fit bit is set and ``window_done`` still pulses
+     - bench run ``empty``
+   * - R6
+     - Soft value (+127, +127) decided as (-96, -96) gives ``r = -315``, which reads +197 in 9 bits.
+     - medium
+     - ``r`` and ``t`` are clamped to -255..+255
+     - bench run ``fullscale``; model unit tests
+   * - R7
+     - 28 of 60 multipliers fed no result (the quadrature terms and the lag-0 cross term), about 7,000 cells a partition.
+     - medium
+     - only ``r r'`` and ``t t'`` are formed (``8 + 8 LAGS`` multipliers, ``2 + 2 LAGS`` accumulators); the lag-0 sums are reported as total power
+     - first synthesis cell count by unit (``runs/``)
+   * - R8
+     - The macro's inputs need 50 ps of hold at every corner; an LVT flop's clock-to-output at FF is 26 to 32 ps, so 624 inputs a partition are about 30 ps short.
+     - medium
+     - macro clock pins on a branch about 40 ps early; ``wmask_in`` tied
+     - hold at FF on the routed partition, with the hold-buffer count (not yet run)
+   * - R9
+     - 81 per-pattern products at 48 cycles each plus the drain and divisions take 4,313 cycles, over the shortest window.
+     - medium
+     - count-weighted sums by shift-and-add during the drain; four wide products and five divisions remain, with results at a fixed 1,024 cycles
+     - bench run ``workload`` (figure ``fit_cycles``)
+   * - R10
+     - Multipliers, flops and accumulators needed about 2,800 um2 of the 3,740 um2 strip side (75%), so the placer would spill into the macro channels.
+     - medium
+     - accumulators and snapshots placed in the band between the channels; fewer multipliers (R7)
+     - local density by region in the floorplan check of the placed partition
+   * - R11
+     - 1.345 pJ a clock edge on two free-running macro clocks at 1.1 GHz is about 6 mW a macro, three times the 2 mW counted.
+     - low
+     - 2 mW a macro counted as the requirements state; idle bank clocks gated outside the drain; the Liberty figure recorded
+     - power and IR run, with macro power both ways (not yet run)
+
+Later changes
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Case
+     - Severity
+     - Change
+     - Covered by
+   * - C1
+     - The lag-0 powers need two divisions beyond the plan's three.
+     - low
+     - five divisions on the one divider; the results still come at 1,024 cycles
+     - bench run ``workload``
+   * - C2
+     - The partition has nothing to bypass in test, so a ``test_mode`` port would be unread.
+     - low
+     - the partition has no ``test_mode`` port
+     - sign-off structure check
