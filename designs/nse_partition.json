@@ -14,14 +14,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst", "active": "high", "sync": true},
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "cross_rst", "active": "high", "sync": true},
-    {"port": "ring_rst", "active": "high", "sync": true},
-    {"port": "ring_cross_rst", "active": "high", "sync": true}
+    {
+      "port": "cross_rst",
+      "active": "high",
+      "sync": true
+    },
+    {
+      "port": "ring_rst",
+      "active": "high",
+      "sync": true
+    },
+    {
+      "port": "ring_cross_rst",
+      "active": "high",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "nse_tb",
@@ -38,18 +62,47 @@
       "rtl/nse_top.sv",
       "tb/nse_tb.sv"
     ],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_part_x0",
-    "plusargs": ["+test=workload", "+test=gaps", "+test=forward", "+test=core_reset", "+test=ring_reset", "+test=reset_min",
-                 "+test=long", "+test=empty", "+test=fullscale", "+test=softbit", "+test=ring"]
+    "plusargs": [
+      "+test=workload",
+      "+test=gaps",
+      "+test=forward",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=reset_min",
+      "+test=long",
+      "+test=empty",
+      "+test=fullscale",
+      "+test=softbit",
+      "+test=ring",
+      "+test=collide"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/nse_model.py",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/nse_partition/config.mk", "sdc": ["constraints/nse_partition.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/nse_partition/config.mk",
+    "sdc": [
+      "constraints/nse_partition.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

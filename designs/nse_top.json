@@ -70,13 +70,15 @@
       "+test=empty",
       "+test=fullscale",
       "+test=softbit",
-      "+test=ring"
+      "+test=ring",
+      "+test=collide"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/nse_model.py",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "nse_partition"
   ],
   "platform": "asap7",
   "flow": {

@@ -41,7 +41,7 @@ Top ports
      - tap word valid
    * - ``tap_data``
      - in
-     - ``2 (16 + HISTORY) 20`` [760]
+     - ``2 (16 + HISTORY) 20`` [720]
      - ``clk``
      - tap word
    * - ``softbit_in_valid``
@@ -366,7 +366,7 @@ Each port is registered on both sides, and each side has 45% of the period for i
      - symbols valid
    * - ``sym_data``
      - in
-     - ``(4 + HISTORY) 20`` [140]
+     - ``(4 + HISTORY) 20`` [120]
      - ``clk``
      - the partition's ``HISTORY`` earlier symbols (oldest first), then its four current symbols
    * - ``window_end``

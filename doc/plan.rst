@@ -32,7 +32,7 @@ The core clock follows from the line rate: 123.2 GBd at 112 symbols a cycle for 
 Sizing parameter
 ----------------
 
-``LAGS`` is the number of lags beyond lag 0 (2 to 4, set in ``nse_pkg``). ``HISTORY = max(LAGS, 2)`` earlier symbols of each polarization travel with the tap, because the pattern index needs two earlier symbols and the correlator needs ``LAGS``. The first synthesis counted cells at ``LAGS = 3``; the choice is recorded under `Size`_.
+``LAGS`` is the number of lags beyond lag 0 (2 to 4, set in ``nse_pkg``). ``HISTORY = max(LAGS, 2)`` earlier symbols of each polarization travel with the tap, because the pattern index needs two earlier symbols and the correlator needs ``LAGS``. The block is built with ``LAGS = 2``, which the first synthesis set (see `Size`_).
 
 Number formats
 --------------
@@ -203,25 +203,29 @@ Drain and fit timing
 
 The results of a window are written, and ``window_done`` pulses, exactly 1,024 ``clk`` cycles after the window's last cycle at the tap port. The fit runs in a fixed number of cycles and then waits for that count, so software and the testbench see a constant latency. This is the ``fit_cycles`` figure, against a goal of at most 4,096 (the shortest window), so the drain and fit of one window always end before the next window ends.
 
-Drain and fit sequence:
+Drain and fit sequence at ``LAGS = 2``, counted from the cycle in which ``window_end`` is at the partition ports (the window's last tap cycle plus one):
 
 .. list-table::
    :header-rows: 1
 
-   * - Step
-     - Cycles
-   * - wait for the last old-window write to pass B3 (drain starts 16 cycles after ``window_end`` at the partition ports)
-     - 16
-   * - 27 bin addresses and ``2 + 2 LAGS`` snapshots, four cycles through the partitions, partition adder tree
-     - about 50
-   * - count-weighted sums, by shift-and-add as the patterns stream in (``E(p)`` takes seven values)
-     - 0 extra
-   * - four wide products on one sequential multiplier: ``Nb A2``, ``A1 A1``, ``A2 S0``, ``A1 S1``
-     - about 200
-   * - five divisions on one restoring divider
-     - about 450
+   * - Cycle
+     - Event
+   * - 16 to 48
+     - 33 drain requests: the 27 pattern addresses in base-3 order of ``{ring(n-2), ring(n-1), ring(n)}``, then the ``2 + 2 LAGS`` snapshots (64 to 69)
+   * - 20 to 52
+     - returns at the partition ports, then a port register and a three-level adder tree over the partitions; the count-weighted sums are formed by shift-and-add as the patterns stream in
+   * - about 62
+     - sums ready
+   * - about 63 to 206
+     - four wide products on the sequential multiplier, 36 cycles each: ``Nb A2``, ``A1 A1``, ``A2 S0``, ``A1 S1``
+   * - about 64 to 497
+     - five divisions on the restoring divider, 86 cycles each: ``R[0] / N``, ``T[0] / N``, ``X_R / c N``, ``X_T / c N``, ``Na / D``
+   * - 1,022
+     - results written
+   * - 1,023
+     - ``window_done`` at the output (1,024 cycles after the last tap cycle)
 
-The plan counted three divisions. The lag-0 powers add two, which still fits well inside the 1,024-cycle latency.
+The plan counted three divisions. The lag-0 powers add two, and the fit still ends near cycle 500, well inside the 1,024-cycle latency. The ``Na / D`` division starts last because ``Na`` is ready only after the fourth product.
 
 Operand bounds for the datapath widths, with at most 2^23 symbols a window: ``Nb`` 24 bits, ``A1`` 29 bits, ``A2`` 35 bits, ``S0`` 41 bits, ``S1`` 47 bits, ``Na`` and ``256 Na`` 76 and 84 bits signed, ``D`` 59 bits, ``R[k]`` 41 bits signed and ``X`` 44 bits signed.
 
@@ -291,4 +295,22 @@ Cells are LVT, with SLVT only where timing needs it (at most 35% of all cells). 
 Size
 ----
 
-The requirements estimate a partition at 25,000 placed cells and the top at 15,000, of which the bus pipeline is 1,539 flops, for about 215,000 in all.
+The requirements estimate a partition at 25,000 placed cells and the top at 15,000, of which the bus pipeline is 1,539 flops, for about 215,000 in all. The first synthesis counted cells at ``LAGS = 3`` (run ``partition-01``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count at ``LAGS = 3``
+     - Cells
+   * - partition, the flow's synthesis (no ABC, no adder map)
+     - 44,128
+   * - partition, placed
+     - 43,487
+   * - partition, flat ABC mapping for comparison
+     - 34,386 (27,765 at ``LAGS = 2``, 41,464 at ``LAGS = 4``)
+   * - lag correlator alone, ABC mapping
+     - 18,056
+   * - top without partitions, the flow's synthesis
+     - 28,701
+
+The lag correlator is about half of a partition, because each lag adds eight 9 x 9 multipliers and two accumulators to every partition. Every count lies above the estimate, so ``LAGS`` is set to 2, the value nearest 25,000 placed cells. With ``LAGS = 2`` the NLI intercept is the line through two lags, ``2 R[1] - R[2]``, which has no averaging, so its estimate is noisier than a three-lag fit would be. The planned size is corrected to the counts of the built configuration in ``runs/``.

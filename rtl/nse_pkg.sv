@@ -3,7 +3,7 @@
 package nse_pkg;
 
   // sizing
-  localparam int LAGS = 3;
+  localparam int LAGS = 2;
   localparam int HISTORY = (LAGS > 2) ? LAGS : 2;
 
   // symbols and tap

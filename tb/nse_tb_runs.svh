@@ -1,0 +1,476 @@
+// Testbench runs
+
+  // write the enable 0 in window k of phase p, so that k is the last window
+  task automatic stop_after(int p, int k);
+    while (!(phase == p && sync_state == SYNC_LOCKED && current_window >= k))
+      @(negedge clk);
+    wait_until_cycle(win_start[p][k] + 1700);
+    reg_write(0, REG_CONTROL, 0);
+  endtask
+
+  // windows of phase 0 up to the last one in the cases
+  task automatic run_windows(int last);
+    cycle_limit = 2 + (last + 3) * WINDOW_MIN * 3 / 2;
+    power_on(50.0);
+    enable_phase(0, WINDOW_MIN);
+    stop_after(0, last);
+    wait_window(0, last);
+  endtask
+
+  task automatic run_workload();
+    report_figures = 1'b1;
+    run_windows(5);
+  endtask
+
+  task automatic run_long();
+    cycle_limit = 700000;
+    power_on(50.0);
+    enable_phase(0, WINDOW_MIN);
+    wait_lock(0);
+    note("windows 2 and 3 at the longest length");
+    reg_write(0, REG_WINDOW_LENGTH, WINDOW_MAX);
+    stop_after(0, 3);
+    wait_window(0, 3);
+  endtask
+
+  // core reset alone, after an even and then an odd number of configuration writes
+  task automatic run_core_reset();
+    cycle_limit = 130000;
+    power_on(50.0);
+    enable_phase(0, WINDOW_MIN);
+    wait_window(0, 2);
+    wait_until_cycle(win_start[0][3] + 1800);
+    wait_checker_idle();
+
+    // reset in mid-window, with reads while it is held
+    note("core reset after two configuration writes");
+    core_reset_begin();
+    wait_cycles(40);
+    check_last_results(3);
+    check_reg(0, REG_CONTROL, 1);
+    wait_until_cycle(core_fall + 300);
+    core_reset_end(1);
+
+    // a ring frame in the first cycle after the reset
+    check_reg(0, REG_CONTROL, 1);
+    check_reg(0, REG_WINDOW_LENGTH, WINDOW_MIN);
+    wait_until_cycle(core_rise + 200);
+    check_results_cleared();
+    check_partitions(1);
+    wait_window(1, 1);
+
+    // a third write makes the count odd; it applies from window 3
+    wait_until_cycle(win_start[1][2] + 1800);
+    reg_write(0, REG_WINDOW_LENGTH, 4352);
+    wait_window(1, 3);
+    wait_until_cycle(win_start[1][4] + 1800);
+    wait_checker_idle();
+    note("core reset after three configuration writes");
+    core_reset(40 * period_ns, 2);
+    check_reg(0, REG_CONTROL, 1);
+    check_reg(0, REG_WINDOW_LENGTH, 4352);
+    wait_until_cycle(core_rise + 200);
+    check_results_cleared();
+    stop_after(2, 2);
+    wait_window(2, 2);
+  endtask
+
+  // ring reset alone in mid-window: the window completes and no other starts
+  task automatic ring_reset_in_window(int p);
+    int in_flight;
+    int during;
+    int cut;
+    bit returned;
+    wait_window(p, 2);
+    wait_until_cycle(win_start[p][3] + 1800);
+    wait_checker_idle();
+    note("ring reset alone");
+    ring_lock();
+
+    // a frame in flight is lost, one sent in reset is dropped, one cut by its end is dropped whole
+    ring_send({4'b0000, 4'd8}, 8'h00, 32'h0, 6, 1, 1'b0, in_flight);
+    repeat (8) @(negedge ring_clk);
+    ring_reset_begin();
+    ring_send({4'b0000, 4'd0}, REG_ID, 32'h0, 6, 1, 1'b0, during);
+    repeat (10) @(negedge ring_clk);
+    ring_send({4'b0000, 4'd0}, REG_ID, 32'h0, 6, 1, 1'b0, cut);
+    @(negedge ring_clk);
+    ring_reset_end();
+    ring_wait(in_flight, returned);
+    if (returned)
+      fail("a frame in flight at a ring reset came back");
+    ring_wait(during, returned);
+    if (returned)
+      fail("a frame sent during a ring reset came back");
+    ring_wait(cut, returned);
+    if (returned)
+      fail("a frame cut by the end of a ring reset came back");
+    ring_unlock();
+
+    // a frame in the first cycle after the reset ends
+    wait_ring_ready();
+    check_reg(0, REG_CONTROL, 0);
+    check_reg(0, REG_WINDOW_LENGTH, WINDOW_MIN);
+    wait_cycles(200);
+    check_last_results(last_window_count);
+    check_partitions(1);
+
+    // the core loads enable 0: window 3 completes and no window follows
+    wait_window(p, 3);
+    drain_checks();
+    expect_quiet(WINDOW_MIN + FIT_LATENCY + 300);
+  endtask
+
+  task automatic run_ring_reset();
+    cycle_limit = 120000;
+    power_on(50.0);
+    note("ring reset after two configuration writes");
+    enable_phase(0, WINDOW_MIN);
+    ring_reset_in_window(0);
+    note("ring reset after one configuration write");
+    enable_phase(1, WINDOW_MIN, 1'b0);
+    ring_reset_in_window(1);
+    enable_phase(2, 4352);
+    stop_after(2, 1);
+    wait_window(2, 1);
+  endtask
+
+  // resets at their minimum length, placed around a ring-to-core configuration write
+  task automatic run_reset_min();
+    int id;
+    bit returned;
+    logic [31:0] data;
+    int length;
+    int p;
+    longint last_byte;
+    int transfer_offsets;
+    cycle_limit = 300000;
+    transfer_offsets = 0;
+    for (int q = 0; q < MAX_PHASES; q++)
+      if (leadin_stream[q] >= 0 && leadin_low[q] > 0)
+        transfer_offsets++;
+
+    note($sformatf("both resets at %0.3f ns from the start state", reset_min_ns));
+    power_on(reset_min_ns);
+    enable_phase(0, WINDOW_MIN);
+    wait_window(0, 1);
+
+    // ring reset alone, from one ring cycle before the write's last byte to three after
+    for (int offset = -1; offset <= 3; offset++) begin
+      wait_window(0, 1 + offset + 1);
+      wait_until_cycle(win_start[0][3 + offset] + 1800);
+      wait_checker_idle();
+      note($sformatf("ring reset %0d ring cycles from the last byte of a write", offset));
+      ring_lock();
+      @(negedge ring_clk);
+      last_byte = ring_cycle + 7;
+      cfg_pending = 1000;
+      ring_send({4'b0001, 4'd0}, REG_WINDOW_LENGTH, 4352, 6, 1, 1'b0, id);
+      while (ring_cycle < last_byte + offset - 1)
+        @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      on_ring_fall();
+      #(reset_min_ns);
+      ring_reset_end();
+      ring_wait(id, returned);
+      ring_unlock();
+      wait_ring_ready();
+      check_reg(0, REG_ID, BLOCK_ID);
+      check_reg(0, REG_CONTROL, 0);
+      check_reg(0, REG_WINDOW_LENGTH, WINDOW_MIN);
+      reg_write(0, REG_CONTROL, 1);
+    end
+
+    // core reset alone, from the first to the last clk cycle of the transfer
+    for (int offset = 0; offset < transfer_offsets; offset++) begin
+      p = 1 + offset;
+      length = leadin_length[p];
+      if (offset == 0) begin
+        wait_window(0, 6);
+        wait_until_cycle(win_start[0][7] + 1800);
+      end else begin
+        wait_window(p - 1, 0);
+        wait_until_cycle(win_start[p - 1][1] + 1800);
+      end
+      wait_checker_idle();
+      note($sformatf("core reset %0d clk cycles after the last byte of a write", offset + 1));
+      ring_lock();
+      ring_send({4'b0001, 4'd0}, REG_WINDOW_LENGTH, length, 6, 1, 1'b0, id);
+      while (!frame_sampled[id])
+        @(negedge clk);
+      repeat (offset) @(negedge clk);
+      rst_n = 1'b0;
+      on_core_fall();
+      #(reset_min_ns);
+      core_reset_end(p);
+      ring_wait(id, returned);
+      ring_unlock();
+      ring_check(id, data);
+      ring_length = length;
+      cfg_length = length;
+      check_reg(0, REG_CONTROL, 1);
+      check_reg(0, REG_WINDOW_LENGTH, length);
+    end
+
+    // both resets together
+    for (int index = 0; index < 2; index++) begin
+      p = 1 + transfer_offsets + index;
+      wait_window(p - 1, 0);
+      wait_until_cycle(win_start[p - 1][1] + 1800);
+      wait_checker_idle();
+      note("both resets together during a write");
+      ring_lock();
+      ring_send({4'b0001, 4'd0}, REG_WINDOW_LENGTH, 4352, 6, 1, 1'b0, id);
+      while (!frame_sampled[id])
+        @(negedge clk);
+      repeat (2 + 5 * index) @(negedge clk);
+      both_reset(reset_min_ns);
+      ring_wait(id, returned);
+      ring_unlock();
+      wait_ring_ready();
+      check_reg(0, REG_CONTROL, 0);
+      check_reg(0, REG_WINDOW_LENGTH, WINDOW_MIN);
+      wait_until_cycle(core_rise + 200);
+      check_results_cleared();
+      check_partitions(1);
+      enable_phase(p, WINDOW_MIN);
+    end
+    stop_after(p, 1);
+    wait_window(p, 1);
+  endtask
+
+  // soft-bit bus through valid patterns and resets
+  task automatic run_softbit();
+    cycle_limit = 20000;
+    power_on(50.0);
+    softbit_threshold = 256;
+    wait_cycles(300);
+    softbit_threshold = 0;
+    wait_cycles(200);
+    softbit_threshold = 128;
+    wait_cycles(500);
+
+    // valid held high through resets
+    softbit_threshold = 256;
+    note("core reset at its minimum length");
+    core_reset(reset_min_ns);
+    wait_cycles(100);
+    softbit_threshold = 200;
+    note("core reset of 100 cycles");
+    core_reset(100 * period_ns);
+    wait_cycles(300);
+    note("ring reset alone");
+    ring_reset(50.0);
+    wait_cycles(300);
+    softbit_threshold = 256;
+    note("both resets");
+    both_reset(reset_min_ns);
+    wait_cycles(100);
+    softbit_threshold = 64;
+    core_reset(30 * period_ns);
+    wait_cycles(1000);
+    check_reg(0, REG_ID, BLOCK_ID);
+  endtask
+
+  // registers, frames and a length change in mid-window
+  task automatic run_ring();
+    logic [31:0] value;
+    logic [7:0] header;
+    int id;
+    int ids [4];
+    bit returned;
+    int lengths [14];
+    int written [14];
+    int addresses [6];
+    cycle_limit = 60000;
+
+    // reset values while the core is still in reset
+    power_on(50.0, 1'b1);
+    note("reset values");
+    check_reg(0, REG_ID, BLOCK_ID);
+    check_reg(0, REG_CONTROL, 0);
+    check_reg(0, REG_WINDOW_LENGTH, WINDOW_MIN);
+    check_results_cleared();
+    check_partitions(0);
+    core_reset_end();
+    wait_until_cycle(core_rise + 200);
+    check_partitions(1);
+
+    // read-write registers
+    note("read and write");
+    reg_write(0, REG_CONTROL, 32'hffff_fffe);
+    check_reg(0, REG_CONTROL, 0);
+    reg_write(0, REG_CONTROL, 32'haaaa_aaaa);
+    check_reg(0, REG_CONTROL, 0);
+    lengths = '{0, 1, 4095, 4096, 4097, 65536, 262143, 262144, 262145, 32'h7ffff, 32'h80000, 32'h100000,
+                32'hffff_ffff, 32'h8000_1000};
+    written = '{4096, 4096, 4096, 4096, 4097, 65536, 262143, 262144, 262144, 262144, 262144, 262144, 262144,
+                262144};
+    for (int i = 0; i < 14; i++) begin
+      reg_write(0, REG_WINDOW_LENGTH, lengths[i]);
+      check_reg(0, REG_WINDOW_LENGTH, written[i]);
+    end
+    reg_write(0, REG_WINDOW_LENGTH, WINDOW_MIN);
+
+    // read-only registers ignore writes
+    note("read-only and unused addresses");
+    for (int address = 0; address <= REG_POWER_PHASE; address++)
+      if (!register_writable(0, address))
+        reg_write(0, address, 32'h5a5a_5a5a);
+    check_reg(0, REG_ID, BLOCK_ID);
+    check_results_cleared();
+    for (int hop = 1; hop <= 8; hop++)
+      reg_write(hop, 0, 32'hffff_ffff);
+    check_partitions(1);
+
+    // unused addresses read zero with error set and ignore writes
+    addresses = '{8'h0b, 8'h0c, 8'h1f, 8'h40, 8'h80, 8'hff};
+    foreach (addresses[i]) begin
+      reg_read(0, addresses[i], value);
+      reg_write(0, addresses[i], 32'hffff_ffff);
+    end
+    addresses = '{8'h01, 8'h02, 8'h0a, 8'h40, 8'h80, 8'hff};
+    foreach (addresses[i]) begin
+      reg_read(1 + i, addresses[i], value);
+      reg_write(8 - i, addresses[i], 32'hffff_ffff);
+    end
+    check_reg(0, REG_CONTROL, 0);
+    check_reg(0, REG_WINDOW_LENGTH, WINDOW_MIN);
+    check_results_cleared();
+    check_partitions(1);
+
+    // frames that no node takes
+    note("hop counts of 9 and more, acknowledged frames, reserved bit");
+    for (int hop = 9; hop <= 15; hop++) begin
+      ring_frame({4'b0000, 4'(hop)}, REG_ID, 32'h1234_5678, 1'b0, value, header);
+      ring_frame({4'b0001, 4'(hop)}, REG_CONTROL, 32'h1, 1'b0, value, header);
+    end
+    ring_frame({4'b0011, 4'd0}, REG_CONTROL, 32'h1, 1'b0, value, header);
+    ring_frame({4'b0011, 4'd3}, REG_WINDOW_LENGTH, 32'h5000, 1'b0, value, header);
+    ring_frame({4'b0010, 4'd5}, 8'h00, 32'h0000_0077, 1'b0, value, header);
+    check_reg(0, REG_CONTROL, 0);
+    check_reg(0, REG_WINDOW_LENGTH, WINDOW_MIN);
+
+    // the reserved bit passes and the frame is handled
+    ring_frame({4'b1000, 4'd0}, REG_ID, 32'h0, 1'b0, value, header);
+    expect_value("ID read with the reserved bit set", value, BLOCK_ID);
+    ring_frame({4'b1001, 4'd0}, REG_WINDOW_LENGTH, 5000, 1'b0, value, header);
+    check_reg(0, REG_WINDOW_LENGTH, 5000);
+
+    // back-to-back frames: each read returns the write before it
+    note("back-to-back frames");
+    ring_lock();
+    ring_send({4'b0001, 4'd0}, REG_WINDOW_LENGTH, 6000, 6, 0, 1'b0, ids[0]);
+    ring_send({4'b0000, 4'd0}, REG_WINDOW_LENGTH, 0, 6, 0, 1'b0, ids[1]);
+    ring_send({4'b0001, 4'd0}, REG_WINDOW_LENGTH, WINDOW_MIN, 6, 0, 1'b0, ids[2]);
+    ring_send({4'b0000, 4'd0}, REG_WINDOW_LENGTH, 0, 6, 1, 1'b0, ids[3]);
+    foreach (ids[i])
+      ring_wait(ids[i], returned);
+    ring_unlock();
+    ring_check(ids[0], value);
+    ring_check(ids[1], value);
+    expect_value("WINDOW_LENGTH read right after a write of 6000", value, 6000);
+    ring_check(ids[2], value);
+    ring_check(ids[3], value);
+    expect_value("WINDOW_LENGTH read right after a write of 4096", value, WINDOW_MIN);
+
+    // a frame cut by an idle cycle is passed on and its write is not applied
+    note("cut frames");
+    for (int length = 2; length <= 5; length++) begin
+      ring_lock();
+      ring_send({4'b0001, 4'd0}, REG_WINDOW_LENGTH, 7777, length, 2, 1'b0, id);
+      ring_wait(id, returned);
+      ring_unlock();
+      if (!returned)
+        fail($sformatf("the bytes of a frame cut after %0d bytes were not passed on", length));
+      check_reg(0, REG_WINDOW_LENGTH, WINDOW_MIN);
+    end
+
+    // a length change in mid-window applies from the next window
+    note("length change in mid-window");
+    enable_phase(0, WINDOW_MIN);
+    wait_window(0, 1);
+    wait_until_cycle(win_start[0][2] + 1800);
+    reg_write(0, REG_WINDOW_LENGTH, 5000);
+    stop_after(0, 3);
+    wait_window(0, 3);
+    drain_checks();
+    check_reg(0, REG_CONTROL, 0);
+    check_reg(0, REG_WINDOW_LENGTH, 5000);
+    check_partitions(1);
+    expect_quiet(WINDOW_MIN + FIT_LATENCY);
+  endtask
+
+  // ring reads while a window's results are written
+  task automatic run_collide();
+    int ids [9];
+    int registers [9];
+    int old_values [RESULTS];
+    int new_values [RESULTS];
+    int old_value;
+    int new_value;
+    int value;
+    bit returned;
+    bit seen_new;
+    bit known;
+    logic [31:0] data;
+    longint done_at;
+    int delays [5];
+    cycle_limit = 60000;
+    registers = '{REG_WINDOW_COUNT, REG_STATUS, REG_SYMBOL_COUNT, 6, 7, 8, 9, 10, REG_WINDOW_COUNT};
+    delays = '{-24, -8, 0, 4, 12};
+    power_on(50.0);
+    enable_phase(0, WINDOW_MIN);
+    for (int k = 2; k <= 6; k++) begin
+      wait_window(0, k - 1);
+      while (current_window < k)
+        @(negedge clk);
+      done_at = win_end[0][k] + FIT_LATENCY;
+      known = expected_results(0, k - 1, old_values) && expected_results(0, k, new_values);
+      if (!known)
+        fail("bench: collide windows are not modelled");
+      wait_until_cycle(done_at - 200);
+      ring_lock();
+      wait_until_cycle(done_at + delays[k - 2]);
+      note($sformatf("reads from %0d cycles around window %0d's results", delays[k - 2], k));
+      foreach (registers[i])
+        ring_send({4'b0000, 4'd0}, 8'(registers[i]), 32'h0, 6, i == 8 ? 1 : 0, 1'b0, ids[i]);
+      foreach (ids[i])
+        ring_wait(ids[i], returned);
+      ring_unlock();
+
+      // each read returns the old or the new value, and never the old after the new
+      seen_new = 1'b0;
+      foreach (registers[i]) begin
+        ring_check(ids[i], data);
+        value = int'(data);
+        case (registers[i])
+          REG_WINDOW_COUNT: begin
+            old_value = k;
+            new_value = k + 1;
+          end
+          REG_STATUS: begin
+            old_value = 2 + old_values[1];
+            new_value = 2 + new_values[1];
+          end
+          REG_SYMBOL_COUNT: begin
+            old_value = old_values[0];
+            new_value = new_values[0];
+          end
+          default: begin
+            old_value = old_values[registers[i] - 4];
+            new_value = new_values[registers[i] - 4];
+          end
+        endcase
+        if (value != old_value && value != new_value)
+          fail($sformatf("register 0x%02h read during the results write is %0d, neither %0d nor %0d", registers[i],
+                         value, old_value, new_value));
+        else if (old_value != new_value && value == new_value)
+          seen_new = 1'b1;
+        else if (old_value != new_value && seen_new)
+          fail($sformatf("register 0x%02h returned the old value after another returned the new", registers[i]));
+      end
+    end
+    stop_after(0, 7);
+    wait_window(0, 7);
+  endtask
