@@ -1,0 +1,25 @@
+# nse_partition func mode
+
+# clocks
+create_clock -name clk -period 909 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+set_clock_uncertainty -setup 150 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# Hold scan_en low in mission mode, so the scan flops take D and every clock gate follows its own enable.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] nse_partition.common.sdc]
+
+# scan ports
+set_input_delay {*}[at_mean_arrival clk] -max $clk_budget [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival clk] -min 20 [get_ports {scan_in[*]}]
+set_output_delay {*}[at_mean_arrival clk] -max $clk_budget [get_ports {scan_out[*]}]
+set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_out[*]}]
+
+# Cut setup on the scan ports in mission mode. With scan_en low no flop takes SI and the top reads no scan_out, so only their hold matters here. Shift mode times them at speed.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]

@@ -1,0 +1,45 @@
+# nse_top shift mode
+
+# clk
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# ring_clk
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# Hold scan_en high while the chains shift, so every scan flop takes SI and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# Hold test_mode high while the chains shift, so the tester drives both resets past their synchronizers.
+set_case_analysis 1 [get_ports test_mode]
+
+source [file join [file dirname [info script]] nse_top.common.sdc]
+source /opt/signoff/sdc.tcl
+
+# The tester drives and strobes every port at 100 MHz, so every port gets 4.0 ns on each side.
+
+# clk: scan ports
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 4000 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# clk: tap and soft-bit bus
+set clk_inputs [get_ports {tap_valid tap_data[*] softbit_in_valid softbit_in_data[*]}]
+set_input_delay {*}$outside -max 4000 $clk_inputs
+set_input_delay {*}$outside -min 0 $clk_inputs
+
+set clk_outputs [get_ports {softbit_out_valid softbit_out_data[*] window_done}]
+set_output_delay {*}$outside -max 4000 $clk_outputs
+set_output_delay {*}$outside -min 0 $clk_outputs
+
+# ring_clk: register ring
+set outside [at_mean_arrival ring_clk]
+set_input_delay {*}$outside -max 4000 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay {*}$outside -max 4000 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {ring_out_valid ring_out_data[*]}]

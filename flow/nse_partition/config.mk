@@ -1,0 +1,56 @@
+# nse_partition flow settings
+
+export DESIGN_NAME = nse_partition
+export DESIGN_NICKNAME = nse_partition
+export PLATFORM = asap7
+
+PARTITION_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+export PROJECT_ROOT := $(abspath $(PARTITION_DIR)/../..)
+
+# sources
+export SYNTH_HDL_FRONTEND = slang
+include $(PARTITION_DIR)/sources.mk
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(PARTITION_SOURCES))
+
+export SDC_FILE = $(PARTITION_DIR)/flow.sdc
+export PARTITION_SDC_DIR = $(PROJECT_ROOT)/constraints
+
+# register files
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# libraries and corner
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+
+# synthesis
+export ABC_CLOCK_PERIOD_IN_PS = 909
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(PARTITION_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(PARTITION_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(PARTITION_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PARTITION_DIR)/macros.tcl
+export PDN_TCL = $(PARTITION_DIR)/pdn.tcl
+export PARTITION_WIDTH = 85
+export PARTITION_CHANNEL = 16
+export PARTITION_UTILIZATION = 0.52
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M5
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# placement
+export PRE_GLOBAL_PLACE_TCL = $(PARTITION_DIR)/regions.tcl
+export POST_RESIZE_TCL = $(PARTITION_DIR)/repair.tcl
+export POST_DETAIL_PLACE_TCL = $(PARTITION_DIR)/repair.tcl
+export PLACE_DENSITY = 0.62
+export PARTITION_SETUP_MARGIN = 15

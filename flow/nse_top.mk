@@ -1,0 +1,102 @@
+# nse_top stages
+
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+TOP_BUILD := $(TOP_ROOT)/build/nse_top
+TOP_CONFIG := $(TOP_ROOT)/flow/nse_top/config.mk
+TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/nse_top/base
+TOP_REPORTS := $(TOP_BUILD)/orfs/reports/asap7/nse_top/base
+TOP_CORES ?= 4
+
+# DFFHQx4 has no scan twin, and SLVT is left to timing repair, so synthesis maps neither.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+TOP_SYNTH_DONT_USE := $(TOP_DONT_USE) *_ASAP7_75t_SL
+
+# The partition abstract comes from its own flow. Point this at another LEF to try the floorplan before that exists.
+TOP_PARTITION_LEF ?= $(TOP_ROOT)/build/nse_partition/views/nse_partition.lef
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_BUILD) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD)/orfs NUM_CORES=$(TOP_CORES) \
+  TOP_PARTITION_LEF=$(TOP_PARTITION_LEF)
+
+# stage inputs, relative to the project
+TOP_SYNTH_INPUTS := $(patsubst $(TOP_ROOT)/%,%,$(sort $(wildcard $(TOP_ROOT)/rtl/*.sv))) macros/fakeregfile_64x64.sv \
+  flow/cells/nse_clock_gate.sv flow/nse_top/flow.sdc \
+  constraints/nse_top.func.sdc constraints/nse_top.common.sdc
+TOP_FLOORPLAN_INPUTS := build/nse_top/synth.v $(TOP_PARTITION_LEF) \
+  $(addprefix flow/nse_top/, floorplan.tcl pins.tcl partitions.tcl pdn.tcl)
+TOP_PLACE_INPUTS := build/nse_top/floorplan.hash flow/nse_top/regions.tcl
+
+# Rewrite a stamp only when the hash of its inputs and settings changes, so a touched but unchanged file redoes nothing.
+# A stage reads config.mk only down to the heading of the next stage, so later settings leave earlier stages alone.
+define top_stamp
+	@mkdir -p $(dir $(1))
+	@cd $(TOP_ROOT) && { sha256sum $(2); awk '/^# $(4)/ { exit } { print }' flow/nse_top/config.mk; \
+	  echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "top: $(notdir $(1)) changed"; fi
+endef
+
+.PHONY: top-synth top-synth-odb top-floorplan top-place top-trial-abstract top-clean FORCE
+
+top-synth: $(TOP_BUILD)/synth.v
+	@if [ -f $(TOP_PARTITION_LEF) ]; then $(MAKE) --no-print-directory top-synth-odb; \
+	  else echo "top: synth.odb waits for the partition abstract $(TOP_PARTITION_LEF)"; fi
+
+top-synth-odb: $(TOP_BUILD)/synth.odb
+top-floorplan: $(TOP_BUILD)/floorplan.odb
+top-place: $(TOP_BUILD)/placed.odb
+
+$(TOP_BUILD)/synth.hash: FORCE
+	$(call top_stamp,$@,$(TOP_SYNTH_INPUTS),$(TOP_SYNTH_DONT_USE),floorplan)
+
+$(TOP_BUILD)/floorplan.hash: $(TOP_BUILD)/synth.v FORCE
+	$(call top_stamp,$@,$(TOP_FLOORPLAN_INPUTS),$(TOP_DONT_USE),placement)
+
+$(TOP_BUILD)/place.hash: $(TOP_BUILD)/floorplan.odb FORCE
+	$(call top_stamp,$@,$(TOP_PLACE_INPUTS),$(TOP_DONT_USE),clock tree)
+
+# synthesis, with the partitions as black boxes
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.hash
+	@echo "top: synthesis"
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_SYNTH_DONT_USE)' clean_synth
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_SYNTH_DONT_USE)' $(TOP_RESULTS)/1_2_yosys.v
+	@# Drop the parameter list that slang writes on each black-box partition. It holds the partition's local
+	@# parameters and loop variables, which the module does not declare, and OpenSTA rejects the sized constants.
+	perl -0pi -e 's/nse_partition #\(\n(?:    \.\w+\(\d+\x27[bhd][0-9a-fA-F]+\),?\n)+  \) /nse_partition /g' \
+	  $(TOP_RESULTS)/1_2_yosys.v
+	@if grep -q 'nse_partition #(' $(TOP_RESULTS)/1_2_yosys.v; then \
+	  echo "top: a partition instance still has parameters"; exit 1; fi
+	cp $(TOP_RESULTS)/1_2_yosys.v $@
+	cp $(TOP_REPORTS)/synth_stat.txt $(TOP_BUILD)/synth_stat.txt
+
+# Link the netlist to the partition abstract. The floorplan stamp covers the abstract, which the partition flow writes and this file never builds.
+$(TOP_BUILD)/synth.odb: $(TOP_BUILD)/floorplan.hash
+	@test -f $(TOP_PARTITION_LEF) || { echo "top: no partition abstract $(TOP_PARTITION_LEF)"; exit 1; }
+	@echo "top: netlist database"
+	@# Run the database step alone, because the ORFS synth target would synthesize again on a newer RTL time stamp and skip the cleanup above.
+	cp $(TOP_BUILD)/synth.v $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_SYNTH_DONT_USE)' do-1_synth
+	cp $(TOP_RESULTS)/1_synth.odb $@
+
+# outline, pins, partitions, taps and grid
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.hash $(TOP_BUILD)/synth.odb
+	@echo "top: floorplan"
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-floorplan
+	cp $(TOP_RESULTS)/2_floorplan.odb $@
+
+# regions, global placement, repair and detailed placement
+$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.hash
+	@echo "top: placement"
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-place
+	cp $(TOP_RESULTS)/3_place.odb $@
+
+# Write an abstract of the placed partition for floorplan trials. It stays under build/nse_top and is never a sign-off view.
+# It reads the partition's database as it stands and never builds it, because that build belongs to the partition flow.
+top-trial-abstract:
+	@test -f $(TOP_ROOT)/build/nse_partition/placed.odb || { echo "top: no build/nse_partition/placed.odb yet"; exit 1; }
+	@mkdir -p $(TOP_BUILD)/trial
+	cd $(TOP_ROOT) && openroad -no_init -exit -threads $(TOP_CORES) flow/nse_top/abstract.tcl
+
+top-clean:
+	rm -rf $(TOP_BUILD)
+
+FORCE:

@@ -1,0 +1,7 @@
+# nse_top flow constraints
+
+source $::env(TOP_SDC_DIR)/nse_top.func.sdc
+
+# Free scan_en and test_mode again in the flow, unlike in the sign-off modes, so that repair sees the D and SI paths of every scan flop and both sides of each reset bypass.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]

@@ -1,0 +1,96 @@
+# Top placement regions
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set utilization $::env(TOP_UTILIZATION)
+
+# Take the strip from the rows between the two partition rows, because the row halo leaves a gap along each partition edge.
+set column [[$block findInst u_part_x0] getBBox]
+set south_edge [$column yMax]
+set north_edge [[[$block findInst u_part_y0] getBBox] yMin]
+set centre [expr {([$column xMin] + [$column xMax]) / 2}]
+set strip_south $north_edge
+set strip_north $south_edge
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $south_edge && [$box yMax] <= $north_edge && [$box xMin] <= $centre && [$box xMax] >= $centre} {
+    set strip_south [expr {min($strip_south, [$box yMin])}]
+    set strip_north [expr {max($strip_north, [$box yMax])}]
+  }
+}
+if {$strip_north <= $strip_south} {
+  utl::error FLW 962 "regions: no rows between the partition rows"
+}
+
+# list the cells of one top-level instance, and their area in dbu squared
+proc members {block name} {
+  set found {}
+  set area 0
+  foreach inst [$block getInsts] {
+    if {[string match "$name/*" [$inst getName]]} {
+      lappend found $inst
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  if {![llength $found]} {
+    utl::error FLW 961 "regions: no cells under $name"
+  }
+  return [list $found $area]
+}
+
+# Fence the cells of one instance into a box
+proc fence {block name left bottom right top} {
+  lassign [members $block $name] found area
+  set region [odb::dbRegion_create $block "${name}_region"]
+  odb::dbBox_create $region [expr {int($left)}] [expr {int($bottom)}] [expr {int($right)}] [expr {int($top)}]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region "${name}_group"]
+  foreach inst $found {
+    $group addInst $inst
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set box_area [expr {double($right - $left) * ($top - $bottom)}]
+  puts "regions: $name, [llength $found] cells at [format %.0f [expr {100.0 * $area / $box_area}]]% in [format {%.2f %.2f %.2f %.2f} \
+    [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}] [expr {double($right) / $dbu}] [expr {double($top) / $dbu}]] um"
+}
+
+# The soft-bit stages take the west end, the middle and the east end of the strip, each as wide as its cells need at the start utilization.
+set middle_left 0
+set middle_right 0
+foreach {name anchor} {u_softbit_west west u_softbit_middle middle u_softbit_east east} {
+  lassign [members $block $name] found area
+  set width [expr {ceil($area / $utilization / ($strip_north - $strip_south))}]
+  switch $anchor {
+    west { set left [$core xMin] }
+    middle { set left [expr {([$core xMin] + [$core xMax] - $width) / 2}] }
+    east { set left [expr {[$core xMax] - $width}] }
+  }
+  fence $block $name $left $strip_south [expr {$left + $width}] $strip_north
+  if {$anchor eq "middle"} {
+    set middle_left $left
+    set middle_right [expr {$left + $width}]
+  }
+}
+
+# The tap registers sit in bands along their own column, X against the south row and Y against the north row, clear of the middle stage.
+# Keep the bands no deeper than the cells need, because the legalizer keeps every other cell out of a region and the rest of the strip must stay open.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+for {set column 0} {$column < 4} {incr column} {
+  set box [[$block findInst "u_part_x$column"] getBBox]
+  set left [$box xMin]
+  set right [$box xMax]
+  if {$right > $middle_left && $right <= $middle_right} { set right $middle_left }
+  if {$left >= $middle_left && $left < $middle_right} { set left $middle_right }
+
+  foreach name [list "u_tap_x$column" "u_tap_y$column"] {
+    lassign [members $block $name] found area
+    set depth [expr {ceil($area / $utilization / ($right - $left) / $row_height) * $row_height}]
+    if {[string match u_tap_x* $name]} {
+      fence $block $name $left $strip_south $right [expr {$strip_south + $depth}]
+    } else {
+      fence $block $name $left [expr {$strip_north - $depth}] $right $strip_north
+    }
+  }
+}

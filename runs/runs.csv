@@ -1,0 +1,6 @@
+run,date,commit_or_state,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+partition-01-baseline,2026-12-23,9a92cb4 with uncommitted RTL (LAGS 3),partition,place,15.6,0,30.5,3435,,5388,41129,no regions; bin engines spill into the band and overflow at the register file edges
+partition-02-fences,2026-12-23,9a92cb4 with uncommitted RTL (LAGS 3),partition,place,-16.2,-79.5,30.6,0,,5414,41334,channel and band fences; overflow gone; legalization loses 31 ps on the accumulate path
+partition-03-legalize,2026-12-23,9a92cb4 with uncommitted RTL (LAGS 3),partition,place,12.3,0,30.6,0,,5414,41334,setup repair and legalization after detailed placement
+partition-04-constraints,2026-12-23,635a1c7 (LAGS 2),partition,place,14.5,0,30.5,0,,4434,33558,exceptions without a path removed; LAGS 2 shrinks the outline to 85.0 x 118.3 um
+partition-05-margins,2026-12-23,635a1c7 (LAGS 2),partition,place,11.8,0,30.7,0,,4436,33570,core two rows inside the die; every cell on both supply nets

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Floorplan check against bad inputs
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+placed=build/nse_partition/placed.odb
+scratch=$(mktemp -d /tmp/check_floorplan.XXXXXX)
+trap 'rm -rf "$scratch"' EXIT
+failed=0
+passed=0
+
+if [ ! -f "$placed" ]; then
+  echo "check_floorplan_fails: $placed is missing, run make partition-place first"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+# run the check and demand a nonzero exit and one named miss
+expect_miss() {
+  local name=$1 pattern=$2
+  shift 2
+  echo "check_floorplan_fails: $name"
+  env "$@" openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > "$scratch/$name.log" 2>&1
+  local status=$?
+  if [ "$status" -ne 0 ] && grep -q -- "$pattern" "$scratch/$name.log"; then
+    echo "  caught: $(grep -m1 -- "$pattern" "$scratch/$name.log" | sed 's/^ *//')"
+    passed=$((passed + 1))
+  else
+    echo "  missed: exit $status, no line matching '$pattern'"
+    tail -n 20 "$scratch/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# move lane 1 bank A three microns east in a copy of the layout
+cat > "$scratch/move.tcl" <<TCL
+read_db $placed
+set inst [[ord::get_db_block] findInst {g_lane\\[1\\].u_bin_engine/u_bank_a/u_macro}]
+lassign [\$inst getLocation] x y
+\$inst setPlacementStatus PLACED
+\$inst setLocation [expr {\$x + 3 * [[ord::get_db_block] getDbUnitsPerMicron]}] \$y
+\$inst setPlacementStatus LOCKED
+write_db $scratch/moved.odb
+TCL
+openroad -no_init -no_splash -exit "$scratch/move.tcl" > "$scratch/move.log" 2>&1 || { cat "$scratch/move.log"; exit 1; }
+expect_miss moved_macro "FAIL  lane 1 has bank A above bank B" CHECK_ODB="$scratch/moved.odb"
+
+# raise the routing ceiling to M6 in a copy of the settings
+sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M6/' flow/nse_partition/config.mk > "$scratch/config.mk"
+expect_miss routing_m6 "FAIL  MAX_ROUTING_LAYER = M6" CHECK_CONFIG="$scratch/config.mk"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
