@@ -5,6 +5,8 @@ SHELL := bash
 .DEFAULT_GOAL := help
 
 export TMPDIR := /tmp
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 PYTHON ?= python3
 JOBS ?= 8
 

@@ -154,7 +154,7 @@ foreach lane {0 1 2 3} {
   set previous_east [$lower xMax]
 }
 if {[dict exists $lanes 0 b] && [dict exists $lanes 3 b]} {
-  verdict [expr {[[dict get $lanes 0 b] getBBox] ne "" && [[[dict get $lanes 0 b] getBBox] xMin] == [$core xMin]}] "lane 0 flush with the west core edge"
+  verdict [expr {[[[dict get $lanes 0 b] getBBox] xMin] == [$core xMin]}] "lane 0 flush with the west core edge"
   verdict [expr {[[[dict get $lanes 3 b] getBBox] xMax] == [$core xMax]}] "lane 3 flush with the east core edge"
 }
 

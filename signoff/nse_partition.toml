@@ -34,3 +34,28 @@ reason = "toggle of the status hold register, clk to ring_clk"
 scheme = "qualified"
 from = ["u_status_crossing.hold*"]
 reason = "status held in clk and loaded in ring_clk when the synchronized toggle changes"
+
+# Partition port budgets: each side of a partition port has 45% of the
+# period, so the outside takes 55% of it (0.50 ns on clk, 2.75 ns on ring_clk).
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.02, 2.7]
+output_ns = [0.0, 2.7]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.02, 0.49]
+output_ns = [0.0, 0.49]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# In scan shift every port is timed at 4.0 ns of the 10 ns shift clock, as the scan ports of the top.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.02, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0

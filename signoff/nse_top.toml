@@ -30,3 +30,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the sixteen chains are stitched through the partitions after synthesis"
+
+# The specification budgets only the scan ports in scan shift. Every other
+# port is held to the same 4.0 ns of the 10 ns shift clock.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]

@@ -3,7 +3,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set die_width [expr {double([$die dx]) / $dbu}]
 set north [expr {double([$die yMax]) / $dbu}]
 
 # list a bus bit by bit, in index order
@@ -39,12 +38,14 @@ if {[llength $missing]} {
 }
 
 # Spread the pins evenly on whole M5 tracks, leaving the corners free for the grid and the neighbours' channels.
-set track [[[$block getTech] findLayer M5] getPitch]
+set layer [[$block getTech] findLayer M5]
+set track [$layer getPitch]
+set origin [lindex [[$block findTrackGrid $layer] getGridX] 0]
 set margin [expr {5.0 * $dbu}]
 set span [expr {[$die dx] - 2 * $margin}]
 set step [expr {int($span / ([llength $order] - 1) / $track) * $track}]
 set offset [expr {[$die xMin] + $margin + ($span - $step * ([llength $order] - 1)) / 2}]
-set offset [expr {int($offset / $track) * $track + 12 * $dbu / 1000}]
+set offset [expr {$origin + int(ceil(double($offset - $origin) / $track)) * $track}]
 
 puts "pins: [llength $order] pins on M5 along the north edge, [format %.3f [expr {double($step) / $dbu}]] um apart"
 

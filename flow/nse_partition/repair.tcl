@@ -55,6 +55,8 @@ dict for {name count} $adopted {
 # legalize the repaired cells in their fences
 detailed_placement
 check_placement -verbose
+
+puts "repair: legalized"
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
