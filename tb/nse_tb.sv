@@ -477,6 +477,7 @@ module nse_tb;
   // core reset events, as clk edges
   longint core_fall = 1;
   longint core_rise = NEVER;
+  realtime core_rise_time = 0.0;
 
   // soft-bit history, by input cycle
   bit softbit_valid_log [8];
@@ -972,6 +973,7 @@ module nse_tb;
     @(negedge clk);
     rst_n = 1'b1;
     core_rise = cycle + 1;
+    core_rise_time = $realtime;
     if (next_phase >= 0) begin
       requested_phase = next_phase;
       anchor_request = 1'b1;
@@ -1014,6 +1016,7 @@ module nse_tb;
         @(negedge clk);
         rst_n = 1'b1;
         core_rise = cycle + 1;
+        core_rise_time = $realtime;
       end
       begin
         @(negedge ring_clk);
@@ -1045,6 +1048,7 @@ module nse_tb;
           @(negedge clk);
           rst_n = 1'b1;
           core_rise = cycle + 1;
+          core_rise_time = $realtime;
         end
       end
       begin
@@ -1253,6 +1257,40 @@ module nse_tb;
   task automatic check_partitions(logic [31:0] expected);
     for (int hop = 1; hop <= 8; hop++)
       check_reg(hop, 0, expected);
+  endtask
+
+  // read PART_STATUS at one hop while the bank clear after a core reset runs
+  task automatic check_status_in_clear(input int hop, input logic [31:0] expected);
+    realtime clear_end;
+    realtime send_from;
+    realtime sampled_at;
+    int id;
+    bit returned;
+    logic [31:0] value;
+
+    // The clear cannot end before 67 clk cycles after rst_n rises (3 to leave
+    // reset, 64 to clear). The node at this hop samples the address byte
+    // 2.5 + 2 hop ring cycles after the negative edge that queues the frame,
+    // so the byte is aimed one to two ring cycles before that earliest end.
+    clear_end = core_rise_time + real'(3 + CLEAR_CYCLES) * period_ns;
+    send_from = clear_end - (4.5 + 2.0 * real'(hop)) * ring_period_ns;
+    ring_lock();
+    if ($realtime > send_from)
+      fail($sformatf("bench: PART_STATUS read at hop %0d during the clear starts too late", hop));
+    while ($realtime < send_from)
+      @(negedge ring_clk);
+    if (send_queue.size() != 0)
+      fail("bench: the ring is busy at a timed read");
+    sampled_at = $realtime + (2.5 + 2.0 * real'(hop)) * ring_period_ns;
+    ring_send({4'b0000, 4'(hop)}, 8'h00, 32'h0, 6, 1, 1'b0, id);
+    ring_wait(id, returned);
+    ring_unlock();
+    ring_check(id, value);
+    note($sformatf("PART_STATUS at hop %0d read %0.1f ns after rst_n rose, during the bank clear", hop,
+                   sampled_at - core_rise_time));
+    if (value !== expected)
+      fail($sformatf("PART_STATUS at hop %0d reads 0x%08h during the bank clear, expected 0x%08h", hop, value,
+                     expected));
   endtask
 
   `include "nse_tb_runs.svh"

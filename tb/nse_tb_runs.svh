@@ -48,6 +48,7 @@
     wait_cycles(40);
     check_last_results(3);
     check_reg(0, REG_CONTROL, 1);
+    check_partitions(1);
     wait_until_cycle(core_fall + 300);
     core_reset_end(1);
 
@@ -81,6 +82,7 @@
     int during;
     int cut;
     bit returned;
+    logic [31:0] status;
     wait_window(p, 2);
     wait_until_cycle(win_start[p][3] + 1800);
     wait_checker_idle();
@@ -93,7 +95,7 @@
     ring_reset_begin();
     ring_send({4'b0000, 4'd0}, REG_ID, 32'h0, 6, 1, 1'b0, during);
     repeat (10) @(negedge ring_clk);
-    ring_send({4'b0000, 4'd0}, REG_ID, 32'h0, 6, 1, 1'b0, cut);
+    ring_send({4'b0000, 4'(p)}, p == 0 ? 8'(REG_ID) : 8'h00, 32'h0, 6, 1, 1'b0, cut);
     @(negedge ring_clk);
     ring_reset_end();
     ring_wait(in_flight, returned);
@@ -111,6 +113,12 @@
     wait_ring_ready();
     check_reg(0, REG_CONTROL, 0);
     check_reg(0, REG_WINDOW_LENGTH, WINDOW_MIN);
+
+    // Read hop 1 as well. Its status may not have been copied back yet, so
+    // only the unused bits are checked here.
+    reg_read(1, 0, status);
+    if (status[31:1] !== '0)
+      fail($sformatf("PART_STATUS at hop 1 reads 0x%08h after a ring reset", status));
     wait_cycles(200);
     check_last_results(last_window_count);
     check_partitions(1);
@@ -293,6 +301,7 @@
     check_results_cleared();
     check_partitions(0);
     core_reset_end();
+    check_status_in_clear(1, 0);
     wait_until_cycle(core_rise + 200);
     check_partitions(1);
 
@@ -473,4 +482,5 @@
     end
     stop_after(0, 7);
     wait_window(0, 7);
+    check_partitions(1);
   endtask
