@@ -5,4 +5,4 @@ partition-03-legalize,2026-12-23,9a92cb4 with uncommitted RTL (LAGS 3),partition
 partition-04-constraints,2026-12-23,635a1c7 (LAGS 2),partition,place,14.5,0,30.5,0,,4434,33558,exceptions without a path removed; LAGS 2 shrinks the outline to 85.0 x 118.3 um
 partition-05-margins,2026-12-23,635a1c7 (LAGS 2),partition,place,11.8,0,30.7,0,,4436,33570,core two rows inside the die; every cell on both supply nets
 partition-06-tracks,2026-12-23,635a1c7 (LAGS 2),partition,place,13.5,0,30.7,0,,4438,33599,M5 pin offset from the track grid; current flow files
-synthesis-01-lags,2026-12-23,1ad8014 (LAGS 3) and 635a1c7 (LAGS 2),partition,synth,,,,,,4243,44128,first synthesis at LAGS 3 gave 44128 cells; LAGS set to 2
+synthesis-01-lags,2026-12-23,RTL before 1ad8014 (LAGS 3) and 635a1c7 (LAGS 2),partition,synth,,,,,,4243,44128,first synthesis at LAGS 3 gave 44128 cells; LAGS set to 2

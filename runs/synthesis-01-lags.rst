@@ -1,7 +1,7 @@
 First synthesis and the choice of LAGS
 ======================================
 
-The first synthesis of ``nse_partition`` was made at the planned ``LAGS = 3`` with the flow's settings (slang front end, hierarchy kept, no ABC, no adder map, LVT only), on the RTL of commit 1ad8014. It gave 44,128 cells (the flow's ``synth_stat.txt``), and placement in run ``partition-01`` kept 43,487 instances, against the requirements' estimate of 25,000 and the plan's 20,000. The lag correlator is the largest unit, because every lag adds eight 9 x 9 multipliers and two 38-bit accumulators.
+The first synthesis of ``nse_partition`` was made at the planned ``LAGS = 3`` with the flow's settings (slang front end, hierarchy kept, no ABC, no adder map, LVT only), on the RTL as it stood shortly before its first commit (1ad8014). It gave 44,128 cells (the flow's ``synth_stat.txt``), and placement in run ``partition-01`` kept 43,487 instances, against the requirements' estimate of 25,000 and the plan's 20,000. The lag correlator is the largest unit, because every lag adds eight 9 x 9 multipliers and two 38-bit accumulators.
 
 A flat ABC mapping of the same RTL, made only to see how the count scales with ``LAGS``, gave:
 

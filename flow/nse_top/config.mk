@@ -60,12 +60,13 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export TOP_ASPECT = 1.6
 export TOP_CHANNEL = 12
 export TOP_MARGIN = 2.16
-export TOP_UTILIZATION = 0.45
+export TOP_UTILIZATION = 0.40
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_Y = 1
 
-# Cut the rows beside every partition out to the die edge, so that the channels and end bays hold no cells and the top logic stays in the strip.
-export MACRO_ROWS_HALO_X = 100
+# Cut the rows in the channels, which are 12 um wide, so that they stay free for routing. The end bays keep their rows, because the
+# detailed placement check crashes when no row starts at the bottom of the core.
+export MACRO_ROWS_HALO_X = 7
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
@@ -74,7 +75,10 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/regions.tcl
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.65
+
+# Take smaller placer steps, because the strip is thin and the default steps diverged (GPL-0307).
+export MAX_PLACE_STEP_COEF = 1.02
 
 # Skip improve_placement, because it moves members of the soft-bit and tap regions out of their boxes (DPL-0008 at the placement check).
 export ENABLE_DPO = 0
