@@ -333,6 +333,23 @@ if {[llength $macros] == 8 && [dict size $lanes] == 4} {
   verdict 0 "regions need all eight register files in their lanes"
 }
 
+# supply connectivity: every cell on both nets, and each net one grid
+puts "check_floorplan: supply connectivity"
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+verdict [expr {![llength $unconnected]}] "[llength $unconnected] supply pins on no net [lrange $unconnected 0 4]"
+foreach net {VDD VSS} {
+  set ok [expr {![catch {check_power_grid -net $net} message]}]
+  verdict $ok "$net passes check_power_grid[expr {$ok ? {} : ": $message"}]"
+}
+
 if {$failures} {
   puts "check_floorplan: $failures FAIL"
   exit 1

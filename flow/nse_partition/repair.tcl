@@ -57,6 +57,9 @@ detailed_placement
 check_placement -verbose
 
 puts "repair: legalized"
+
+# Connect the supply pins of the cells that repair added, which the grid's connection rules do not reach by themselves.
+global_connect
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -49,5 +49,21 @@ expect_miss moved_macro "FAIL  lane 1 has bank A above bank B" CHECK_ODB="$scrat
 sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M6/' flow/nse_partition/config.mk > "$scratch/config.mk"
 expect_miss routing_m6 "FAIL  MAX_ROUTING_LAYER = M6" CHECK_CONFIG="$scratch/config.mk"
 
+# take one cell's ground pin off its net in a copy of the layout
+cat > "$scratch/unsupplied.tcl" <<TCL
+read_db $placed
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[\$inst getMaster] isBlock]} continue
+  set iterm [\$inst findITerm VSS]
+  if {\$iterm ne "NULL"} {
+    \$iterm disconnect
+    break
+  }
+}
+write_db $scratch/unsupplied.odb
+TCL
+openroad -no_init -no_splash -exit "$scratch/unsupplied.tcl" > "$scratch/unsupplied.log" 2>&1 || { cat "$scratch/unsupplied.log"; exit 1; }
+expect_miss unsupplied_cell "FAIL  1 supply pins on no net" CHECK_ODB="$scratch/unsupplied.odb"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
