@@ -23,6 +23,10 @@ PARTITION_FLOORPLAN_INPUTS := build/nse_partition/synth.v constraints/nse_partit
   $(addprefix flow/nse_partition/, outline.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl)
 PARTITION_PLACE_INPUTS := build/nse_partition/floorplan.hash \
   $(addprefix flow/nse_partition/, regions.tcl repair.tcl)
+PARTITION_CTS_INPUTS := build/nse_partition/place.hash constraints/nse_partition.common.sdc \
+  $(addprefix flow/nse_partition/, flow.sdc cts_prepare.tcl scan_stitch.tcl cts_finish.tcl)
+PARTITION_ROUTE_INPUTS := build/nse_partition/cts.hash
+PARTITION_FINAL_INPUTS := build/nse_partition/route.hash
 
 # Rewrite a stamp only when the hash of its inputs and settings changes, so a touched but unchanged file redoes nothing.
 # A stage reads config.mk only down to the heading of the next stage, so later settings leave earlier stages alone.
@@ -46,10 +50,14 @@ define partition_stage
 endef
 
 .PHONY: partition-synth partition-floorplan partition-place partition-check partition-report partition-clean FORCE
+.PHONY: partition-cts partition-route partition-final partition-timing
 
 partition-synth: $(PARTITION_BUILD)/synth.v
 partition-floorplan: $(PARTITION_BUILD)/floorplan.odb
 partition-place: $(PARTITION_BUILD)/placed.odb
+partition-cts: $(PARTITION_BUILD)/cts.odb
+partition-route: $(PARTITION_BUILD)/routed.odb
+partition-final: $(PARTITION_BUILD)/final.odb
 
 $(PARTITION_BUILD)/synth.hash: FORCE
 	$(call partition_stamp,$@,$(PARTITION_SYNTH_INPUTS),$(PARTITION_SYNTH_DONT_USE),floorplan)
@@ -59,6 +67,15 @@ $(PARTITION_BUILD)/floorplan.hash: $(PARTITION_BUILD)/synth.v FORCE
 
 $(PARTITION_BUILD)/place.hash: $(PARTITION_BUILD)/floorplan.odb FORCE
 	$(call partition_stamp,$@,$(PARTITION_PLACE_INPUTS),$(PARTITION_DONT_USE),clock tree)
+
+$(PARTITION_BUILD)/cts.hash: $(PARTITION_BUILD)/placed.odb FORCE
+	$(call partition_stamp,$@,$(PARTITION_CTS_INPUTS),$(PARTITION_DONT_USE),global route)
+
+$(PARTITION_BUILD)/route.hash: $(PARTITION_BUILD)/cts.odb FORCE
+	$(call partition_stamp,$@,$(PARTITION_ROUTE_INPUTS),$(PARTITION_DONT_USE),finish)
+
+$(PARTITION_BUILD)/final.hash: $(PARTITION_BUILD)/routed.odb FORCE
+	$(call partition_stamp,$@,$(PARTITION_FINAL_INPUTS),$(PARTITION_DONT_USE),end of settings)
 
 # synthesis
 $(PARTITION_BUILD)/synth.v: $(PARTITION_BUILD)/synth.hash
@@ -82,6 +99,40 @@ $(PARTITION_BUILD)/placed.odb: $(PARTITION_BUILD)/place.hash
 	  cp $(PARTITION_RESULTS)/3_place.odb $@ && \
 	  cp $(PARTITION_RESULTS)/3_place.sdc $(PARTITION_BUILD)/placed.sdc)
 
+# The stages from the tree on repair at SS and FF (PARTITION_LATE in config.mk).
+PARTITION_LATE_ORFS = $(PARTITION_ORFS) DONT_USE_CELLS='$(PARTITION_DONT_USE)' PARTITION_LATE=1
+
+# scan stitch, clock tree and repair at both corners
+$(PARTITION_BUILD)/cts.odb: $(PARTITION_BUILD)/cts.hash
+	$(call partition_stage,$<,clock tree, \
+	  cp $(PARTITION_BUILD)/placed.odb $(PARTITION_RESULTS)/3_place.odb && \
+	  cp $(PARTITION_BUILD)/placed.sdc $(PARTITION_RESULTS)/3_place.sdc && \
+	  $(PARTITION_LATE_ORFS) clean_cts && \
+	  $(PARTITION_LATE_ORFS) do-cts && \
+	  cp $(PARTITION_RESULTS)/4_cts.odb $@ && \
+	  cp $(PARTITION_RESULTS)/4_cts.sdc $(PARTITION_BUILD)/cts.sdc)
+
+# global route, detailed route, antenna repair and filler cells
+$(PARTITION_BUILD)/routed.odb: $(PARTITION_BUILD)/route.hash
+	$(call partition_stage,$<,routing, \
+	  cp $(PARTITION_BUILD)/cts.odb $(PARTITION_RESULTS)/4_cts.odb && \
+	  cp $(PARTITION_BUILD)/cts.sdc $(PARTITION_RESULTS)/4_cts.sdc && \
+	  $(PARTITION_LATE_ORFS) clean_route && \
+	  $(PARTITION_LATE_ORFS) do-route && \
+	  cp $(PARTITION_RESULTS)/5_route.odb $@ && \
+	  cp $(PARTITION_RESULTS)/5_route.sdc $(PARTITION_BUILD)/routed.sdc)
+
+# final report, netlist and GDS
+$(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/final.hash
+	$(call partition_stage,$<,finish, \
+	  cp $(PARTITION_BUILD)/routed.odb $(PARTITION_RESULTS)/5_route.odb && \
+	  cp $(PARTITION_BUILD)/routed.sdc $(PARTITION_RESULTS)/5_route.sdc && \
+	  $(PARTITION_LATE_ORFS) do-finish && \
+	  $(PARTITION_LATE_ORFS) do-gds && \
+	  cp $(PARTITION_RESULTS)/6_final.odb $@ && \
+	  cp $(PARTITION_RESULTS)/6_final.v $(PARTITION_BUILD)/final.v && \
+	  cp $(PARTITION_RESULTS)/6_final.gds $(PARTITION_BUILD)/final.gds)
+
 # floorplan and scan check of the placed partition, then proof that it catches bad inputs
 partition-check: $(PARTITION_BUILD)/placed.odb
 	cd $(PARTITION_ROOT) && openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
@@ -97,6 +148,19 @@ partition-report: $(PARTITION_BUILD)/placed.odb
 	cd $(PARTITION_ROOT) && PICTURE_ODB=$(PARTITION_BUILD)/placed.odb PICTURE_BOXES=$(PARTITION_BUILD)/picture.boxes \
 	  openroad -no_init -no_splash -exit flow/nse_partition/picture.tcl > /dev/null
 	$(PARTITION_PYTHON) $(PARTITION_ROOT)/flow/nse_partition/picture.py $(PARTITION_BUILD)/picture.boxes $(PARTITION_BUILD)/placed.png
+
+# setup and hold at SS and FF, one session a corner, on the clock tree database unless told otherwise
+PARTITION_TIMING_ODB ?= $(PARTITION_BUILD)/cts.odb
+partition-timing:
+	for corner in SS FF; do \
+	  echo "partition: timing at $$corner on $(notdir $(PARTITION_TIMING_ODB))"; \
+	  cd $(PARTITION_ROOT) && REPORT_CORNER=$$corner REPORT_ODB=$(PARTITION_TIMING_ODB) \
+	    REPORT_SDC=constraints/nse_partition.func.sdc \
+	    $(if $(filter %cts.odb,$(PARTITION_TIMING_ODB)),,REPORT_SPEF=$(PARTITION_BUILD)/timing_$$corner.spef) \
+	    openroad -no_init -no_splash -exit flow/nse_partition/corner_report.tcl \
+	    > $(PARTITION_BUILD)/timing_$$corner.txt 2>&1 || exit 1; \
+	  grep -E '^report:|^worst slack|^tns' $(PARTITION_BUILD)/timing_$$corner.txt; \
+	done
 
 partition-clean:
 	rm -rf $(PARTITION_BUILD)

@@ -6,3 +6,6 @@ partition-04-constraints,2026-12-23,635a1c7 (LAGS 2),partition,place,14.5,0,30.5
 partition-05-margins,2026-12-23,635a1c7 (LAGS 2),partition,place,11.8,0,30.7,0,,4436,33570,core two rows inside the die; every cell on both supply nets
 partition-06-tracks,2026-12-23,635a1c7 (LAGS 2),partition,place,13.5,0,30.7,0,,4438,33599,M5 pin offset from the track grid; current flow files
 synthesis-01-lags,2026-12-23,RTL before 1ad8014 (LAGS 3) and 635a1c7 (LAGS 2),partition,synth,,,,,,4243,44128,first synthesis at LAGS 3 gave 44128 cells; LAGS set to 2
+top-01-early,2026-12-23,9a92cb4 with uncommitted RTL (LAGS 3),top,synth,,,,,,3974,28693,partitions as black boxes; early sign-off failed only sdc shift until the shift port entry was added
+top-02-floorplan,2026-12-23,b8ce7bb with uncommitted flow scripts (LAGS 2),top,place,,,,0.0997,,3775,27190,trial partition abstract without Liberty; strip holds the top logic; channels cut; early sign-off PARTIAL
+partition-07-route,2026-12-23,635a1c7 (LAGS 2) with uncommitted flow files,partition,route,-11.8,-11.8,4.5,0,51,4791,37533,stock tree and repair at SS and FF; 1802 hold buffers left; detailed route stopped at 51 violations (M5 pins beside straps)

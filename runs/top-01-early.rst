@@ -68,7 +68,7 @@ The shift SDC now gives every port 4.0 ns on each side, which is the tester rate
 
     fail input_delay/shift: ring_in_data[0], ... and 1280 more: no [[timing.port]] gives input_ns (the SDC has [0, 4] ns as written at SS)
 
-A scratch copy of the configuration with one more entry (``name = "*"``, ``modes = ["shift"]``, ``input_ns`` and ``output_ns`` of ``[0.0, 4.0]``) gave SIGNOFF PARTIAL on the same netlist and SDC.
+A scratch copy of the configuration with one more entry (``name = "*"``, ``modes = ["shift"]``, ``input_ns`` and ``output_ns`` of ``[0.0, 4.0]``) gave SIGNOFF PARTIAL on the same netlist and SDC. That entry is now in ``signoff/nse_top.toml``, and the early run on the LAGS 2 netlist gives SIGNOFF PARTIAL (run ``top-02``).
 
 .. list-table::
    :header-rows: 1

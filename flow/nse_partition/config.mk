@@ -54,3 +54,27 @@ export POST_RESIZE_TCL = $(PARTITION_DIR)/repair.tcl
 export POST_DETAIL_PLACE_TCL = $(PARTITION_DIR)/repair.tcl
 export PLACE_DENSITY = 0.62
 export PARTITION_SETUP_MARGIN = 15
+
+# clock tree
+export PRE_CTS_TCL = $(PARTITION_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(PARTITION_DIR)/cts_finish.tcl
+export PARTITION_FLOW_SDC = $(PARTITION_DIR)/flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PARTITION_MACRO_EARLY = 40
+export PARTITION_MACRO_REACH = 30
+
+# Repair at SS and FF from the tree on. The earlier stages see none of this, because the make stages give PARTITION_LATE only from the tree on.
+ifeq ($(PARTITION_LATE),1)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
+endif
+
+# global route
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# finish
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,61 @@
+# Partition timing at one corner
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set library $platform/lib/NLDM
+set corner $::env(REPORT_CORNER)
+
+# read one corner's views, register files included
+foreach pattern [list *_LVT_${corner}_nldm_* *_SLVT_${corner}_nldm_*] {
+  foreach path [lsort [glob $library/$pattern]] { read_liberty $path }
+}
+read_liberty $library/fakeregfile_64x64.lib
+
+read_db $::env(REPORT_ODB)
+source $platform/setRC.tcl
+
+# Extract a routed database and estimate one that has no wires yet.
+if {[info exists ::env(REPORT_SPEF)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(REPORT_SPEF)
+  read_spef $::env(REPORT_SPEF)
+}
+
+# Read the constraints with the tree built, so the port budgets count from the mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(REPORT_SDC)
+set_propagated_clock [all_clocks]
+if {![info exists ::env(REPORT_SPEF)]} {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+puts "report: setup and hold at $corner, $::env(REPORT_SDC)"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -fields {fanout cap slew} -digits 1
+report_clock_skew
+
+# clock arrival at the register files and at the bin engine flops
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock]} {
+    puts [format "report: %s/wclk at %.1f ps" $name [get_property [get_pins $name/wclk] arrival_max_rise]]
+  } elseif {[string match SDFH* [[$inst getMaster] getName]] && [regexp {^g_lane\\\[(\d)\\\]\.u_bin_engine/} $name -> lane]} {
+    lappend arrivals($lane) [get_property [get_pins $name/CLK] arrival_max_rise]
+  }
+}
+foreach lane [lsort [array names arrivals]] {
+  set values [lsort -real $arrivals($lane)]
+  puts [format "report: lane %d flops from %.1f to %.1f ps" $lane [lindex $values 0] [lindex $values end]]
+}
+
+# count the hold buffers that repair left
+set hold 0
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} { incr hold }
+}
+puts "report: $hold hold buffers"
