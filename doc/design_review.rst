@@ -51,7 +51,7 @@ The architecture plan was reviewed before design work by reviewers who had no pa
      - The macro's inputs need 50 ps of hold at every corner; an LVT flop's clock-to-output at FF is 26 to 32 ps, so 624 inputs a partition are about 30 ps short.
      - medium
      - macro clock pins on a branch about 40 ps early; ``wmask_in`` tied
-     - hold at FF on the routed partition, with the hold-buffer count (not yet run)
+     - hold at FF on the routed partition, with the hold-buffer count; the first clock-tree pass (run ``partition-07``) did not get the early branch, and hold repair added 3,105 buffers for +9.7 ps at FF on estimated wires
    * - R9
      - 81 per-pattern products at 48 cycles each plus the drain and divisions take 4,313 cycles, over the shortest window.
      - medium
@@ -61,7 +61,7 @@ The architecture plan was reviewed before design work by reviewers who had no pa
      - Multipliers, flops and accumulators needed about 2,800 um2 of the 3,740 um2 strip side (75%), so the placer would spill into the macro channels.
      - medium
      - accumulators and snapshots placed in the band between the channels; fewer multipliers (R7)
-     - local density by region in the floorplan check of the placed partition
+     - local density by region in the floorplan check of the placed partition (run ``partition-06``: west channel 58%, band 45%, east channel 57%, strip side 64%, limit 80%)
    * - R11
      - 1.345 pJ a clock edge on two free-running macro clocks at 1.1 GHz is about 6 mW a macro, three times the 2 mW counted.
      - low

@@ -6,7 +6,7 @@ Tubesnout-NSE is the linear and nonlinear noise separator of one line port of an
 
 The picture is the placed partition of run `partition-06`: the eight register files in four lane columns at the south edge, the bin engines in the two channels facing their pins, the accumulators in the band between the channels, and the error units and multipliers on the strip side under the port edge.
 
-**The design is not signed off.** It has reached a placed partition and a synthesized top; the clock trees, routing, GDS and the full sign-off run at every level are still open (see Status).
+**The design is not signed off.** It has reached a placed partition, a first clock tree and global route of the partition, and a synthesized top; detailed routing, GDS and the full sign-off run at every level are still open (see Status).
 
 ## Targets and results
 
@@ -20,7 +20,9 @@ The picture is the placed partition of run `partition-06`: the eight register fi
 | Top size (estimate) | 15,000 cells | 28,693 synthesized cells | `top-01`, 8ec935e |
 | SLVT share | at most 35% of cells | 2 cells (0.0%) at placement | `partition-06`, 635a1c7 |
 | Partition starting utilization | 52% | 51.9% | `partition-06`, 635a1c7 |
-| Hold at SS and FF, setup at every corner, routing, DRC, LVS, IR drop, power | as the locked limits | not yet run | |
+| Partition after the clock tree, estimated wires | setup and hold met at SS and FF | setup -11.8 ps at SS (one endpoint), hold +4.5 ps at SS and +9.7 ps at FF | `partition-07`, flow files as in b64d18f |
+| Partition detailed route | no violation | stopped at 51 violations (pins beside M5 straps) | `partition-07`, flow files as in b64d18f |
+| Extracted timing, routing checks, DRC, LVS, IR drop, power | as the locked limits | not yet run | |
 
 ## Using the repository
 
@@ -31,7 +33,7 @@ You need the installed tools of the ASAP7 flow machine: OpenROAD-flow-scripts in
 | `make ci` | the test command: model tests, the four-state reset check, `signoff run --only lock,design,bench,mutants` at both levels, the partition flow through placement with the floorplan check, and `signoff run --early` on the placed partition and the synthesized top |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make function` | `signoff run --only lock,design,bench` at both levels |
-| `make partition-synth`, `partition-floorplan`, `partition-place`, `partition-check` | the partition stages, each saving its database under `build/nse_partition/` |
+| `make partition-synth`, `partition-floorplan`, `partition-place`, `partition-check`, `partition-cts`, `partition-route` | the partition stages, each saving its database under `build/nse_partition/` (`partition-final`, the GDS stage, has not been run yet) |
 | `make top-synth` | the top's synthesis with the partitions as black boxes |
 
 Make `build/` a link to a folder under `/var/cache` before a long run. A stage is redone only when the content of its inputs changes.
@@ -56,6 +58,6 @@ Landed: the specification, the RTL of both levels at full size with `LAGS = 2` (
 
 Open:
 
-- Clock trees, scan stitching, routing, GDS, timing views and the full `signoff run` at both levels, then RTL freeze and the overflow ECO.
+- The partition's first clock-tree pass (run `partition-07`) builds two scan chains and a stock tree, but the register files' early clock branch is not there yet, insertion is about 320 ps against the planned 250, and detailed routing stops at 51 violations from north-edge pins beside the M5 straps. The top's tree, routing, GDS, timing views and the full `signoff run` at both levels are not done, nor RTL freeze and the overflow ECO.
 - Both levels are larger than the estimate: the partition by a third at `LAGS = 2`, the top by nearly a factor of two (the drain combiner and fit engine synthesize without ABC).
 - The partition-level mutant draw catches fewer control mutants than the bar; the open survivors are listed in `signoff/pending`.
