@@ -32,6 +32,19 @@ foreach {row y orientation} [list x $south R0 y [expr {$north - $height}] MX] {
   }
 }
 
+# Check that every partition pin is connected, because an abstract of another configuration links with whole buses left open.
+set open {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "nse_partition"} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    if {[$iterm getNet] eq "NULL"} { lappend open "[$inst getName]/[[$iterm getMTerm] getName]" }
+  }
+}
+if {[llength $open]} {
+  utl::error FLW 943 "partitions: [llength $open] partition pins are open, so the abstract does not match the netlist: [join [lrange $open 0 4] {, }]"
+}
+
 # check that every signal pin lies on the strip-facing edge
 set strip_south [expr {round(($south + $height) * $dbu)}]
 set strip_north [expr {round(($north - $height) * $dbu)}]

@@ -82,18 +82,23 @@ puts "pins: $symbols tap symbols a polarization, history $history"
 set checked 0
 for {set column 0} {$column < 4} {incr column} {
   foreach name [lindex $column_bits $column] {
+    set owners 0
     foreach iterm [[$block findNet $name] getITerms] {
       set load [[$iterm getInst] getName]
       if {[regexp {^u_tap_[xy](\d)} $load -> owner]} {
         if {$owner != $column} {
           utl::error FLW 952 "pins: $name belongs to column $column but loads $load"
         }
-        incr checked
+        incr owners
       }
     }
+    if {!$owners} {
+      utl::error FLW 955 "pins: $name loads no tap register"
+    }
+    incr checked
   }
 }
-puts "pins: $checked tap loads match their column"
+puts "pins: $checked tap bits load the tap register of their column"
 
 # tap north on M7, each column's bits above it in index order, with X and Y sharing the column
 set m7_pitch [expr {double([[$tech findLayer M7] getPitch]) / $dbu}]

@@ -6,10 +6,10 @@ set core [$block getCoreArea]
 set utilization $::env(TOP_UTILIZATION)
 
 # Take the strip from the rows between the two partition rows, because the row halo leaves a gap along each partition edge.
-set column [[$block findInst u_part_x0] getBBox]
-set south_edge [$column yMax]
+set west_column [[$block findInst u_part_x0] getBBox]
+set south_edge [$west_column yMax]
 set north_edge [[[$block findInst u_part_y0] getBBox] yMin]
-set centre [expr {([$column xMin] + [$column xMax]) / 2}]
+set centre [expr {([$west_column xMin] + [$west_column xMax]) / 2}]
 set strip_south $north_edge
 set strip_north $south_edge
 foreach row [$block getRows] {
