@@ -17,7 +17,7 @@ The picture is the placed partition of run `partition-06`: the eight register fi
 | Fit inside the shortest window | at most 4,096 cycles | 1,024 cycles (bench figure `fit_cycles`) | bench `workload`, 635a1c7 |
 | Soft-bit bus latency | at most 3 cycles | exactly 3 cycles | bench `softbit`, 635a1c7 |
 | Partition size (estimate) | 25,000 placed cells | 33,599 placed cells at `LAGS = 2` | `partition-06`, 635a1c7 |
-| Top size (estimate) | 15,000 cells | 27,190 synthesized cells at `LAGS = 2` | `top-02`, flow files as in the next commit |
+| Top size (estimate) | 15,000 cells | 27,190 synthesized cells at `LAGS = 2` | `top-02`, flow files as in ac7d48c |
 | SLVT share | at most 35% of cells | 2 cells (0.0%) at placement | `partition-06`, 635a1c7 |
 | Partition starting utilization | 52% | 51.9% | `partition-06`, 635a1c7 |
 | Partition after the clock tree, estimated wires | setup and hold met at SS and FF | setup -11.8 ps at SS (one endpoint), hold +4.5 ps at SS and +9.7 ps at FF | `partition-07`, flow files as in b64d18f |
