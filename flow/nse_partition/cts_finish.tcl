@@ -69,7 +69,7 @@ foreach iterm $::partition_macro_clocks {
   $iterm connect [$chosen getNet]
 }
 
-# report the lead that each register file got
+# report how early each register file clock arrives
 estimate_parasitics -placement
 foreach iterm $::partition_macro_clocks {
   set inst [$iterm getInst]
