@@ -44,3 +44,4 @@ clean:
 
 -include flow/nse_partition.mk
 -include flow/nse_top.mk
+-include checks/checks.mk

@@ -134,12 +134,12 @@ Window done
 Windows
 -------
 
-While ``CONTROL.enable`` is 1, windows of ``WINDOW_LENGTH`` cycles follow each other with no gap. The first window starts in the first cycle in which the core holds enable 1 and the bank clear has finished. The enable and length are read at the start of each window: a write in mid-window applies from the next window, and the current window runs to its end. When enable is written 0, the current window completes and is reported. Because the configuration crosses from ``ring_clk`` to ``clk``, the cycle in which a write takes effect is not defined to the cycle. You can find the window boundaries from ``window_done``: window ``k`` ends 1,024 cycles before its pulse and the next window starts in the cycle after.
+While ``CONTROL.enable`` is 1, windows of ``WINDOW_LENGTH`` cycles follow each other with no gap. The first window starts in the first cycle in which the core holds enable 1 and the bank clear has finished. The enable and length are read at the start of each window: a write in mid-window applies from the next window, and the current window runs to its end. When enable is written 0, the current window completes and is reported, and its bins are drained and cleared as usual, so nothing of it reaches a later window. If enable is written 1 again before that window ends, the windows simply go on. While no window runs, a new length applies to the next window that starts. A ring reset alone loads enable 0 into the core in the same way, so the current window completes and no new one starts. Because the configuration crosses from ``ring_clk`` to ``clk``, the cycle in which a write takes effect is not defined to the cycle. You can find the window boundaries from ``window_done``: window ``k`` ends 1,024 cycles before its pulse and the next window starts in the cycle after.
 
 Register ring
 -------------
 
-The ring carries bytes on ``ring_clk``. A frame is six bytes on six consecutive cycles with ``ring_in_valid`` high; any number of idle cycles may lie between frames.
+The ring carries bytes on ``ring_clk``. A frame is six bytes on six consecutive cycles with ``ring_in_valid`` high, and any number of idle cycles, none included, may lie between frames. A node takes the first valid byte after an idle cycle as a header, and in a run of valid bytes without an idle cycle every sixth byte from there on.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +288,7 @@ Partition registers
      - ``PART_STATUS``
      - RO
      - 0
-     - bit 0 ``init_done``, set when the bank clear after a core reset has finished; bits 7:4 lane overflow flags, reserved and read as 0 in this revision
+     - bit 0 ``init_done``, set when the bank clear after a core reset has finished; bits 7:4 lane overflow flags, reserved and read as 0 in the base revision; in the saturating revision they are sticky and cleared by writing 1 (specification, Saturating revision)
 
 Every other address of a partition is unused, as for the top. ``PART_STATUS`` is copied from the core when the bank clear ends, at each window end and once after either reset ends.
 

@@ -114,6 +114,13 @@ The bank that was accumulating is drained by the top through the drain port. For
 
 After a core reset both banks of every lane are written to zero over 64 cycles, and tap data is ignored until that clear has finished (`Reset`_).
 
+Saturating revision
+-------------------
+
+The base revision lets a lane's 16-bit count wrap, as current module firmware expects. The saturating revision is a functional ECO of the routed partition, beside the macros, with at most 300 cells added or moved. In it, when the write of a lane's count would pass 65,535, that lane's write enable is held off for the rest of the window, so its bins keep the sums and counts they had, and the lane's overflow flag (``PART_STATUS`` bit ``4 + lane``) is set. The hold-off ends with the bank swap at the window end.
+
+Each overflow flag is sticky. It stays set until a ring write of 1 to its bit or a core reset, and a ring reset alone leaves it. A write of 0 to a bit leaves that flag as it is. When a new overflow and a clear of the same flag fall in one ``clk`` cycle, the flag stays set. The clear crosses from ``ring_clk`` to ``clk`` inside the partition with a toggle handshake, and the flags reach the ring in the existing status copy, so a cleared flag reads 0 from the first copy after the clear. Both crossings count in the 300-cell budget. The top is not changed, and ``N`` still comes from the tap cycles (`Results`_).
+
 Partition pipeline
 ------------------
 
@@ -137,6 +144,8 @@ Partition pipeline
 
 The valid and window-end pipelines are never clock gated. The other stage registers sit behind clock gates that are enabled by the valid bit that has reached them, so the datapath is stopped in cycles without a symbol.
 
+The lag accumulators' clock gate is also enabled by the window-end marker and during the core reset, and the snapshot's gate by the window-end marker alone. A window that ends in a cycle without a symbol therefore still restarts the sums and copies them, and a reset clears the accumulators while ``tap_valid`` is low. The same rule holds for every clock gate in front of flops with a synchronous reset: its enable includes the reset.
+
 Window controller
 -----------------
 
@@ -151,6 +160,8 @@ At the end of each window the top drains the 32 lanes and the eight partitions' 
 * ``D = Nb A2 - A1^2`` and ``Na = A2 S0 - A1 S1``
 * ``R[k]`` and ``T[k]``, the sums over the eight partitions of ``RR[k]`` and ``TT[k]``
 * ``N``, the window's symbol count: 32 for each cycle with ``tap_valid`` high
+
+The window controller counts ``N`` from the tap cycles that it accepts, never from the bin counts, because the lag sums cover every symbol while a count can wrap (and, in the saturating revision, stop). A wrapped or saturated count therefore changes only the ASE fit, through ``C(p)`` and ``S(p)``.
 
 The ASE floor is the intercept ``a`` of the weighted least-squares line ``m(p) = a + b E(p)`` through the per-pattern mean squared error ``m(p) = S(p) / C(p)``, weighted by ``C(p)``, which is ``Na / D``. The NLI is the intercept at lag 0 of the least-squares line through ``R[1]`` to ``R[LAGS]`` (and ``T``), divided by ``N``. With the lags at 1 to ``LAGS`` the intercept has fixed coefficients:
 
