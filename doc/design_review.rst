@@ -90,3 +90,43 @@ Later changes
      - low
      - the partition has no ``test_mode`` port
      - sign-off structure check
+
+Second review
+-------------
+
+A second reading of the plan against the requirements worked five more cases through it. Each held for the plan as it then stood, which left the behaviour open. The specification now settles each one, and the table gives the test that shows it on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A ring reset that ends in mid-frame, with frames sent back to back, lets the nodes take a data byte as a header, so every later frame is read two bytes out of place and a wrong register can be written.
+     - high
+     - after a ring reset a node drops bytes until it sees an idle cycle, and a frame starts at the first valid byte after an idle cycle (already so in the RTL; now stated in the interface)
+     - bench run ``ring_reset``, first phase
+   * - S2
+     - A window that ends in a cycle without a symbol reaches the gated lag accumulators with their clock stopped, so the restart is lost and the next window reports two windows of lag sums. A reset with ``tap_valid`` low has the same effect.
+     - high
+     - the accumulators' clock gate opens on the window-end marker and in reset, the snapshot's on the marker (already so in the RTL; now stated in the specification)
+     - bench runs ``gaps`` and ``core_reset`` (third reset)
+   * - S3
+     - If ``N`` were the sum of the bin counts, a wrapped or saturated count would make both NLI results and both total powers read 20 to 33% high.
+     - medium
+     - ``N`` is 32 times the tap cycles that the window controller accepts; the bin counts serve the ASE fit only (already so in the RTL; now stated)
+     - bench run ``long`` (second window, counts wrap) and the model test of wrapped counts
+   * - S4
+     - A change of the enable or the length in mid-window, or a ring reset alone, had three readings each.
+     - medium
+     - the enable and length are read at each window start, a disabled window completes and is reported, and while no window runs a change applies at the next start
+     - bench runs ``ring`` (first two phases) and ``ring_reset``
+   * - S5
+     - Nothing said when a sticky overflow flag of the saturating revision is cleared, and a clear by the ring would need a crossing that the base revision lacks.
+     - medium
+     - flags stay set until a ring write of 1 or a core reset, a new overflow wins over a simultaneous clear, and both crossings count in the change's 300 cells
+     - not built yet: test plan case for the saturating revision

@@ -102,8 +102,10 @@ def core_reset(run):
     second = Phase(stream(seed_of(run, 1, 0)), W, AFTER_RESET,
                    [(stream(seed_of(run, 1, 2)), W), (stream(seed_of(run, 1, 3)), 4352),
                     (stream(seed_of(run, 1, 4)), 4352)])
+    # window 2 of the third phase is cut by a reset held while tap_valid is low, so it is never reported
     third = Phase(stream(seed_of(run, 2, 0)), 4352, AFTER_RESET, [(stream(seed_of(run, 2, 2)), 4352)])
-    return [first, second, third]
+    fourth = Phase(stream(seed_of(run, 3, 0)), 4352, AFTER_RESET)
+    return [first, second, third, fourth]
 
 
 def ring_reset(run):
@@ -132,9 +134,18 @@ def reset_min(run):
 
 def long(run):
     # one invalid cycle makes SYMBOL_COUNT 0x7fffe0, so every count bit above bit 4 is set
-    windows = [(stream(seed_of(run, 0, 2), nli=0, gaps=[(131072, 131072)]), model.WINDOW_MAX),
-               (stream(seed_of(run, 0, 3), rings=model.RINGS_DOMINANT, nli=0), model.WINDOW_MAX)]
+    windows = [(stream(seed_of(run, 0, 2), rings=model.RINGS_DOMINANT, nli=0, gaps=[(131072, 131072)]),
+                model.WINDOW_MAX)]
     return [Phase(stream(seed_of(run, 0, 0)), W, AFTER_WRITE, windows)]
+
+
+def check_wrap(window):
+    """The long window must wrap a count, or its results cannot tell N from Nb."""
+    wrapped = [lane for lane in range(model.LANES) if max(window.counts[lane]) >= model.COUNT_MODULO]
+    results = window.results()
+    if not wrapped or results["debug"]["Nb"] == results["SYMBOL_COUNT"]:
+        raise SystemExit("gen_cases: the long window wraps no count")
+    return wrapped
 
 
 def empty(run):
@@ -171,7 +182,12 @@ def softbit(run):
 
 def ring(run):
     windows = [(stream(seed_of(run, 0, 2)), W), (stream(seed_of(run, 0, 3)), 5000)]
-    return [Phase(stream(seed_of(run, 0, 0)), W, AFTER_WRITE, windows)]
+    # enable off and on in window 2, a new length in window 3, enable off in window 4
+    toggled = [(stream(seed_of(run, 1, 2)), W), (stream(seed_of(run, 1, 3)), W),
+               (stream(seed_of(run, 1, 4)), 4608)]
+    return [Phase(stream(seed_of(run, 0, 0)), W, AFTER_WRITE, windows),
+            Phase(stream(seed_of(run, 1, 0)), W, AFTER_WRITE, toggled),
+            Phase(stream(seed_of(run, 2, 0)), 4352, AFTER_WRITE)]
 
 
 def collide(run):
@@ -214,7 +230,10 @@ def build(function, run, lags):
                                                     result_fields(table[(offset, index)])))
         for k, (params, length) in enumerate(phase.windows, start=2):
             write_stream(lines, streams, params)
-            results = model.window_of_stream(lags, params, length).results()
+            window = model.window_of_stream(lags, params, length)
+            if function is long:
+                print("long: counts wrap in lanes %s" % check_wrap(window), flush=True)
+            results = window.results()
             lines.append("window %d %d %d %d %s" % (phase_index, k, streams, length,
                                                     result_fields(results)))
             streams += 1

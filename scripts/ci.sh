@@ -35,9 +35,11 @@ verdict() {
 
 step model-test python3 -m pytest -q tests
 step function-partition verdict build/ci/function-partition.verdict \
-  signoff run signoff/nse_partition.toml -j 8 --only lock,design,bench,mutants --out build/signoff/ci-function-nse_partition
+  signoff run signoff/nse_partition.toml -j 8 --only lock,design,bench,mutants,coverage \
+  --out build/signoff/ci-function-nse_partition
 step function-top verdict build/ci/function-top.verdict \
-  signoff run signoff/nse_top.toml -j 8 --only lock,design,bench,mutants --out build/signoff/ci-function-nse_top
+  signoff run signoff/nse_top.toml -j 8 --only lock,design,bench,mutants,coverage \
+  --out build/signoff/ci-function-nse_top
 step partition-place make partition-place
 step floorplan-check make partition-check
 step early-partition verdict build/ci/early-partition.verdict \

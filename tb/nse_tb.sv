@@ -455,6 +455,7 @@ module nse_tb;
   // window_done expectations
   longint done_expect [$];
   int done_window [$];
+  int done_phase [$];
   longint done_free_until = -1;
   longint judge_core_from = NEVER;
   int core_window_count = 0;
@@ -484,6 +485,9 @@ module nse_tb;
   logic [SOFTBIT_BITS-1:0] softbit_data_log [8];
   int softbit_threshold = 192;
 
+  // tap_valid forced low, whatever the stream draws
+  bit tap_hold_low = 1'b0;
+
   // workload figures
   bit report_figures = 1'b0;
 
@@ -494,11 +498,12 @@ module nse_tb;
   function automatic void push_done(int k, longint at);
     done_expect.push_back(at);
     done_window.push_back(k);
+    done_phase.push_back(phase);
   endfunction
 
-  function automatic void queue_check(int k, longint at);
+  function automatic void queue_check(int p, int k, longint at);
     core_window_count++;
-    check_phase.push_back(phase);
+    check_phase.push_back(p);
     check_window.push_back(k);
     check_count_expected.push_back(core_window_count);
     check_time.push_back($realtime);
@@ -529,7 +534,7 @@ module nse_tb;
     current_window = 1;
     next_start = last + length + 1;
     sync_state = SYNC_LOCKED;
-    queue_check(0, at);
+    queue_check(phase, 0, at);
   endfunction
 
   // window_done checks at one edge
@@ -537,16 +542,17 @@ module nse_tb;
     if (at < judge_core_from)
       return;
     if (done_expect.size() > 0 && done_expect[0] < at) begin
-      fail($sformatf("window_done missing for window %0d of phase %0d (due in cycle %0d)", done_window[0], phase,
-                     done_expect[0]));
+      fail($sformatf("window_done missing for window %0d of phase %0d (due in cycle %0d)", done_window[0],
+                     done_phase[0], done_expect[0]));
       void'(done_expect.pop_front());
       void'(done_window.pop_front());
+      void'(done_phase.pop_front());
     end
     if (done !== 1'b1)
       return;
     if (done_expect.size() > 0 && done_expect[0] == at) begin
       void'(done_expect.pop_front());
-      queue_check(done_window.pop_front(), at);
+      queue_check(done_phase.pop_front(), done_window.pop_front(), at);
     end else if (sync_state == SYNC_WAIT) begin
       lock_phase(at);
     end else if (at > done_free_until) begin
@@ -636,8 +642,6 @@ module nse_tb;
       engine_mode = ENGINE_LEADIN;
       current_window = 0;
       next_start = NEVER;
-      done_expect.delete();
-      done_window.delete();
       for (int k = 0; k < MAX_WINDOWS; k++)
         window_checked[phase][k] = 1'b0;
     end
@@ -663,6 +667,8 @@ module nse_tb;
         valid = engine_mode == ENGINE_JUNK;
       end
     endcase
+    if (tap_hold_low)
+      valid = 1'b0;
     tap_valid <= valid;
     tap_data <= word;
     valid_total += int'(valid);
@@ -694,6 +700,7 @@ module nse_tb;
   bit frame_anchor [FRAMES];
   longint frame_start [FRAMES];
   longint frame_last [FRAMES];
+  longint frame_last_clk [FRAMES];
   realtime frame_last_time [FRAMES];
   int frame_next = 0;
   int send_queue [$];
@@ -703,6 +710,7 @@ module nse_tb;
   int log_frame [RING_LOG];
   int log_byte [RING_LOG];
   longint ring_ok_from = NEVER;
+  bit ring_need_idle = 1'b1;
   longint ring_judge_from = NEVER;
   longint ring_dontcare_until = -1;
   bit ring_locked = 1'b0;
@@ -720,11 +728,16 @@ module nse_tb;
     slot = int'(ring_cycle % RING_LOG);
     log_forward[slot] = 1'b0;
     log_frame[slot] = -1;
+
+    // After a ring reset a node drops bytes until it sees an idle cycle once
+    // it is surely out of reset, so a frame in a back-to-back run is dropped.
+    if (!ring_in_valid && ring_cycle + 1 >= ring_ok_from)
+      ring_need_idle = 1'b0;
     if (ring_in_valid && drive_frame >= 0) begin
       id = drive_frame;
       if (drive_byte == 0) begin
         frame_start[id] = ring_cycle;
-        frame_forward[id] = ring_cycle >= ring_ok_from && !frame_lost[id];
+        frame_forward[id] = ring_cycle >= ring_ok_from && !ring_need_idle && !frame_lost[id];
       end
       log_forward[slot] = frame_forward[id] && !frame_lost[id];
       log_frame[slot] = id;
@@ -732,6 +745,7 @@ module nse_tb;
       if (drive_byte == frame_length[id] - 1) begin
         frame_sampled[id] = 1'b1;
         frame_last[id] = ring_cycle;
+        frame_last_clk[id] = cycle;
         frame_last_time[id] = $realtime;
         if (frame_anchor[id])
           anchor_request = 1'b1;
@@ -933,6 +947,7 @@ module nse_tb;
     done_free_until = cycle + 9;
     done_expect.delete();
     done_window.delete();
+    done_phase.delete();
     sync_state = SYNC_NONE;
     engine_mode = ENGINE_JUNK;
     next_start = NEVER;
@@ -944,6 +959,7 @@ module nse_tb;
     ring_rise = NEVER;
     ring_ok_from = NEVER;
     ring_dontcare_until = ring_cycle + 8;
+    ring_need_idle = 1'b1;
     for (int e = 0; e < RING_LOG; e++)
       log_forward[e] = 1'b0;
     for (int id = 0; id < FRAMES; id++)
@@ -1347,6 +1363,8 @@ module nse_tb;
     end
     for (int r = 0; r < RESULTS; r++)
       last_results[r] = 0;
+    tap_hold_low = 1'b0;
+    ring_need_idle = 1'b1;
   endfunction
 
   // ---------------------------------------------------------------------------

@@ -22,20 +22,22 @@
     run_windows(5);
   endtask
 
+  // Window 2 puts two X lanes on one bin in most cycles, so their counts
+  // pass 65,535 and wrap while N still counts every accepted tap cycle.
   task automatic run_long();
-    cycle_limit = 700000;
+    cycle_limit = 290000;
     power_on(50.0);
     enable_phase(0, WINDOW_MIN);
     wait_lock(0);
-    note("windows 2 and 3 at the longest length");
+    note("window 2 at the longest length, with wrapping bin counts");
     reg_write(0, REG_WINDOW_LENGTH, WINDOW_MAX);
-    stop_after(0, 3);
-    wait_window(0, 3);
+    stop_after(0, 2);
+    wait_window(0, 2);
   endtask
 
   // core reset alone, after an even and then an odd number of configuration writes
   task automatic run_core_reset();
-    cycle_limit = 130000;
+    cycle_limit = 150000;
     power_on(50.0);
     enable_phase(0, WINDOW_MIN);
     wait_window(0, 2);
@@ -72,8 +74,23 @@
     check_reg(0, REG_WINDOW_LENGTH, 4352);
     wait_until_cycle(core_rise + 200);
     check_results_cleared();
-    stop_after(2, 2);
-    wait_window(2, 2);
+
+    // Hold tap_valid low from mid-window through the reset, so that the lag
+    // sums of window 2 are cleared by the reset alone and not by a symbol.
+    wait_window(2, 1);
+    wait_until_cycle(win_start[2][2] + 1800);
+    wait_checker_idle();
+    note("core reset held while tap_valid is low");
+    tap_hold_low = 1'b1;
+    wait_cycles(20);
+    core_reset_begin();
+    wait_cycles(40);
+    core_reset_end(3);
+    tap_hold_low = 1'b0;
+    wait_until_cycle(core_rise + 200);
+    check_results_cleared();
+    stop_after(3, 1);
+    wait_window(3, 1);
   endtask
 
   // ring reset alone in mid-window: the window completes and no other starts
@@ -129,9 +146,91 @@
     expect_quiet(WINDOW_MIN + FIT_LATENCY + 300);
   endtask
 
+  localparam int TRAIN = 10;
+
+  // Ring reset pulsed in a run of back-to-back frames, with its end placed
+  // shift bytes further on in each call, so that over six calls the nodes
+  // leave reset on every byte of a frame. The bytes repeat a write header and
+  // the CONTROL and WINDOW_LENGTH addresses, so a misaligned frame would
+  // write one of them.
+  task automatic ring_reset_in_train(int shift);
+    int train [TRAIN];
+    int after [5];
+    int length;
+    longint first_byte;
+    longint rise_at;
+    bit returned;
+    logic [31:0] value;
+    length = WINDOW_MIN + 256 * (shift + 1);
+    note($sformatf("ring reset in back-to-back frames, ending near byte %0d", 12 + shift));
+    ring_lock();
+
+    // queue the first half of the train
+    @(negedge ring_clk);
+    first_byte = ring_cycle + 2;
+    for (int f = 0; f < TRAIN / 2; f++)
+      send_train_frame(f, 0, train[f]);
+
+    // pulse the reset for five ring cycles
+    rise_at = first_byte + 12 + shift;
+    while (ring_cycle < rise_at - 6)
+      @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    on_ring_fall();
+    while (ring_cycle < rise_at - 1)
+      @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    on_ring_rise();
+
+    // The second half follows with no idle cycle, then one idle cycle and
+    // back-to-back frames that must be taken: reads of both registers that
+    // the train writes, a write and two reads.
+    for (int f = TRAIN / 2; f < TRAIN; f++)
+      send_train_frame(f, f == TRAIN - 1 ? 1 : 0, train[f]);
+    ring_send({4'b0000, 4'd0}, REG_WINDOW_LENGTH, 32'h0, 6, 0, 1'b0, after[0]);
+    ring_send({4'b0000, 4'd0}, REG_CONTROL, 32'h0, 6, 0, 1'b0, after[1]);
+    ring_send({4'b0001, 4'd0}, REG_WINDOW_LENGTH, length, 6, 0, 1'b0, after[2]);
+    ring_send({4'b0000, 4'd0}, REG_WINDOW_LENGTH, 32'h0, 6, 0, 1'b0, after[3]);
+    ring_send({4'b0000, 4'd0}, REG_ID, 32'h0, 6, 1, 1'b0, after[4]);
+    foreach (train[f]) begin
+      ring_wait(train[f], returned);
+      if (returned)
+        fail($sformatf("frame %0d of a back-to-back run cut by a ring reset came back", f));
+    end
+    foreach (after[f])
+      ring_wait(after[f], returned);
+    ring_unlock();
+    ring_length = length;
+    cfg_length = length;
+
+    // no cut byte wrote a register, and frames after the idle cycle are taken
+    ring_check(after[0], value);
+    expect_value("WINDOW_LENGTH after a ring reset in back-to-back frames", value, WINDOW_MIN);
+    ring_check(after[1], value);
+    expect_value("CONTROL after a ring reset in back-to-back frames", value, 0);
+    ring_check(after[2], value);
+    ring_check(after[3], value);
+    expect_value("WINDOW_LENGTH read back-to-back after its write", value, length);
+    ring_check(after[4], value);
+    expect_value("ID read back-to-back after a ring reset", value, BLOCK_ID);
+    check_reg(0, REG_WINDOW_LENGTH, length);
+  endtask
+
+  // one frame of the train, a CONTROL write with enable set or a length write
+  task automatic send_train_frame(input int index, input int idle_after, output int id);
+    if (index % 2 == 0)
+      ring_send(8'h10, REG_WINDOW_LENGTH, 32'h0210_0210, 6, idle_after, 1'b0, id);
+    else
+      ring_send(8'h10, REG_CONTROL, 32'h0301_1003, 6, idle_after, 1'b0, id);
+  endtask
+
   task automatic run_ring_reset();
     cycle_limit = 120000;
     power_on(50.0);
+    for (int shift = 0; shift < 6; shift++)
+      ring_reset_in_train(shift);
+    wait_cycles(200);
+    check_partitions(1);
     note("ring reset after two configuration writes");
     enable_phase(0, WINDOW_MIN);
     ring_reset_in_window(0);
@@ -290,7 +389,7 @@
     int lengths [14];
     int written [14];
     int addresses [6];
-    cycle_limit = 60000;
+    cycle_limit = 95000;
 
     // reset values while the core is still in reset
     power_on(50.0, 1'b1);
@@ -408,6 +507,66 @@
     check_reg(0, REG_WINDOW_LENGTH, 5000);
     check_partitions(1);
     expect_quiet(WINDOW_MIN + FIT_LATENCY);
+    enable_in_window();
+  endtask
+
+  // enable cleared and set again in one window, a new length in the next,
+  // and enable cleared in a third with a new length and enable after its end
+  task automatic enable_in_window();
+    int ids [2];
+    bit returned;
+    logic [31:0] value;
+    longint last_cycle;
+    note("enable cleared and set again in mid-window");
+    enable_phase(1, WINDOW_MIN);
+    while (!(phase == 1 && sync_state == SYNC_LOCKED && current_window >= 2))
+      @(negedge clk);
+    wait_until_cycle(win_start[1][2] + 1700);
+    reg_write(0, REG_CONTROL, 0);
+    wait_until_cycle(win_start[1][2] + 2400);
+    reg_write(0, REG_CONTROL, 1);
+
+    note("new length in mid-window");
+    while (current_window < 3)
+      @(negedge clk);
+    wait_until_cycle(win_start[1][3] + 1700);
+    reg_write(0, REG_WINDOW_LENGTH, window_length[1][4]);
+
+    note("enable cleared in mid-window");
+    while (current_window < 4)
+      @(negedge clk);
+    wait_until_cycle(win_start[1][4] + 1700);
+    reg_write(0, REG_CONTROL, 0);
+
+    // The length write lands a few cycles after window 4 ends and the enable
+    // follows with no idle cycle, so the next window starts before the
+    // results of window 4 are written.
+    last_cycle = win_end[1][4];
+    wait_until_cycle(last_cycle - 200);
+    ring_lock();
+    while (cycle < last_cycle - 32)
+      @(negedge ring_clk);
+    requested_phase = 2;
+    ring_send({4'b0001, 4'd0}, REG_WINDOW_LENGTH, leadin_length[2], 6, 0, 1'b0, ids[0]);
+    ring_send({4'b0001, 4'd0}, REG_CONTROL, 1, 6, 1, 1'b1, ids[1]);
+    ring_wait(ids[0], returned);
+    ring_wait(ids[1], returned);
+    ring_unlock();
+    if (frame_last_clk[ids[0]] <= last_cycle)
+      fail($sformatf("bench: the length write landed in cycle %0d, before window 4 ended in %0d",
+                     frame_last_clk[ids[0]], last_cycle));
+    note($sformatf("length and enable written %0d and %0d cycles after window 4 ended",
+                   frame_last_clk[ids[0]] - last_cycle, frame_last_clk[ids[1]] - last_cycle));
+    ring_check(ids[0], value);
+    ring_check(ids[1], value);
+    ring_length = leadin_length[2];
+    ring_enable = 1'b1;
+    cfg_length = ring_length;
+    cfg_enable = 1'b1;
+    stop_after(2, 1);
+    wait_window(2, 1);
+    drain_checks();
+    check_reg(0, REG_WINDOW_LENGTH, leadin_length[2]);
   endtask
 
   // ring reads while a window's results are written

@@ -118,6 +118,24 @@ def test_count_wraps_at_sixteen_bits():
     assert total[0x2A] == 12345
 
 
+def test_wrapped_counts_change_only_the_ase_fit():
+    # the same word in 65,537 valid cycles: every count passes 65,535 and wraps to 1
+    window = model.window_of_stream(LAGS, gen_cases.stream(14), 1)
+    once = window.results()
+    repeats = model.COUNT_MODULO + 1
+    window.counts = [[count * repeats for count in lane] for lane in window.counts]
+    window.sums = [[total * repeats for total in lane] for lane in window.sums]
+    window.amplitude = [value * repeats for value in window.amplitude]
+    window.phase = [value * repeats for value in window.phase]
+    window.valid_cycles *= repeats
+    wrapped = window.results()
+    assert wrapped["SYMBOL_COUNT"] == 32 * repeats
+    assert wrapped["debug"]["Nb"] == once["debug"]["Nb"] == 32
+    for name in ("NLI_AMPLITUDE", "NLI_PHASE", "POWER_AMPLITUDE", "POWER_PHASE"):
+        assert wrapped[name] == once[name]
+    assert wrapped["ASE_FLOOR"] != once["ASE_FLOOR"]
+
+
 def test_lag_sums_use_the_history_fields():
     history = model.history_for(LAGS)
     quiet = model.pack_symbol(32, 32, 0b1010)
