@@ -17,9 +17,9 @@ source [file join [file dirname [info script]] nse_partition.common.sdc]
 # scan ports
 set_input_delay {*}[at_mean_arrival clk] -max $clk_budget [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival clk] -min 20 [get_ports {scan_in[*]}]
-set_output_delay {*}[at_mean_arrival clk] -max $clk_budget [get_ports {scan_out[*]}]
-set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_out[*]}]
+# Each chain ends on ring_clk flops behind its lockup latch, so scan_out is timed against ring_clk.
+set_output_delay {*}[at_mean_arrival ring_clk] -max $ring_budget [get_ports {scan_out[*]}]
+set_output_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports {scan_out[*]}]
 
-# Cut setup on the scan ports in mission mode. With scan_en low no flop takes SI and the top reads no scan_out, so only their hold matters here. Shift mode times them at speed.
-set_false_path -setup -from [get_ports {scan_in[*]}]
+# Cut setup to scan_out in mission mode, because the top reads no scan_out there and only its hold matters. Shift mode times it at the tester rate.
 set_false_path -setup -to [get_ports {scan_out[*]}]

@@ -17,5 +17,6 @@ source [file join [file dirname [info script]] nse_partition.common.sdc]
 # scan ports, 4.0 ns on each side at the tester rate
 set_input_delay {*}[at_mean_arrival clk] -max 4000 [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival clk] -min 20 [get_ports {scan_in[*]}]
-set_output_delay {*}[at_mean_arrival clk] -max 4000 [get_ports {scan_out[*]}]
-set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_out[*]}]
+# Each chain ends on ring_clk flops behind its lockup latch, so scan_out is timed against ring_clk.
+set_output_delay {*}[at_mean_arrival ring_clk] -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports {scan_out[*]}]

@@ -26,7 +26,9 @@ PARTITION_PLACE_INPUTS := build/nse_partition/floorplan.hash \
 PARTITION_CTS_INPUTS := build/nse_partition/place.hash constraints/nse_partition.common.sdc \
   $(addprefix flow/nse_partition/, flow.sdc cts_prepare.tcl scan_stitch.tcl cts_finish.tcl)
 PARTITION_ROUTE_INPUTS := build/nse_partition/cts.hash
-PARTITION_FINAL_INPUTS := build/nse_partition/route.hash
+PARTITION_ECO_INPUTS := build/nse_partition/route.hash constraints/nse_partition.common.sdc \
+  flow/nse_partition/flow.sdc flow/nse_partition/eco.tcl flow/nse_partition/eco_apply.tcl
+PARTITION_FINAL_INPUTS := build/nse_partition/eco.hash
 
 # Rewrite a stamp only when the hash of its inputs and settings changes, so a touched but unchanged file redoes nothing.
 # A stage reads config.mk only down to the heading of the next stage, so later settings leave earlier stages alone.
@@ -50,13 +52,14 @@ define partition_stage
 endef
 
 .PHONY: partition-synth partition-floorplan partition-place partition-check partition-report partition-clean FORCE
-.PHONY: partition-cts partition-route partition-final partition-timing
+.PHONY: partition-cts partition-route partition-eco partition-final partition-timing partition-views partition-picture partition-signoff
 
 partition-synth: $(PARTITION_BUILD)/synth.v
 partition-floorplan: $(PARTITION_BUILD)/floorplan.odb
 partition-place: $(PARTITION_BUILD)/placed.odb
 partition-cts: $(PARTITION_BUILD)/cts.odb
 partition-route: $(PARTITION_BUILD)/routed.odb
+partition-eco: $(PARTITION_BUILD)/eco.odb
 partition-final: $(PARTITION_BUILD)/final.odb
 
 $(PARTITION_BUILD)/synth.hash: FORCE
@@ -74,7 +77,10 @@ $(PARTITION_BUILD)/cts.hash: $(PARTITION_BUILD)/placed.odb FORCE
 $(PARTITION_BUILD)/route.hash: $(PARTITION_BUILD)/cts.odb FORCE
 	$(call partition_stamp,$@,$(PARTITION_ROUTE_INPUTS),$(PARTITION_DONT_USE),finish)
 
-$(PARTITION_BUILD)/final.hash: $(PARTITION_BUILD)/routed.odb FORCE
+$(PARTITION_BUILD)/eco.hash: $(PARTITION_BUILD)/routed.odb FORCE
+	$(call partition_stamp,$@,$(PARTITION_ECO_INPUTS),$(PARTITION_DONT_USE),finish)
+
+$(PARTITION_BUILD)/final.hash: $(PARTITION_BUILD)/eco.odb FORCE
 	$(call partition_stamp,$@,$(PARTITION_FINAL_INPUTS),$(PARTITION_DONT_USE),end of settings)
 
 # synthesis
@@ -122,11 +128,26 @@ $(PARTITION_BUILD)/routed.odb: $(PARTITION_BUILD)/route.hash
 	  cp $(PARTITION_RESULTS)/5_route.odb $@ && \
 	  cp $(PARTITION_RESULTS)/5_route.sdc $(PARTITION_BUILD)/routed.sdc)
 
+# Swap the LVT drivers of nets over their slew limit for SLVT, chosen with extracted parasitics and applied to the routed database in a second session.
+# The footprints match, so no wire changes.
+$(PARTITION_BUILD)/eco.odb: $(PARTITION_BUILD)/eco.hash
+	$(call partition_stage,$<,slew swaps, \
+	  mkdir -p $(PARTITION_BUILD)/eco && cd $(PARTITION_ROOT) && \
+	  ECO_ODB=$(PARTITION_BUILD)/routed.odb ECO_SCRATCH=$(PARTITION_BUILD)/eco \
+	  ECO_SDC=flow/nse_partition/flow.sdc PARTITION_SDC_DIR=constraints ECO_DONT_USE='$(PARTITION_DONT_USE)' \
+	  openroad -no_init -no_splash -exit -threads $(PARTITION_CORES) flow/nse_partition/eco.tcl \
+	    > $(PARTITION_BUILD)/eco/eco.log 2>&1 && \
+	  grep -E '^eco:|^worst slack|VIOLATED' $(PARTITION_BUILD)/eco/eco.log && \
+	  ECO_ODB=$(PARTITION_BUILD)/routed.odb ECO_SWAPS=$(PARTITION_BUILD)/eco/swaps.txt ECO_OUT=$@ \
+	  openroad -no_init -no_splash -exit flow/nse_partition/eco_apply.tcl > $(PARTITION_BUILD)/eco/apply.log 2>&1 && \
+	  grep -E '^eco:|ANT-000' $(PARTITION_BUILD)/eco/apply.log && \
+	  cp $(PARTITION_BUILD)/routed.sdc $(PARTITION_BUILD)/eco.sdc)
+
 # final report, netlist and GDS
 $(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/final.hash
 	$(call partition_stage,$<,finish, \
-	  cp $(PARTITION_BUILD)/routed.odb $(PARTITION_RESULTS)/5_route.odb && \
-	  cp $(PARTITION_BUILD)/routed.sdc $(PARTITION_RESULTS)/5_route.sdc && \
+	  cp $(PARTITION_BUILD)/eco.odb $(PARTITION_RESULTS)/5_route.odb && \
+	  cp $(PARTITION_BUILD)/eco.sdc $(PARTITION_RESULTS)/5_route.sdc && \
 	  $(PARTITION_LATE_ORFS) do-finish && \
 	  $(PARTITION_LATE_ORFS) do-gds && \
 	  cp $(PARTITION_RESULTS)/6_final.odb $@ && \
@@ -149,18 +170,47 @@ partition-report: $(PARTITION_BUILD)/placed.odb
 	  openroad -no_init -no_splash -exit flow/nse_partition/picture.tcl > /dev/null
 	$(PARTITION_PYTHON) $(PARTITION_ROOT)/flow/nse_partition/picture.py $(PARTITION_BUILD)/picture.boxes $(PARTITION_BUILD)/placed.png
 
-# setup and hold at SS and FF, one session a corner, on the clock tree database unless told otherwise
+# setup and hold at SS, TT and FF in both modes, one session a corner and mode, on the clock tree database unless told otherwise
 PARTITION_TIMING_ODB ?= $(PARTITION_BUILD)/cts.odb
+PARTITION_CORNERS := SS TT FF
 partition-timing:
-	for corner in SS FF; do \
-	  echo "partition: timing at $$corner on $(notdir $(PARTITION_TIMING_ODB))"; \
-	  cd $(PARTITION_ROOT) && REPORT_CORNER=$$corner REPORT_ODB=$(PARTITION_TIMING_ODB) \
-	    REPORT_SDC=constraints/nse_partition.func.sdc \
-	    $(if $(filter %cts.odb,$(PARTITION_TIMING_ODB)),,REPORT_SPEF=$(PARTITION_BUILD)/timing_$$corner.spef) \
-	    openroad -no_init -no_splash -exit flow/nse_partition/corner_report.tcl \
-	    > $(PARTITION_BUILD)/timing_$$corner.txt 2>&1 || exit 1; \
-	  grep -E '^report:|^worst slack|^tns' $(PARTITION_BUILD)/timing_$$corner.txt; \
+	for corner in $(PARTITION_CORNERS); do \
+	  for mode in func shift; do \
+	    echo "partition: timing at $$corner in $$mode on $(notdir $(PARTITION_TIMING_ODB))"; \
+	    cd $(PARTITION_ROOT) && REPORT_CORNER=$$corner REPORT_ODB=$(PARTITION_TIMING_ODB) \
+	      REPORT_SDC=constraints/nse_partition.$$mode.sdc \
+	      $(if $(filter %cts.odb,$(PARTITION_TIMING_ODB)),,REPORT_SPEF=$(PARTITION_BUILD)/timing_$$corner.spef \
+	        REPORT_EXTRACT=$$([ $$mode = func ] && echo 1 || echo 0)) \
+	      openroad -no_init -no_splash -exit -threads $(PARTITION_CORES) flow/nse_partition/corner_report.tcl \
+	      > $(PARTITION_BUILD)/timing_$${corner}_$$mode.txt 2>&1 || exit 1; \
+	    grep -E '^report:|^worst slack|^tns' $(PARTITION_BUILD)/timing_$${corner}_$$mode.txt; \
+	  done; \
 	done
+
+# Liberty views at SS, TT and FF, each written in a session with that corner alone, and the abstract for the top
+PARTITION_VIEWS := $(PARTITION_BUILD)/views
+partition-views: $(PARTITION_BUILD)/final.odb
+	mkdir -p $(PARTITION_VIEWS)
+	for corner in $(PARTITION_CORNERS); do \
+	  echo "partition: view at $$corner"; \
+	  cd $(PARTITION_ROOT) && VIEW_CORNER=$$corner VIEW_ODB=$(PARTITION_BUILD)/final.odb \
+	    VIEW_SDC=constraints/nse_partition.views.sdc VIEW_LIB=$(PARTITION_VIEWS)/nse_partition_$$corner.lib \
+	    openroad -no_init -no_splash -exit -threads $(PARTITION_CORES) flow/nse_partition/views.tcl \
+	    > $(PARTITION_VIEWS)/view_$$corner.txt 2>&1 || exit 1; \
+	  grep -E '^views:' $(PARTITION_VIEWS)/view_$$corner.txt; \
+	  $(PARTITION_PYTHON) $(PARTITION_ROOT)/flow/nse_partition/view_figures.py $(PARTITION_VIEWS)/nse_partition_$$corner.lib || exit 1; \
+	done
+	cd $(PARTITION_ROOT) && VIEW_ODB=$(PARTITION_BUILD)/final.odb VIEW_LEF=$(PARTITION_VIEWS)/nse_partition.lef \
+	  openroad -no_init -no_splash -exit flow/nse_partition/abstract.tcl > $(PARTITION_VIEWS)/abstract.txt 2>&1
+	grep -E '^views:' $(PARTITION_VIEWS)/abstract.txt
+
+# picture of the routed partition's wires on M2 to M5
+partition-picture: $(PARTITION_BUILD)/final.odb
+	$(PARTITION_PYTHON) $(PARTITION_ROOT)/flow/nse_partition/routed_picture.py $(PARTITION_BUILD)/final.gds $(PARTITION_BUILD)/routed.png
+
+# full sign-off of the partition, both modes at SS, TT and FF
+partition-signoff: $(PARTITION_BUILD)/final.odb
+	cd $(PARTITION_ROOT) && signoff run signoff/nse_partition.toml -j $(PARTITION_CORES) --out build/signoff/partition-full
 
 partition-clean:
 	rm -rf $(PARTITION_BUILD)

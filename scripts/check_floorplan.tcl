@@ -197,6 +197,37 @@ foreach bterm [$block getBTerms] {
 verdict [expr {![llength $misplaced]}] "$count signal pins, [llength $misplaced] off the north edge[expr {[llength $misplaced] ? ": [lindex $misplaced 0]" : ""}]"
 verdict [expr {![llength $high]}] "[llength $high] signal pins above $top_layer"
 
+# Measure each pin's gap to the supply straps on its layer. The router can move neither, so a pin needs the wide-metal spacing to a strap.
+set straps {}
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $top_layer} { lappend straps $box }
+    }
+  }
+}
+set crowded {}
+set closest ""
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [$box getTechLayer]
+      foreach strap $straps {
+        if {[$strap getTechLayer] ne $layer || [$strap yMax] <= [$box yMin] || [$strap yMin] >= [$box yMax]} continue
+        set gap [expr {max([$strap xMin] - [$box xMax], [$box xMin] - [$strap xMax])}]
+        if {$closest eq "" || $gap < $closest} { set closest $gap }
+        if {$gap < [$layer getSpacing [$strap getDX]]} { lappend crowded [$bterm getName] }
+      }
+    }
+  }
+}
+verdict [expr {[llength $straps] && ![llength $crowded]}] [format "%d signal pins within spacing of %d %s straps, closest gap %.3f um%s" \
+  [llength $crowded] [llength $straps] $top_layer [expr {$closest eq "" ? 0 : [um $closest]}] \
+  [expr {[llength $crowded] ? ": [lindex $crowded 0]" : ""}]]
+
 # supply grid: straps and pins no higher than M5
 puts "grid"
 set layers {}
@@ -236,7 +267,7 @@ foreach name {VDD VSS} {
   verdict [expr {$pins > 0 && !$wrong}] "$name has $pins pin shapes, all on $top_layer straps"
 }
 
-# scan: every flop a scan flop with SE from scan_en
+# Scan: every flop a scan flop with SE from scan_en. The stitch's lockup latches are the only plain latches allowed.
 puts "scan"
 set scan_flops 0
 set plain {}
@@ -248,7 +279,7 @@ foreach inst [$block getInsts] {
     foreach pin {SE SI} {
       if {[[$inst findITerm $pin] getNet] eq "NULL"} { lappend loose "[$inst getName]/$pin" }
     }
-  } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $master]} {
+  } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $master] && ![string match scan_lockup_* [$inst getName]]} {
     lappend plain "[$inst getName] ($master)"
   }
 }
@@ -296,7 +327,7 @@ foreach inst [$block getInsts] {
 verdict [expr {$logic > 0 && $slvt <= $slvt_limit * $logic}] \
   [format "%d of %d cells SLVT (%.1f%%), at most %.0f%%" $slvt $logic [expr {$logic ? 100.0 * $slvt / $logic : 0}] [expr {100 * $slvt_limit}]]
 
-# local density by region
+# Measure local density by region. Filler and decap cells from the fill step are left out, so the routed partition can be measured too.
 puts "density"
 if {[llength $macros] == 8 && [dict size $lanes] == 4} {
   set band_top [[[dict get $lanes 0 a] getBBox] yMax]
@@ -322,7 +353,7 @@ if {[llength $macros] == 8 && [dict size $lanes] == 4} {
     set cells 0.0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
-      if {[$master isBlock]} continue
+      if {[$master isBlock] || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
       set cells [expr {$cells + [overlap [$inst getBBox] $x0 $y0 $x1 $y1]}]
     }
     set density [expr {$rows > 0 ? $cells / $rows : 1.0}]

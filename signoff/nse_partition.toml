@@ -25,6 +25,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into two chains after synthesis"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the stitch puts a lockup latch in each scan chain where its clk flops hand over to its ring_clk flops"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_status_crossing.toggle"]
@@ -32,7 +37,7 @@ reason = "toggle of the status hold register, clk to ring_clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_status_crossing.hold*"]
+from = ["u_status_crossing.held_data"]
 reason = "status held in clk and loaded in ring_clk when the synchronized toggle changes"
 
 # Partition port budgets: each side of a partition port has 45% of the

@@ -40,6 +40,10 @@ export PDN_TCL = $(PARTITION_DIR)/pdn.tcl
 export PARTITION_WIDTH = 85
 export PARTITION_CHANNEL = 16
 export PARTITION_UTILIZATION = 0.52
+export PARTITION_STRAP_WIDTH = 0.12
+export PARTITION_STRAP_SPACING = 0.072
+export PARTITION_STRAP_PITCH = 5.4
+export PARTITION_STRAP_OFFSET = 1.5
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
@@ -62,7 +66,6 @@ export PARTITION_FLOW_SDC = $(PARTITION_DIR)/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export PARTITION_MACRO_EARLY = 40
-export PARTITION_MACRO_REACH = 30
 
 # Repair at SS and FF from the tree on. The earlier stages see none of this, because the make stages give PARTITION_LATE only from the tree on.
 ifeq ($(PARTITION_LATE),1)
@@ -74,7 +77,7 @@ export HOLD_SLACK_MARGIN = 10
 endif
 
 # global route
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # finish
 export SKIP_REPORT_METRICS = 1

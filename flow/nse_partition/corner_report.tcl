@@ -13,11 +13,13 @@ read_liberty $library/fakeregfile_64x64.lib
 read_db $::env(REPORT_ODB)
 source $platform/setRC.tcl
 
-# Extract a routed database and estimate one that has no wires yet.
+# Extract a routed database once a corner, and estimate one that has no wires yet.
 if {[info exists ::env(REPORT_SPEF)]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $::env(REPORT_SPEF)
+  if {$::env(REPORT_EXTRACT)} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::env(REPORT_SPEF)
+  }
   read_spef $::env(REPORT_SPEF)
 }
 
@@ -38,19 +40,25 @@ report_checks -path_delay max -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -fields {fanout cap slew} -digits 1
 report_clock_skew
 
-# clock arrival at the register files and at the bin engine flops
+# clock arrival at the bin engine flops, and how far ahead of them each register file is clocked
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[[$inst getMaster] isBlock]} {
-    puts [format "report: %s/wclk at %.1f ps" $name [get_property [get_pins $name/wclk] arrival_max_rise]]
-  } elseif {[string match SDFH* [[$inst getMaster] getName]] && [regexp {^g_lane\\\[(\d)\\\]\.u_bin_engine/} $name -> lane]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [regexp {^g_lane\\\[(\d)\\\]\.u_bin_engine/} $name -> lane]} {
     lappend arrivals($lane) [get_property [get_pins $name/CLK] arrival_max_rise]
   }
 }
 foreach lane [lsort [array names arrivals]] {
   set values [lsort -real $arrivals($lane)]
-  puts [format "report: lane %d flops from %.1f to %.1f ps" $lane [lindex $values 0] [lindex $values end]]
+  set mean($lane) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts [format "report: lane %d flops from %.1f to %.1f ps, %.1f ps on average" $lane [lindex $values 0] [lindex $values end] $mean($lane)]
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  regexp {^g_lane\\\[(\d)\\\]} $name -> lane
+  set arrival [get_property [get_pins $name/wclk] arrival_max_rise]
+  puts [format "report: %s/wclk at %.1f ps, %.1f ps before lane %d flops" $name $arrival [expr {$mean($lane) - $arrival}] $lane]
 }
 
 # count the hold buffers that repair left

@@ -1,8 +1,8 @@
 # Clock tree finish
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set early $::env(PARTITION_MACRO_EARLY)
-set reach [expr {$::env(PARTITION_MACRO_REACH) * [$block getDbUnitsPerMicron]}]
 
 # time the tree as built
 estimate_parasitics -placement
@@ -46,32 +46,111 @@ foreach lane [lsort [array names lane_total]] {
   puts [format "cts finish: lane %d flops at %.1f ps on average" $lane $lane_mean($lane)]
 }
 
-# Hang each register file on the tree buffer nearby whose output runs closest to the planned lead over its lane's flops. The macros' inputs need 50 ps of hold, which the earlier clock gives them against flops of the lane.
-foreach iterm $::partition_macro_clocks {
-  set inst [$iterm getInst]
-  regexp {^g_lane\\\[(\d)\\\]} [$inst getName] -> lane
+# latest clock arrival at a register file
+proc macro_arrival {inst} {
+  set arrival 0.0
+  foreach pin {rclk wclk} {
+    set arrival [expr {max($arrival, [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise])}]
+  }
+  return $arrival
+}
+
+# Give each register file a BUFx12 of its own just outside the 2 um row halo beside its clock pins, behind the bank clock gate of the RTL. Move the gate next
+# to it and feed the gate from the tree buffer whose output arrives early enough. The macros' inputs need 50 ps of hold, which a clock about 40 ps ahead of the
+# lane's flops gives them. The delay of the gate, the buffer and their wires is measured after each choice, and the choice is made again with that delay, up to
+# five times. The best tap seen is kept.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set halo [expr {round(2.3 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  regexp {^g_lane\\\[(\d)\\\]\.u_bin_engine/u_bank_([ab])/} [$inst getName] -> lane bank
   set target [expr {$lane_mean($lane) - $early}]
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  foreach tap $taps {
-    lassign [[$tap getInst] getLocation] tap_x tap_y
-    if {abs($tap_x - $x) + abs($tap_y - $y) > $reach} continue
-    set arrival [get_property [get_pins [[$tap getInst] getName]/Y] arrival_max_rise]
+
+  # find the bank clock gate that drove both clock pins
+  set pins {}
+  set gated {}
+  foreach entry $::partition_macro_clocks {
+    lassign $entry iterm name
+    if {[$iterm getInst] ne $inst} continue
+    lappend pins $iterm
+    lappend gated $name
+  }
+  set gated [lsort -unique $gated]
+  set net [$block findNet [lindex $gated 0]]
+  if {[llength $gated] != 1 || $net eq "NULL"} {
+    utl::error FLW 952 "cts finish: [$inst getName] had its clock pins on [join $gated {, }]"
+  }
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    utl::error FLW 953 "cts finish: [$net getName] is not driven by a clock gate"
+  }
+
+  # put the pins on a buffer behind the gate
+  set branch [odb::dbNet_create $block "macro_clock_${lane}_${bank}"]
+  $branch setSigType CLOCK
+  foreach iterm $pins {
+    $iterm connect $branch
+    lassign [$iterm getAvgXY] found pin_x pin_y
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_${lane}_${bank}"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  set box [$inst getBBox]
+  set mirrored [expr {[$inst getOrient] eq "MY"}]
+  set x [expr {$mirrored ? [$box xMax] + $halo : [$box xMin] - $halo - [$buffer_master getWidth]}]
+  set y [expr {$pin_y - [$buffer_master getHeight] / 2}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set gate_width [[$gate getMaster] getWidth]
+  $gate setLocation [expr {$mirrored ? $x + [$buffer_master getWidth] : $x - $gate_width}] $y
+  $gate setPlacementStatus PLACED
+
+  # choose the tap, time the branch and choose again
+  set input [$gate findITerm CLK]
+  $input disconnect
+  set delay 80.0
+  set chosen ""
+  set tried {}
+  set best_miss ""
+  for {set round 0} {$round < 5} {incr round} {
+    set pick ""
+    set closest ""
+    foreach tap $taps {
+      set miss [expr {abs([get_property [get_pins [[$tap getInst] getName]/Y] arrival_max_rise] + $delay - $target)}]
+      if {$closest eq "" || $miss < $closest} {
+        set closest $miss
+        set pick $tap
+      }
+    }
+    if {$pick in $tried} break
+    lappend tried $pick
+    if {$chosen ne ""} { $input disconnect }
+    $input connect [$pick getNet]
+    set chosen $pick
+    estimate_parasitics -placement
+    set arrival [macro_arrival $inst]
+    set delay [expr {$arrival - [get_property [get_pins [[$chosen getInst] getName]/Y] arrival_max_rise]}]
     set miss [expr {abs($arrival - $target)}]
-    if {$best eq "" || $miss < $best} {
-      set best $miss
-      set chosen $tap
+    if {$best_miss eq "" || $miss < $best_miss} {
+      set best_miss $miss
+      set best $chosen
     }
   }
-  if {$best eq ""} {
-    utl::error FLW 951 "cts finish: no tree buffer within reach of [$inst getName]/[[$iterm getMTerm] getName]"
+  if {$chosen ne $best} {
+    $input disconnect
+    $input connect [$best getNet]
   }
-  $iterm connect [$chosen getNet]
+  puts [format "cts finish: %s behind %s, fed from %s, %.1f ps from the target" [$inst getName] [$gate getName] \
+    [[$best getInst] getName] $best_miss]
 }
 
 # report how early each register file clock arrives
 estimate_parasitics -placement
-foreach iterm $::partition_macro_clocks {
+foreach entry $::partition_macro_clocks {
+  set iterm [lindex $entry 0]
   set inst [$iterm getInst]
   regexp {^g_lane\\\[(\d)\\\]} [$inst getName] -> lane
   set name "[$inst getName]/[[$iterm getMTerm] getName]"
@@ -91,8 +170,9 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 
-# repair setup and hold at both corners
+# repair setup and hold at both corners, and connect the supplies of the new cells
 repair_timing_helper
+global_connect
 detailed_placement
 check_placement -verbose
 

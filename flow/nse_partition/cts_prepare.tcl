@@ -13,15 +13,15 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 detailed_placement
 check_placement -verbose
 
-# Take the register file clock pins off clk, because the tree builder would give them a macro tree of their own. The finish hook hangs them on the register tree.
+# Take the register file clock pins off their bank clock gates, because the tree builder would give them a macro tree of their own. The finish hook puts them back behind their gates with a buffer of their own, and moves each gate onto an early tap of the register tree.
 set ::partition_macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin {rclk wclk} {
     set iterm [$inst findITerm $pin]
     if {[$iterm getNet] ne "NULL"} {
+      lappend ::partition_macro_clocks [list $iterm [[$iterm getNet] getName]]
       $iterm disconnect
-      lappend ::partition_macro_clocks $iterm
     }
   }
 }

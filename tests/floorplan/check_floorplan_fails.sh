@@ -65,5 +65,29 @@ TCL
 openroad -no_init -no_splash -exit "$scratch/unsupplied.tcl" > "$scratch/unsupplied.log" 2>&1 || { cat "$scratch/unsupplied.log"; exit 1; }
 expect_miss unsupplied_cell "FAIL  1 supply pins on no net" CHECK_ODB="$scratch/unsupplied.odb"
 
+# move one signal pin beside a supply strap in a copy of the layout
+cat > "$scratch/crowded.tcl" <<TCL
+read_db $placed
+set block [ord::get_db_block]
+set strap ""
+foreach swire [[\$block findNet VDD] getSWires] {
+  foreach box [\$swire getWires] {
+    if {![\$box isVia] && [[\$box getTechLayer] getName] eq "M5"} { set strap \$box }
+  }
+}
+set bterm [\$block findBTerm {drain_sum[2]}]
+set pin [lindex [\$bterm getBPins] 0]
+set box [lindex [\$pin getBoxes] 0]
+set layer [\$box getTechLayer]
+lassign [list [\$box yMin] [\$box yMax] [\$box getDX]] y0 y1 width
+odb::dbBPin_destroy \$pin
+set pin [odb::dbBPin_create \$bterm]
+odb::dbBox_create \$pin \$layer [expr {[\$strap xMax] + 48}] \$y0 [expr {[\$strap xMax] + 48 + \$width}] \$y1
+\$pin setPlacementStatus PLACED
+write_db $scratch/crowded.odb
+TCL
+openroad -no_init -no_splash -exit "$scratch/crowded.tcl" > "$scratch/crowded.log" 2>&1 || { cat "$scratch/crowded.log"; exit 1; }
+expect_miss crowded_pin "FAIL  1 signal pins within spacing" CHECK_ODB="$scratch/crowded.odb"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
