@@ -51,17 +51,17 @@ The architecture plan was reviewed before design work by reviewers who had no pa
      - The macro's inputs need 50 ps of hold at every corner; an LVT flop's clock-to-output at FF is 26 to 32 ps, so 624 inputs a partition are about 30 ps short.
      - medium
      - macro clock pins on a branch about 40 ps early; ``wmask_in`` tied
-     - hold at FF on the routed partition, with the hold-buffer count; the first clock-tree pass (run ``partition-07``) did not get the early branch, and hold repair added 3,105 buffers for +9.7 ps at FF on estimated wires
+     - hold at FF on the routed partition, with the hold-buffer count: in run ``partition-08`` each register file is clocked 29 to 50 ps ahead of its lane's flops (estimated), no hold buffer drives a register file input, and hold at FF is +2.2 ps extracted with 1,608 hold buffers left, most of them on scan inputs (run ``partition-07``, without the branch, had inserted 3,105)
    * - R9
      - 81 per-pattern products at 48 cycles each plus the drain and divisions take 4,313 cycles, over the shortest window.
      - medium
      - count-weighted sums by shift-and-add during the drain; four wide products and five divisions remain, with results at a fixed 1,024 cycles
-     - bench run ``workload`` (figure ``fit_cycles``)
+     - bench run ``workload`` (figure ``fit_cycles``): 1,024 cycles in the sign-off bench of run ``partition-08`` and in CI
    * - R10
      - Multipliers, flops and accumulators needed about 2,800 um2 of the 3,740 um2 strip side (75%), so the placer would spill into the macro channels.
      - medium
      - accumulators and snapshots placed in the band between the channels; fewer multipliers (R7)
-     - local density by region in the floorplan check of the placed partition (run ``partition-06``: west channel 58%, band 45%, east channel 57%, strip side 64%, limit 80%)
+     - local density by region in the floorplan check of the placed partition (run ``partition-06``: west channel 58%, band 45%, east channel 57%, strip side 64%, limit 80%); routed partition of run ``partition-08``, fill excluded: west channel 66%, band 48%, east channel 65%, strip side 67%
    * - R11
      - 1.345 pJ a clock edge on two free-running macro clocks at 1.1 GHz is about 6 mW a macro, three times the 2 mW counted.
      - low

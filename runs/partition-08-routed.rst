@@ -119,7 +119,7 @@ The timing views were written by ``make partition-views``, each corner in a sess
 
 The abstract ``nse_partition.lef`` has the 227 signal pins on M5 at the north edge and the M5 straps as the VDD and VSS pins. The pin positions differ from the trial abstract of run ``top-02``, because the pins now skip the straps.
 
-On the final database the floorplan check passes, with local densities of 66% in the west channel, 48% in the band, 65% in the east channel and 67% on the strip side, against a limit of 80%. Cells, taps and register files fill 66% of the core. The flow's own IR report at SS gives a worst drop of 1.79% on VDD and 2.20% on VSS, fed from every strap end, which is above the 0.6% budgeted for a partition.
+On the final database the floorplan check passes, with local densities of 66% in the west channel, 48% in the band, 65% in the east channel and 67% on the strip side, against a limit of 80%. Cells, taps and register files fill 66% of the core. The flow's own IR report at SS gives a worst drop of 1.79% on VDD and 2.20% on VSS. Sign-off, at TT and its own workload, measures 0.62% on VSS.
 
 .. list-table::
    :header-rows: 1
@@ -141,6 +141,36 @@ On the final database the floorplan check passes, with local densities of 66% in
    * - Finish and GDS
      - 174 s
 
-The picture ``img/partition-08-routed.png`` shows the routed wires of the final GDS (M2 grey, M3 blue, M4 green, M5 red).
+The picture ``img/partition-08-routed.png``, made by ``make partition-picture``, shows the routed wires of the final GDS (M2 grey, M3 blue, M4 green, M5 red).
 
-Not checked in this run: IR drop against the partition budget, a flush of the scan chains, the clock slew and port skew limits and the sign-off checks, which are run separately.
+The full sign-off was run on the swapped database with ``make partition-signoff`` (``signoff run signoff/nse_partition.toml -j 8``, both modes at SS, TT and FF, 26 minutes). Two fixes to the sign-off inputs came before it. The lockup latches ``scan_lockup_0`` and ``scan_lockup_1`` are listed as allowed latches, and the qualified crossing names the hold register by its netlist name ``u_status_crossing.held_data``. In the constraints ``scan_out`` is timed against ``ring_clk``, because each chain ends on ``ring_clk`` flops, and the setup cut from ``scan_in`` is gone, because no setup path starts there with ``scan_en`` held low::
+
+    FAIL  electrical   11 of 13 items passed, 243 s
+            fail slew/func/SS: 1 pins over; worst lane_bin_sum_d3[67]$_DFF_P_/D 0.3361 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst lane_bin_sum_d3[67]$_DFF_P_/D 0.3361 ns (at most 0.32)
+    FAIL  ir           1 of 2 items passed, 1216 s
+            fail drop/VSS: 0.62257 % (at most 0.6), 4.36 mV at g_lane[2].u_bin_engine/u_bank_a/u_macro (56.996, 42.528)
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL nse_partition (not signed off): 25 passed; failed: ir, electrical, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Value
+   * - Setup slack, func at SS, TT and FF
+     - +6.2 ps, +98.1 ps, +133.4 ps
+   * - Hold slack, both modes at SS, TT and FF
+     - +14.6 ps, +14.1 ps, +2.2 ps
+   * - Clock latency, skew, clock pin slew, port skew
+     - 285.7 ps, 113.5 ps, 27.9 ps, 34.7 ps
+   * - Power at TT, of which the register files
+     - 59.2 mW, 41.0 mW
+   * - IR drop on VSS
+     - 0.62% (4.36 mV)
+   * - Utilization
+     - 66.1%
+
+Every other check passed, among them equivalence, crossings, DRC, LVS, routing, gate simulation and mutants. The ``record`` check has no row for the partition in ``runs/signoff.csv`` yet.
+
+Not checked in this run: a flush of the scan chains, and routed timing from ``make partition-timing`` after the swaps, whose figures come from sign-off instead.
