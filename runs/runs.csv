@@ -10,3 +10,4 @@ top-01-early,2026-12-23,9a92cb4 with uncommitted RTL (LAGS 3),top,synth,,,,,,397
 top-02-floorplan,2026-12-23,b8ce7bb with uncommitted flow scripts (LAGS 2),top,place,,,,0.0997,,3775,27190,trial partition abstract without Liberty; strip holds the top logic; channels cut; early sign-off PARTIAL
 partition-07-route,2026-12-23,635a1c7 (LAGS 2) with uncommitted flow files,partition,route,-11.8,-11.8,4.5,0,51,4791,37533,stock tree and repair at SS and FF; 1802 hold buffers left; detailed route stopped at 51 violations (M5 pins beside straps)
 partition-08-routed,2026-12-24,ae2e2b5 with uncommitted flow files (LAGS 2),partition,final,6.2,0,2.2,0,0,4708,36404,routed and extracted; hold is the FF worst; register files clocked behind their bank gates 29 to 50 ps early; 1952 hold buffers inserted and 1608 left; pins skip the M5 straps
+partition-09-signoff,2026-12-24,9e9c382 (flow) and 635a1c7 (RTL),partition,signoff,6.2,0,2.2,0,0,4708,36404,full signoff run with --record: OPEN; slew 336 ps vs 320 on one pin; VSS drop 0.623% vs 0.6%
