@@ -1,7 +1,7 @@
 Partition sign-off run
 ======================
 
-This is the full ``signoff run signoff/nse_partition.toml -j 6 --record`` on the final database of run ``partition-08`` (flow files as in 9e9c382, RTL of 635a1c7), after the slew ECO stage had swapped three drivers to SLVT. It ran every check in both modes at SS, TT and FF in about 36 minutes and wrote the partition's figures to ``runs/signoff.csv``. The verdict is OPEN: 25 checks pass, and the two that miss stand in ``signoff/pending``.
+This is the full ``signoff run signoff/nse_partition.toml -j 6 --record`` on the final database of run ``partition-08`` (flow files as in 9e9c382, RTL of 635a1c7), after the slew ECO stage had swapped three drivers to SLVT. It ran every check in both modes at SS, TT and FF in about 30 minutes and wrote the partition's figures to ``runs/signoff.csv``. The verdict is OPEN: 25 checks pass, and the two that miss stand in ``signoff/pending``.
 
 ::
 
