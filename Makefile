@@ -44,6 +44,10 @@ bench-negative:
 ci:
 	bash scripts/ci.sh
 
+# every level to GDS, the sign-off command and the own checks
+signoff:
+	bash scripts/signoff.sh
+
 clean:
 	rm -rf build/*
 

@@ -325,3 +325,8 @@ The requirements estimate a partition at 25,000 placed cells and the top at 15,0
      - 28,701
 
 The lag correlator is about half of a partition, because each lag adds eight 9 x 9 multipliers and two accumulators to every partition. Every count lies above the estimate, so ``LAGS`` is set to 2, the value nearest 25,000 placed cells. With ``LAGS = 2`` the NLI intercept is the line through two lags, ``2 R[1] - R[2]``, which has no averaging, so its estimate is noisier than a three-lag fit would be. The planned size is corrected to the counts of the built configuration in ``runs/``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``635a1c7``, which holds ``rtl/`` and ``macros/`` as they stand, with ``LAGS = 2``. The first full pass found no cause for an RTL change: the routed partition meets setup and hold at SS, TT and FF with extracted parasitics (run ``partition-08``), its sign-off run misses only a slew limit on one pin and the VSS drop, which are layout matters (run ``partition-09``), and the directed cases of the second review pass on it. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and its run record gives that reason. The saturating revision is delivered as an ECO of the routed partition, so the base revision's RTL stays as frozen.

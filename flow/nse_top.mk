@@ -12,7 +12,8 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 TOP_SYNTH_DONT_USE := $(TOP_DONT_USE) *_ASAP7_75t_SL
 
 # The partition abstract comes from its own flow. Point this at another LEF to try the floorplan before that exists.
-TOP_PARTITION_LEF ?= $(TOP_ROOT)/build/nse_partition/views/nse_partition.lef
+TOP_PARTITION_VIEWS := $(TOP_ROOT)/build/nse_partition/views
+TOP_PARTITION_LEF ?= $(TOP_PARTITION_VIEWS)/nse_partition.lef
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_BUILD) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD)/orfs NUM_CORES=$(TOP_CORES) \
@@ -23,8 +24,13 @@ TOP_SYNTH_INPUTS := $(patsubst $(TOP_ROOT)/%,%,$(sort $(wildcard $(TOP_ROOT)/rtl
   flow/cells/nse_clock_gate.sv flow/nse_top/flow.sdc \
   constraints/nse_top.func.sdc constraints/nse_top.common.sdc
 TOP_FLOORPLAN_INPUTS := build/nse_top/synth.v $(TOP_PARTITION_LEF) \
-  $(addprefix flow/nse_top/, floorplan.tcl pins.tcl partitions.tcl pdn.tcl)
+  $(addprefix flow/nse_top/, floorplan.tcl pins.tcl partitions.tcl pdn.tcl floorplan_finish.tcl scan_swap.tcl)
 TOP_PLACE_INPUTS := build/nse_top/floorplan.hash flow/nse_top/regions.tcl
+TOP_CTS_INPUTS := build/nse_top/place.hash constraints/nse_top.func.sdc constraints/nse_top.common.sdc \
+  $(addprefix flow/nse_top/, flow.sdc cts_prepare.tcl scan_stitch.tcl cts_finish.tcl) \
+  $(wildcard $(TOP_PARTITION_VIEWS)/nse_partition_SS.lib $(TOP_PARTITION_VIEWS)/nse_partition_FF.lib)
+TOP_ROUTE_INPUTS := build/nse_top/cts.hash flow/nse_top/fastroute.tcl flow/nse_top/global_route_prepare.tcl
+TOP_FINAL_INPUTS := build/nse_top/route.hash $(wildcard $(TOP_ROOT)/build/nse_partition/final.gds)
 
 # Rewrite a stamp only when the hash of its inputs and settings changes, so a touched but unchanged file redoes nothing.
 # A stage reads config.mk only down to the heading of the next stage, so later settings leave earlier stages alone.
@@ -36,6 +42,7 @@ define top_stamp
 endef
 
 .PHONY: top-synth top-synth-odb top-floorplan top-place top-trial-abstract top-clean FORCE
+.PHONY: top-cts top-route top-final top-signoff top-signoff-quick top-picture top-scan-check
 
 top-synth: $(TOP_BUILD)/synth.v
 	@if [ -f $(TOP_PARTITION_LEF) ]; then $(MAKE) --no-print-directory top-synth-odb; \
@@ -44,6 +51,9 @@ top-synth: $(TOP_BUILD)/synth.v
 top-synth-odb: $(TOP_BUILD)/synth.odb
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/placed.odb
+top-cts: $(TOP_BUILD)/cts.odb
+top-route: $(TOP_BUILD)/routed.odb
+top-final: $(TOP_BUILD)/final.odb
 
 $(TOP_BUILD)/synth.hash: FORCE
 	$(call top_stamp,$@,$(TOP_SYNTH_INPUTS),$(TOP_SYNTH_DONT_USE),floorplan)
@@ -53,6 +63,21 @@ $(TOP_BUILD)/floorplan.hash: $(TOP_BUILD)/synth.v FORCE
 
 $(TOP_BUILD)/place.hash: $(TOP_BUILD)/floorplan.odb FORCE
 	$(call top_stamp,$@,$(TOP_PLACE_INPUTS),$(TOP_DONT_USE),clock tree)
+
+$(TOP_BUILD)/cts.hash: $(TOP_BUILD)/placed.odb FORCE
+	$(call top_stamp,$@,$(TOP_CTS_INPUTS),$(TOP_DONT_USE),global route)
+
+$(TOP_BUILD)/route.hash: $(TOP_BUILD)/cts.odb FORCE
+	$(call top_stamp,$@,$(TOP_ROUTE_INPUTS),$(TOP_DONT_USE),finish)
+
+$(TOP_BUILD)/final.hash: $(TOP_BUILD)/routed.odb FORCE
+	$(call top_stamp,$@,$(TOP_FINAL_INPUTS),$(TOP_DONT_USE),end of settings)
+
+# Run a stage and print how long it took.
+define top_stage
+	@echo "top: $(1)"
+	@start=$$(date +%s) && $(2) && echo "top: $(1) took $$(( $$(date +%s) - start )) s"
+endef
 
 # synthesis, with the partitions as black boxes
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.hash
@@ -88,6 +113,50 @@ $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.hash
 	@echo "top: placement"
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-place
 	cp $(TOP_RESULTS)/3_place.odb $@
+	cp $(TOP_RESULTS)/3_place.sdc $(TOP_BUILD)/placed.sdc
+
+# The stages from the tree on repair at SS and FF (TOP_LATE in config.mk).
+TOP_LATE_ORFS = $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_LATE=1
+
+# scan stitch, partition clocks, clock tree and repair at both corners
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.hash
+	$(call top_stage,clock tree, \
+	  cp $(TOP_BUILD)/placed.odb $(TOP_RESULTS)/3_place.odb && \
+	  cp $(TOP_BUILD)/placed.sdc $(TOP_RESULTS)/3_place.sdc && \
+	  $(TOP_LATE_ORFS) clean_cts && \
+	  $(TOP_LATE_ORFS) do-cts && \
+	  cp $(TOP_RESULTS)/4_cts.odb $@ && \
+	  cp $(TOP_RESULTS)/4_cts.sdc $(TOP_BUILD)/cts.sdc)
+
+# global route, detailed route, antenna repair and filler cells
+$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.hash
+	$(call top_stage,routing, \
+	  cp $(TOP_BUILD)/cts.odb $(TOP_RESULTS)/4_cts.odb && \
+	  cp $(TOP_BUILD)/cts.sdc $(TOP_RESULTS)/4_cts.sdc && \
+	  $(TOP_LATE_ORFS) clean_route && \
+	  $(TOP_LATE_ORFS) do-route && \
+	  cp $(TOP_RESULTS)/5_route.odb $@ && \
+	  cp $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/routed.sdc)
+
+# final report, netlist and GDS
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.hash
+	$(call top_stage,finish, \
+	  cp $(TOP_BUILD)/routed.odb $(TOP_RESULTS)/5_route.odb && \
+	  cp $(TOP_BUILD)/routed.sdc $(TOP_RESULTS)/5_route.sdc && \
+	  $(TOP_LATE_ORFS) do-finish && \
+	  $(TOP_LATE_ORFS) do-gds && \
+	  cp $(TOP_RESULTS)/6_final.odb $@ && \
+	  cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v && \
+	  cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds)
+
+# Sign the top off in both modes at every corner. The quick run leaves out drc, which is most of a top run.
+TOP_SIGNOFF_JOBS ?= $(TOP_CORES)
+top-signoff: $(TOP_BUILD)/final.odb
+	cd $(TOP_ROOT) && signoff run signoff/nse_top.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/top-full
+
+top-signoff-quick: $(TOP_BUILD)/final.odb
+	cd $(TOP_ROOT) && signoff run signoff/nse_top.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/top-quick \
+	  --only lock,design,size,structure,crossings,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
 
 # Write an abstract of the placed partition for floorplan trials. It stays under build/nse_top and is never a sign-off view.
 # It reads the partition's database as it stands and never builds it, because that build belongs to the partition flow.
@@ -100,3 +169,19 @@ top-clean:
 	rm -rf $(TOP_BUILD)
 
 FORCE:
+
+# picture of the routed top
+TOP_PYTHON ?= $(or $(PYTHON_EXE),python3)
+TOP_PICTURE_ODB ?= $(TOP_BUILD)/final.odb
+top-picture:
+	cd $(TOP_ROOT) && PICTURE_ODB=$(TOP_PICTURE_ODB) PICTURE_BOXES=$(TOP_BUILD)/picture.boxes \
+	  openroad -no_init -no_splash -exit flow/nse_top/picture.tcl > /dev/null
+	$(TOP_PYTHON) $(TOP_ROOT)/flow/nse_top/picture.py $(TOP_BUILD)/picture.boxes $(TOP_BUILD)/picture.png
+
+# Trace the sixteen chains in the routed top, then break one link and see the trace fail.
+TOP_SCAN_ODB ?= $(TOP_BUILD)/final.odb
+top-scan-check:
+	cd $(TOP_ROOT) && SCAN_CHECK_ODB=$(TOP_SCAN_ODB) openroad -no_init -no_splash -exit flow/nse_top/scan_check.tcl
+	cd $(TOP_ROOT) && if SCAN_CHECK_ODB=$(TOP_SCAN_ODB) SCAN_CHECK_BREAK=1 \
+	  openroad -no_init -no_splash -exit flow/nse_top/scan_check.tcl; then \
+	  echo "top: the scan check passed a broken chain"; exit 1; else echo "top: the scan check caught the broken chain"; fi

@@ -38,3 +38,30 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_top_*"]
+reason = "one DLLx1 lockup latch a chain, between the partition's ring_clk flops and the top's clk flops; transparent only while ring_clk is low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_top_regs.u_config_crossing.toggle", "u_top_regs.u_results_crossing.toggle"]
+reason = "toggles of the configuration (ring_clk to clk) and results (clk to ring_clk) hold registers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_regs.u_config_crossing.hold*", "u_top_regs.u_results_crossing.hold*"]
+reason = "data held in the sending clock and loaded when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both asynchronous resets pass a two-stage synchronizer into each clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives both resets directly"

@@ -51,16 +51,29 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # floorplan
-export TOP_PARTITION_LEF ?= $(PROJECT_ROOT)/build/nse_partition/views/nse_partition.lef
+TOP_PARTITION_VIEWS = $(PROJECT_ROOT)/build/nse_partition/views
+export TOP_PARTITION_LEF ?= $(TOP_PARTITION_VIEWS)/nse_partition.lef
 export ADDITIONAL_LEFS = $(TOP_PARTITION_LEF)
+
+# The trial abstract has no Liberty or GDS, so the partition is timed and merged only with its own views.
+ifeq ($(TOP_PARTITION_LEF),$(TOP_PARTITION_VIEWS)/nse_partition.lef)
+export TOP_PARTITION_SLOW = $(TOP_PARTITION_VIEWS)/nse_partition_SS.lib
+export TOP_PARTITION_FAST = $(TOP_PARTITION_VIEWS)/nse_partition_FF.lib
+export ADDITIONAL_LIBS = $(TOP_PARTITION_SLOW)
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/nse_partition/final.gds
+export GDS_ALLOW_EMPTY = fake.*
+else
+export GDS_ALLOW_EMPTY = nse_partition
+endif
+
 export PRE_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(TOP_DIR)/partitions.tcl
-export POST_FLOORPLAN_TCL = $(TOP_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TOP_DIR)/floorplan_finish.tcl
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export TOP_ASPECT = 1.6
 export TOP_CHANNEL = 12
 export TOP_MARGIN = 2.16
-export TOP_UTILIZATION = 0.40
+export TOP_UTILIZATION = 0.32
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_Y = 1
 
@@ -82,3 +95,31 @@ export MAX_PLACE_STEP_COEF = 1.02
 
 # Skip improve_placement, because it moves members of the soft-bit and tap regions out of their boxes (DPL-0008 at the placement check).
 export ENABLE_DPO = 0
+
+# clock tree
+export PRE_CTS_TCL = $(TOP_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(TOP_DIR)/cts_finish.tcl
+export TOP_FLOW_SDC = $(TOP_DIR)/flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# Repair at SS and FF from the tree on. The earlier stages see none of this, because the make stages give TOP_LATE only from the tree on.
+ifeq ($(TOP_LATE),1)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_PARTITION_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_PARTITION_FAST)
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
+endif
+
+# global route
+export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route_prepare.tcl
+
+# Let global routing end with a little overflow in the strip east of the middle stage, and leave it to detailed routing. The default
+# thirty rounds took about two minutes each there and still ended with overflow.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 2 -congestion_report_iter_step 5 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# finish
+export SKIP_REPORT_METRICS = 1

@@ -92,5 +92,14 @@ for {set column 0} {$column < 4} {incr column} {
     } else {
       fence $block $name $left [expr {$strip_north - $depth}] $right $strip_north
     }
+    set band_depth($name) $depth
   }
 }
+
+# Fence the reset control west of the middle stage, between the tap bands of column 1. Left free, the pull of the reset pins on the
+# south edge takes it into the corners of the end bays, 200 um from the registers that it resets.
+lassign [members $block u_reset_ctrl] found area
+set bottom [expr {$strip_south + $band_depth(u_tap_x1)}]
+set top [expr {$strip_north - $band_depth(u_tap_y1)}]
+set width [expr {max(6 * $dbu, ceil($area / $utilization / ($top - $bottom)))}]
+fence $block u_reset_ctrl [expr {$middle_left - $width}] $bottom $middle_left $top

@@ -1,0 +1,316 @@
+# Top clock tree finish
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Measure mean clock arrivals with the procedures that the constraints use, so the balance is judged as the port budgets are.
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Read a partition pin's insertion delay from a view, midway between its min and max clock tree paths, in ps.
+proc view_insertion {file pin} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set scale [expr {[regexp {time_unit\s*:\s*"?1ns"?} $text] ? 1000.0 : 1.0}]
+  if {![regexp -indices "pin\\s*\\(\\s*\"?$pin\"?\\s*\\)" $text span]} {
+    utl::error FLW 991 "cts finish: no pin $pin in $file"
+  }
+  set group [string range $text [lindex $span 1] end]
+  if {[regexp -indices {\n\s*(pin|bus)\s*\(} $group next]} {
+    set group [string range $group 0 [lindex $next 0]]
+  }
+  set sides {}
+  foreach side {min max} {
+    set at [string first "${side}_clock_tree_path" $group]
+    if {$at < 0} {
+      utl::error FLW 992 "cts finish: $file gives $pin no ${side}_clock_tree_path"
+    }
+    if {![regexp {cell_rise[^\{]*\{\s*values\s*\(\s*"([^"]*)"} [string range $group $at end] -> values]} {
+      utl::error FLW 993 "cts finish: no cell_rise table under ${side}_clock_tree_path of $pin in $file"
+    }
+    lappend sides [expr {$scale * [tcl::mathfunc::max {*}[string map {, " "} $values]]}]
+  }
+  return [expr {([lindex $sides 0] + [lindex $sides 1]) / 2.0}]
+}
+
+# mean of a list of numbers
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# mean arrival in ps at each corner over some pins, for one clock
+proc pin_arrivals {clock names} {
+  # bring the arrivals up to date, as those procedures do before they read them
+  sta::worst_slack_cmd max
+  set times {}
+  foreach name $names {
+    set vertex [lindex [[get_pins $name] vertices] 0]
+    set found [::clock_arrival::at_vertex $vertex rise]
+
+    # The trial abstract has no Liberty, so the timer does not reach its pins. Take the branch buffer's output instead.
+    if {![dict exists $found $clock] && [info exists ::env(TOP_TRIAL_INSERTION)]} {
+      lassign [split $name /] instance pin
+      set net [[[[ord::get_db_block] findInst $instance] findITerm $pin] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+      }
+      set found [::clock_arrival::at_vertex [lindex [[get_pins $driver] vertices] 0] rise]
+    }
+    if {![dict exists $found $clock]} {
+      utl::error FLW 994 "cts finish: $clock does not reach $name"
+    }
+    dict for {corner time} [dict get $found $clock] { dict lappend times $corner [expr {$time * 1e12}] }
+  }
+  return [dict map {corner values} $times { mean $values }]
+}
+
+# mean arrival in ps at each corner at the top's own registers
+proc register_arrivals {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} {
+    utl::error FLW 995 "cts finish: $clock reaches no register through a built tree"
+  }
+  return [dict map {corner time} $means { expr {$time * 1e12} }]
+}
+
+# place a new cell for the legalizer
+proc place_at {inst x y} {
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Put a chain of buffers between a net and some of its loads, and return the last net of the chain.
+proc delay_chain {source loads count prefix x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set net $source
+  for {set index 0} {$index < $count} {incr index} {
+    set name "${prefix}_[incr ::top_chain_count]"
+    set buffer [odb::dbInst_create $block $master $name]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    place_at $buffer $x $y
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  return $net
+}
+set ::top_chain_count 0
+
+# Group the registers of a clock by the net that clocks them, with their mean arrival in ps at SS.
+proc leaf_arrivals {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set leaves {}
+  dict for {pin corners} $pins {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend leaves $net [expr {[dict get $corners slow] * 1e12}]
+  }
+  return [dict map {net times} $leaves { mean $times }]
+}
+
+# Delay every leaf of the top's tree that reaches its registers early, up to the arrival that all but a twentieth of the registers meet. The tree builder leaves about 120 ps between the ends and the middle of the strip, and the registers at the ports must lie near the mean.
+foreach clock {clk ring_clk} {
+  for {set round 0} {$round < 2} {incr round} {
+    set leaves [leaf_arrivals $clock]
+    lassign [::clock_arrival::measure $clock] name pins means
+    set times [lsort -real [lmap {pin corners} $pins { expr {[dict get $corners slow] * 1e12} }]]
+    set target [lindex $times [expr {int(0.95 * ([llength $times] - 1))}]]
+    set per_buffer [expr {$round == 0 ? 20.0 : $measured_per_buffer}]
+    set added 0
+    set moved {}
+    dict for {net time} $leaves {
+      set count [expr {int(round(($target - $time) / $per_buffer))}]
+      if {$count < 1} continue
+
+      # delay the leaf driver's clock input
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq ""} continue
+      set input [$driver findITerm A]
+      if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+      lassign [$driver getLocation] x y
+      delay_chain [$input getNet] [list $input] $count "${clock}_leaf_delay" $x $y
+      dict set moved $net [list $time $count]
+      incr added $count
+    }
+    puts [format "cts finish: %s leaves, round %d, target %.1f ps at SS, %d delay buffers on %d leaves" \
+      $clock $round $target $added [dict size $moved]]
+    if {!$added} break
+
+    detailed_placement
+    estimate_parasitics -placement
+
+    # take the delay a buffer gave from the leaves just moved
+    set after [leaf_arrivals $clock]
+    set gains {}
+    dict for {net entry} $moved {
+      lassign $entry time count
+      if {[dict exists $after $net]} { lappend gains [expr {([dict get $after $net] - $time) / $count}] }
+    }
+    set measured_per_buffer [expr {max(5.0, [mean $gains])}]
+  }
+  lassign [::clock_arrival::measure $clock] name pins means
+  set times [lmap {pin corners} $pins { expr {[dict get $corners slow] * 1e12} }]
+  puts [format "cts finish: %s registers from %.1f to %.1f ps at SS, mean %.1f ps" $clock \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times]]
+}
+
+# partition insertion delay at each corner from the views
+set insertion {}
+foreach {corner variable} {slow TOP_PARTITION_SLOW fast TOP_PARTITION_FAST} {
+  foreach pin {clk ring_clk} {
+    if {[info exists ::env($variable)]} {
+      dict set insertion $pin $corner [view_insertion $::env($variable) $pin]
+    } elseif {[info exists ::env(TOP_TRIAL_INSERTION)]} {
+      dict set insertion $pin $corner $::env(TOP_TRIAL_INSERTION)
+    } else {
+      utl::error FLW 996 "cts finish: no partition view gives the insertion delay of $pin"
+    }
+    puts [format "cts finish: partition %s insertion %.1f ps at %s" $pin [dict get $insertion $pin $corner] $corner]
+  }
+}
+
+# Drive each clock's partition pins from a trunk of their own: a root buffer in the middle of the strip and a branch buffer between each pair of columns. Every pin then lies at the same wire length from its branch.
+set root_master [$db findMaster BUFx12_ASAP7_75t_L]
+set branch_master [$db findMaster BUFx12_ASAP7_75t_L]
+set roots {}
+dict for {pin iterms} $::top_partition_clocks {
+  set keyed {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend keyed [list $x $y $iterm]
+  }
+  set keyed [lsort -real -index 0 $keyed]
+
+  set source [[$block findBTerm $pin] getNet]
+  set root [odb::dbInst_create $block $root_master "${pin}_partition_root"]
+  [$root findITerm A] connect $source
+  set trunk [odb::dbNet_create $block "${pin}_partition_trunk"]
+  $trunk setSigType CLOCK
+  [$root findITerm Y] connect $trunk
+  dict set roots $pin $root
+
+  set branch_xs {}
+  set branch_ys {}
+  foreach side {west east} members [list [lrange $keyed 0 3] [lrange $keyed 4 7]] {
+    set x [mean [lmap member $members { lindex $member 0 }]]
+    set y [mean [lmap member $members { lindex $member 1 }]]
+    set branch [odb::dbInst_create $block $branch_master "${pin}_partition_$side"]
+    [$branch findITerm A] connect $trunk
+    set net [odb::dbNet_create $block "${pin}_partition_$side"]
+    $net setSigType CLOCK
+    [$branch findITerm Y] connect $net
+    foreach member $members { [lindex $member 2] connect $net }
+    place_at $branch $x $y
+    lappend branch_xs $x
+    lappend branch_ys $y
+  }
+  place_at $root [mean $branch_xs] [mean $branch_ys]
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# Delay the top's tree, or the partition trunk if the top's tree is the slower, until the registers on both sides of a partition port
+# see the same clock on average over SS and FF. The delay chains scale less from SS to FF than the partition's own tree, so a
+# balance at SS alone left the top 31 ps early at FF, and the mean of the two misses splits that between the corners.
+foreach pin {clk ring_clk} {
+  set names [lmap iterm [dict get $::top_partition_clocks $pin] { string cat [[$iterm getInst] getName] / $pin }]
+  set source [[$block findBTerm $pin] getNet]
+  set root [dict get $roots $pin]
+
+  for {set round 0} {$round < 3} {incr round} {
+    set partitions [pin_arrivals $pin $names]
+    set registers [register_arrivals $pin]
+    set misses {}
+    foreach corner {slow fast} {
+      lappend misses [expr {[dict get $partitions $corner] + [dict get $insertion $pin $corner] - [dict get $registers $corner]}]
+    }
+    set miss [mean $misses]
+    puts [format "cts finish: %s round %d, partition registers %.1f ps later than the top's at SS and %.1f ps at FF" \
+      $pin $round {*}$misses]
+    if {abs($miss) < 8.0} break
+
+    # Start with a guess of 25 ps a buffer, then take the delay that the first buffers gave.
+    if {$round == 0} {
+      set per_buffer 25.0
+    } else {
+      set per_buffer [expr {max(5.0, abs($previous_miss - $miss) / $previous_count)}]
+    }
+    set count [expr {max(1, int(round(abs($miss) / $per_buffer)))}]
+    if {$round == 0} { set count [expr {max(1, int(abs($miss) / $per_buffer))}] }
+
+    # the loads behind the chain, and a spot next to the first of them
+    if {$miss > 0} {
+      set loads {}
+      foreach iterm [$source getITerms] {
+        if {[$iterm getInst] ne $root} { lappend loads $iterm }
+      }
+    } else {
+      set loads [list [$root findITerm A]]
+    }
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    set prefix [expr {$miss > 0 ? "${pin}_register_delay" : "${pin}_partition_delay"}]
+    delay_chain $source $loads $count $prefix $x $y
+    puts "cts finish: $pin, $count delay buffers ahead of the [expr {$miss > 0 ? {top's tree} : {partition trunk}}]"
+
+    detailed_placement
+    estimate_parasitics -placement
+    set previous_miss $miss
+    set previous_count $count
+  }
+}
+
+# report the balance at both corners
+foreach pin {clk ring_clk} {
+  set registers [register_arrivals $pin]
+  foreach corner {slow fast} {
+    set times {}
+    foreach iterm [dict get $::top_partition_clocks $pin] {
+      set name "[[$iterm getInst] getName]/$pin"
+      set time [dict get [pin_arrivals $pin [list $name]] $corner]
+      lappend times $time
+    }
+    set partition_mean [mean $times]
+    puts [format "cts finish: %s at %s, partition pins %.1f to %.1f ps (skew %.1f), partition registers %.1f ps, top registers %.1f ps, difference %.1f ps" \
+      $pin $corner [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+      [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] \
+      [expr {$partition_mean + [dict get $insertion $pin $corner]}] [dict get $registers $corner] \
+      [expr {[dict get $registers $corner] - $partition_mean - [dict get $insertion $pin $corner]}]]
+  }
+}
+
+# Source the constraints again with the tree built, so the port budgets count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+source $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+puts "cts finish: before repair"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# repair setup and hold at both corners
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# Connect the supply pins of the new cells, which the grid's connection rules do not reach by themselves.
+global_connect
+
+estimate_parasitics -placement
+puts "cts finish: after repair"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_clock_skew
