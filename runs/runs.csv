@@ -9,7 +9,7 @@ synthesis-01-lags,2026-12-23,RTL before 1ad8014 (LAGS 3) and 635a1c7 (LAGS 2),pa
 top-01-early,2026-12-23,9a92cb4 with uncommitted RTL (LAGS 3),top,synth,,,,,,3974,28693,partitions as black boxes; early sign-off failed only sdc shift until the shift port entry was added
 top-02-floorplan,2026-12-23,b8ce7bb with uncommitted flow scripts (LAGS 2),top,place,,,,0.0997,,3775,27190,trial partition abstract without Liberty; strip holds the top logic; channels cut; early sign-off PARTIAL
 partition-07-route,2026-12-23,635a1c7 (LAGS 2) with uncommitted flow files,partition,route,-11.8,-11.8,4.5,0,51,4791,37533,stock tree and repair at SS and FF; 1802 hold buffers left; detailed route stopped at 51 violations (M5 pins beside straps)
-partition-08-routed,2026-12-24,ae2e2b5 with uncommitted flow files (LAGS 2),partition,final,6.2,0,2.2,0,0,4708,36404,routed and extracted; hold is the FF worst; register files clocked behind their bank gates 29 to 50 ps early; 1952 hold buffers inserted and 1608 left; pins skip the M5 straps
+partition-08-routed,2026-12-24,ae2e2b5 with the flow files later committed in 9e9c382 (LAGS 2),partition,final,6.2,0,2.2,0,0,4708,36404,routed and extracted; hold is the FF worst; register files clocked behind their bank gates 29 to 50 ps early; 1952 hold buffers inserted and 1608 left; pins skip the M5 straps
 partition-09-signoff,2026-12-24,9e9c382 (flow) and 635a1c7 (RTL),partition,signoff,6.2,0,2.2,0,0,4708,36404,full signoff run with --record: OPEN; slew 336 ps vs 320 on one pin; VSS drop 0.623% vs 0.6%
-top-03-route,2026-12-24,ae2e2b5 with uncommitted flow files (LAGS 2),top,cts,3.6,0,9.5,3223,,,,partition views; leaf-balanced tree and partition trunk; 4084 hold buffers; global route stopped with overflow (EST-0005 after incremental route); no GDS
-checks-01-layout,2026-12-24,ae2e2b5 with uncommitted flow files and checks/ (LAGS 2),top,cts,-7.3,,-29.4,,,,321880,own checks: scan 2+16 chains pass; flat timing on top tree with estimated top wires and extracted partition; IR vectorless over limits; port skew 101.5 ps; partition insertion 306 ps; top netlist has 828 cells named like nets
+top-03-route,2026-12-24,ae2e2b5 with the flow files later committed in eea60ea (LAGS 2),top,cts,3.6,0,9.5,3223,,,,partition views; leaf-balanced tree and partition trunk; 4084 hold buffers; global route stopped with overflow (EST-0005 after incremental route); no GDS
+checks-01-layout,2026-12-24,ae2e2b5 with the flow files and checks/ later committed in eea60ea (LAGS 2),top,cts,-7.3,,-29.4,,,,321880,own checks: scan 2+16 chains pass; flat timing on top tree with estimated top wires and extracted partition; IR vectorless over limits; port skew 101.5 ps; partition insertion 306 ps; top netlist has 828 cells named like nets

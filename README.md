@@ -2,27 +2,30 @@
 
 Tubesnout-NSE is the linear and nonlinear noise separator of one line port of an 800G coherent DSP. Every window it taps 32 soft 16QAM symbols a cycle from carrier recovery and reports the white ASE floor, the amplitude and phase NLI, and the total amplitude and phase error power. It also carries the 512-bit soft-bit bus from carrier recovery to the FEC decoder across the block in exactly three cycles. It is built in ASAP7 at 1.1 GHz as eight hardened copies of `nse_partition` under `nse_top`, with 64 two-port register files, and its configuration and results travel on a register ring on a 200 MHz clock of their own.
 
-![Placed nse_partition (run partition-06)](runs/img/partition-06-tracks.png)
+![Routed nse_partition (run partition-08)](runs/img/partition-08-routed.png)
 
-The picture is the placed partition of run `partition-06`: the eight register files in four lane columns at the south edge, the bin engines in the two channels facing their pins, the accumulators in the band between the channels, and the error units and multipliers on the strip side under the port edge.
+The picture is the routed partition of run `partition-08`, wires on M2 to M5: the eight register files in four lane columns at the south edge, the bin engines in the channels beside their pins, and the datapath under the port edge at the north.
 
-**The design is not signed off.** It has reached a placed partition, a first clock tree and global route of the partition, and a synthesized top; detailed routing, GDS and the full sign-off run at every level are still open (see Status).
+**The design is not signed off.** The partition is routed to GDS and its full `signoff run` ends OPEN with two listed misses (one slew pin and the VSS drop). The top reaches its clock tree, but its global route ends in overflow, so it has no routed database, GDS or full sign-off run yet (see Status).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 909 ps | partition placed WNS +13.5 ps, TNS 0 | `partition-06`, 635a1c7 |
-| Throughput | 32 symbols a cycle, no stall | 32.000 (bench figure `symbols_per_cycle`) | bench `workload`, 635a1c7 |
-| Fit inside the shortest window | at most 4,096 cycles | 1,024 cycles (bench figure `fit_cycles`) | bench `workload`, 635a1c7 |
-| Soft-bit bus latency | at most 3 cycles | exactly 3 cycles | bench `softbit`, 635a1c7 |
-| Partition size (estimate) | 25,000 placed cells | 33,599 placed cells at `LAGS = 2` | `partition-06`, 635a1c7 |
-| Top size (estimate) | 15,000 cells | 27,190 synthesized cells at `LAGS = 2` | `top-02`, flow files as in ac7d48c |
-| SLVT share | at most 35% of cells | 2 cells (0.0%) at placement | `partition-06`, 635a1c7 |
-| Partition starting utilization | 52% | 51.9% | `partition-06`, 635a1c7 |
-| Partition after the clock tree, estimated wires | setup and hold met at SS and FF | setup -11.8 ps at SS (one endpoint), hold +4.5 ps at SS and +9.7 ps at FF | `partition-07`, flow files as in b64d18f |
-| Partition detailed route | no violation | stopped at 51 violations (pins beside M5 straps) | `partition-07`, flow files as in b64d18f |
-| Extracted timing, routing checks, DRC, LVS, IR drop, power | as the locked limits | not yet run | |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 909 ps | partition routed and extracted: setup +6.2 ps at SS, TNS 0 | `partition-09`, 9e9c382 |
+| Hold at SS, TT and FF | met | partition +14.6, +14.1 and +2.2 ps | `partition-09`, 9e9c382 |
+| Throughput | 32 symbols a cycle, no stall | 32.000 (bench figure `symbols_per_cycle`) | `partition-09` bench, 635a1c7 |
+| Fit inside the shortest window | at most 4,096 cycles | 1,024 cycles (bench figure `fit_cycles`) | `partition-09` bench, 635a1c7 |
+| Soft-bit bus latency | at most 3 cycles | 3 cycles, 513 of 513 bits (own check on the top's tree database) | `checks-01`, eea60ea |
+| Partition size (estimate) | 25,000 placed cells | 36,404 placed cells at `LAGS = 2` | `partition-09`, 9e9c382 |
+| Top size (estimate) | 15,000 cells | 27,190 synthesized cells at `LAGS = 2` | `top-02`, ac7d48c |
+| SLVT share | at most 35% of cells | 0.4% (1,313 of 321,880, top on its tree database) | `checks-01`, eea60ea |
+| Partition starting utilization | 52% | 51.9% | `checks-01`, eea60ea |
+| Top aspect, channels | 1.6, at most 12 um | 1.600, six channels of 11.99 um | `checks-01`, eea60ea |
+| Partition clock insertion at SS | about 250 ps | 306 ps mean over the clk registers (own check), 270 ps in the view | `checks-01`, `partition-08` |
+| Static IR drop | 0.6% a partition, 2% in all | 0.623% VSS in sign-off; 1.7 to 1.8% in the own vectorless check | `partition-09`, `checks-01` |
+| Partition DRC, LVS, routing, equivalence, crossings, gate simulation | no violation | pass | `partition-09`, 9e9c382 |
+| Top routing, GDS, sign-off | as the locked limits | not reached: global route overflow 3,223 | `top-03`, eea60ea |
 
 ## Using the repository
 
@@ -30,11 +33,15 @@ You need the installed tools of the ASAP7 flow machine: OpenROAD-flow-scripts in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the four-state reset check, `signoff run --only lock,design,bench,mutants` at both levels, the partition flow through placement with the floorplan check, and `signoff run --early` on the placed partition and the synthesized top |
+| `make ci` | the test command: model tests, the four-state reset check, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition flow through placement with the floorplan check, and `signoff run --early` on the placed partition and the synthesized top |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make function` | `signoff run --only lock,design,bench` at both levels |
-| `make partition-synth`, `partition-floorplan`, `partition-place`, `partition-check`, `partition-cts`, `partition-route` | the partition stages, each saving its database under `build/nse_partition/` (`partition-final`, the GDS stage, has not been run yet) |
-| `make top-synth` | the top's synthesis with the partitions as black boxes |
+| `make bench-negative` | bench runs on broken copies of the RTL and cases, each of which must fail |
+| `make partition-synth` to `partition-final` | the partition stages (`-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-final`), each saving its database under `build/nse_partition/` |
+| `make partition-eco`, `partition-timing`, `partition-views`, `partition-signoff` | the slew ECO on the routed partition, timing one corner a session, the Liberty views and LEF for the top, and the full sign-off run |
+| `make top-synth` to `top-final`, `top-signoff` | the top stages on the partition's views, and its full sign-off run |
+| `make check-scan`, `check-flat-timing`, `check-targets`, `check-all` | the project's own checks of the layout, each with a `-bad` target that shows it failing |
+| `make signoff` | every level to GDS, then the sign-off command at each level and the own checks; it fails until every level gives `SIGNOFF PASS` |
 
 Make `build/` a link to a folder under `/var/cache` before a long run. A stage is redone only when the content of its inputs changes.
 
@@ -54,10 +61,13 @@ Make `build/` a link to a folder under `/var/cache` before a long run. A stage i
 
 ## Status
 
-Landed: the specification, the RTL of both levels at full size with `LAGS = 2` (set from the first synthesis), the reference model and the twelve-run testbench (passing at both levels), the partition flow through detailed placement on the planned floorplan, the top's synthesis and constraints, and the project's four-state and floorplan checks.
+The RTL is frozen at commit `635a1c7` (`doc/plan.rst`, RTL freeze). Landed: the specification with the cases of a second review, the RTL of both levels at full size with `LAGS = 2`, the reference model and the twelve-run testbench with its directed cases (coverage 100% in the partition, 99.7% lines and 97.6% branches in the top), the partition flow to GDS with timing views, the top flow through its clock tree, and the project's own checks.
 
 Open:
 
-- The partition's first clock-tree pass (run `partition-07`) builds two scan chains and a stock tree, but the register files' early clock branch is not there yet, insertion is about 320 ps against the planned 250, and detailed routing stops at 51 violations from north-edge pins beside the M5 straps. The top's tree, routing, GDS, timing views and the full `signoff run` at both levels are not done, nor RTL freeze and the overflow ECO.
-- Both levels are larger than the estimate: the partition by a third at `LAGS = 2`, the top by nearly a factor of two (the drain combiner and fit engine synthesize without ABC).
-- The partition-level mutant draw catches fewer control mutants than the bar; the open survivors are listed in `signoff/pending`.
+- The top's global route ends with 3,223 overflow, mostly on M6 over the partitions beside the strip, so the top has no routed database, GDS, extracted timing or full `signoff run` (run `top-03`). The own checks of the top ran only on its clock-tree database, so its flat timing, port skew and IR figures are estimates.
+- Partition sign-off misses: one pin at 336 ps against the 320 ps slew limit, which needs a buffer that the routed ECO cannot place yet, and the VSS drop at 0.623% against 0.6% (run `partition-09`). The own vectorless IR check reads 1.7 to 1.8% in the partition and the partition's clock insertion is 306 ps against about 250.
+- The saturating revision (the functional ECO) is specified and in the test plan but not built.
+- Both levels are larger than the estimate: the partition by nearly half at `LAGS = 2`, the top by nearly a factor of two (the drain combiner and fit engine synthesize without ABC).
+
+Every open item stands in `signoff/pending` with its figure. The sign-off command is required; the project writes no copy of its checks.
