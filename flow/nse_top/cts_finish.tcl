@@ -90,7 +90,8 @@ proc delay_chain {source loads count prefix x y} {
     set name "${prefix}_[incr ::top_chain_count]"
     set buffer [odb::dbInst_create $block $master $name]
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block $name]
+    # Give the net a name of its own, because Verilog allows no cell and net of one name.
+    set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     place_at $buffer $x $y
