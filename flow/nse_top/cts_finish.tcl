@@ -205,7 +205,7 @@ dict for {pin iterms} $::top_partition_clocks {
   foreach side {west east} members [list [lrange $keyed 0 3] [lrange $keyed 4 7]] {
     set x [mean [lmap member $members { lindex $member 0 }]]
     set y [mean [lmap member $members { lindex $member 1 }]]
-    set branch [odb::dbInst_create $block $branch_master "${pin}_partition_$side"]
+    set branch [odb::dbInst_create $block $branch_master "${pin}_partition_${side}_branch"]
     [$branch findITerm A] connect $trunk
     set net [odb::dbNet_create $block "${pin}_partition_$side"]
     $net setSigType CLOCK
