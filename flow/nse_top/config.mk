@@ -55,8 +55,9 @@ TOP_PARTITION_VIEWS = $(PROJECT_ROOT)/build/nse_partition/views
 export TOP_PARTITION_LEF ?= $(TOP_PARTITION_VIEWS)/nse_partition.lef
 export ADDITIONAL_LEFS = $(TOP_PARTITION_LEF)
 
-# The trial abstract has no Liberty or GDS, so the partition is timed and merged only with its own views.
-ifeq ($(TOP_PARTITION_LEF),$(TOP_PARTITION_VIEWS)/nse_partition.lef)
+# The trial abstract has no Liberty or GDS, so the partition is timed and merged only with its own views. Synthesis alone
+# runs before the views exist (in CI), and the flow would then ask for the missing Liberty.
+ifeq ($(TOP_PARTITION_LEF)$(wildcard $(TOP_PARTITION_VIEWS)/nse_partition_SS.lib),$(TOP_PARTITION_VIEWS)/nse_partition.lef$(TOP_PARTITION_VIEWS)/nse_partition_SS.lib)
 export TOP_PARTITION_SLOW = $(TOP_PARTITION_VIEWS)/nse_partition_SS.lib
 export TOP_PARTITION_FAST = $(TOP_PARTITION_VIEWS)/nse_partition_FF.lib
 export ADDITIONAL_LIBS = $(TOP_PARTITION_SLOW)
