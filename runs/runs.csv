@@ -13,3 +13,4 @@ partition-08-routed,2026-12-24,ae2e2b5 with the flow files later committed in 9e
 partition-09-signoff,2026-12-24,9e9c382 (flow) and 635a1c7 (RTL),partition,signoff,6.2,0,2.2,0,0,4708,36404,full signoff run with --record: OPEN; slew 336 ps vs 320 on one pin; VSS drop 0.623% vs 0.6%
 top-03-route,2026-12-24,ae2e2b5 with the flow files later committed in eea60ea (LAGS 2),top,cts,3.6,0,9.5,3223,,,,partition views; leaf-balanced tree and partition trunk; 4084 hold buffers; global route stopped with overflow (EST-0005 after incremental route); no GDS
 checks-01-layout,2026-12-24,ae2e2b5 with the flow files and checks/ later committed in eea60ea (LAGS 2),top,cts,-7.3,,-29.4,,,,321880,own checks: scan 2+16 chains pass; flat timing on top tree with estimated top wires and extracted partition; IR vectorless over limits; port skew 101.5 ps; partition insertion 306 ps; top netlist has 828 cells named like nets
+top-04-names,2026-12-24,65dbb25 (LAGS 2),top,cts,3.6,0,9.5,,,,,delay chain and trunk branch names apart from their nets; netlist legal; 16 chains flush on the tree database; not routed
