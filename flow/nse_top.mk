@@ -29,7 +29,7 @@ TOP_PLACE_INPUTS := build/nse_top/floorplan.hash flow/nse_top/regions.tcl
 TOP_CTS_INPUTS := build/nse_top/place.hash constraints/nse_top.func.sdc constraints/nse_top.common.sdc \
   $(addprefix flow/nse_top/, flow.sdc cts_prepare.tcl scan_stitch.tcl cts_finish.tcl) \
   $(wildcard $(TOP_PARTITION_VIEWS)/nse_partition_SS.lib $(TOP_PARTITION_VIEWS)/nse_partition_FF.lib)
-TOP_ROUTE_INPUTS := build/nse_top/cts.hash flow/nse_top/fastroute.tcl flow/nse_top/global_route_prepare.tcl
+TOP_ROUTE_INPUTS := build/nse_top/cts.hash flow/nse_top/fastroute.tcl
 TOP_FINAL_INPUTS := build/nse_top/route.hash $(wildcard $(TOP_ROOT)/build/nse_partition/final.gds)
 
 # Rewrite a stamp only when the hash of its inputs and settings changes, so a touched but unchanged file redoes nothing.

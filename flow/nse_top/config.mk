@@ -74,7 +74,9 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export TOP_ASPECT = 1.6
 export TOP_CHANNEL = 12
 export TOP_MARGIN = 2.16
-export TOP_UTILIZATION = 0.32
+# Start the strip at 21%, which makes it about 40 um tall. At 32% it was 27 um, and about 1,300 nets (the soft-bit bus, the drain
+# buses and the drain combiner) crossed it east of the middle stage on fewer horizontal tracks, so global routing overflowed.
+export TOP_UTILIZATION = 0.21
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_Y = 1
 
@@ -91,8 +93,8 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/regions.tcl
 export PLACE_DENSITY = 0.65
 
-# Take smaller placer steps, because the strip is thin and the default steps diverged (GPL-0307).
-export MAX_PLACE_STEP_COEF = 1.02
+# Take smaller placer steps, because the strip is thin and larger steps diverged (GPL-0307, at 1.02 with the taller strip too).
+export MAX_PLACE_STEP_COEF = 1.01
 
 # Skip improve_placement, because it moves members of the soft-bit and tap regions out of their boxes (DPL-0008 at the placement check).
 export ENABLE_DPO = 0
@@ -115,12 +117,6 @@ endif
 
 # global route
 export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route_prepare.tcl
-
-# Let global routing end with a little overflow in the strip east of the middle stage, and leave it to detailed routing. The default
-# thirty rounds took about two minutes each there and still ended with overflow.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 2 -congestion_report_iter_step 5 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
 
 # finish
 export SKIP_REPORT_METRICS = 1
