@@ -290,6 +290,8 @@ Floorplan
 
 The top is a rectangle about 1.6 times as wide as it is tall. The four X-polarization partitions sit in the south row and the four Y-polarization partitions in the north row, ordered west to east by symbol index, so each partition's history comes from its west neighbor. The north row is flipped (MX) so that every partition's ports face the central strip. Channels between partitions are at most 12 um. The strip holds all top logic: the tap registers next to their column, the bus stages at the west end, middle and east end, and the window, drain, fit and ring logic in the middle. The bus and the tap cross the partitions on M6 and M7, so partitions route M1 to M5 only. The bus enters west and leaves east, the tap enters north, and the ring, window-done, clocks, resets and test ports are on the south edge.
 
+The outline follows from the partition's abstract (86.076 x 119.340 um) and the top's synthesized cell area (3,775 um2). The strip spans the core and holds the top's cells at 21% starting utilization, which with the aspect of 1.6 gives a die of 455.814 x 284.850 um and a strip 39.85 um tall. The two rows of four partitions and their 12 um channels take 380.3 um of the 451.5 um core width, which leaves an end bay of 35.6 um at each side for the outer bus stages. The strip is sized by its horizontal tracks rather than by its cells: east of the middle stage about 1,300 nets run along it (the bus, the drain buses and the drain combiner's own nets), and a strip of 27 um at 32% could not hold them (run ``top-05``).
+
 In a partition the eight macros sit at the edge away from the strip, in four columns of two (bank A above bank B for one lane), turned so that lanes 0 and 1 face one channel and lanes 2 and 3 another. Each channel holds its two lanes' bin engines beside the macro pins and keeps room for the later overflow change. The input register, error units and multipliers fill the strip side, so the tap's fan-out never reaches the macro pins. The accumulators and snapshots sit in the band between the two channels. The macros stay in R0, MY, MX or R180, because their pins are on M4 on one edge and must be reached from the side.
 
 The partition's ports are on its strip-facing edge. Each side of a partition port registers it and gets 45% of the period for its part of the wire.

@@ -30,7 +30,10 @@ TOP_CTS_INPUTS := build/nse_top/place.hash constraints/nse_top.func.sdc constrai
   $(addprefix flow/nse_top/, flow.sdc cts_prepare.tcl scan_stitch.tcl cts_finish.tcl) \
   $(wildcard $(TOP_PARTITION_VIEWS)/nse_partition_SS.lib $(TOP_PARTITION_VIEWS)/nse_partition_FF.lib)
 TOP_ROUTE_INPUTS := build/nse_top/cts.hash flow/nse_top/fastroute.tcl
-TOP_FINAL_INPUTS := build/nse_top/route.hash $(wildcard $(TOP_ROOT)/build/nse_partition/final.gds)
+TOP_ECO_INPUTS := build/nse_top/route.hash flow/nse_top/eco.tcl flow/nse_top/eco_apply.tcl flow/nse_top/flow.sdc \
+  constraints/nse_top.func.sdc constraints/nse_top.common.sdc \
+  $(wildcard $(TOP_PARTITION_VIEWS)/nse_partition_SS.lib $(TOP_PARTITION_VIEWS)/nse_partition_FF.lib)
+TOP_FINAL_INPUTS := build/nse_top/eco.hash $(wildcard $(TOP_ROOT)/build/nse_partition/final.gds)
 
 # Rewrite a stamp only when the hash of its inputs and settings changes, so a touched but unchanged file redoes nothing.
 # A stage reads config.mk only down to the heading of the next stage, so later settings leave earlier stages alone.
@@ -42,7 +45,7 @@ define top_stamp
 endef
 
 .PHONY: top-synth top-synth-odb top-floorplan top-place top-trial-abstract top-clean FORCE
-.PHONY: top-cts top-route top-final top-signoff top-signoff-quick top-picture top-scan-check
+.PHONY: top-cts top-route top-eco top-final top-signoff top-signoff-quick top-picture top-scan-check
 
 top-synth: $(TOP_BUILD)/synth.v
 	@if [ -f $(TOP_PARTITION_LEF) ]; then $(MAKE) --no-print-directory top-synth-odb; \
@@ -53,6 +56,7 @@ top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/placed.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/routed.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.odb
 
 $(TOP_BUILD)/synth.hash: FORCE
@@ -70,7 +74,10 @@ $(TOP_BUILD)/cts.hash: $(TOP_BUILD)/placed.odb FORCE
 $(TOP_BUILD)/route.hash: $(TOP_BUILD)/cts.odb FORCE
 	$(call top_stamp,$@,$(TOP_ROUTE_INPUTS),$(TOP_DONT_USE),finish)
 
-$(TOP_BUILD)/final.hash: $(TOP_BUILD)/routed.odb FORCE
+$(TOP_BUILD)/eco.hash: $(TOP_BUILD)/routed.odb FORCE
+	$(call top_stamp,$@,$(TOP_ECO_INPUTS),$(TOP_DONT_USE),finish)
+
+$(TOP_BUILD)/final.hash: $(TOP_BUILD)/eco.odb FORCE
 	$(call top_stamp,$@,$(TOP_FINAL_INPUTS),$(TOP_DONT_USE),end of settings)
 
 # Run a stage and print how long it took.
@@ -138,11 +145,32 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.hash
 	  cp $(TOP_RESULTS)/5_route.odb $@ && \
 	  cp $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/routed.sdc)
 
+# Swap LVT data cells on paths under the setup margin for SLVT, chosen at SS with extracted parasitics, then time hold at FF
+# with the swaps in a session of its own, and apply them to the routed database in a third.
+TOP_ECO_SETUP_MARGIN ?= 2
+top_eco = cd $(TOP_ROOT) && ECO_ODB=$(TOP_BUILD)/routed.odb ECO_SCRATCH=$(TOP_BUILD)/eco \
+  ECO_SDC=flow/nse_top/flow.sdc TOP_SDC_DIR=constraints ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) $(1) \
+  openroad -no_init -no_splash -exit -threads $(TOP_CORES) flow/nse_top/eco.tcl
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash
+	$(call top_stage,setup swaps, \
+	  rm -rf $(TOP_BUILD)/eco && mkdir -p $(TOP_BUILD)/eco && \
+	  $(call top_eco,ECO_CORNER=SS ECO_PARTITION_VIEW=$(TOP_PARTITION_VIEWS)/nse_partition_SS.lib ECO_EXTRACT=1 ECO_SWAP=1) \
+	    > $(TOP_BUILD)/eco/eco_ss.log 2>&1 && \
+	  grep -E '^eco:|^worst slack|^tns' $(TOP_BUILD)/eco/eco_ss.log && \
+	  $(call top_eco,ECO_CORNER=FF ECO_PARTITION_VIEW=$(TOP_PARTITION_VIEWS)/nse_partition_FF.lib ECO_EXTRACT=0 ECO_SWAP=0) \
+	    > $(TOP_BUILD)/eco/eco_ff.log 2>&1 && \
+	  grep -E '^eco:|^worst slack|^tns' $(TOP_BUILD)/eco/eco_ff.log && \
+	  touch $(TOP_BUILD)/eco/swaps.txt && \
+	  cd $(TOP_ROOT) && ECO_ODB=$(TOP_BUILD)/routed.odb ECO_SWAPS=$(TOP_BUILD)/eco/swaps.txt ECO_OUT=$@ \
+	  openroad -no_init -no_splash -exit flow/nse_top/eco_apply.tcl > $(TOP_BUILD)/eco/apply.log 2>&1 && \
+	  grep -E '^eco:|ANT-000' $(TOP_BUILD)/eco/apply.log && \
+	  cp $(TOP_BUILD)/routed.sdc $(TOP_BUILD)/eco.sdc)
+
 # final report, netlist and GDS
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.hash
 	$(call top_stage,finish, \
-	  cp $(TOP_BUILD)/routed.odb $(TOP_RESULTS)/5_route.odb && \
-	  cp $(TOP_BUILD)/routed.sdc $(TOP_RESULTS)/5_route.sdc && \
+	  cp $(TOP_BUILD)/eco.odb $(TOP_RESULTS)/5_route.odb && \
+	  cp $(TOP_BUILD)/eco.sdc $(TOP_RESULTS)/5_route.sdc && \
 	  $(TOP_LATE_ORFS) do-finish && \
 	  $(TOP_LATE_ORFS) do-gds && \
 	  cp $(TOP_RESULTS)/6_final.odb $@ && \
