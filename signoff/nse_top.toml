@@ -51,7 +51,7 @@ reason = "toggles of the configuration (ring_clk to clk) and results (clk to rin
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_top_regs.u_config_crossing.hold*", "u_top_regs.u_results_crossing.hold*"]
+from = ["u_top_regs.u_config_crossing.held_data", "u_top_regs.u_results_crossing.held_data"]
 reason = "data held in the sending clock and loaded when the synchronized toggle changes"
 
 [[crossing]]
@@ -62,6 +62,7 @@ reason = "both asynchronous resets pass a two-stage synchronizer into each clock
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives both resets directly"
+from = ["scan_in"]
+to = ["u_part_x*.scan_in", "u_part_y*.scan_in"]
+modes = ["func"]
+reason = "each scan_in reaches only the SI pin of a partition's first scan flop, which scan_en low deselects in mission mode, so the port is cut for setup there and carries no data"
