@@ -12,9 +12,9 @@ Results
    * - Check
      - Result
      - Figure
-   * - lock, design, size, structure, placement, grid, macros, parasitics, routing, lvs, power, exceptions, constrained, sdc, corners, bench, coverage, gatesim, equiv
+   * - lock, design, size, structure, placement, grid, macros, parasitics, routing, lvs, drc, power, exceptions, constrained, sdc, corners, bench, coverage, mutants, gatesim, equiv, rtl, goals
      - pass
-     - LVS traces the GDS's metal and vias to the cells' pins (the kit has no device deck)
+     - LVS traces the GDS's metal and vias to the cells' pins (the kit has no device deck); DRC took 67 minutes in 267 windows; power 497 mW with each partition at the 59.25 mW of its own run
    * - slack, setup
      - pass
      - every mode and corner
@@ -33,6 +33,9 @@ Results
    * - crossings
      - miss, then pass
      - 262 crossings unlisted with the first configuration; pass after it was corrected (below)
+   * - levels
+     - open
+     - the partition's own run is OPEN (run ``partition-09``)
    * - antenna
      - not applicable
      - the kit has no antenna rules
@@ -47,6 +50,15 @@ Results
     FAIL  ir           0 of 2 items passed, 1312 s
             fail drop/VDD: 7.5381 % (at most 1.4), 52.8 mV at hold15930 (283.959, 162.27)
             fail drop/VSS: 2.2626 % (at most 1.4), 15.8 mV at u_tap_x2/_093_ (286.713, 122.58)
+
+The verdict line, and the figures that ``--record`` wrote to ``runs/signoff.csv``::
+
+    PASS  drc          3 of 3 items passed, 4026 s
+            note: 88210 markers lie in 17 rules that stock blocks break too, and are not judged
+    figures: ... cell_area_um2=5335.1 ... power_mw=496.95 period_ns=0.909 setup_slack_ns=0.006276 hold_slack_ns=-0.02491
+    SIGNOFF FAIL nse_top (not signed off): 23 passed; failed: crossings, ir, slack, clocks, electrical; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The whole run took 72 minutes on eight cores, DRC most of it.
 
 Diagnosis
 ---------

@@ -2,30 +2,30 @@
 
 Tubesnout-NSE is the linear and nonlinear noise separator of one line port of an 800G coherent DSP. Every window it taps 32 soft 16QAM symbols a cycle from carrier recovery and reports the white ASE floor, the amplitude and phase NLI, and the total amplitude and phase error power. It also carries the 512-bit soft-bit bus from carrier recovery to the FEC decoder across the block in exactly three cycles. It is built in ASAP7 at 1.1 GHz as eight hardened copies of `nse_partition` under `nse_top`, with 64 two-port register files, and its configuration and results travel on a register ring on a 200 MHz clock of their own.
 
-![Routed nse_partition (run partition-08)](runs/img/partition-08-routed.png)
+![Routed nse_top (run top-05)](runs/img/top-05-routed.png)
 
-The picture is the routed partition of run `partition-08`, wires on M2 to M5: the eight register files in four lane columns at the south edge, the bin engines in the channels beside their pins, and the datapath under the port edge at the north.
+The picture is the routed top of run `top-05`: the eight partitions in two rows of four (north row mirrored), and between them the 40 um strip with the soft-bit stages (green) at the west end, the middle and the east end, the tap registers (blue) along the partition edges, the drain combiner (orange), the fit engine (purple) and the ring and reset logic (cyan). Grey is filler. The routed partition is in `runs/img/partition-08-routed.png`.
 
-**The design is not signed off.** The partition is routed to GDS and its full `signoff run` ends OPEN with two listed misses (one slew pin and the VSS drop). The top reaches its clock tree, but its global route ends in overflow, so it has no routed database, GDS or full sign-off run yet (see Status).
+**The design is not signed off.** Both levels are routed to GDS and have a full `signoff run`. The partition ends OPEN with two listed misses (one slew pin and the VSS drop). The top's run ends FAIL with hold misses at its tap inputs, slew misses on long repeated wires, one clock slew pin and IR drop on the strip's edge rails, all listed in `signoff/pending` (see Status). Its crossing entries failed too, were corrected, and pass in a run of that check alone.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 909 ps | partition routed and extracted: setup +6.2 ps at SS, TNS 0 | `partition-09`, 9e9c382 |
-| Hold at SS, TT and FF | met | partition +14.6, +14.1 and +2.2 ps | `partition-09`, 9e9c382 |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 909 ps | partition: setup +6.2 ps at SS, TNS 0; top: setup met at every corner in sign-off | `partition-09`, `top-06` |
+| Hold at SS, TT and FF | met | partition +14.6, +14.1 and +2.2 ps; top: -4.9 ps worst in func and -24.9 ps in shift, at tap inputs | `partition-09`, `top-06` |
 | Throughput | 32 symbols a cycle, no stall | 32.000 (bench figure `symbols_per_cycle`) | `partition-09` bench, 635a1c7 |
 | Fit inside the shortest window | at most 4,096 cycles | 1,024 cycles (bench figure `fit_cycles`) | `partition-09` bench, 635a1c7 |
 | Soft-bit bus latency | at most 3 cycles | 3 cycles, 513 of 513 bits (own check on the top's tree database) | `checks-01`, eea60ea |
 | Partition size (estimate) | 25,000 placed cells | 36,404 placed cells at `LAGS = 2` | `partition-09`, 9e9c382 |
-| Top size (estimate) | 15,000 cells | 27,190 synthesized cells at `LAGS = 2` | `top-02`, ac7d48c |
+| Top size (estimate) | 15,000 cells | 37,832 placed cells, 5,771 of them hold buffers | `top-05`, 6cfb850 |
 | SLVT share | at most 35% of cells | 0.4% (1,313 of 321,880, top on its tree database) | `checks-01`, eea60ea |
 | Partition starting utilization | 52% | 51.9% | `checks-01`, eea60ea |
-| Top aspect, channels | 1.6, at most 12 um | 1.600, six channels of 11.99 um | `checks-01`, eea60ea |
+| Top aspect, channels | 1.6, at most 12 um | 1.600 (455.814 x 284.850 um), channels of 11.99 um | `top-05`, 16a01aa |
 | Partition clock insertion at SS | about 250 ps | 306 ps mean over the clk registers (own check), 270 ps in the view | `checks-01`, `partition-08` |
-| Static IR drop | 0.6% a partition, 2% in all | 0.623% VSS in sign-off; 1.7 to 1.8% in the own vectorless check | `partition-09`, `checks-01` |
-| Partition DRC, LVS, routing, equivalence, crossings, gate simulation | no violation | pass | `partition-09`, 9e9c382 |
-| Top routing, GDS, sign-off | as the locked limits | not reached: global route overflow 3,223 | `top-03`, eea60ea |
+| Static IR drop | 0.6% a partition, 1.4% in the top | partition 0.623% VSS; top 7.54% VDD and 2.26% VSS on the strip's edge rails | `partition-09`, `top-06` |
+| DRC, LVS, routing, equivalence, gate simulation | no violation | pass at both levels (LVS traces metal to pins, as the kit has no device deck) | `partition-09`, `top-06` |
+| Top slew | 320 ps | 141 pins over at SS, worst 470 ps | `top-06` |
 
 ## Using the repository
 
@@ -39,7 +39,7 @@ You need the installed tools of the ASAP7 flow machine: OpenROAD-flow-scripts in
 | `make bench-negative` | bench runs on broken copies of the RTL and cases, each of which must fail |
 | `make partition-synth` to `partition-final` | the partition stages (`-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-final`), each saving its database under `build/nse_partition/` |
 | `make partition-eco`, `partition-timing`, `partition-views`, `partition-signoff` | the slew ECO on the routed partition, timing one corner a session, the Liberty views and LEF for the top, and the full sign-off run |
-| `make top-synth` to `top-final`, `top-signoff` | the top stages on the partition's views, and its full sign-off run |
+| `make top-synth` to `top-final`, `top-signoff` | the top stages on the partition's views (`-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-eco`, `-final`), and its full sign-off run; `top-eco` swaps LVT cells on paths under the setup margin for SLVT on the routed database |
 | `make check-scan`, `check-flat-timing`, `check-targets`, `check-all` | the project's own checks of the layout, each with a `-bad` target that shows it failing |
 | `make signoff` | every level to GDS, then the sign-off command at each level and the own checks; it fails until every level gives `SIGNOFF PASS` |
 
@@ -61,13 +61,13 @@ Make `build/` a link to a folder under `/var/cache` before a long run. A stage i
 
 ## Status
 
-The RTL is frozen at commit `635a1c7` (`doc/plan.rst`, RTL freeze). Landed: the specification with the cases of a second review, the RTL of both levels at full size with `LAGS = 2`, the reference model and the twelve-run testbench with its directed cases (coverage 100% in the partition, 99.7% lines and 97.6% branches in the top), the partition flow to GDS with timing views, the top flow through its clock tree, and the project's own checks.
+The RTL is frozen at commit `635a1c7` (`doc/plan.rst`, RTL freeze). Landed: the specification with the cases of a second review, the RTL of both levels at full size with `LAGS = 2`, the reference model and the twelve-run testbench with its directed cases (coverage 100% in the partition, 99.7% lines and 97.6% branches in the top), both levels routed to GDS with a full `signoff run` each, a setup ECO stage on the routed top, and the project's own checks.
 
 Open:
 
-- The top's global route ends with 3,223 overflow, mostly on M6 over the partitions beside the strip, so the top has no routed database, GDS, extracted timing or full `signoff run` (run `top-03`). The own checks of the top ran only on its clock-tree database, so its flat timing, port skew and IR figures are estimates.
+- Top sign-off misses (run `top-06`): hold at the tap inputs (func -4.9 ps, shift -24.9 ps, because the tap registers are clocked about 90 ps after the mean arrival and the flow repairs only to the func budget), slew on 141 repeater inputs (worst 470 ps), one lockup latch clock pin at 87 ps against 60 ps at TT, and IR drop on the strip's outermost rails (VDD 7.54%, VSS 2.26%), whose via stacks the grid script leaves out. Each needs the top to be routed again.
 - Partition sign-off misses: one pin at 336 ps against the 320 ps slew limit, which needs a buffer that the routed ECO cannot place yet, and the VSS drop at 0.623% against 0.6% (run `partition-09`). The own vectorless IR check reads 1.7 to 1.8% in the partition and the partition's clock insertion is 306 ps against about 250.
 - The saturating revision (the functional ECO) is specified and in the test plan but not built.
-- Both levels are larger than the estimate: the partition by nearly half at `LAGS = 2`, the top by nearly a factor of two (the drain combiner and fit engine synthesize without ABC).
+- Both levels are larger than the estimate: the partition by nearly half at `LAGS = 2`, the top by a factor of 2.5 (the drain combiner and fit engine synthesize without ABC, and hold repair adds 5,771 buffers).
 
 Every open item stands in `signoff/pending` with its figure. The sign-off command is required; the project writes no copy of its checks.
