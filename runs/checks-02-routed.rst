@@ -64,6 +64,6 @@ Flat timing. The top's netlist and SPEF are linked with the partition's netlist,
      - 4.39%, 4.19%
      - 5.22%, 2.53%
 
-The hold misses are the tap input paths that the sign-off run also shows (run ``top-06``), and one scan path at FF. The flat figures at the tap inputs are a few ps better than sign-off's, because sign-off times the top around the partition views. A partition copy's worst internal hold is up to 6.8 ps worse flat than alone at SS and still met. The 17 drivers without parasitics have not been identified yet.
+The hold misses are the tap input paths that the sign-off run also shows (run ``top-06``), and one scan path at FF. The flat figures at the tap inputs are a few ps better than sign-off's, because sign-off times the top around the partition views. A partition copy's worst internal hold is up to 6.8 ps worse flat than alone at SS and still met. The 17 drivers without parasitics are buffers whose output nets have no load and therefore no wire: 16 placement repeaters (``place9488`` to ``place9495`` and ``place9691`` to ``place9698``) and one ``ring_clk`` delay buffer ahead of the partition trunk. No path runs through them, but they serve no function, and the flow must remove them.
 
 Targets. Utilization, SLVT share (0.4% over all nine levels' cells), aspect (1.600), channels (11.99 um) and the bus latency (3 cycles, 513 of 513 bits) pass. Port skew now misses by 3.2 ps at SS and 1.0 ps at FF instead of 71.5 ps. The top's own IR figure agrees with sign-off on the place of the worst VDD drop, the strip's top rail at y = 162.27 um. Every miss stands in ``signoff/pending``.
