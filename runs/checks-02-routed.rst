@@ -1,7 +1,12 @@
 Own checks on the routed top
 ============================
 
-This run is ``make check-all CHECKS_THREADS=3 FLAT_JOBS=2`` on the final databases of runs ``partition-08`` and ``top-05`` (checks as in eea60ea, flow files as in 6cfb850). It replaces the estimates of run ``checks-01``, which had only the top's clock tree database, with figures from the routed and extracted top. The negative cases were not run again on these databases.
+This run is ``make check-all CHECKS_THREADS=3 FLAT_JOBS=2`` on the final databases of runs ``partition-08`` and ``top-05`` (checks as in eea60ea, flow files as in 6cfb850). It replaces the estimates of run ``checks-01``, which had only the top's clock tree database, with figures from the routed and extracted top. ``make check-all-bad CHECKS_THREADS=4`` then ran the negative cases on the same databases, and each check caught its planted fault::
+
+    caught: broken_link: MISS scan_partition_chain0  no alignment (0 matches), walk gives 1544 flops, not inverted
+    caught: missing_spef: MISS flat_setup_func_ss  no result: the check did not measure it
+    caught: dropped_instance: MISS flat_top_parasitics_func_ss  36971 drivers without parasitics (u_part_x3 36735, u_part_x2 9, u_part_y3 9), 219 partly annotated, 3118 on no net, partition SPEF read for 7 of 8 copies
+    caught: wide_channel: MISS targets_top_channels  6 channels from 8.99 to 14.99 um, plan at most 12 um
 
 .. list-table::
    :header-rows: 1
