@@ -33,3 +33,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at the specified 52% starting utilization: 86.1 x 119.3 um
+# (10,272 um2) for the frozen RTL, plus about 1%.
+[[goal]]
+figure = "die_area_um2"
+max = 10400.0

@@ -82,3 +82,11 @@ min = 32.0
 [[goal]]
 figure = "bench_fit_cycles"
 max = 4096
+
+# Outline: two rows of four partitions at their 52% outline (at most
+# 10,400 um2 each, 120.8 um tall at today's width), channels of 12 um, a
+# strip of about 30 um for the top logic with the soft-bit bus over the
+# partitions, core margins, aspect 1.6: at most 444.7 x 278.0 um.
+[[goal]]
+figure = "die_area_um2"
+max = 124000.0
