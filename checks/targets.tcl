@@ -281,6 +281,10 @@ foreach basis {liberty counted} {
   }
 }
 
+# Note that analyze_power_grid takes an instance's power at a single node, so each partition's current enters the top
+# grid at one point near its centre and not at the crossings of the top's M6 straps with its M5 strap pins.
+set attach [expr {[llength $partitions] ? "; each partition's current at one node, as analyze_power_grid takes it" : ""}]
+
 # judge each rail at the counted macro power and note the Liberty figure
 foreach net {VDD VSS} {
   set counted [dict get $drops counted $net]
@@ -294,6 +298,6 @@ foreach net {VDD VSS} {
   figure ir_${level}_$net $counted_pct
   figure ir_${level}_${net}_liberty $liberty_pct
   at_most targets_ir_${level}_$net $counted_pct $ir_limit [format \
-    "%.3f%% (%.2f mV) at 2 mW a register file, limit %.1f%%; %.3f%% at their Liberty figure of %.2f mW (TT, vectorless, %s)" \
-    $counted_pct [expr {1000 * $counted}] $ir_limit $liberty_pct [expr {1000 * $liberty_macro}] $parasitics]
+    "%.3f%% (%.2f mV) at 2 mW a register file, limit %.1f%%; %.3f%% at their Liberty figure of %.2f mW (TT, vectorless, %s%s)" \
+    $counted_pct [expr {1000 * $counted}] $ir_limit $liberty_pct [expr {1000 * $liberty_macro}] $parasitics $attach]
 }
