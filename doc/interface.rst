@@ -343,7 +343,7 @@ Each port is registered on both sides, and each side has 45% of the period for i
      - in
      - 1
      - ``clk``
-     - core reset, active high
+     - core reset, active high, one cycle ahead of the top's own core reset, because the partition registers it once
    * - ``cross_rst``
      - in
      - 1

@@ -32,6 +32,7 @@ module nse_partition
   logic                                  clk_drain_capture;
   logic                                  clk_drain_output;
 
+  logic                                  core_rst;
   logic                                  init_done;
   logic                                  init_done_previous;
   logic [LANES-1:0]                      lane_clear_done;
@@ -87,12 +88,19 @@ module nse_partition
     return 2'(decision[1] == decision[0]) + 2'(decision[3] == decision[2]);
   endfunction
 
+  // Register the core reset at the port, so that it reaches the clock gate enables
+  // from a flop of this partition. The top drives rst one stage early to keep
+  // every partition and the top leaving reset on the same clock edge.
+  always_ff @(posedge clk) begin
+    core_rst <= rst;
+  end
+
   // pass scan through until the flow stitches chains
   assign scan_out = scan_in;
 
   // register inputs at P0, ignoring the tap until the clear ends
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (core_rst) begin
       valid_p0 <= 1'b0;
       window_end_p0 <= 1'b0;
     end else begin
@@ -107,7 +115,7 @@ module nse_partition
 
   // carry valid and window end
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (core_rst) begin
       valid_p1 <= 1'b0;
       valid_p2 <= 1'b0;
       valid_p3 <= 1'b0;
@@ -193,7 +201,7 @@ module nse_partition
   // correlate lags in P3 to P5
   nse_lag_correlator u_lag_correlator (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (core_rst),
     .scan_en           (scan_en),
     .clk_p3            (clk_p3),
     .clk_p4            (clk_p4),
@@ -211,7 +219,7 @@ module nse_partition
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     nse_bin_engine u_bin_engine (
       .clk                  (clk),
-      .rst                  (rst),
+      .rst                  (core_rst),
       .scan_en              (scan_en),
       .in_valid             (valid_p4),
       .in_window_end        (window_end_p4),
@@ -229,7 +237,7 @@ module nse_partition
 
   // register drain requests
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (core_rst) begin
       drain_valid_d1 <= 1'b0;
       drain_valid_d2 <= 1'b0;
       drain_valid_d3 <= 1'b0;
@@ -294,7 +302,7 @@ module nse_partition
 
   // send status when the clear ends and at each window end
   always_ff @(posedge clk) begin
-    if (rst)
+    if (core_rst)
       init_done_previous <= 1'b0;
     else
       init_done_previous <= init_done;

@@ -7,6 +7,7 @@ module nse_reset_ctrl (
   input  logic ring_rst_n,
   input  logic test_mode,
   output logic rst,
+  output logic partition_rst,
   output logic cross_rst,
   output logic ring_rst,
   output logic ring_cross_rst
@@ -62,15 +63,17 @@ module nse_reset_ctrl (
   assign core_reset_ring = test_mode ? ~rst_n : core_reset_in_ring;
   assign ring_reset = test_mode ? ~ring_rst_n : ring_reset_in_ring;
 
-  // Both pipeline stages sit in the top. The partitions take rst from the
-  // second stage as it is, so the top logic and every partition leave reset
-  // on the same clock edge.
+  // The partitions take their reset from the first stage and register it
+  // themselves as their second, so the top logic and every partition leave
+  // reset on the same clock edge.
   always_ff @(posedge clk) begin
     core_pipe <= core_reset;
     cross_pipe <= core_reset | ring_reset_core;
     rst <= core_pipe;
     cross_rst <= cross_pipe;
   end
+
+  assign partition_rst = core_pipe;
 
   // align the ring resets the same way
   always_ff @(posedge ring_clk) begin

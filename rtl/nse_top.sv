@@ -34,6 +34,7 @@ module nse_top
   localparam int LAG_SUM_BITS = 42;
 
   logic rst;
+  logic partition_rst;
   logic cross_rst;
   logic ring_rst;
   logic ring_cross_rst;
@@ -105,6 +106,7 @@ module nse_top
     .ring_rst_n     (ring_rst_n),
     .test_mode      (test_mode),
     .rst            (rst),
+    .partition_rst  (partition_rst),
     .cross_rst      (cross_rst),
     .ring_rst       (ring_rst),
     .ring_cross_rst (ring_cross_rst)
@@ -346,7 +348,7 @@ module nse_top
   nse_partition u_part_x0 (
     .clk            (clk),
     .ring_clk       (ring_clk),
-    .rst            (rst),
+    .rst            (partition_rst),
     .cross_rst      (cross_rst),
     .ring_rst       (ring_rst),
     .ring_cross_rst (ring_cross_rst),
@@ -369,7 +371,7 @@ module nse_top
   nse_partition u_part_x1 (
     .clk            (clk),
     .ring_clk       (ring_clk),
-    .rst            (rst),
+    .rst            (partition_rst),
     .cross_rst      (cross_rst),
     .ring_rst       (ring_rst),
     .ring_cross_rst (ring_cross_rst),
@@ -392,7 +394,7 @@ module nse_top
   nse_partition u_part_x2 (
     .clk            (clk),
     .ring_clk       (ring_clk),
-    .rst            (rst),
+    .rst            (partition_rst),
     .cross_rst      (cross_rst),
     .ring_rst       (ring_rst),
     .ring_cross_rst (ring_cross_rst),
@@ -415,7 +417,7 @@ module nse_top
   nse_partition u_part_x3 (
     .clk            (clk),
     .ring_clk       (ring_clk),
-    .rst            (rst),
+    .rst            (partition_rst),
     .cross_rst      (cross_rst),
     .ring_rst       (ring_rst),
     .ring_cross_rst (ring_cross_rst),
@@ -438,7 +440,7 @@ module nse_top
   nse_partition u_part_y0 (
     .clk            (clk),
     .ring_clk       (ring_clk),
-    .rst            (rst),
+    .rst            (partition_rst),
     .cross_rst      (cross_rst),
     .ring_rst       (ring_rst),
     .ring_cross_rst (ring_cross_rst),
@@ -461,7 +463,7 @@ module nse_top
   nse_partition u_part_y1 (
     .clk            (clk),
     .ring_clk       (ring_clk),
-    .rst            (rst),
+    .rst            (partition_rst),
     .cross_rst      (cross_rst),
     .ring_rst       (ring_rst),
     .ring_cross_rst (ring_cross_rst),
@@ -484,7 +486,7 @@ module nse_top
   nse_partition u_part_y2 (
     .clk            (clk),
     .ring_clk       (ring_clk),
-    .rst            (rst),
+    .rst            (partition_rst),
     .cross_rst      (cross_rst),
     .ring_rst       (ring_rst),
     .ring_cross_rst (ring_cross_rst),
@@ -507,7 +509,7 @@ module nse_top
   nse_partition u_part_y3 (
     .clk            (clk),
     .ring_clk       (ring_clk),
-    .rst            (rst),
+    .rst            (partition_rst),
     .cross_rst      (cross_rst),
     .ring_rst       (ring_rst),
     .ring_cross_rst (ring_cross_rst),

@@ -30,6 +30,11 @@ set width [expr {floor($::env(PARTITION_WIDTH) / $site_width) * $site_width}]
 set free_area [expr {$cell_area / $::env(PARTITION_UTILIZATION)}]
 set depth [expr {ceil(($free_area + $macro_area) / $width / $row_height) * $row_height}]
 
+# Keep the depth of the built abstract when one is given, so that a small change in the netlist leaves the top's floorplan as it is.
+if {[info exists ::env(PARTITION_DEPTH)] && $::env(PARTITION_DEPTH) ne ""} {
+  set depth [expr {round($::env(PARTITION_DEPTH) / $row_height) * $row_height}]
+}
+
 puts "outline: cell area [format %.1f $cell_area] um2, macro area [format %.1f $macro_area] um2"
 puts "outline: [format %.3f $width] x [format %.3f $depth] um at [format %.1f [expr {100.0 * $cell_area / ($width * $depth - $macro_area)}]]% start utilization"
 
