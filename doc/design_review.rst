@@ -130,3 +130,70 @@ A second reading of the plan against the requirements worked five more cases thr
      - medium
      - flags stay set until a ring write of 1 or a core reset, a new overflow wins over a simultaneous clear, and both crossings count in the change's 300 cells
      - not built yet: test plan case for the saturating revision
+
+Closure review
+--------------
+
+The changes of the closure milestone (the soft-bit bus over the partitions and the outline that follows, the power grid, the top's clock structure) were reviewed before the runs that build on them, by a reviewer who had no part in them and worked from the requirements and the changed plan alone. The rows also close R12 (the outline goals) and R13 (port skew across a partition port) of the plan's second review. Figures in the findings are the reviewer's hand estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Finding
+     - Severity
+     - Response
+     - Covered by
+   * - R12
+     - The outline goals are met by the plan (partition 10,272 um2 against 10,400, die about 121,115 um2 against 124,000). The parts of the height add up to 275.00 um against a stated 275.13 um, and at the aspect of 1.6 each micron of strip costs about 880 um2, so the strip has about 3.3 um of headroom.
+     - low
+     - the floorplan rounds the die height up to whole rows, which gives the 0.13 um; the headroom is stated with the strip sizing
+     - floorplan of run ``top-07``: die 440.262 x 275.130 um, 121,124 um2
+   * - R13
+     - Clocking the tap registers 40 ps and the drain combiner's return registers 30 ps early breaks the 30 ps that registers on either side of a partition port, and registers on port paths, may lie from the mean.
+     - high
+     - both groups are clocked 15 ps early at SS instead, inside the 30 ps
+     - port skew and the sign-off clocks check on the routed top; not run yet
+   * - R14
+     - The plan did not say which clock arrival the bus port budgets count from. Counted from the port edge, stage 3 would miss setup by about 100 ps; counted from a register's early clock, stage 1 would need hold repair like the tap inputs.
+     - high
+     - every port budget counts from the mean clock arrival at the registers (the sign-off procedure), so only the hold case applies, and repair to the func and shift budgets covers it
+     - hold on ``softbit_in_*`` in sign-off; not run yet
+   * - R15
+     - An early offset built from buffer delay halves from SS to FF, so 15 ps at SS buys about 8 ps of hold at FF.
+     - medium
+     - the offset is given at SS; hold at FF is repaired by the flow at both corners
+     - the tree stage's arrivals at SS and FF; not run yet
+   * - R16
+     - A chain of lightly loaded BUFx8 with short wires tracks a loaded tree with M5 wires only roughly; about 20 ps could differ at FF if the chain is matched at SS.
+     - medium
+     - the chain length is set from the mean of the SS and FF misses, so the error is split between the corners; the residual is measured
+     - port skew at SS and FF on the routed top; not run yet
+   * - R17
+     - The plan balanced only ``clk`` against the partitions.
+     - medium
+     - the tree stage balances ``ring_clk`` the same way (already so in the flow); the plan now says so
+     - the tree stage's log of run ``top-07``, once it reaches the tree
+   * - R18
+     - The top's IR analysis must take its sources from the chip's M8 pattern only, load each partition with its own current at its M6 to M5 crossings, and read the drop there too.
+     - medium
+     - the top's sign-off configuration now lists the 648 crossings a net of the M8 rows with the M7 straps, generated from the floorplan; the own check still attaches each partition's current at one node, which its report says
+     - sign-off ``ir`` on the routed top; not run yet
+   * - R19
+     - The M7 figure rests on M8 straps every 35 um with none further than 17.5 um from the north and south edges; at 70 um the drop would be 2%.
+     - medium
+     - the sources use 35 um rows starting 17.5 um from the south edge; the integration notes must state both as conditions
+     - the integration notes, not written yet
+   * - R20
+     - A 30 um strip was not yet routed; about 57 bus bits have pins at the strip's height and still run along it, which puts the cut east of the middle stage near 80% of its horizontal capacity.
+     - medium
+     - global route of the placed top at 30 um before detailed routing
+     - global route check of run ``top-07``
+   * - R21
+     - Each partition is extracted without the top's M6 straps and bus wires above it, which slows its M5 clock wires against the figures the top balances to.
+     - low
+     - flat timing across the hierarchy on the routed top measures the difference
+     - flat timing on the routed top; not run yet
+
+Checks that held in this review: the aspect (1.600), the 12 um channels and 27.8 um end bays; the bus on M6 over partitions that route M1 to M5; 513 pins 0.529 um apart, about 8 per 4.32 um strap period against about 55 free M6 tracks in it; stages 175 to 210 um apart, about 25 ps of wire per 100 um; the stages at 5.5% of the middle channel's rows and 2% of a bay's; the M7 drop of about 3.5 mV (0.5%) with 81 straps a net fed every 35 um, or 4.5 mV if the partitions draw 85% of the current on 68% of the area; M6 segments of 5.4 um at about 0.16 mV; a lockup latch clock buffer against a 5 ns half period in shift; M7 straps on 20% of M7 against about 250 tap bits a column.

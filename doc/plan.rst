@@ -243,7 +243,9 @@ Operand bounds for the datapath widths, with at most 2^23 symbols a window: ``Nb
 Soft-bit bus
 ------------
 
-The bus has three register stages, at the west end, the middle and the east end of the strip, so its latency is exactly three cycles, the FEC team's ceiling. Only the valid bits are reset. The bus takes no part in the separator's function.
+The bus has three register stages, so its latency is exactly three cycles, the FEC team's ceiling. Only the valid bits are reset. The bus takes no part in the separator's function.
+
+The bus runs over the partitions on M6, not along the strip. Its 513 input pins (valid first, then data in bit order) are spread over the whole height of the west edge and its outputs over the east edge, on M6 tracks clear of the M6 supply straps, about 0.53 um apart. Stage 1 sits in the west end bay, stage 2 in the middle channel between partition columns 1 and 2 (counted from 0) over the whole core height, and stage 3 in the east end bay. Each stage flop is placed in the row of its bit's pins before detailed placement and held there, so each bit runs straight on M6 from pin to pin, about 200 um between stages. Repeaters, where a wire needs one, sit in the channels.
 
 Register ring
 -------------
@@ -261,7 +263,7 @@ A sender sends at most once every 30 ns (a ring frame) or 4,096 cycles (a window
 Reset
 -----
 
-``rst_n`` (core) and ``ring_rst_n`` (ring) are asynchronous active-low inputs. Every flop has a synchronous reset or none, because ASAP7 has no scan flop with an asynchronous reset. Each reset passes a two-stage synchronizer into each of the two clock domains. The core reset in ``clk`` goes to the top's core logic and, through two pipeline registers, to every partition, so that all eight partitions and the top leave reset in the same cycle. In ``test_mode`` the synchronizers are bypassed and the resets follow the ports.
+``rst_n`` (core) and ``ring_rst_n`` (ring) are asynchronous active-low inputs. Every flop has a synchronous reset or none, because ASAP7 has no scan flop with an asynchronous reset. Each reset passes a two-stage synchronizer into each of the two clock domains. The core reset in ``clk`` passes two pipeline registers on its way to the top's core logic. A partition takes it after the first of them and registers it at its own port as the second, so that all eight partitions and the top leave reset in the same cycle and no partition port reaches a clock gate without a register. In ``test_mode`` the synchronizers are bypassed and the resets follow the ports.
 
 Every crossing's toggle, synchronizer and last-seen flops are reset by either reset, each in its own domain. When either reset ends, the ring sends its configuration to the core once and the core sends its results and status to the ring once, so that a reset of one domain alone never leaves the two sides apart.
 
@@ -288,9 +290,9 @@ No port accepts a transfer while the logic behind it is in reset: tap words are 
 Floorplan
 ---------
 
-The top is a rectangle about 1.6 times as wide as it is tall. The four X-polarization partitions sit in the south row and the four Y-polarization partitions in the north row, ordered west to east by symbol index, so each partition's history comes from its west neighbor. The north row is flipped (MX) so that every partition's ports face the central strip. Channels between partitions are at most 12 um. The strip holds all top logic: the tap registers next to their column, the bus stages at the west end, middle and east end, and the window, drain, fit and ring logic in the middle. The bus and the tap cross the partitions on M6 and M7, so partitions route M1 to M5 only. The bus enters west and leaves east, the tap enters north, and the ring, window-done, clocks, resets and test ports are on the south edge.
+The top is a rectangle 1.6 times as wide as it is tall. The four X-polarization partitions sit in the south row and the four Y-polarization partitions in the north row, ordered west to east by symbol index, so each partition's history comes from its west neighbor. The north row is flipped (MX) so that every partition's ports face the central strip. Channels between partitions are 12 um and keep rows 1 um clear of the partitions, for the bus's middle stage and repeaters. The strip holds the tap registers next to their column, the history hand-off, the window controller, drain combiner, fit engine, ring node, reset and scan logic. The end bays hold the first and last bus stages. The bus and the tap cross the partitions on M6 and M7, so partitions route M1 to M5 only. The bus enters west and leaves east, the tap enters north, and the ring, window-done, clocks, resets and test ports are on the south edge.
 
-The outline follows from the partition's abstract (86.076 x 119.340 um) and the top's synthesized cell area (3,775 um2). The strip spans the core and holds the top's cells at 21% starting utilization, which with the aspect of 1.6 gives a die of 455.814 x 284.850 um and a strip 39.85 um tall. The two rows of four partitions and their 12 um channels take 380.3 um of the 451.5 um core width, which leaves an end bay of 35.6 um at each side for the outer bus stages. The strip is sized by its horizontal tracks rather than by its cells: east of the middle stage about 1,300 nets run along it (the bus, the drain buses and the drain combiner's own nets), and a strip of 27 um at 32% could not hold them (run ``top-05``).
+The outline follows from the partition's abstract (86.076 x 119.340 um) and the strip. With the bus out of it, the strip is sized by its own horizontal wires: run ``top-03`` counted 1,333 nets across the strip east of the middle stage, of which 477 came from the bus, and about 860 remain, which 30 um of rows hold on M2, M4 and M6 with room to spare. The die is then two partition rows, their 1 um row halos, the 30 um strip and the 2.16 um margins high (275.13 um), and 1.6 times as wide (440.21 um), 121,113 um2 against the goal of 124,000 um2. The two rows of four partitions and their channels take 380.3 um of the 435.9 um core width, which leaves an end bay of 27.8 um at each side.
 
 In a partition the eight macros sit at the edge away from the strip, in four columns of two (bank A above bank B for one lane), turned so that lanes 0 and 1 face one channel and lanes 2 and 3 another. Each channel holds its two lanes' bin engines beside the macro pins and keeps room for the later overflow change. The input register, error units and multipliers fill the strip side, so the tap's fan-out never reaches the macro pins. The accumulators and snapshots sit in the band between the two channels. The macros stay in R0, MY, MX or R180, because their pins are on M4 on one edge and must be reached from the side.
 
@@ -299,11 +301,50 @@ The partition's ports are on its strip-facing edge. Each side of a partition por
 Clock, power and scan
 ---------------------
 
-Each partition builds its own ``clk`` tree (insertion delay about 250 ps at SS, LVT buffers, M5 clock wires). The macros' inputs need 50 ps of hold at every corner, more than a flop's clock-to-output at FF, so the macro clock pins take a branch about 40 ps earlier than the bin-engine flops, which the write paths can afford. ``wmask_in`` is tied high. The top's tree balances its own flops against the partitions' clock pins plus their insertion delay, so that flops on either side of a partition port lie within 30 ps.
+Each partition builds its own ``clk`` tree (insertion delay about 250 ps at SS, LVT buffers, M5 clock wires). The macros' inputs need 50 ps of hold at every corner, more than a flop's clock-to-output at FF, so the macro clock pins take a branch about 40 ps earlier than the bin-engine flops, which the write paths can afford. ``wmask_in`` is tied high. The top's tree balances its own flops against the partitions' clock pins plus their insertion delay, so that flops on either side of a partition port lie within 30 ps. The balancing delay is a chain of the partition tree's BUFx8, 10 um apart, so that it scales from SS to FF as the partition's tree does. The top's leaves are delayed to a common arrival, except two groups that are clocked 15 ps early at SS, inside the 30 ps that registers on port paths and on either side of a partition port may lie from the mean: the tap registers, because their port inputs count their hold budget from another register's early clock and OCV on about 500 ps of insertion takes some 50 ps of it, while their outputs reach the partitions with over 100 ps of hold to spare; and the drain combiner's return registers, because the partitions' drain outputs took most of the hold repair at FF. The same balancing serves ``ring_clk`` against the partitions' ``ring_clk`` pins. Each lockup latch has a clock buffer of its own.
 
-Partitions have M1 and M2 rails and M5 straps, which also reach the macros' M4 supply pins, and their supply pins are those M5 straps. The top adds M6 and M7 straps over the whole die, and its supply pins are its M7 straps. The static IR-drop limit of 2% a rail is shared: 0.6% inside a partition and 1.4% in the top, counting 2 mW for each macro. The macro's Liberty gives 1.345 pJ a clock edge, about 6 mW with both clocks free-running, and the runs record that figure too.
+Partitions have M1 and M2 rails and M5 straps, which also reach the macros' M4 supply pins, and their supply pins are those M5 straps. The top adds M6 and M7 straps over the whole die, and its supply pins are its M7 straps, which the chip's M8 straps feed every 35 um. The top's M6 straps (0.288 um, 4.32 um pitch) land on every partition M5 strap, and those crossings are the feed points of the partition's own analysis. The top's M7 straps are 0.544 um wide at a 5.4 um pitch: about 710 mA at TT spread over the die gives each VDD strap about 9 mA, and a distributed load of i per micron on a strap of r per micron, fed every 35 um (L), then drops about i r L^2 / 8, some 3.5 mV or 0.5%. The first feed row lies 17.5 um from the south edge, and the integration notes give both figures as conditions of the hand-off. The top's M5 straps (5.4 um pitch) reach every rail of the strip, channels and bays, the outermost ones 1 um from a partition included, through M2 to M5 via stacks. The static IR-drop limit of 2% a rail is shared: 0.6% inside a partition and 1.4% in the top, counting 2 mW for each macro. The macro's Liberty gives 1.345 pJ a clock edge, about 6 mW with both clocks free-running, and the runs record that figure too.
 
 Cells are LVT, with SLVT only where timing needs it (at most 35% of all cells). Clock gates are ASAP7 ICG cells behind a wrapper, with the test enable on ``scan_en``. Each partition has two scan chains and the top has sixteen, each a partition chain followed by a share of the top's flops. The ``ring_clk`` flops sit on their own chain segments behind lockup latches, and no chain ends on a synchronizer's first stage.
+
+Partition power grid
+--------------------
+
+A partition draws 59.2 mW at TT (run ``partition-09``), which is 85 mA on each rail at 0.7 V. The eight register files take 41.0 mW of it (7.3 mA each) and the cells 18.2 mW (26 mA), spread over the 8,180 um2 of core that the macros leave, or 3.2 uA/um2 on average. The partition's share of the drop is 0.6% of 0.7 V, so each rail may lose 4.2 mV between the top's M6 straps and any pin.
+
+The top feeds the partition only where its M6 straps (0.288 um wide at a 4.32 um pitch, running east to west) cross the partition's M5 straps of the same net. Each crossing is a source of the sign-off analysis. With the partition placed in R0 at the origin of its own coordinates, the VDD straps of M6 have their lower edge at y = 1.504 + 4.32 k um and the VSS straps at y = 1.888 + 4.32 k um, so every M5 strap of a net meets 28 straps of that net along the partition's 119.34 um. The script ``flow/nse_partition/power_sources.py`` lists the crossings from the strap settings and writes them into the sign-off configuration. Run it again after a change to either grid.
+
+The grid has three parts, sized as follows with the flow's resistance table (M1 70, M2 46, M4 20 and M5 19 ohm/um at minimum width, 17 ohm a V2 or V3 cut and 12 ohm a V4 cut). The figures are for one rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Built as
+     - Current
+     - Drop
+   * - Rails
+     - M1 and M2 at 0.018 um on every row edge, so each net has a rail every 0.54 um, joined to the M5 straps every 5.4 um
+     - 9.3 uA on a 5.4 um rail segment
+     - 0.18 mV in the middle of a segment (28 ohm/um for M1 and M2 side by side, I R / 8)
+   * - Via stack from a rail to a strap
+     - one cut on each of V2, V3 and V4, 46 ohm
+     - 9.3 uA
+     - 0.43 mV
+   * - M5 strap between two M6 crossings
+     - 0.12 um wide (5.1 ohm/um), 4.32 um long, pairs 0.072 um apart at a 5.4 um pitch
+     - 75 uA, from 5.4 x 4.32 um of cells
+     - 0.20 mV
+   * - Register file supply bars
+     - 20 M4 bars a net, 0.096 x 8.17 um (5.1 ohm/um), each joined by one V4 cut to every M5 strap of its net that crosses it
+     - 0.37 mA a bar
+     - 1.9 / k squared mV along the bar and 4.4 / k mV in the cuts, with k straps of the net across the bar
+   * - M5 strap over a register file
+     - as above, over the 28 um height of the macro
+     - 7.3 mA / k a strap
+     - 3.1 / k mV
+
+In the cell rows the drop is 0.8 mV at the average density and 2.4 mV where the lag correlator's multipliers draw three times the average, within the 4.2 mV. The register files decide the grid. At the 5.4 um pitch a register file 8.36 um wide is crossed by one or two straps of each net (k = 1 or 2), which leaves a bar end up to 7 um from its strap. The table then gives 4 to 9 mV, and sign-off, fed at the crossings, reads 6.2 mV on VSS and 5.9 mV on VDD at the lane 2 bank A register file while no cell pin passes 3.5 mV (run ``partition-10``). With four straps of each net over every register file (k = 4, strap pairs at a 2.16 um pitch in the macro grid), the register file's drop falls to 0.1 + 1.1 + 0.8 = 2.0 mV. Those straps must reach the abstract's supply pins, so that the top's M6 straps are joined to them and their crossings are sources as well. The top's M6 pitch of 4.32 um needs no change for this.
 
 Size
 ----
@@ -315,13 +356,13 @@ The requirements estimate a partition at 25,000 placed cells and the top at 15,0
 
    * - Count at ``LAGS = 3``
      - Cells
-   * - partition, the flow's synthesis (no ABC, no adder map)
+   * - partition, the flow's synthesis (speed ABC script, no adder map)
      - 44,128
    * - partition, placed
      - 43,487
-   * - partition, flat ABC mapping for comparison
+   * - partition, flat mapping outside the flow for comparison
      - 34,386 (27,765 at ``LAGS = 2``, 41,464 at ``LAGS = 4``)
-   * - lag correlator alone, ABC mapping
+   * - lag correlator alone, same mapping
      - 18,056
    * - top without partitions, the flow's synthesis
      - 28,701

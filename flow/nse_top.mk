@@ -25,7 +25,7 @@ TOP_SYNTH_INPUTS := $(patsubst $(TOP_ROOT)/%,%,$(sort $(wildcard $(TOP_ROOT)/rtl
   constraints/nse_top.func.sdc constraints/nse_top.common.sdc
 TOP_FLOORPLAN_INPUTS := build/nse_top/synth.v $(TOP_PARTITION_LEF) \
   $(addprefix flow/nse_top/, floorplan.tcl pins.tcl partitions.tcl pdn.tcl floorplan_finish.tcl scan_swap.tcl)
-TOP_PLACE_INPUTS := build/nse_top/floorplan.hash flow/nse_top/regions.tcl
+TOP_PLACE_INPUTS := build/nse_top/floorplan.hash $(addprefix flow/nse_top/, regions.tcl softbit_place.tcl softbit_fix.tcl)
 TOP_CTS_INPUTS := build/nse_top/place.hash constraints/nse_top.func.sdc constraints/nse_top.common.sdc \
   $(addprefix flow/nse_top/, flow.sdc cts_prepare.tcl scan_stitch.tcl cts_finish.tcl) \
   $(wildcard $(TOP_PARTITION_VIEWS)/nse_partition_SS.lib $(TOP_PARTITION_VIEWS)/nse_partition_FF.lib)
@@ -89,8 +89,10 @@ endef
 # synthesis, with the partitions as black boxes
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.hash
 	@echo "top: synthesis"
-	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_SYNTH_DONT_USE)' clean_synth
-	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_SYNTH_DONT_USE)' $(TOP_RESULTS)/1_2_yosys.v
+	@# Synthesize without the partition's Liberty view, whose cell has none of the parameters that slang gives each
+	@# black-box instance, so that reading it stops elaboration once the views exist.
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_SYNTH_DONT_USE)' ADDITIONAL_LIBS= clean_synth
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_SYNTH_DONT_USE)' ADDITIONAL_LIBS= $(TOP_RESULTS)/1_2_yosys.v
 	@# Drop the parameter list that slang writes on each black-box partition. It holds the partition's local
 	@# parameters and loop variables, which the module does not declare, and OpenSTA rejects the sized constants.
 	perl -0pi -e 's/nse_partition #\(\n(?:    \.\w+\(\d+\x27[bhd][0-9a-fA-F]+\),?\n)+  \) /nse_partition /g' \
@@ -213,3 +215,11 @@ top-scan-check:
 	cd $(TOP_ROOT) && if SCAN_CHECK_ODB=$(TOP_SCAN_ODB) SCAN_CHECK_BREAK=1 \
 	  openroad -no_init -no_splash -exit flow/nse_top/scan_check.tcl; then \
 	  echo "top: the scan check passed a broken chain"; exit 1; else echo "top: the scan check caught the broken chain"; fi
+
+# The chip's M8 straps feed the top's M7 straps every 35 um. Write those points into the top's sign-off configuration.
+TOP_FEED_PITCH ?= 35
+.PHONY: top-power-sources
+top-power-sources: $(TOP_BUILD)/floorplan.odb
+	cd $(TOP_ROOT) && SOURCES_ODB=$< SOURCES_OUT=$(TOP_BUILD)/power_sources.toml TOP_FEED_PITCH=$(TOP_FEED_PITCH) \
+	  openroad -no_init -no_splash -exit flow/nse_top/power_sources.tcl
+	$(or $(PYTHON_EXE),python3) $(TOP_ROOT)/scripts/splice_power.py $(TOP_ROOT)/signoff/nse_top.toml $(TOP_BUILD)/power_sources.toml

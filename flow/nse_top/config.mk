@@ -47,6 +47,13 @@ export CORNER = WC
 export ABC_CLOCK_PERIOD_IN_PS = 909
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
+
+# Map with ABC's area script, whose delay mapping left the divider 148 ps of slack at the floorplan against -9 ps with the
+# default script (run synthesis-02). Any SYNTH_OPERATIONS_ARGS drops the flow's Kogge-Stone adder map, so adders take
+# yosys's Brent-Kung map, which together came to 742 fewer cells. The -booth flag itself changes nothing here, because the
+# top has no multiply operator.
+export ABC_AREA = 1
+export SYNTH_OPERATIONS_ARGS = -booth
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
@@ -74,15 +81,26 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export TOP_ASPECT = 1.6
 export TOP_CHANNEL = 12
 export TOP_MARGIN = 2.16
-# Start the strip at 21%, which makes it about 40 um tall. At 32% it was 27 um, and about 1,300 nets (the soft-bit bus, the drain
-# buses and the drain combiner) crossed it east of the middle stage on fewer horizontal tracks, so global routing overflowed.
-export TOP_UTILIZATION = 0.21
+
+# The strip holds the top's own logic, with the soft-bit bus over the partitions. Its rows are 30 um high, which leaves room
+# for about 1,000 horizontal nets at its worst cut once the bus's 513 bits no longer run along it.
+export TOP_STRIP = 30
+
+# The fences of the tap registers and the reset control start at this utilization.
+export TOP_UTILIZATION = 0.35
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_Y = 1
 
-# Cut the rows in the channels, which are 12 um wide, so that they stay free for routing. The end bays keep their rows, because the
-# detailed placement check crashes when no row starts at the bottom of the core.
-export MACRO_ROWS_HALO_X = 7
+# Keep rows in the channels, 1 um clear of the partitions, because the middle stage of the soft-bit bus and the bus's repeaters sit there.
+export MACRO_ROWS_HALO_X = 1
+
+# power grid straps above the partitions
+export TOP_M6_STRAP_WIDTH = 0.288
+export TOP_M6_STRAP_SPACING = 0.096
+export TOP_M6_STRAP_PITCH = 4.32
+export TOP_M6_STRAP_OFFSET = 1.504
+export TOP_M7_STRAP_WIDTH = 0.544
+export TOP_M7_STRAP_PITCH = 5.4
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
@@ -95,6 +113,13 @@ export PLACE_DENSITY = 0.65
 
 # Take smaller placer steps, because the strip is thin and larger steps diverged (GPL-0307, at 1.02 with the taller strip too).
 export MAX_PLACE_STEP_COEF = 1.01
+
+# Repair slew to 30% under the limit, because repeaters sized on estimated wires broke it by up to 47% once routed (run top-06).
+export SLEW_MARGIN = 30
+
+# Put the soft-bit stage flops in their bits' rows ahead of detailed placement, and hold them there afterwards.
+export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/softbit_place.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/softbit_fix.tcl
 
 # Skip improve_placement, because it moves members of the soft-bit and tap regions out of their boxes (DPL-0008 at the placement check).
 export ENABLE_DPO = 0

@@ -81,10 +81,10 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# Put a chain of buffers between a net and some of its loads, and return the last net of the chain.
-proc delay_chain {source loads count prefix x y} {
+# Put a chain of buffers between a net and some of its loads, step apart in x, and return the last net of the chain.
+proc delay_chain {source loads count prefix x y {cell BUFx2_ASAP7_75t_L} {step 0}} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set master [[ord::get_db] findMaster $cell]
   set net $source
   for {set index 0} {$index < $count} {incr index} {
     set name "${prefix}_[incr ::top_chain_count]"
@@ -94,7 +94,7 @@ proc delay_chain {source loads count prefix x y} {
     set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
-    place_at $buffer $x $y
+    place_at $buffer [expr {$x + $index * $step}] $y
   }
   foreach load $loads {
     $load disconnect
@@ -115,7 +115,26 @@ proc leaf_arrivals {clock} {
   return [dict map {net times} $leaves { mean $times }]
 }
 
-# Delay every leaf of the top's tree that reaches its registers early, up to the arrival that all but a twentieth of the registers meet. The tree builder leaves about 120 ps between the ends and the middle of the strip, and the registers at the ports must lie near the mean.
+# Share of a leaf's registers whose names match a pattern
+proc leaf_share {net pattern} {
+  set matched 0
+  set total 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr total
+    if {[string match $pattern [[$iterm getInst] getName]]} { incr matched }
+  }
+  return [expr {$total ? double($matched) / $total : 0.0}]
+}
+
+# Clock two groups of registers 15 ps early at SS, which keeps them inside the 30 ps that registers on port paths and across a
+# partition port may lie from the mean. The tap registers capture ports whose hold budget counts from another register's
+# early clock, so OCV on about 500 ps of insertion takes about 50 ps of it, while their outputs reach the partitions with over
+# 100 ps of hold to spare (run top-06). The drain combiner's return registers capture the partitions' drain outputs, which
+# took most of the hold repair at FF.
+set leaf_advance {u_tap_* 15.0 u_drain_combiner/return_* 15.0}
+
+# Delay every leaf of the top's tree that reaches its registers early, up to the arrival that all but a twentieth of the registers meet, less its advance. The tree builder leaves about 120 ps between the ends and the middle of the strip, and the registers at the ports must lie near the mean.
 foreach clock {clk ring_clk} {
   for {set round 0} {$round < 2} {incr round} {
     set leaves [leaf_arrivals $clock]
@@ -126,7 +145,11 @@ foreach clock {clk ring_clk} {
     set added 0
     set moved {}
     dict for {net time} $leaves {
-      set count [expr {int(round(($target - $time) / $per_buffer))}]
+      set advance 0.0
+      foreach {pattern early} $leaf_advance {
+        if {[leaf_share $net $pattern] >= 0.5} { set advance $early }
+      }
+      set count [expr {int(round(($target - $advance - $time) / $per_buffer))}]
       if {$count < 1} continue
 
       # delay the leaf driver's clock input
@@ -164,6 +187,20 @@ foreach clock {clk ring_clk} {
   puts [format "cts finish: %s registers from %.1f to %.1f ps at SS, mean %.1f ps" $clock \
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times]]
 }
+
+# Give each lockup latch a clock buffer of its own beside it. The latches sit where their chains change clock, away from the
+# other sinks of their leaf, and the long leaf wire broke the clock slew limit at TT (run top-06). The buffer's delay is
+# harmless, because a lockup latch holds its data for half a shift cycle.
+set buffered 0
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  lassign [$inst getLocation] x y
+  delay_chain [$clock_pin getNet] [list $clock_pin] 1 "[$inst getName]_clock" $x $y BUFx4_ASAP7_75t_L
+  incr buffered
+}
+puts "cts finish: $buffered lockup latches given a clock buffer of their own"
+detailed_placement
 
 # partition insertion delay at each corner from the views
 set insertion {}
@@ -230,6 +267,7 @@ foreach pin {clk ring_clk} {
   set root [dict get $roots $pin]
 
   for {set round 0} {$round < 3} {incr round} {
+    set source [[$block findBTerm $pin] getNet]
     set partitions [pin_arrivals $pin $names]
     set registers [register_arrivals $pin]
     set misses {}
@@ -241,9 +279,9 @@ foreach pin {clk ring_clk} {
       $pin $round {*}$misses]
     if {abs($miss) < 8.0} break
 
-    # Start with a guess of 25 ps a buffer, then take the delay that the first buffers gave.
+    # Start with a guess of 20 ps a buffer, then take the delay that the first buffers gave.
     if {$round == 0} {
-      set per_buffer 25.0
+      set per_buffer 20.0
     } else {
       set per_buffer [expr {max(5.0, abs($previous_miss - $miss) / $previous_count)}]
     }
@@ -257,11 +295,14 @@ foreach pin {clk ring_clk} {
         if {[$iterm getInst] ne $root} { lappend loads $iterm }
       }
     } else {
+      # Chain ahead of the root's own input, so that a chain from an earlier round stays in front of it and keeps its load.
       set loads [list [$root findITerm A]]
+      set source [[$root findITerm A] getNet]
     }
     lassign [[[lindex $loads 0] getInst] getLocation] x y
+    # Build the balancing delay from the partition tree's own buffer, 10 um apart on its wire layer, so that it scales from SS to FF as that tree does.
     set prefix [expr {$miss > 0 ? "${pin}_register_delay" : "${pin}_partition_delay"}]
-    delay_chain $source $loads $count $prefix $x $y
+    delay_chain $source $loads $count $prefix $x $y BUFx8_ASAP7_75t_L [expr {10 * [$block getDbUnitsPerMicron]}]
     puts "cts finish: $pin, $count delay buffers ahead of the [expr {$miss > 0 ? {top's tree} : {partition trunk}}]"
 
     detailed_placement
@@ -301,10 +342,42 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 
+# Remove buffers and inverters that drive nothing, which placement repair leaves behind once the scan stitch and the moves
+# above have taken their loads, so that every cell serves the function.
+proc remove_dead_cells {} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {1} {
+    set dead {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || ![regexp {^(BUF|INV|HB)} [$master getName]]} continue
+      set output [$inst findITerm Y]
+      if {$output eq "NULL"} continue
+      set net [$output getNet]
+      if {$net eq "NULL" || ([$net getITermCount] == 1 && [$net getBTermCount] == 0)} { lappend dead $inst }
+    }
+    if {![llength $dead]} break
+    foreach inst $dead {
+      if {$removed + [lsearch -exact $dead $inst] < 20} { puts "cts finish: no load on [$inst getName]" }
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL" && [$net getITermCount] == 0 && [$net getBTermCount] == 0} { odb::dbNet_destroy $net }
+    }
+    incr removed [llength $dead]
+  }
+  return $removed
+}
+puts "cts finish: [remove_dead_cells] buffers and inverters without a load removed"
+estimate_parasitics -placement
+
 # repair setup and hold at both corners
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+puts "cts finish: [remove_dead_cells] buffers and inverters without a load removed after repair"
+estimate_parasitics -placement
 
 # Connect the supply pins of the new cells, which the grid's connection rules do not reach by themselves.
 global_connect

@@ -68,9 +68,25 @@ foreach bterm [$block getBTerms] {
 }
 puts "cts prepare: $moved port buffers and repeaters moved next to the cells they serve"
 
-# Placement repair leaves its repeaters in the end bays above and below the strip for the same reason, and the buses then
+# Placement repair leaves some repeaters in the end bays above and below the strip for the same reason, and the buses then
 # detour over the partitions to reach them. Move every cell outside the strip rows to the centre of the pins it connects, twice,
-# so that a chain of repeaters follows its ends. Nets of over 50 pins, such as scan_en, do not pull.
+# so that a chain of repeaters follows its ends. Nets of over 50 pins, such as scan_en, do not pull. The soft-bit stages and
+# the repeaters between them stay, because they lie in the bays and the middle channel by design.
+proc on_softbit {inst} {
+  if {[string match u_softbit_* [$inst getName]]} { return 1 }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 50} continue
+    foreach other [$net getITerms] {
+      if {[string match u_softbit_* [[$other getInst] getName]]} { return 1 }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match softbit_* [$bterm getName]]} { return 1 }
+    }
+  }
+  return 0
+}
+
 set strip_south [[[$block findInst u_part_x0] getBBox] yMax]
 set strip_north [[[$block findInst u_part_y0] getBBox] yMin]
 for {set pass 0} {$pass < 2} {incr pass} {
@@ -80,6 +96,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isFixed]} continue
     lassign [$inst getLocation] x y
     if {$y >= $strip_south && $y < $strip_north} continue
+    if {[on_softbit $inst]} continue
     set ends {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

@@ -39,35 +39,29 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set aspect $::env(TOP_ASPECT)
 set channel $::env(TOP_CHANNEL)
 set margin $::env(TOP_MARGIN)
-set utilization $::env(TOP_UTILIZATION)
+set strip $::env(TOP_STRIP)
+set halo $::env(MACRO_ROWS_HALO_Y)
 if {$channel > 12.0} {
   utl::error FLW 933 "floorplan: channel of $channel um is over the 12 um limit"
 }
 
-# The strip spans the core and holds the top's cells at the start utilization, so with core width w its rows are area / (utilization w) high.
-# The row halo along both partition edges comes on top. The die is aspect times as wide as tall, which gives a quadratic in w:
-# w + 2 margin = aspect (2 partition_height + 2 margin + 2 halo + area / (utilization w))
-set halo $::env(MACRO_ROWS_HALO_Y)
-set linear [expr {2.0 * $margin - $aspect * (2.0 * $partition_height + 2.0 * $margin + 2.0 * $halo)}]
-set constant [expr {-$aspect * $cell_area / $utilization}]
-set core_width [expr {(-$linear + sqrt($linear * $linear - 4.0 * $constant)) / 2.0}]
-
-# Both rows of four partitions and their three channels must fit, and then the strip takes whatever height the aspect leaves.
-set rows_width [expr {4.0 * $partition_width + 3.0 * $channel}]
-if {$core_width < $rows_width} {
-  set core_width $rows_width
-}
-
-# snap to rows and sites
-set die_height [expr {ceil(($core_width + 2.0 * $margin) / $aspect / $row_height) * $row_height}]
+# The soft-bit bus runs over the partitions, so the strip holds only the top's own logic and its height is set by its
+# horizontal wires. The die is two partition rows, their row halos, the strip and the margins high, and aspect times as wide.
+set die_height [expr {ceil((2.0 * $partition_height + 2.0 * $halo + $strip + 2.0 * $margin) / $row_height) * $row_height}]
 set die_width [expr {ceil($aspect * $die_height / $site_width) * $site_width}]
 set strip [expr {$die_height - 2.0 * $margin - 2.0 * $partition_height - 2.0 * $halo}]
-set strip_needed [expr {$cell_area / $utilization / ($die_width - 2.0 * $margin)}]
+set rows_width [expr {4.0 * $partition_width + 3.0 * $channel}]
 set bay [expr {($die_width - 2.0 * $margin - $rows_width) / 2.0}]
+set strip_needed [expr {$cell_area / ($die_width - 2.0 * $margin)}]
+
+# The end bays hold the first and last soft-bit stages, a column of flops each.
+if {$bay < 5.0} {
+  utl::error FLW 934 "floorplan: end bays of [format %.2f $bay] um leave no room for the soft-bit stages"
+}
 
 puts "floorplan: partition [format %.3f $partition_width] x [format %.3f $partition_height] um, top cell area [format %.1f $cell_area] um2"
 puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um, aspect [format %.3f [expr {$die_width / $die_height}]]"
-puts "floorplan: strip rows [format %.2f $strip] um high, [format %.2f $strip_needed] um needed at [format %.0f [expr {100.0 * $utilization}]]%"
+puts "floorplan: strip rows [format %.2f $strip] um high, [format %.2f $strip_needed] um of it filled by all top cells"
 puts "floorplan: channels [format %.2f $channel] um, end bays [format %.2f $bay] um wide"
 
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]

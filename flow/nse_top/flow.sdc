@@ -5,3 +5,6 @@ source $::env(TOP_SDC_DIR)/nse_top.func.sdc
 # Free scan_en and test_mode again in the flow, unlike in the sign-off modes, so that repair sees the D and SI paths of every scan flop and both sides of each reset bypass.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+
+# Repair hold on the scan inputs to their shift-mode budget of 0 ps, the smaller of the two modes', so one repair serves both.
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_in[*]}]

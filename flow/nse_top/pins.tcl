@@ -117,15 +117,57 @@ for {set column 0} {$column < 4} {incr column} {
 place_edge [list tap_valid] M7 north $die_centre 1
 lappend placed tap_valid
 
-# soft-bit bus on M6, in on the west edge and out on the east, centred on the strip
+# M6 tracks along a side edge that stay clear of the top's M6 straps, so each bus bit can run straight over the partitions
+proc clear_tracks {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set grid [$block findTrackGrid [[$block getTech] findLayer M6]]
+  set width [expr {round($::env(TOP_M6_STRAP_WIDTH) * $dbu)}]
+  set period [expr {round($::env(TOP_M6_STRAP_PITCH) * $dbu)}]
+  set first [expr {[$core yMin] + round($::env(TOP_M6_STRAP_OFFSET) * $dbu)}]
+  set covered [expr {2 * $width + round($::env(TOP_M6_STRAP_SPACING) * $dbu)}]
+  set keep [expr {round(0.1 * $dbu)}]
+  set tracks {}
+  foreach y [$grid getGridY] {
+    if {$y < [$core yMin] + $keep || $y > [$core yMax] - $keep} continue
+    set phase [expr {($y - $first) % $period}]
+    if {$phase > $period - $keep || $phase < $covered + $keep} continue
+    lappend tracks $y
+  }
+  return $tracks
+}
+
+# Place a bus on one side edge, spread evenly over the clear tracks of the whole height in index order.
+proc place_side {names edge} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set tracks [clear_tracks]
+  set step [expr {double([llength $tracks] - 1) / ([llength $names] - 1)}]
+  if {$step < 2.0} {
+    utl::error FLW 956 "pins: [llength $tracks] clear M6 tracks hold no [llength $names] pins two tracks apart"
+  }
+  set x [expr {$edge eq "west" ? [$die xMin] : [$die xMax]}]
+  set index 0
+  foreach name $names {
+    set y [lindex $tracks [expr {int(round($index * $step))}]]
+    place_pin -pin_name $name -layer M6 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -pin_size {0.256 0.032} -force_to_die_boundary
+    incr index
+  }
+  return [list [expr {double([lindex $tracks 0]) / $dbu}] [expr {double([lindex $tracks end]) / $dbu}] [llength $tracks]]
+}
+
+# soft-bit bus on M6 over the whole height, in on the west edge and out on the east
 set names [concat softbit_in_valid [bus_bits $block softbit_in_data]]
-lassign [place_edge $names M6 west $strip_centre 2] first last
-puts "pins: soft-bit in, [llength $names] pins on the west edge from [format %.3f $first] to [format %.3f $last] um"
+lassign [place_side $names west] first last tracks
+puts "pins: soft-bit in, [llength $names] pins on the west edge from [format %.3f $first] to [format %.3f $last] um on $tracks clear tracks"
 lappend placed {*}$names
 
 set names [concat softbit_out_valid [bus_bits $block softbit_out_data]]
-lassign [place_edge $names M6 east $strip_centre 2] first last
-puts "pins: soft-bit out, [llength $names] pins on the east edge from [format %.3f $first] to [format %.3f $last] um"
+lassign [place_side $names east] first last tracks
+puts "pins: soft-bit out, [llength $names] pins on the east edge from [format %.3f $first] to [format %.3f $last] um on $tracks clear tracks"
 lappend placed {*}$names
 
 # everything else south on M7, centred

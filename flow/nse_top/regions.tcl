@@ -56,33 +56,23 @@ proc fence {block name left bottom right top} {
     [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}] [expr {double($right) / $dbu}] [expr {double($top) / $dbu}]] um"
 }
 
-# The soft-bit stages take the west end, the middle and the east end of the strip, each as wide as its cells need at the start utilization.
-set middle_left 0
-set middle_right 0
-foreach {name anchor} {u_softbit_west west u_softbit_middle middle u_softbit_east east} {
-  lassign [members $block $name] found area
-  set width [expr {ceil($area / $utilization / ($strip_north - $strip_south))}]
-  switch $anchor {
-    west { set left [$core xMin] }
-    middle { set left [expr {([$core xMin] + [$core xMax] - $width) / 2}] }
-    east { set left [expr {[$core xMax] - $width}] }
-  }
-  fence $block $name $left $strip_south [expr {$left + $width}] $strip_north
-  if {$anchor eq "middle"} {
-    set middle_left $left
-    set middle_right [expr {$left + $width}]
-  }
-}
+# The soft-bit stages take the end bays and the middle channel over the whole core height, so each bit runs straight on M6
+# from pin to pin. The pre-detail-placement hook then puts every stage flop at the height of its bit.
+set west_partition [[$block findInst u_part_x0] getBBox]
+set east_partition [[$block findInst u_part_x3] getBBox]
+set middle_left [[[$block findInst u_part_x1] getBBox] xMax]
+set middle_right [[[$block findInst u_part_x2] getBBox] xMin]
+fence $block u_softbit_west [$core xMin] [$core yMin] [$west_partition xMin] [$core yMax]
+fence $block u_softbit_middle $middle_left [$core yMin] $middle_right [$core yMax]
+fence $block u_softbit_east [$east_partition xMax] [$core yMin] [$core xMax] [$core yMax]
 
-# The tap registers sit in bands along their own column, X against the south row and Y against the north row, clear of the middle stage.
+# The tap registers sit in bands along their own column, X against the south row and Y against the north row.
 # Keep the bands no deeper than the cells need, because the legalizer keeps every other cell out of a region and the rest of the strip must stay open.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 for {set column 0} {$column < 4} {incr column} {
   set box [[$block findInst "u_part_x$column"] getBBox]
   set left [$box xMin]
   set right [$box xMax]
-  if {$right > $middle_left && $right <= $middle_right} { set right $middle_left }
-  if {$left >= $middle_left && $left < $middle_right} { set left $middle_right }
 
   foreach name [list "u_tap_x$column" "u_tap_y$column"] {
     lassign [members $block $name] found area
@@ -96,10 +86,11 @@ for {set column 0} {$column < 4} {incr column} {
   }
 }
 
-# Fence the reset control west of the middle stage, between the tap bands of column 1. Left free, the pull of the reset pins on the
+# Fence the reset control at the east end of column 1, between its tap bands. Left free, the pull of the reset pins on the
 # south edge takes it into the corners of the end bays, 200 um from the registers that it resets.
 lassign [members $block u_reset_ctrl] found area
 set bottom [expr {$strip_south + $band_depth(u_tap_x1)}]
 set top [expr {$strip_north - $band_depth(u_tap_y1)}]
 set width [expr {max(6 * $dbu, ceil($area / $utilization / ($top - $bottom)))}]
-fence $block u_reset_ctrl [expr {$middle_left - $width}] $bottom $middle_left $top
+set right [[[$block findInst u_part_x1] getBBox] xMax]
+fence $block u_reset_ctrl [expr {$right - $width}] $bottom $right $top
