@@ -286,11 +286,34 @@ Partition registers
      - Content
    * - 0x00
      - ``PART_STATUS``
+     - RO (base), RW1C (saturating)
+     - 0
+     - bit 0 ``init_done``, set when the bank clear after a core reset has finished; bits 7:4 reserved in the base revision and read as 0; other bits read 0
+
+In the saturating revision bits 7:4 are the overflow flags of the partition's lanes 0 to 3. A write of 1 to a flag clears it, a write of 0 leaves it, and ``init_done`` ignores writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Access (saturating revision)
+     - Reset
+     - Content
+   * - 0
+     - ``init_done``
      - RO
      - 0
-     - bit 0 ``init_done``, set when the bank clear after a core reset has finished; bits 7:4 lane overflow flags, reserved and read as 0 in the base revision; in the saturating revision they are sticky and cleared by writing 1 (specification, Saturating revision)
+     - bank clear after the core reset has finished
+   * - 4 + ``lane``
+     - ``overflow[lane]``
+     - RW1C, sticky
+     - 0 (core reset only)
+     - the lane's count would have passed 65,535 in a window since the flag was last cleared
 
-Every other address of a partition is unused, as for the top. ``PART_STATUS`` is copied from the core when the bank clear ends, at each window end and once after either reset ends.
+Every other address of a partition is unused, as for the top. ``PART_STATUS`` is copied from the core when the bank clear ends, at each window end and once after either reset ends. In the saturating revision the window-end copy is taken 8 ``clk`` cycles later than in the base revision, once the window's last symbol has been written to its bank, so it holds every overflow of that window.
+
+A copy is seen in ``PART_STATUS`` no earlier than the second ``ring_clk`` edge and no later than four ``ring_clk`` cycles after the ``clk`` edge that sends it, and not before the crossing's ``ring_clk`` side has left reset. The lower bound follows from the two-stage synchronizer that the toggle must pass before the register loads, and the upper bound from the receiver's four cycles (specification, Register ring). At the partition ports the bank clear takes the 64 ``clk`` cycles that start with the first edge that samples ``rst`` low, and its status is sent on the edge after the last of them, so ``init_done`` cannot read 1 earlier than two ``ring_clk`` edges after that.
 
 Where requests meet
 -------------------
@@ -320,6 +343,39 @@ Where requests meet
      - taken if a window is running
    * - Soft-bit word during core reset
      - dropped
+
+Saturating revision
+-------------------
+
+The saturating revision differs from the base revision only inside the partition. When the write of a lane's count would pass 65,535, that write and every later write of the lane are held off until the bank swap at the window end, so the lane's bins keep the counts and sums they had. The lane's flag is set in the cycle in which the hold-off starts, which happens at most once for each lane and window. ``N`` and the lag sums are not affected, and only the ASE floor follows the stopped counts.
+
+The flags live in the core clock domain. A write of 1 reaches them through a toggle crossing at most three ``clk`` cycles after the ``ring_clk`` edge that follows the frame's last byte. The ring reads the copy of ``PART_STATUS``, so you see a cleared or new flag from the next copy, which is taken at the next window end. Until then a read returns the flag as it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Overflow while the idle bank is drained and cleared
+     - no interaction: the hold-off stops only the accumulating bank's writes, and the drain reads and zeroes the other bank. The held lane is drained at the end of its window with 65,535 in the bin that overflowed and its other bins as they stood
+   * - Overflow in the last cycle of a window
+     - the write is held off and the flag is set; the hold-off ends with the bank swap, so the lane counts the next window from zero; the flag is in the copy of that window's end
+   * - Write of 1 to a flag in the ``clk`` cycle in which a new overflow of its lane arrives
+     - the flag stays set
+   * - Write of 1 to a flag before a new overflow in the same window
+     - the flag is cleared and set again by the overflow
+   * - Read of a flag while it is set
+     - returns 1 and leaves the flag set; a read never changes a flag
+   * - Write of 0 to a flag
+     - leaves it as it is; the frame is acknowledged without ``error``
+   * - Ring reset alone
+     - the flags are kept; ``PART_STATUS`` reads 0 until the core's copy after the reset, which shows them again
+   * - Write of 1 whose frame ends within about four ``ring_clk`` cycles before a ring reset
+     - the clear can be lost, so write it again after the reset; a clear never applies to part of its bits
+   * - Core reset
+     - every flag is cleared
+
+You tell the two revisions apart by writing 0 to ``PART_STATUS`` of any partition. The base revision returns the frame with ``error`` set, because the register is read-only there, and the saturating revision returns it without ``error``. The write changes nothing in either revision. ``ID`` is the same in both, because the top is not changed, and reading the flags cannot tell them apart, since both read 0 until a lane overflows.
 
 Partition ports
 ---------------

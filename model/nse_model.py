@@ -115,8 +115,11 @@ def error_unit(symbol):
 class Window:
     """Bins of every lane and lag sums of one window."""
 
-    def __init__(self, lags):
+    def __init__(self, lags, saturating=False):
         self.lags = lags
+        self.saturating = saturating
+        self.held = [False] * LANES
+        self.overflow = {}
         self.history = history_for(lags)
         self.counts = [[0] * PATTERNS for _ in range(LANES)]
         self.sums = [[0] * PATTERNS for _ in range(LANES)]
@@ -124,12 +127,16 @@ class Window:
         self.phase = [0] * (lags + 1)
         self.valid_cycles = 0
 
-    def add_word(self, word, sign=1):
+    def add_word(self, word, sign=1, cycle=None):
         """Add (sign 1) or remove (sign -1) one valid tap word.
 
         word holds two lists, one for each polarization, of HISTORY + 16
-        symbols in time order.
+        symbols in time order. In the saturating revision a lane whose count
+        would pass 65,535 keeps its bins for the rest of the window, and
+        cycle is recorded as its overflow.
         """
+        if self.saturating and sign < 0 and any(self.held):
+            raise ValueError("a saturated window cannot remove a word")
         history = self.history
         for pol in range(2):
             units = [error_unit(symbol) for symbol in word[pol]]
@@ -140,6 +147,14 @@ class Window:
             for j in range(SYMBOLS_PER_POL):
                 n = history + j
                 pattern = (rings[n - 2] << 4) | (rings[n - 1] << 2) | rings[n]
+                lane = base + j
+                if self.saturating and sign > 0:
+                    if self.held[lane]:
+                        continue
+                    if self.counts[lane][pattern] == COUNT_MODULO - 1:
+                        self.held[lane] = True
+                        self.overflow[lane] = cycle
+                        continue
                 self.counts[base + j][pattern] += sign
                 self.sums[base + j][pattern] += sign * (radial[n] * radial[n] + tangential[n] * tangential[n])
             current_r = radial[history:]
@@ -150,7 +165,9 @@ class Window:
         self.valid_cycles += sign
 
     def copy(self):
-        other = Window(self.lags)
+        other = Window(self.lags, self.saturating)
+        other.held = self.held[:]
+        other.overflow = dict(self.overflow)
         other.counts = [row[:] for row in self.counts]
         other.sums = [row[:] for row in self.sums]
         other.amplitude = self.amplitude[:]
@@ -365,14 +382,14 @@ def stream_cycles(lags, params, cycles):
     return [stream.step() for _ in range(cycles)]
 
 
-def window_of_stream(lags, params, length):
+def window_of_stream(lags, params, length, saturating=False):
     """Results of one window that is exactly the first length cycles of a stream."""
     stream = Stream(lags, **params)
-    window = Window(lags)
-    for _ in range(length):
+    window = Window(lags, saturating)
+    for cycle in range(length):
         valid, word = stream.step()
         if valid:
-            window.add_word(word)
+            window.add_word(word, cycle=cycle)
     return window
 
 

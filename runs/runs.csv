@@ -19,3 +19,4 @@ checks-02-routed,2026-12-24,eea60ea (checks) and 6cfb850 (flow),top,final,6.2,,-
 top-06-signoff,2026-12-24,6cfb850 (flow) and 635a1c7 (RTL),top,signoff,6.3,0,-24.9,0,0,5335,37832,full signoff run with --record: FAIL; 23 pass incl. drc and lvs; hold -4.9 ps func and -24.9 ps shift at tap inputs; slew 141 pins; clock slew 1 pin; IR VDD 7.54% and VSS 2.26%; crossings configuration corrected and passing alone
 synthesis-02-settings,2026-12-24,fa3dbc5 with trial settings on the make command line,top,floorplan,148.2,0,,,,3645,26448,ABC_AREA=1 with the Brent-Kung carry map (SYNTH_OPERATIONS_ARGS=-booth); committed settings 27190 cells and -9.1 ps after floorplan repair; ABC_AREA=1 with Kogge-Stone 33760 cells and +263.8 ps; no wire parasitics
 partition-10-reset,2026-12-24,fa3dbc5 with uncommitted RTL and flow files,partition,floorplan,,,,,,4188,33495,rst registered at the partition port (first reset stage from the top); bench 16/16 and mutants pass; depth held at 118.26 um; grid sources at the 448 M6 crossings a net written by power_sources.py; IR with those sources on the partition-08 database 0.849% VDD and 0.880% VSS at a register file; tree, slew and grid not rebuilt
+function-03-saturating,2026-12-24,fa3dbc5 with uncommitted rtl/sat,partition,function,,,,,,,,saturating revision: lock design bench pass (12 runs, 28.3 s); mutants in the report; no ECO on the routed partition

@@ -6,9 +6,11 @@ cd "$(dirname "$0")/.."
 jobs=${JOBS:-3}
 root=build/bench/negative
 cases=("$@")
-[ ${#cases[@]} -gt 0 ] || cases=(ring_idle accumulate_reset window_abort symbol_count)
+[ ${#cases[@]} -gt 0 ] || cases=(ring_idle accumulate_reset window_abort symbol_count partition_ring_idle status_toggle status_seen saturate_wrap)
 
-rtl_files=$(python3 -c "import json; print(' '.join(json.load(open('designs/nse_top.json'))['files']))")
+base_files=$(python3 -c "import json; print(' '.join(json.load(open('designs/nse_top.json'))['files']))")
+sat_files=$(python3 -c "import json; d = json.load(open('designs/nse_partition_sat.json')); print(' '.join(d['files'] + d['bench']['files'][:-1]))")
+partition_files=$(python3 -c "import json; print(' '.join(json.load(open('designs/nse_partition.json'))['files']))")
 
 # break one line of a copied RTL file, and fail if the line is not found
 mutate() {
@@ -23,6 +25,15 @@ build() {
   echo "negative: building $dir"
   verilator --binary --timing -j "$jobs" -Wno-fatal --top-module nse_tb -Itb \
     $(for f in $rtl_files; do echo "$dir/$f"; done) macros/fakeregfile_64x64.sv tb/nse_tb.sv \
+    --Mdir "$dir/obj" -o nse_tb > "$dir/build.log" 2>&1
+}
+
+# build the partition ring bench on the copy, under the same binary name
+build_partition() {
+  local dir=$1
+  echo "negative: building the partition ring bench in $dir"
+  verilator --binary --timing -j "$jobs" -Wno-fatal --top-module nse_partition_ring_tb \
+    $(for f in $partition_files; do echo "$dir/$f"; done) macros/fakeregfile_64x64.sv tests/nse_partition_ring_tb.sv \
     --Mdir "$dir/obj" -o nse_tb > "$dir/build.log" 2>&1
 }
 
@@ -43,9 +54,12 @@ failed=0
 for name in "${cases[@]}"; do
   dir=$root/$name
   rm -rf "$dir"
-  mkdir -p "$dir/rtl" "$dir/cases"
+  mkdir -p "$dir/rtl/sat" "$dir/cases"
   cp rtl/*.sv "$dir/rtl/"
+  cp rtl/sat/*.sv "$dir/rtl/sat/"
+  rtl_files=$base_files
   test=""
+  bench=top
   extra=()
   case $name in
     ring_idle)
@@ -94,12 +108,37 @@ EOF
       test=long
       extra=(+cases="$dir/cases/long.txt")
       ;;
+    partition_ring_idle)
+      # a partition node takes bytes at once after its own ring reset
+      mutate "$dir/rtl/nse_ring_node.sv" "assign accept = in_valid & idle_seen;" "assign accept = in_valid;"
+      test=cut
+      bench=partition
+      ;;
+    status_toggle)
+      # the status toggle reaches the synchronizer inverted
+      mutate "$dir/rtl/nse_hold_crossing.sv" ".d   (toggle)," ".d   (~toggle),"
+      test=cut
+      bench=partition
+      ;;
+    status_seen)
+      # the receiver loads the held status whenever the synchronized toggle is high
+      mutate "$dir/rtl/nse_hold_crossing.sv" "toggle_seen <= toggle_synced;" "toggle_seen <= 1'b0;"
+      test=cut
+      bench=partition
+      ;;
+    saturate_wrap)
+      # the saturating revision's lanes keep writing after an overflow, so the counts wrap
+      mutate "$dir/rtl/sat/nse_bin_engine.sv" "bank_b2 == 1'(bank) && !overflow_b2 && !hold_off;" "bank_b2 == 1'(bank);"
+      rtl_files=$sat_files
+      test=saturate
+      extra=(+revision=saturating)
+      ;;
     *)
       echo "negative: unknown case $name"
       exit 2
       ;;
   esac
-  build "$dir"
+  if [ "$bench" = partition ]; then build_partition "$dir"; else build "$dir"; fi
   expect_fail "$dir" "$test" "${extra[@]}" || failed=1
 done
 exit $failed

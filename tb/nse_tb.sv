@@ -150,6 +150,9 @@ module nse_tb;
   int window_stream [MAX_PHASES][MAX_WINDOWS];
   int window_length [MAX_PHASES][MAX_WINDOWS];
   int window_value [MAX_PHASES][MAX_WINDOWS][RESULTS];
+  logic [31:0] window_overflow [MAX_PHASES][MAX_WINDOWS];
+  bit saturating = 1'b0;
+  bit cases_saturating = 1'b0;
   int phase_count = 0;
 
   task automatic load_cases(string path);
@@ -176,6 +179,10 @@ module nse_tb;
         value[f] = int'(field[f]);
       if (key == "lags") begin
         lags_in_cases = value[0];
+      end else if (key == "revision") begin
+        cases_saturating = 1'b1;
+      end else if (key == "overflow") begin
+        window_overflow[value[0]][value[1]][value[2]] = 1'b1;
       end else if (key == "stream") begin
         stream_seed[value[0]] = value[1];
         stream_mode[value[0]] = value[2];
@@ -214,6 +221,8 @@ module nse_tb;
       end
     end
     $fclose(handle);
+    if (cases_saturating && !saturating)
+      fail($sformatf("%s holds cases of the saturating revision, and the run has no +revision=saturating", path));
     if (lags_in_cases != LAGS)
       fail($sformatf("%s was generated for LAGS = %0d, the package has %0d", path, lags_in_cases, LAGS));
     note($sformatf("loaded %s: %0d phases", path, phase_count));
@@ -851,7 +860,9 @@ module nse_tb;
   endfunction
 
   function automatic bit register_writable(int hop, int address);
-    return hop == 0 && (address == REG_CONTROL || address == REG_WINDOW_LENGTH);
+    if (hop != 0)
+      return saturating && address == 0;
+    return address == REG_CONTROL || address == REG_WINDOW_LENGTH;
   endfunction
 
   // check a frame that came back, against the rules of every node
@@ -1340,6 +1351,7 @@ module nse_tb;
         win_start[p][k] = 0;
         win_end[p][k] = 0;
         window_checked[p][k] = 1'b0;
+        window_overflow[p][k] = '0;
       end
     end
     for (int i = 0; i < LOG_SIZE; i++)
@@ -1385,13 +1397,15 @@ module nse_tb;
   initial begin : main
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    saturating = $test$plusargs("revision=saturating");
     if (!$value$plusargs("cases=%s", case_path))
       case_path = {"tests/cases/", test_name, ".txt"};
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.909;
     clear_bench_state();
     reset_min_ns = 4.0 * ring_period_ns > 16.0 * period_ns ? 4.0 * ring_period_ns : 16.0 * period_ns;
-    note($sformatf("clk %0.3f ns, ring_clk %0.1f ns, LAGS %0d", period_ns, ring_period_ns, LAGS));
+    note($sformatf("clk %0.3f ns, ring_clk %0.1f ns, LAGS %0d, %s revision", period_ns, ring_period_ns, LAGS,
+                   saturating ? "saturating" : "base"));
     load_cases(case_path);
     case (test_name)
       "workload": run_workload();
@@ -1406,6 +1420,7 @@ module nse_tb;
       "softbit": run_softbit();
       "ring": run_ring();
       "collide": run_collide();
+      "saturate": run_saturate();
       default: fail({"unknown test ", test_name});
     endcase
     drain_checks();

@@ -643,3 +643,86 @@
     wait_window(0, 7);
     check_partitions(1);
   endtask
+
+  // lanes 0 to 15 are X (hops 1 to 4), lanes 16 to 31 are Y (hops 8 to 5)
+  function automatic int hop_of_lane(int lane);
+    return lane < 16 ? 1 + lane / 4 : 8 - (lane - 16) / 4;
+  endfunction
+
+  function automatic logic [31:0] status_of(int hop, logic [31:0] flags);
+    int first;
+    first = hop <= 4 ? 4 * (hop - 1) : 16 + 4 * (8 - hop);
+    return {24'd0, flags[first +: 4], 4'd1};
+  endfunction
+
+  task automatic check_flags(logic [31:0] flags, string when);
+    logic [31:0] value;
+    for (int hop = 1; hop <= 8; hop++) begin
+      reg_read(hop, 0, value);
+      if (value !== status_of(hop, flags))
+        fail($sformatf("PART_STATUS at hop %0d reads 0x%08h %s, expected 0x%08h", hop, value, when,
+                       status_of(hop, flags)));
+    end
+    note($sformatf("overflow flags 0x%08h %s", flags, when));
+  endtask
+
+  // The window of long on the saturating revision: the lanes that overflow
+  // keep their bins and set sticky flags, which only a write of 1 or a core
+  // reset clears.
+  task automatic run_saturate();
+    logic [31:0] flags;
+    int cleared;
+    int kept;
+    cycle_limit = 300000;
+    power_on(50.0);
+    if (!saturating)
+      fail("the saturate run needs +revision=saturating");
+
+    // a write of 0 is taken without error only by the saturating revision
+    note("write of 0 to PART_STATUS");
+    for (int hop = 1; hop <= 8; hop++)
+      reg_write(hop, 0, 0);
+    check_flags(0, "after power-on");
+
+    note("window 2 at the longest length, with saturating bin counts");
+    enable_phase(0, WINDOW_MIN);
+    wait_lock(0);
+    reg_write(0, REG_WINDOW_LENGTH, WINDOW_MAX);
+    while (current_window < 2)
+      @(negedge clk);
+    wait_until_cycle(win_start[0][2] + 1700);
+    reg_write(0, REG_WINDOW_LENGTH, WINDOW_MIN);
+    wait_window(0, 2);
+    flags = window_overflow[0][2];
+    if ($countones(flags) < 2)
+      fail("bench: the saturate cases overflow fewer than two lanes");
+    check_flags(flags, "after the long window");
+
+    // write 1 to the first flag and 0 to the others, and 0 to the hop of the last
+    cleared = -1;
+    kept = -1;
+    for (int lane = 0; lane < 32; lane++)
+      if (flags[lane]) begin
+        if (cleared < 0)
+          cleared = lane;
+        kept = lane;
+      end
+    note($sformatf("clear lane %0d at hop %0d, write 0 at hop %0d", cleared, hop_of_lane(cleared), hop_of_lane(kept)));
+    reg_write(hop_of_lane(cleared), 0, 32'(1) << (4 + cleared % 4));
+    reg_write(hop_of_lane(kept), 0, 0);
+    flags[cleared] = 1'b0;
+    stop_after(0, 4);
+    wait_window(0, 4);
+    check_flags(flags, "after two clean windows and one clear");
+
+    note("ring reset alone");
+    ring_reset(50.0);
+    wait_ring_ready();
+    wait_cycles(200);
+    check_flags(flags, "after a ring reset");
+
+    note("core reset alone");
+    core_reset(50.0);
+    wait_until_cycle(core_rise + 200);
+    check_flags(0, "after a core reset");
+  endtask

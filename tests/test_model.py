@@ -213,3 +213,37 @@ def test_cases_are_current(run, tmp_path):
     lines = gen_cases.build(function, gen_cases.RUNS.index(function), LAGS)
     with open(os.path.join(gen_cases.CASES, run + ".txt")) as handle:
         assert handle.read().splitlines() == lines
+
+
+# saturating revision
+
+def inner_word():
+    """Tap word with every symbol on the inner ring, so every lane hits pattern 0."""
+    history = model.history_for(LAGS)
+    return [[symbol(32, 32, 1, 1)] * (history + 16) for _ in range(2)]
+
+
+@pytest.mark.parametrize("saturating", [False, True])
+def test_count_at_the_limit(saturating):
+    window = model.Window(LAGS, saturating)
+    window.counts[3][0] = model.COUNT_MODULO - 1
+    window.sums[3][0] = 1234
+    window.add_word(inner_word(), cycle=7)
+    window.add_word(inner_word(), cycle=8)
+    if saturating:
+        assert window.lane_count(3, 0) == model.COUNT_MODULO - 1
+        assert window.sums[3][0] == 1234
+        assert window.overflow == {3: 7}
+        assert window.lane_count(4, 0) == 2
+    else:
+        assert window.lane_count(3, 0) == 1
+        assert window.overflow == {}
+    assert window.valid_cycles == 2
+
+
+def test_saturated_window_cannot_remove_a_word():
+    window = model.Window(LAGS, True)
+    window.counts[0][0] = model.COUNT_MODULO - 1
+    window.add_word(inner_word(), cycle=0)
+    with pytest.raises(ValueError):
+        window.add_word(inner_word(), -1)
