@@ -301,7 +301,7 @@ The partition's ports are on its strip-facing edge. Each side of a partition por
 Clock, power and scan
 ---------------------
 
-Each partition builds its own ``clk`` tree (insertion delay about 250 ps at SS, LVT buffers, M5 clock wires). The macros' inputs need 50 ps of hold at every corner, more than a flop's clock-to-output at FF, so the macro clock pins take a branch about 40 ps earlier than the bin-engine flops, which the write paths can afford. ``wmask_in`` is tied high. The top's tree balances its own flops against the partitions' clock pins plus their insertion delay, so that flops on either side of a partition port lie within 30 ps. The balancing delay is a chain of the partition tree's BUFx8, 10 um apart, so that it scales from SS to FF as the partition's tree does. The top's leaves are delayed to a common arrival, except two groups that are clocked 15 ps early at SS, inside the 30 ps that registers on port paths and on either side of a partition port may lie from the mean: the tap registers, because their port inputs count their hold budget from another register's early clock and OCV on about 500 ps of insertion takes some 50 ps of it, while their outputs reach the partitions with over 100 ps of hold to spare; and the drain combiner's return registers, because the partitions' drain outputs took most of the hold repair at FF. The same balancing serves ``ring_clk`` against the partitions' ``ring_clk`` pins. Each lockup latch has a clock buffer of its own.
+Each partition builds its own ``clk`` tree (insertion delay about 250 ps at SS, LVT buffers, M5 clock wires). The macros' inputs need 50 ps of hold at every corner, more than a flop's clock-to-output at FF, so the macro clock pins take a branch about 40 ps earlier than the bin-engine flops, which the write paths can afford. ``wmask_in`` is tied high. The top's tree balances its own flops against the partitions' clock pins plus their insertion delay, so that flops on either side of a partition port lie within 30 ps. The balancing delay is a chain of the partition tree's BUFx8, 10 um apart, so that it scales from SS to FF as the partition's tree does. The top's leaves are delayed to a common arrival, except three groups that are clocked 15 ps early at SS, inside the 30 ps that registers on port paths and on either side of a partition port may lie from the mean: the tap registers, because their port inputs count their hold budget from another register's early clock and OCV on about 500 ps of insertion takes some 50 ps of it, while their outputs reach the partitions with over 100 ps of hold to spare; the drain combiner's return registers, because the partitions' drain outputs took most of the hold repair at FF; and the first soft-bit stage, whose port inputs meet the same case as the tap's. The same balancing serves ``ring_clk`` against the partitions' ``ring_clk`` pins. Each lockup latch has a clock buffer of its own.
 
 Partitions have M1 and M2 rails and M5 straps, which also reach the macros' M4 supply pins, and their supply pins are those M5 straps. The top adds M6 and M7 straps over the whole die, and its supply pins are its M7 straps, which the chip's M8 straps feed every 35 um. The top's M6 straps (0.288 um, 4.32 um pitch) land on every partition M5 strap, and those crossings are the feed points of the partition's own analysis. The top's M7 straps are 0.544 um wide at a 5.4 um pitch: about 710 mA at TT spread over the die gives each VDD strap about 9 mA, and a distributed load of i per micron on a strap of r per micron, fed every 35 um (L), then drops about i r L^2 / 8, some 3.5 mV or 0.5%. The first feed row lies 17.5 um from the south edge, and the integration notes give both figures as conditions of the hand-off. The top's M5 straps (5.4 um pitch) reach every rail of the strip, channels and bays, the outermost ones 1 um from a partition included, through M2 to M5 via stacks. The static IR-drop limit of 2% a rail is shared: 0.6% inside a partition and 1.4% in the top, counting 2 mW for each macro. The macro's Liberty gives 1.345 pJ a clock edge, about 6 mW with both clocks free-running, and the runs record that figure too.
 

@@ -131,8 +131,9 @@ proc leaf_share {net pattern} {
 # partition port may lie from the mean. The tap registers capture ports whose hold budget counts from another register's
 # early clock, so OCV on about 500 ps of insertion takes about 50 ps of it, while their outputs reach the partitions with over
 # 100 ps of hold to spare (run top-06). The drain combiner's return registers capture the partitions' drain outputs, which
-# took most of the hold repair at FF.
-set leaf_advance {u_tap_* 15.0 u_drain_combiner/return_* 15.0}
+# took most of the hold repair at FF. The first soft-bit stage captures ports like the tap's, and took 858 of the 4,411 hold
+# buffers of the tree stage of run top-07.
+set leaf_advance {u_tap_* 15.0 u_drain_combiner/return_* 15.0 u_softbit_west/* 15.0}
 
 # Delay every leaf of the top's tree that reaches its registers early, up to the arrival that all but a twentieth of the registers meet, less its advance. The tree builder leaves about 120 ps between the ends and the middle of the strip, and the registers at the ports must lie near the mean.
 foreach clock {clk ring_clk} {
@@ -355,7 +356,8 @@ proc remove_dead_cells {} {
       set output [$inst findITerm Y]
       if {$output eq "NULL"} continue
       set net [$output getNet]
-      if {$net eq "NULL" || ([$net getITermCount] == 1 && [$net getBTermCount] == 0)} { lappend dead $inst }
+      # Leave the tree builder's dummy loads (clkload*), whose output is open by design: they load a branch to balance it.
+      if {$net ne "NULL" && [$net getITermCount] == 1 && [$net getBTermCount] == 0} { lappend dead $inst }
     }
     if {![llength $dead]} break
     foreach inst $dead {

@@ -8,6 +8,8 @@ The picture is the routed top of run `top-05`: the eight partitions in two rows 
 
 **The design is not signed off.** Both levels are routed to GDS and have a full `signoff run`. The partition ends OPEN with two listed misses (one slew pin and the VSS drop). The top's run ends FAIL with hold misses at its tap inputs, slew misses on long repeated wires, one clock slew pin and IR drop on the strip's edge rails, all listed in `signoff/pending` (see Status). Its crossing entries failed too, were corrected, and pass in a run of that check alone.
 
+**The routed results above predate the current flow.** From commit e9500d5 the top is built with the soft-bit bus over the partitions, a 30 um strip and a die of 440.262 x 275.130 um (121,124 um2 against the goal of 124,000), a grid fed from the chip's M8 rows, and an early-clocked tap and drain-return leaf. That floorplan has been placed and globally routed without overflow, and its clock tree was tried (run `top-07`); it has not been routed or signed off, so the table still gives the figures of runs `top-05` and `top-06`. From commit 74faf5b the partition registers `rst` at its port, which its bench, mutants and the top's bench pass, but the partition has not been rebuilt with it.
+
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
@@ -67,6 +69,8 @@ Open:
 
 - Top sign-off misses (run `top-06`): hold at the tap inputs (func -4.9 ps, shift -24.9 ps, because the tap registers are clocked about 90 ps after the mean arrival and the flow repairs only to the func budget), slew on 141 repeater inputs (worst 470 ps), one lockup latch clock pin at 87 ps against 60 ps at TT, and IR drop on the strip's outermost rails (VDD 7.54%, VSS 2.26%), whose via stacks the grid script leaves out. Each needs the top to be routed again.
 - Partition sign-off misses: one pin at 336 ps against the 320 ps slew limit, which needs a buffer that the routed ECO cannot place yet, and the VSS drop at 0.623% against 0.6% (run `partition-09`). The own vectorless IR check reads 1.7 to 1.8% in the partition and the partition's clock insertion is 306 ps against about 250.
+- Top, new floorplan (run `top-07`): route, extraction and sign-off not run; the die-area goal stands at 129,839 um2 from run `top-06` until then. With the bus stages over the whole core height the top's registers sit at 462 ps at SS, and the BUFx8 balancing chain left 27.6 ps at SS and -14.5 ps at FF across a partition port, a wider spread between the corners than before.
+- Partition power grid: fed at the crossings of the top's M6 straps, sign-off reads 0.849% VDD and 0.880% VSS against 0.6% at a register file (run `partition-10`); the derived denser straps over the register files are not built. The partition's clock tree (insertion 306 ps, 1,608 hold buffers) is not rebuilt.
 - The saturating revision (the functional ECO) is built as a change set of two modules in `rtl/sat/` with its own design file and sign-off configuration (`make function-sat`, run `function-03`). Its bench passes, but its mutant check fails (24 of 30, control 13 of 20), its ECO on the routed partition is not made, and the bench does not yet aim a clear at the cycle of an overflow or place resets in each cycle of the flag crossings.
 - Both levels are larger than the estimate: the partition by nearly half at `LAGS = 2`, the top by a factor of 2.5 (most of the top's adders sit in the drain combiner and fit engine, which the flow maps with Kogge-Stone trees and the ABC speed script, and hold repair adds 5,771 buffers). Run `synthesis-02` gives a smaller setting for the top, which the flow now uses.
 
