@@ -60,3 +60,5 @@ What is open
 * The mutant check fails on the saturating revision (24 of 30 against 26, 13 of 20 against 14), and it stands in ``signoff/pending``. Three survivors sit in the new logic. ``status_send`` stuck at 1 copies the status in every cycle, which no run sees because none reads a flag between a clear and the next window end. The clear synchronizer's first stage with its reset value inverted gives a load after each reset, which applies the last mask again, and in this run that mask names only flags that are already clear. A bank write enable stuck at 1 in one lane's clock enable only clocks an idle bank. The others are the base revision's survivors (run ``function-01``). The first needs a read right after a clear, the second a ring reset after a write of 1 to a flag whose lane then overflows again.
 * The bench does not aim a clear at the ``clk`` cycle of a new overflow, does not end a window on an overflow, and does not place resets of either domain in each cycle of the status and clear transfers (verification plan, Planned runs). The ring and core resets of ``saturate`` fall while no transfer is in flight.
 * No ECO is made on the routed partition, and no ``[frozen]`` or layout sections exist in ``signoff/nse_partition_sat.toml``. No top-level configuration was added, because the top's bench runs the partition as it stands in ``designs/nse_partition_sat.json``.
+
+After this run the base partition registered ``rst`` at its port (commit 74faf5b), and the revision's ``nse_partition`` took the same change, its two new reset terms included, when it landed (commit e95f696). ``signoff run signoff/nse_partition_sat.toml -j 2 --only lock,design,bench`` passed again on that RTL (lock, design and bench, ``fit_cycles`` 1,024 and ``symbols_per_cycle`` 32); mutants were not run again.

@@ -20,3 +20,5 @@ top-06-signoff,2026-12-24,6cfb850 (flow) and 635a1c7 (RTL),top,signoff,6.3,0,-24
 synthesis-02-settings,2026-12-24,fa3dbc5 with trial settings on the make command line,top,floorplan,148.2,0,,,,3645,26448,ABC_AREA=1 with the Brent-Kung carry map (SYNTH_OPERATIONS_ARGS=-booth); committed settings 27190 cells and -9.1 ps after floorplan repair; ABC_AREA=1 with Kogge-Stone 33760 cells and +263.8 ps; no wire parasitics
 partition-10-reset,2026-12-24,fa3dbc5 with uncommitted RTL and flow files,partition,floorplan,,,,,,4188,33495,rst registered at the partition port (first reset stage from the top); bench 16/16 and mutants pass; depth held at 118.26 um; grid sources at the 448 M6 crossings a net written by power_sources.py; IR with those sources on the partition-08 database 0.849% VDD and 0.880% VSS at a register file; tree, slew and grid not rebuilt
 function-03-saturating,2026-12-24,fa3dbc5 with uncommitted rtl/sat,partition,function,,,,,,,,saturating revision: lock design bench pass (12 runs, 28.3 s); mutants in the report; no ECO on the routed partition
+function-02-mutants,2026-12-24,fa3dbc5 with the uncommitted partition ring bench (landed in e95f696),partition,function,,,,,,,,partition ring bench as an extra bench: control mutants 17 of 20 with it and 14 of 20 by the design's own bench; all modules 26 of 30; top not run again (29 of 30)
+top-07-bus,2026-12-24,e9500d5 (flow) with the top RTL of fa3dbc5,top,cts,-2.7,-2.7,-0.2,0,,3645,,bus over the partitions: die 440.262 x 275.130 um; placed and globally routed before the tree without overflow; tree stage outside make: registers 462 ps at SS; 4,577 hold buffers (858 at the first bus stage); not routed
