@@ -19,7 +19,7 @@ set_case_analysis 1 [get_ports test_mode]
 source [file join [file dirname [info script]] nse_top.common.sdc]
 source /opt/signoff/sdc.tcl
 
-# The chains shift at 100 MHz, so every port gets 4.0 ns of setup budget on each side.
+# The tester drives and strobes every port at 100 MHz, so every port gets 4.0 ns on each side.
 
 # clk: scan ports
 set outside [at_mean_arrival clk]
@@ -29,11 +29,9 @@ set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # clk: tap and soft-bit bus
-# These inputs come from the chip's own flops, which shift on the same clock, so their hold side keeps the 20 ps of an
-# upstream flop's clock-to-output at FF, as in func mode. Only the scan ports face the tester.
 set clk_inputs [get_ports {tap_valid tap_data[*] softbit_in_valid softbit_in_data[*]}]
 set_input_delay {*}$outside -max 4000 $clk_inputs
-set_input_delay {*}$outside -min 20 $clk_inputs
+set_input_delay {*}$outside -min 0 $clk_inputs
 
 set clk_outputs [get_ports {softbit_out_valid softbit_out_data[*] window_done}]
 set_output_delay {*}$outside -max 4000 $clk_outputs
@@ -42,6 +40,6 @@ set_output_delay {*}$outside -min 0 $clk_outputs
 # ring_clk: register ring
 set outside [at_mean_arrival ring_clk]
 set_input_delay {*}$outside -max 4000 [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay {*}$outside -min 20 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
 set_output_delay {*}$outside -max 4000 [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
