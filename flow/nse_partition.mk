@@ -24,7 +24,7 @@ PARTITION_FLOORPLAN_INPUTS := build/nse_partition/synth.v constraints/nse_partit
 PARTITION_PLACE_INPUTS := build/nse_partition/floorplan.hash \
   $(addprefix flow/nse_partition/, regions.tcl repair.tcl)
 PARTITION_CTS_INPUTS := build/nse_partition/place.hash constraints/nse_partition.common.sdc \
-  $(addprefix flow/nse_partition/, flow.sdc cts_prepare.tcl scan_stitch.tcl cts_finish.tcl)
+  $(addprefix flow/nse_partition/, flow.sdc cts_prepare.tcl scan_stitch.tcl cts_finish.tcl) flow/scan_order.tcl
 PARTITION_ROUTE_INPUTS := build/nse_partition/cts.hash
 PARTITION_ECO_INPUTS := build/nse_partition/route.hash constraints/nse_partition.common.sdc \
   flow/nse_partition/flow.sdc flow/nse_partition/eco.tcl flow/nse_partition/eco_apply.tcl

@@ -43,7 +43,7 @@ export PARTITION_UTILIZATION = 0.52
 export PARTITION_DEPTH = 118.26
 export PARTITION_STRAP_WIDTH = 0.12
 export PARTITION_STRAP_SPACING = 0.072
-export PARTITION_STRAP_PITCH = 5.4
+export PARTITION_STRAP_PITCH = 2.7
 export PARTITION_STRAP_OFFSET = 1.5
 
 # routing layers
@@ -59,13 +59,17 @@ export POST_RESIZE_TCL = $(PARTITION_DIR)/repair.tcl
 export POST_DETAIL_PLACE_TCL = $(PARTITION_DIR)/repair.tcl
 export PLACE_DENSITY = 0.62
 export PARTITION_SETUP_MARGIN = 15
+# Repair slew to 20% under the limits, because repeaters are sized on estimated wires and the routed wires are slower (run partition-10 ended with one pin at 336 ps against 320).
+export SLEW_MARGIN = 20
 
 # clock tree
 export PRE_CTS_TCL = $(PARTITION_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(PARTITION_DIR)/cts_finish.tcl
 export PARTITION_FLOW_SDC = $(PARTITION_DIR)/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# SLVT tree buffers: with the clock gates at the entry, the LVT tree put the registers at 293 ps on average and the SLVT
+# tree at 253 ps, against about 250 ps in the specification (trial on the placed database of run partition-08).
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export PARTITION_MACRO_EARLY = 40
 
 # Repair at SS and FF from the tree on. The earlier stages see none of this, because the make stages give PARTITION_LATE only from the tree on.

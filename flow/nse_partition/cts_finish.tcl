@@ -159,6 +159,9 @@ foreach entry $::partition_macro_clocks {
     $arrival [expr {$lane_mean($lane) - $arrival}] $lane]
 }
 
+# order each scan chain along the clock leaves
+source $::env(PROJECT_ROOT)/flow/scan_order.tcl
+
 # Source the constraints again with the tree built, so the port budgets count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 source $::env(PARTITION_FLOW_SDC)

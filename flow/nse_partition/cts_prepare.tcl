@@ -9,6 +9,28 @@ foreach region [$block getRegions] {
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Gather the clock gates of the register groups at the clock entry, a block of eight columns just inside the north edge
+# under the clk pin, so that the tree reaches every gate in the same few stages and each gated subtree starts at one
+# point. Where the placer left them, beside their registers, the builder gave the gates a tree of their own and a
+# second tree behind each, which spread the registers' arrivals from 251 to 373 ps (run partition-08). The register
+# files' bank gates stay: the finish hook moves each beside its register file.
+set clk_box [[$block findBTerm clk] getBBox]
+set entry_x [expr {([$clk_box xMin] + [$clk_box xMax]) / 2}]
+set entry_y [[$block getCoreArea] yMax]
+set site_pitch [expr {round(1.2 * [$block getDbUnitsPerMicron])}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[string match *u_gate_bank_* [$inst getName]]} continue
+  set column [expr {$gates % 8 - 4}]
+  set row [expr {$gates / 8 + 2}]
+  $inst setLocation [expr {$entry_x + $column * $site_pitch}] [expr {$entry_y - $row * $row_height}]
+  $inst setPlacementStatus PLACED
+  incr gates
+}
+puts "cts prepare: $gates clock gates moved to the clock entry"
+
 # legalize the stitch cells
 detailed_placement
 check_placement -verbose

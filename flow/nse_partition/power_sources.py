@@ -39,8 +39,9 @@ if abstract.exists():
 
 # list the M5 strap centres of each net
 columns = {"VDD": [], "VSS": []}
+# The grid builds only the pairs that fit inside the core, so stop at its east edge.
 x = core_margin + strap_offset
-while x + strap_width / 2 <= die_width:
+while x + strap_width + strap_spacing + strap_width / 2 <= die_width - core_margin:
     columns["VSS"].append(x)
     columns["VDD"].append(x + strap_width + strap_spacing)
     x += strap_pitch
