@@ -20,6 +20,7 @@ help:
 	@echo "make bench-negative  bench runs on broken copies, each of which must fail"
 	@echo "make ci           what CI runs"
 	@echo "make signoff      every level to GDS, then the sign-off command and the own checks"
+	@echo "make handoff      hand-off views of each revision under build/handoff, with a manifest"
 
 # reference model cases
 cases:
@@ -59,3 +60,4 @@ clean:
 -include flow/nse_partition.mk
 -include flow/nse_top.mk
 -include checks/checks.mk
+-include flow/handoff.mk

@@ -1,0 +1,13 @@
+# nse_top timing view constraints
+
+# The views carry neither uncertainty, derates, port delays nor a driving cell. The chip applies its own, and a driving cell on clk would be counted into every arc.
+create_clock -name clk -period 909 [get_ports clk]
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+
+# Bound the crossings and the two asynchronous resets as in the func constraints, so the model keeps none of them as a false arc.
+set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 900 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 900 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -44,6 +44,7 @@ You need the installed tools of the ASAP7 flow machine: OpenROAD-flow-scripts in
 | `make top-synth` to `top-final`, `top-signoff` | the top stages on the partition's views (`-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-eco`, `-final`), and its full sign-off run; `top-eco` swaps LVT cells on paths under the setup margin for SLVT on the routed database |
 | `make check-scan`, `check-flat-timing`, `check-targets`, `check-all` | the project's own checks of the layout, each with a `-bad` target that shows it failing |
 | `make signoff` | every level to GDS, then the sign-off command at each level and the own checks; it fails until every level gives `SIGNOFF PASS` |
+| `make handoff`, `handoff-check`, `handoff-check-bad` | the hand-off folder of each revision under `build/handoff/` (merged GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode and a manifest), the manifest check, and the checks on broken copies; `handoff-sat-views` writes the saturating partition's views first |
 
 Make `build/` a link to a folder under `/var/cache` before a long run. A stage is redone only when the content of its inputs changes.
 
@@ -51,7 +52,7 @@ Make `build/` a link to a folder under `/var/cache` before a long run. A stage i
 
 | Folder | Content |
 |---|---|
-| `doc/` | the specification (`plan.rst`), ports and registers (`interface.rst`), the review table (`design_review.rst`) and the verification plan (`verification.rst`) |
+| `doc/` | the specification (`plan.rst`), ports and registers (`interface.rst`), the review table (`design_review.rst`), the verification plan (`verification.rst`) and the integration notes for the chip (`integration.rst`) |
 | `rtl/`, `macros/` | the SystemVerilog RTL and the register file model |
 | `model/`, `tests/` | the reference model, its generated cases and the project's own tests |
 | `tb/` | the self-checking top-level testbench |
