@@ -313,7 +313,7 @@ In the saturating revision bits 7:4 are the overflow flags of the partition's la
 
 Every other address of a partition is unused, as for the top. ``PART_STATUS`` is copied from the core when the bank clear ends, at each window end and once after either reset ends. In the saturating revision the window-end copy is taken 8 ``clk`` cycles later than in the base revision, once the window's last symbol has been written to its bank, so it holds every overflow of that window.
 
-A copy is seen in ``PART_STATUS`` no earlier than the second ``ring_clk`` edge and no later than four ``ring_clk`` cycles after the ``clk`` edge that sends it, and not before the crossing's ``ring_clk`` side has left reset. The lower bound follows from the two-stage synchronizer that the toggle must pass before the register loads, and the upper bound from the receiver's four cycles (specification, Register ring). At the partition ports the bank clear takes the 64 ``clk`` cycles that start with the first edge that samples ``rst`` low, and its status is sent on the edge after the last of them, so ``init_done`` cannot read 1 earlier than two ``ring_clk`` edges after that.
+``PART_STATUS`` takes a copy on the third ``ring_clk`` edge after the ``clk`` edge that sends it, and not before the crossing's ``ring_clk`` side has left reset. The toggle passes the two synchronizer stages on the first two edges, and the register loads on the third. A read returns the value that the register holds before the edge on which its address byte arrives, so a read whose address byte arrives on the third edge returns the previous copy and one whose address byte arrives on the fourth edge returns the new one. In silicon a toggle that changes inside a synchronizer flop's resolution window can take one edge more, which stays within the receiver's four cycles (specification, Register ring). At the partition ports the bank clear takes the 64 ``clk`` cycles that start with the first edge that samples ``rst`` low, and its status is sent on the edge after the last of them, so ``init_done`` reads 1 from the fourth ``ring_clk`` edge after that.
 
 Where requests meet
 -------------------
@@ -349,7 +349,7 @@ Saturating revision
 
 The saturating revision differs from the base revision only inside the partition. When the write of a lane's count would pass 65,535, that write and every later write of the lane are held off until the bank swap at the window end, so the lane's bins keep the counts and sums they had. The lane's flag is set in the cycle in which the hold-off starts, which happens at most once for each lane and window. ``N`` and the lag sums are not affected, and only the ASE floor follows the stopped counts.
 
-The flags live in the core clock domain. A write of 1 reaches them through a toggle crossing at most three ``clk`` cycles after the ``ring_clk`` edge that follows the frame's last byte. The ring reads the copy of ``PART_STATUS``, so you see a cleared or new flag from the next copy, which is taken at the next window end. Until then a read returns the flag as it was.
+The flags live in the core clock domain. A write of 1 reaches them through a toggle crossing on the third ``clk`` edge after the ``ring_clk`` edge that follows the frame's last byte at the partition's node, for the same reason as the status copy and with the same caveat for silicon. A flag is set on the ``clk`` edge on which the write that is held off would have landed, the end of B2, nine edges after the tap port samples the word. An overflow and a clear fall in one ``clk`` cycle when these two edges are the same. The ring reads the copy of ``PART_STATUS``, so you see a cleared or new flag from the next copy, which is taken at the next window end. Until then a read returns the flag as it was.
 
 .. list-table::
    :header-rows: 1

@@ -162,6 +162,8 @@ def empty(run):
     for seed in (1446, 1688):
         windows.append((stream((seed * 2654435761) & model.MASK32 | 1, mode=model.MODE_FULLSCALE,
                                rings=model.RINGS_CYCLE, gaps=[(1, W - 1)]), W))
+    # an ASE floor of about -95.7 million, whose quotient magnitude has bit 26 set
+    windows.append((stream(seed_of(run, 0, 9), mode=model.MODE_COMB, nli=0), W))
     return [Phase(stream(seed_of(run, 0, 0)), W, AFTER_WRITE, windows)]
 
 
@@ -195,10 +197,25 @@ def collide(run):
     return [Phase(stream(seed_of(run, 0, 0)), W, AFTER_WRITE, windows)]
 
 
+# lanes start on bin (outer, outer, outer) one cycle apart, so the ramp window
+# ends on the overflow of lanes 0, 1 and 29
+RAMP_LENGTH = 65552
+
+
 def saturate(run):
     # the window of long, on the saturating revision, then two clean windows
     windows = long(RUNS.index(long))[0].windows + [(stream(seed_of(run, 0, k)), W) for k in (3, 4)]
-    return [Phase(stream(seed_of(run, 0, 0)), W, AFTER_WRITE, windows)]
+    ramp = [(stream(seed_of(run, 1, 2), rings=model.RINGS_RAMP, nli=0), RAMP_LENGTH)]
+    ramp += [(stream(seed_of(run, 1, k)), W) for k in (3, 4)]
+    return [Phase(stream(seed_of(run, 0, 0)), W, AFTER_WRITE, windows),
+            Phase(stream(seed_of(run, 1, 0)), W, AFTER_WRITE, ramp)]
+
+
+def check_ramp(window, length):
+    """The ramp window must overflow lanes in consecutive cycles and in its last cycle."""
+    cycles = set(window.overflow.values())
+    if length - 1 not in cycles or not all(cycle in cycles for cycle in range(65537, length)):
+        raise SystemExit("gen_cases: the ramp window does not overflow in every cycle of its end")
 
 
 SATURATING = {"saturate"}
@@ -244,6 +261,8 @@ def build(function, run, lags):
             window = model.window_of_stream(lags, params, length, saturating)
             if function is long:
                 print("long: counts wrap in lanes %s" % check_wrap(window), flush=True)
+            if params["rings"] == model.RINGS_RAMP:
+                check_ramp(window, length)
             results = window.results()
             lines.append("window %d %d %d %d %s" % (phase_index, k, streams, length,
                                                     result_fields(results)))

@@ -233,12 +233,14 @@ MASK32 = 0xFFFFFFFF
 
 MODE_DATA = 0
 MODE_FULLSCALE = 1
+MODE_COMB = 2
 
 RINGS_UNIFORM = 0
 RINGS_INNER = 1
 RINGS_CYCLE = 2
 RINGS_DOMINANT = 3
 RINGS_ROTATE = 4
+RINGS_RAMP = 5
 
 DOMINANT_THRESHOLD = 160
 
@@ -305,10 +307,19 @@ class Stream:
             if force and pol == 0 and 4 <= j <= 7:
                 return code_for_ring(2, bits)
             return bits
+        if rings == RINGS_RAMP:
+            return code_for_ring(0 if self.cycle < j + 3 * pol else 2, bits)
         return code_for_ring((16 * (self.cycle + 2) + j) % 3, bits)
 
     def symbol(self, pol, j, cycle_ring, force, current):
         x = self.draw()
+        if self.mode == MODE_COMB:
+            code = code_for_ring(1 if j & 3 == 0 else 2, x & 15)
+            level_i = 2 * (code & 3) - 3
+            level_q = 2 * ((code >> 2) & 3) - 3
+            if j & 3 == 3:
+                return pack_symbol(-128 if level_i > 0 else 127, -128 if level_q > 0 else 127, code)
+            return pack_symbol(32 * level_i, 32 * level_q, code)
         if self.mode == MODE_FULLSCALE:
             code = self.code((x >> 16) & 15, pol, j, cycle_ring, force)
             i = signed(x, 8)

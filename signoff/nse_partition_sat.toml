@@ -13,7 +13,7 @@ sdc = ["constraints/nse_partition.shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["macros/fakeregfile_64x64.sv"]
+model = ["macros/fakeregfile_64x64.sv", "tb/nse_regfile_activity.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -70,3 +70,10 @@ input_ns = [0.02, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+# The partition's ring port driven on its own, as for the base revision; it
+# also times the status copy, which carries the flags here.
+[[extra_bench]]
+top = "nse_partition_ring_tb"
+files = ["tests/nse_partition_ring_tb.sv"]
+plusargs = ["+test=cut"]

@@ -3,20 +3,30 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-jobs=${JOBS:-3}
+jobs=${JOBS:-2}
+
 root=build/bench/negative
 cases=("$@")
-[ ${#cases[@]} -gt 0 ] || cases=(ring_idle accumulate_reset window_abort symbol_count partition_ring_idle status_toggle status_seen saturate_wrap)
+[ ${#cases[@]} -gt 0 ] || cases=(ring_idle accumulate_reset window_abort symbol_count partition_ring_idle status_toggle
+  status_seen saturate_wrap bank_clock bank_read quotient_bit status_late saturate_send saturate_clear_reset
+  saturate_clear_wins saturate_last_cycle forward_sum_bit radial_square_bit)
 
 base_files=$(python3 -c "import json; print(' '.join(json.load(open('designs/nse_top.json'))['files']))")
 sat_files=$(python3 -c "import json; d = json.load(open('designs/nse_partition_sat.json')); print(' '.join(d['files'] + d['bench']['files'][:-1]))")
 partition_files=$(python3 -c "import json; print(' '.join(json.load(open('designs/nse_partition.json'))['files']))")
+models="macros/fakeregfile_64x64.sv tb/nse_regfile_activity.sv"
 
 # break one line of a copied RTL file, and fail if the line is not found
 mutate() {
-  local file=$1 old=$2 new=$3
-  grep -qF -- "$old" "$file" || { echo "negative: '$old' not found in $file"; exit 1; }
-  OLD=$old NEW=$new perl -0pi -e 's/\Q$ENV{OLD}\E/$ENV{NEW}/' "$file"
+  local file=$1
+  OLD=$2 NEW=$3 python3 - "$file" <<'EOF' || { echo "negative: '$2' not found in $file"; exit 1; }
+import os
+import sys
+text = open(sys.argv[1]).read()
+if os.environ["OLD"] not in text:
+    sys.exit(1)
+open(sys.argv[1], "w").write(text.replace(os.environ["OLD"], os.environ["NEW"], 1))
+EOF
 }
 
 # build the bench on the copy
@@ -24,7 +34,8 @@ build() {
   local dir=$1
   echo "negative: building $dir"
   verilator --binary --timing -j "$jobs" -Wno-fatal --top-module nse_tb -Itb \
-    $(for f in $rtl_files; do echo "$dir/$f"; done) macros/fakeregfile_64x64.sv tb/nse_tb.sv \
+    --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=$level OPT_GLOBAL=$level" \
+    $models $(for f in $rtl_files; do echo "$dir/$f"; done) tb/nse_tb.sv \
     --Mdir "$dir/obj" -o nse_tb > "$dir/build.log" 2>&1
 }
 
@@ -33,7 +44,8 @@ build_partition() {
   local dir=$1
   echo "negative: building the partition ring bench in $dir"
   verilator --binary --timing -j "$jobs" -Wno-fatal --top-module nse_partition_ring_tb \
-    $(for f in $partition_files; do echo "$dir/$f"; done) macros/fakeregfile_64x64.sv tests/nse_partition_ring_tb.sv \
+    --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=$level OPT_GLOBAL=$level" \
+    $models $(for f in $partition_files; do echo "$dir/$f"; done) tests/nse_partition_ring_tb.sv \
     --Mdir "$dir/obj" -o nse_tb > "$dir/build.log" 2>&1
 }
 
@@ -58,6 +70,10 @@ for name in "${cases[@]}"; do
   cp rtl/*.sv "$dir/rtl/"
   cp rtl/sat/*.sv "$dir/rtl/sat/"
   rtl_files=$base_files
+
+  # Build without optimization where the run is short and the build dominates.
+  # The saturate run takes ten times longer that way, so it gets -O1.
+  level=-O0
   test=""
   bench=top
   extra=()
@@ -126,11 +142,107 @@ EOF
       test=cut
       bench=partition
       ;;
+    bank_clock)
+      # the idle banks are clocked in every cycle
+      mutate "$dir/rtl/nse_bin_engine.sv" \
+        "bank_enable[bank] = bank_select == 1'(bank) || read_enable[bank] || write_enable[bank];" \
+        "bank_enable[bank] = 1'b1;"
+      test=gaps
+      ;;
+    bank_read)
+      # the idle banks are read in every cycle
+      mutate "$dir/rtl/nse_bin_engine.sv" "read_enable[bank] = bank_select == 1'(bank) ? valid_b0 : drain_read;" \
+        "read_enable[bank] = bank_select == 1'(bank) ? valid_b0 : 1'b1;"
+      test=gaps
+      ;;
+    forward_sum_bit)
+      # bit 45 of the forwarded entry inverted, which the top never reads
+      mutate "$dir/rtl/nse_bin_engine.sv" "assign forward_entry = forward_from_b2 ? entry_b2 : entry_b3;" \
+        "assign forward_entry = (forward_from_b2 ? entry_b2 : entry_b3) ^ (64'd1 << 45);"
+      test=cut
+      bench=partition
+      ;;
+    radial_square_bit)
+      # bit 15 of the radial square stuck at 0
+      mutate "$dir/rtl/nse_lag_correlator.sv" "radial_square[lane] = square[0][lane];" \
+        "radial_square[lane] = square[0][lane] & 16'h7fff;"
+      test=cut
+      bench=partition
+      ;;
+    quotient_bit)
+      # bit 26 of the divider's quotient stuck at 0 before the negation
+      mutate "$dir/rtl/nse_divider.sv" "quotient = negative ? -quotient_bits : quotient_bits;" \
+        "quotient = negative ? -(quotient_bits & ~32'h0400_0000) : (quotient_bits & ~32'h0400_0000);"
+      test=empty
+      ;;
+    status_late)
+      # the receiver loads the held status one ring_clk edge late
+      mutate "$dir/rtl/nse_hold_crossing.sv" "assign dst_load = toggle_synced ^ toggle_seen;" \
+        "logic toggle_late;
+  always_ff @(posedge dst_clk) toggle_late <= dst_rst ? 1'b0 : toggle_seen;
+  assign dst_load = toggle_seen ^ toggle_late;"
+      test=cut
+      bench=partition
+      ;;
+    saturate_send)
+      # the saturating revision copies the status in every clk cycle
+      mutate "$dir/rtl/sat/nse_partition.sv" \
+        "assign status_send = (init_done & ~init_done_previous) | window_end_b3;" "assign status_send = 1'b1;"
+      rtl_files=$sat_files
+      test=saturate
+      level=-O1
+      extra=(+revision=saturating)
+      ;;
+    saturate_clear_reset)
+      # The clear crossing's synchronizer leaves reset with its first stage
+      # set, so the last clear mask is loaded again after every reset.
+      sed -e 's/^module nse_sync2 /module nse_sync2_set /' -e "s/stage1 <= 1'b0;/stage1 <= 1'b1;/" \
+        rtl/nse_sync2.sv >> "$dir/rtl/nse_sync2.sv"
+      sed -e 's/^module nse_hold_crossing /module nse_hold_crossing_set /' \
+        -e 's/nse_sync2 u_toggle_sync/nse_sync2_set u_toggle_sync/' \
+        rtl/nse_hold_crossing.sv >> "$dir/rtl/nse_hold_crossing.sv"
+      mutate "$dir/rtl/sat/nse_partition.sv" "nse_hold_crossing #(
+    .WIDTH (LANES)
+  ) u_clear_crossing" "nse_hold_crossing_set #(
+    .WIDTH (LANES)
+  ) u_clear_crossing"
+      rtl_files=$sat_files
+      test=saturate
+      level=-O1
+      extra=(+revision=saturating)
+      ;;
+    saturate_clear_wins)
+      # a clear wins over a new overflow in the same clk cycle
+      mutate "$dir/rtl/sat/nse_partition.sv" \
+        "overflow_flags <= (overflow_flags & ~(clear_load ? clear_held : '0)) | lane_overflow;" \
+        "overflow_flags <= (overflow_flags | lane_overflow) & ~(clear_load ? clear_held : '0);"
+      rtl_files=$sat_files
+      test=saturate
+      level=-O1
+      extra=(+revision=saturating)
+      ;;
+    saturate_last_cycle)
+      # an overflow in a window's last cycle keeps its lane held into the next window
+      mutate "$dir/rtl/sat/nse_bin_engine.sv" "    if (rst || hold_release)
+      hold_off <= 1'b0;
+    else if (valid_b2 && overflow_b2)
+      hold_off <= 1'b1;" "    if (rst)
+      hold_off <= 1'b0;
+    else if (valid_b2 && overflow_b2)
+      hold_off <= 1'b1;
+    else if (hold_release)
+      hold_off <= 1'b0;"
+      rtl_files=$sat_files
+      test=saturate
+      level=-O1
+      extra=(+revision=saturating)
+      ;;
     saturate_wrap)
       # the saturating revision's lanes keep writing after an overflow, so the counts wrap
       mutate "$dir/rtl/sat/nse_bin_engine.sv" "bank_b2 == 1'(bank) && !overflow_b2 && !hold_off;" "bank_b2 == 1'(bank);"
       rtl_files=$sat_files
       test=saturate
+      level=-O1
       extra=(+revision=saturating)
       ;;
     *)

@@ -20,10 +20,12 @@ module nse_tb;
 
   // generator codes, as in the model
   localparam int MODE_FULLSCALE = 1;
+  localparam int MODE_COMB = 2;
   localparam int RINGS_UNIFORM = 0;
   localparam int RINGS_INNER = 1;
   localparam int RINGS_CYCLE = 2;
   localparam int RINGS_DOMINANT = 3;
+  localparam int RINGS_RAMP = 5;
   localparam int DOMINANT_THRESHOLD = 160;
 
   // registers
@@ -102,6 +104,8 @@ module nse_tb;
   // counters
   longint cycle = 0;
   longint ring_cycle = 0;
+  realtime clk_edge_time = 0.0;
+  realtime clk_step = 0.909;
 
   // reporting
 
@@ -151,6 +155,7 @@ module nse_tb;
   int window_length [MAX_PHASES][MAX_WINDOWS];
   int window_value [MAX_PHASES][MAX_WINDOWS][RESULTS];
   logic [31:0] window_overflow [MAX_PHASES][MAX_WINDOWS];
+  int window_overflow_cycle [MAX_PHASES][MAX_WINDOWS][32];
   bit saturating = 1'b0;
   bit cases_saturating = 1'b0;
   int phase_count = 0;
@@ -183,6 +188,7 @@ module nse_tb;
         cases_saturating = 1'b1;
       end else if (key == "overflow") begin
         window_overflow[value[0]][value[1]][value[2]] = 1'b1;
+        window_overflow_cycle[value[0]][value[1]][value[2]] = value[3];
       end else if (key == "stream") begin
         stream_seed[value[0]] = value[1];
         stream_mode[value[0]] = value[2];
@@ -283,6 +289,7 @@ module nse_tb;
           return code_for_ring(2, bits[2:0]);
         return bits;
       end
+      RINGS_RAMP: return code_for_ring(gen_cycle < j + 3 * pol ? 0 : 2, bits[2:0]);
       default: return code_for_ring((16 * (gen_cycle + 2) + j) % 3, bits[2:0]);
     endcase
   endfunction
@@ -305,6 +312,21 @@ module nse_tb;
     int i;
     int q;
     x = draw();
+
+    // exact points on a fixed ring pattern, every fourth symbol at the opposite corner
+    if (gen_mode == MODE_COMB) begin
+      code = code_for_ring((j & 3) == 0 ? 1 : 2, x[2:0]);
+      level_i = 2 * int'(code[1:0]) - 3;
+      level_q = 2 * int'(code[3:2]) - 3;
+      if ((j & 3) == 3) begin
+        i = level_i > 0 ? -128 : 127;
+        q = level_q > 0 ? -128 : 127;
+      end else begin
+        i = 32 * level_i;
+        q = 32 * level_q;
+      end
+      return {code, q[7:0], i[7:0]};
+    end
 
     // full-scale soft values with any decision
     if (gen_mode == MODE_FULLSCALE) begin
@@ -613,6 +635,9 @@ module nse_tb;
     int slot;
     cycle = cycle + 1;
     sampled_done = window_done;
+    if (cycle > 1)
+      clk_step = $realtime - clk_edge_time;
+    clk_edge_time = $realtime;
 
     // watchdog
     if (cycle > cycle_limit) begin
@@ -1088,6 +1113,77 @@ module nse_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // register file activity
+
+  // A tap word of cycle c is read from its bank at clk edge c + 7 (P0 to P5,
+  // then B0 drives the read) and written at c + 9 (end of B2).
+  localparam int BANK_READ_DELAY = 7;
+  localparam int BANK_WRITE_DELAY = 9;
+  localparam int DRAIN_BINS = 27;
+  localparam int LANES_ALL = 32;
+
+  longint activity_clock [LOG_SIZE];
+  longint activity_read [LOG_SIZE];
+  longint activity_write [LOG_SIZE];
+
+  // log the counts after each clk edge, once every model has counted it
+  always @(negedge clk) begin
+    activity_clock[int'(cycle % LOG_SIZE)] = nse_regfile_activity::clock_edges;
+    activity_read[int'(cycle % LOG_SIZE)] = nse_regfile_activity::read_enables;
+    activity_write[int'(cycle % LOG_SIZE)] = nse_regfile_activity::write_enables;
+  end
+
+  // valid tap cycles first..last of window k that write the lane's bin, so
+  // none from the cycle of a saturating overflow on
+  function automatic longint lane_writes(int p, int k, int lane, longint first, longint last);
+    longint stop;
+    if (first < win_start[p][k])
+      first = win_start[p][k];
+    if (last > win_end[p][k])
+      last = win_end[p][k];
+    stop = last;
+    if (window_overflow_cycle[p][k][lane] >= 0 && win_start[p][k] + window_overflow_cycle[p][k][lane] - 1 < stop)
+      stop = win_start[p][k] + window_overflow_cycle[p][k][lane] - 1;
+    if (stop < first)
+      return 0;
+    return longint'(valid_between(first, stop));
+  endfunction
+
+  // Count the clock edges, read enables and write enables of all 64 register
+  // files over the clk edges that read window k's symbols, and compare them
+  // with the drain of window k-1 and the accumulation of window k.
+  task automatic check_activity(int p, int k);
+    longint first;
+    longint last;
+    longint length;
+    longint trailing;
+    longint expected [3];
+    longint got [3];
+    string where;
+    where = $sformatf("phase %0d window %0d", p, k);
+    if (k < 1 || win_end[p][k - 1] + 1 != win_start[p][k])
+      return;
+    first = win_start[p][k] + BANK_READ_DELAY;
+    last = win_end[p][k] + BANK_READ_DELAY;
+    length = win_end[p][k] - win_start[p][k] + 1;
+    expected[0] = 0;
+    expected[1] = LANES_ALL * (longint'(valid_between(win_start[p][k], win_end[p][k])) + DRAIN_BINS);
+    expected[2] = 0;
+    for (int lane = 0; lane < LANES_ALL; lane++) begin
+      trailing = lane_writes(p, k - 1, lane, win_start[p][k] - 2, win_start[p][k] - 1);
+      expected[0] += length + DRAIN_BINS + 2 + trailing;
+      expected[2] += trailing + lane_writes(p, k, lane, win_start[p][k], win_end[p][k] - 2) + DRAIN_BINS;
+    end
+    got[0] = activity_clock[int'(last % LOG_SIZE)] - activity_clock[int'((first - 1) % LOG_SIZE)];
+    got[1] = activity_read[int'(last % LOG_SIZE)] - activity_read[int'((first - 1) % LOG_SIZE)];
+    got[2] = activity_write[int'(last % LOG_SIZE)] - activity_write[int'((first - 1) % LOG_SIZE)];
+    expect_value({where, " register file clock edges"}, got[0], expected[0]);
+    expect_value({where, " register file read enables"}, got[1], expected[1]);
+    expect_value({where, " register file write enables"}, got[2], expected[2]);
+    note($sformatf("%s register files: %0d clock edges, %0d reads, %0d writes", where, got[0], got[1], got[2]));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // result checks
 
   function automatic string result_name(int r);
@@ -1177,6 +1273,7 @@ module nse_tb;
       last_results = got;
     end
     last_window_count = count;
+    check_activity(p, k);
     note($sformatf("%s checked: N %0d no_fit %0d ASE %0d NLI %0d %0d power %0d %0d", where, got[0], got[1], got[2],
                    got[3], got[4], got[5], got[6]));
     if (!known)
@@ -1352,6 +1449,8 @@ module nse_tb;
         win_end[p][k] = 0;
         window_checked[p][k] = 1'b0;
         window_overflow[p][k] = '0;
+        for (int lane = 0; lane < 32; lane++)
+          window_overflow_cycle[p][k][lane] = -1;
       end
     end
     for (int i = 0; i < LOG_SIZE; i++)
@@ -1415,7 +1514,7 @@ module nse_tb;
       "ring_reset": run_ring_reset();
       "reset_min": run_reset_min();
       "long": run_long();
-      "empty": run_windows(10);
+      "empty": run_windows(11);
       "fullscale": run_windows(5);
       "softbit": run_softbit();
       "ring": run_ring();

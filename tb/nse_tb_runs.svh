@@ -673,7 +673,7 @@
     logic [31:0] flags;
     int cleared;
     int kept;
-    cycle_limit = 300000;
+    cycle_limit = 420000;
     power_on(50.0);
     if (!saturating)
       fail("the saturate run needs +revision=saturating");
@@ -725,4 +725,277 @@
     core_reset(50.0);
     wait_until_cycle(core_rise + 200);
     check_flags(0, "after a core reset");
+
+    run_saturate_ramp();
+    run_saturate_resets();
+  endtask
+
+  logic [31:0] saturate_flags;
+
+  function automatic int first_lane_of_hop(int hop);
+    return hop <= 4 ? 4 * (hop - 1) : 16 + 4 * (8 - hop);
+  endfunction
+
+  // clk edges up to a time, from the last clk edge and the period
+  function automatic longint clk_edges_by(realtime at);
+    return cycle + longint'($floor((at - clk_edge_time) / clk_step));
+  endfunction
+
+  // clk edge at which a lane's flag is set: the tap word of the overflow is
+  // written at the end of B2, and the hold-off starts with that write
+  function automatic longint flag_edge(int p, int k, int lane);
+    if (window_overflow_cycle[p][k][lane] < 0)
+      return NEVER;
+    return win_start[p][k] + window_overflow_cycle[p][k][lane] + BANK_WRITE_DELAY;
+  endfunction
+
+  // A write of 1 to all four flags of the partition at one of two hops, sent
+  // on the ring edge that makes it land on the clk edge of an overflow in that
+  // partition, with another of its lanes overflowing one edge earlier. The
+  // clear lands on the third clk edge after the ring edge that follows the
+  // frame's last byte at the node. A new overflow wins over a clear on one
+  // edge, so the flags that end set are those whose overflow is not earlier
+  // than the clear.
+  task automatic clear_on_overflow(int p, int k, int hops [2], inout logic [31:0] flags);
+    realtime follow;
+    longint landing;
+    longint edge_of [4];
+    longint deadline;
+    int id;
+    int hop;
+    int lane;
+    longint planned;
+    bit returned;
+    bit hit;
+    logic [31:0] value;
+    hop = -1;
+    deadline = NEVER;
+    for (int h = 0; h < 2; h++)
+      for (int l = 0; l < 4; l++)
+        if (flag_edge(p, k, first_lane_of_hop(hops[h]) + l) < deadline)
+          deadline = flag_edge(p, k, first_lane_of_hop(hops[h]) + l);
+    wait_until_cycle(deadline - 400);
+    ring_lock();
+    while (send_queue.size() != 0)
+      @(negedge ring_clk);
+    while (hop < 0) begin
+      @(negedge ring_clk);
+      if (cycle > deadline)
+        break;
+      for (int h = 0; h < 2 && hop < 0; h++) begin
+        follow = $realtime + ring_period_ns / 2.0 + real'(7 + 2 * hops[h]) * ring_period_ns;
+        landing = clk_edges_by(follow) + 3;
+        hit = 1'b0;
+        for (int l = 0; l < 4; l++)
+          edge_of[l] = flag_edge(p, k, first_lane_of_hop(hops[h]) + l);
+        foreach (edge_of[a])
+          foreach (edge_of[b])
+            if (edge_of[a] == landing && edge_of[b] == landing - 1)
+              hit = 1'b1;
+        if (hit)
+          hop = hops[h];
+      end
+    end
+    if (hop < 0) begin
+      ring_unlock();
+      fail("bench: no ring edge lands a clear on an overflow");
+      return;
+    end
+    planned = ring_cycle + 7;
+    ring_send({4'b0001, 4'(hop)}, 8'h00, 32'h0000_00f0, 6, 1, 1'b0, id);
+    ring_wait(id, returned);
+    ring_unlock();
+    ring_check(id, value);
+    if (frame_last[id] != planned)
+      fail($sformatf("bench: the aimed clear reached the ring in cycle %0d, planned %0d", frame_last[id], planned));
+    note($sformatf("write of 1 at hop %0d lands on clk edge %0d; its lanes overflow on edges %0d %0d %0d %0d", hop,
+                   landing, flag_edge(p, k, first_lane_of_hop(hop)) , flag_edge(p, k, first_lane_of_hop(hop) + 1),
+                   flag_edge(p, k, first_lane_of_hop(hop) + 2), flag_edge(p, k, first_lane_of_hop(hop) + 3)));
+    for (int l = 0; l < 4; l++) begin
+      lane = first_lane_of_hop(hop) + l;
+      if (flag_edge(p, k, lane) < landing)
+        flags[lane] = 1'b0;
+    end
+  endtask
+
+  // Lanes overflow on consecutive clk edges at the end of a long window, two
+  // of them on its last cycle. A clear is aimed at one overflow, another is
+  // written before the overflows of its partition, and one is read back at
+  // once in the next window.
+  task automatic run_saturate_ramp();
+    logic [31:0] flags;
+    logic [31:0] value;
+    int hops [2];
+    int length;
+    note("phase 1: ramp window, overflows on consecutive cycles");
+    length = window_length[1][2];
+    enable_phase(1, WINDOW_MIN);
+    wait_lock(1);
+    reg_write(0, REG_WINDOW_LENGTH, length);
+    while (current_window < 2)
+      @(negedge clk);
+    wait_until_cycle(win_start[1][2] + 1700);
+    reg_write(0, REG_WINDOW_LENGTH, WINDOW_MIN);
+    flags = window_overflow[1][2];
+    if (window_overflow_cycle[1][2][0] != length - 1)
+      fail("bench: the ramp window does not overflow lane 0 in its last cycle");
+
+    // a clear written before the partition's overflows is followed by them
+    wait_until_cycle(win_start[1][2] + 30000);
+    note("write of 1 to the flags at hop 3 before their overflows");
+    reg_write(3, 0, 32'h0000_00f0);
+
+    hops = '{2, 7};
+    clear_on_overflow(1, 2, hops, flags);
+    wait_window(1, 2);
+
+    // a read right after a clear returns the flags of the last copy
+    note("write of 1 to lanes 12 and 13, read at once");
+    reg_write(4, 0, 32'h0000_0030);
+    reg_read(4, 0, value);
+    if (value !== status_of(4, flags))
+      fail($sformatf("PART_STATUS at hop 4 reads 0x%08h right after a clear, expected 0x%08h until the next copy",
+                     value, status_of(4, flags)));
+    for (int hop = 1; hop <= 8; hop++)
+      if (hop != 4)
+        check_hop_flags(hop, flags, "after the ramp window");
+    note($sformatf("overflow flags 0x%08h after the ramp window", flags));
+    flags[13:12] = 2'b00;
+    stop_after(1, 4);
+    wait_window(1, 3);
+    check_flags(flags, "after the copy that follows the clear");
+    wait_window(1, 4);
+    drain_checks();
+
+    // The write of 1 before the overflows at hop 3 is the last mask sent
+    // there, and a ring reset must not apply it again.
+    note("ring reset alone after the overflows");
+    ring_reset(reset_min_ns);
+    wait_ring_ready();
+    wait_cycles(200);
+    check_flags(flags, "after a ring reset");
+    saturate_flags = flags;
+  endtask
+
+  // read the partition of one hop against the flags
+  task automatic check_hop_flags(int hop, logic [31:0] flags, string when);
+    logic [31:0] value;
+    reg_read(hop, 0, value);
+    if (value !== status_of(hop, flags))
+      fail($sformatf("PART_STATUS at hop %0d reads 0x%08h %s, expected 0x%08h", hop, value, when,
+                     status_of(hop, flags)));
+  endtask
+
+  // Resets of either domain alone in each cycle of the status transfer that
+  // follows a reset and of a clear transfer. No window runs, since the ring
+  // reset has loaded enable 0.
+  task automatic run_saturate_resets();
+    logic [31:0] flags;
+    logic [31:0] value;
+    logic [31:0] mask;
+    int id;
+    int hop;
+    int lanes [2];
+    int found;
+    longint node_last;
+    realtime released;
+    bit returned;
+    flags = saturate_flags;
+
+    // ring reset in each ring cycle of the status copy after a ring reset
+    for (int offset = 0; offset <= 8; offset++) begin
+      note($sformatf("ring reset %0d ring cycles after the end of another", offset));
+      ring_lock();
+      ring_reset(reset_min_ns);
+      repeat (offset) @(negedge ring_clk);
+      ring_reset(reset_min_ns);
+      ring_unlock();
+      wait_ring_ready();
+      wait_cycles(100);
+      check_hop_flags(1 + offset % 8, flags, $sformatf("after ring resets %0d ring cycles apart", offset));
+    end
+    check_flags(flags, "after the ring resets in the status copy");
+
+    // ring reset from before to after the last byte of a write of 1 at its node
+    for (int offset = -2; offset <= 5; offset++) begin
+      hop = 0;
+      for (int h = 1; h <= 8 && hop == 0; h++) begin
+        found = 0;
+        for (int l = 0; l < 4; l++)
+          if (flags[first_lane_of_hop(h) + l] && found < 2)
+            lanes[found++] = first_lane_of_hop(h) + l;
+        if (found == 2)
+          hop = h;
+      end
+      if (hop == 0) begin
+        fail("bench: no partition has two flags left for the clear transfer");
+        break;
+      end
+      mask = (32'(1) << (4 + lanes[0] % 4)) | (32'(1) << (4 + lanes[1] % 4));
+      note($sformatf("ring reset %0d ring cycles from the last byte of a write of 1 to lanes %0d and %0d", offset,
+                     lanes[0], lanes[1]));
+      ring_lock();
+      while (send_queue.size() != 0)
+        @(negedge ring_clk);
+      @(negedge ring_clk);
+      node_last = ring_cycle + 7 + 2 * hop;
+      ring_send({4'b0001, 4'(hop)}, 8'h00, mask, 6, 1, 1'b0, id);
+      while (ring_cycle < node_last + offset - 1)
+        @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      on_ring_fall();
+      #(reset_min_ns);
+      ring_reset_end();
+      ring_wait(id, returned);
+      ring_unlock();
+      wait_ring_ready();
+      wait_cycles(100);
+      reg_read(hop, 0, value);
+      if (value[4 + lanes[0] % 4] !== value[4 + lanes[1] % 4])
+        fail($sformatf("a ring reset applied part of a clear at hop %0d: PART_STATUS reads 0x%08h", hop, value));
+      if (!value[4 + lanes[0] % 4]) begin
+        flags[lanes[0]] = 1'b0;
+        flags[lanes[1]] = 1'b0;
+      end
+      if (value !== status_of(hop, flags))
+        fail($sformatf("PART_STATUS at hop %0d reads 0x%08h after a ring reset in a clear, expected 0x%08h", hop,
+                       value, status_of(hop, flags)));
+      if (value[4 + lanes[0] % 4])
+        note($sformatf("clear at hop %0d lost", hop));
+      else
+        note($sformatf("clear at hop %0d applied", hop));
+    end
+    check_flags(flags, "after the ring resets in the clear transfers");
+
+    // core reset in each ring cycle of the status copy that ends a bank clear
+    note("core resets in the status copy after the bank clear");
+    core_reset(reset_min_ns);
+    for (int offset = 0; offset <= 5; offset++) begin
+      released = core_rise_time;
+      while ($realtime < released + real'(3 + CLEAR_CYCLES) * period_ns + real'(offset) * ring_period_ns)
+        @(negedge clk);
+      core_reset(reset_min_ns);
+    end
+    wait_cycles(200);
+    flags = 0;
+    check_flags(flags, "after core resets in the status copy");
+
+    // core reset in each ring cycle of a clear transfer
+    for (int offset = -1; offset <= 4; offset++) begin
+      note($sformatf("core reset %0d ring cycles from the last byte of a write of 1", offset));
+      ring_lock();
+      while (send_queue.size() != 0)
+        @(negedge ring_clk);
+      @(negedge ring_clk);
+      node_last = ring_cycle + 7 + 2 * (1 + offset + 1);
+      ring_send({4'b0001, 4'(1 + offset + 1)}, 8'h00, 32'h0000_00f0, 6, 1, 1'b0, id);
+      while (ring_cycle < node_last + offset)
+        @(negedge ring_clk);
+      core_reset(reset_min_ns);
+      ring_wait(id, returned);
+      ring_unlock();
+      ring_check(id, value);
+      wait_cycles(200);
+    end
+    check_flags(flags, "after core resets in the clear transfers");
   endtask

@@ -216,25 +216,93 @@ module nse_partition_ring_tb;
   endtask
 
   // Core reset alone, ended on a clk edge that moves against ring_clk from
-  // trial to trial. The status copy must follow each send within four ring
-  // cycles, and must not show before the second ring edge after it.
+  // trial to trial. The copy that ends the bank clear is sent on the 65th clk
+  // edge from the first one that samples rst low, and PART_STATUS takes it on
+  // the third ring_clk edge after that, so a read whose address byte arrives
+  // on that edge returns 0 and one whose address byte arrives on the next
+  // edge returns 1. The trials take turns, since one frame cannot do both.
   task automatic status_copy(int trial);
     realtime released;
-    realtime clear_end;
+    realtime sent;
     repeat (3 + trial) @(posedge clk);
     rst <= 1'b1;
     repeat (30) @(posedge clk);
     rst <= 1'b0;
     @(posedge clk);
     released = $realtime;
-    clear_end = released + 64 * period_ns;
     note($sformatf("core reset %0d released at %0.3f ns", trial, released));
-    // One frame cannot do both reads, so the trials take turns.
-    if (trial % 2 == 0)
+    if (trial % 3 == 0) begin
       read_by(released + 50.0, 32'd0, "during the bank clear");
-    else
-      read_by(clear_end + 2 * ring_period_ns, 32'd0, "before the clear's copy can land");
-    read_by(clear_end + 7 * ring_period_ns, 32'd1, "after the clear's copy");
+    end else begin
+      repeat (CLEAR_CYCLES) @(posedge clk);
+      sent = $realtime;
+      @(posedge ring_clk);
+      if (trial % 3 == 2)
+        idle(1);
+      note($sformatf("PART_STATUS copy sent at %0.3f ns, address byte on ring edge %0d after it, expect %0d", sent,
+                     trial % 3 == 1 ? 3 : 4, trial % 3 == 1 ? 0 : 1));
+      read_status(trial % 3 == 1 ? 32'd0 : 32'd1);
+    end
+    read_by(released + real'(CLEAR_CYCLES) * period_ns + 7 * ring_period_ns, 32'd1, "after the clear's copy");
+  endtask
+
+  // Two bursts of tap words, every symbol alike, so each lane hits one bin in
+  // every cycle and takes it from the forward path: 20 words at the inner
+  // point (+32, +32), whose error is zero, then 20 at the soft value
+  // (-128, -128) decided as (+96, +96), whose radial error clamps to -255 and
+  // tangential error is zero. The window ends on the last word, and every bin
+  // address and the six snapshots are drained.
+  localparam int BURST = 20;
+  localparam int DRAINS = 70;
+  localparam logic [19:0] INNER_POINT = 20'hA2020;
+  localparam logic [19:0] OUTER_CORNER = 20'hF8080;
+  localparam longint CORNER_SQUARE = 65025;
+
+  logic [DRAIN_SUM_BITS-1:0] returned_sum [DRAINS];
+  logic [DRAIN_COUNT_BITS-1:0] returned_count [DRAINS];
+
+  task automatic burst(logic [19:0] symbol, bit last);
+    for (int c = 0; c < BURST; c++) begin
+      @(negedge clk);
+      sym_valid = 1'b1;
+      sym_data = {PART_SYMBOLS{symbol}};
+      window_end = last && c == BURST - 1;
+    end
+    @(negedge clk);
+    sym_valid = 1'b0;
+    window_end = 1'b0;
+  endtask
+
+  task automatic drain_bins();
+    longint expected_sum;
+    longint expected_count;
+    longint snapshot;
+    repeat (20) @(negedge clk);
+
+    // A request sampled on edge t returns at the port in cycle t + 4, so it
+    // is read in the half cycle before edge t + 4.
+    for (int step = 0; step < DRAINS + 4; step++) begin
+      if (step >= 4) begin
+        returned_sum[step - 4] = drain_sum;
+        returned_count[step - 4] = drain_count;
+      end
+      drain_valid = step < DRAINS;
+      drain_addr = DRAIN_ADDR_BITS'(step < DRAINS ? step : 0);
+      @(negedge clk);
+    end
+
+    // check every bin and snapshot against the two bursts
+    snapshot = 4 * BURST * CORNER_SQUARE;
+    for (int a = 0; a < DRAINS; a++) begin
+      expected_count = a == 0 || a == 42 ? 4 * BURST : 0;
+      expected_sum = a == 42 ? 4 * BURST * CORNER_SQUARE : 0;
+      if (a >= 64)
+        expected_sum = (a - 64) % 2 == 0 ? snapshot : 0;
+      if (returned_sum[a] !== DRAIN_SUM_BITS'(expected_sum) || returned_count[a] !== DRAIN_COUNT_BITS'(expected_count))
+        fail($sformatf("drain address %0d returns sum 0x%013h count %0d, expected sum 0x%013h count %0d", a,
+                       returned_sum[a], returned_count[a], DRAIN_SUM_BITS'(expected_sum), expected_count));
+    end
+    note($sformatf("drained %0d addresses after two bursts of %0d words", DRAINS, BURST));
   endtask
 
   initial begin
@@ -250,11 +318,16 @@ module nse_partition_ring_tb;
     pass_frame(1'b1);
     idle(2);
 
+    note("two bursts of alike words on one bin each, then a drain");
+    burst(INNER_POINT, 1'b0);
+    burst(OUTER_CORNER, 1'b1);
+    drain_bins();
+
     for (int cut = 0; cut < 6; cut++)
       cut_by_reset(cut);
     idle(4);
 
-    for (int trial = 0; trial < 10; trial++)
+    for (int trial = 0; trial < 12; trial++)
       status_copy(trial);
     idle(4);
 

@@ -247,3 +247,27 @@ def test_saturated_window_cannot_remove_a_word():
     window.add_word(inner_word(), cycle=0)
     with pytest.raises(ValueError):
         window.add_word(inner_word(), -1)
+
+
+# generator modes for the divider and the overflow flags
+
+def test_comb_window_needs_quotient_bit_26():
+    results = model.window_of_stream(LAGS, gen_cases.stream(15, mode=model.MODE_COMB, nli=0), 64).results()
+    assert results["no_fit"] == 0
+    assert results["ASE_FLOOR"] < 0
+    assert (-results["ASE_FLOOR"] >> 26) == 1
+
+
+def test_ramp_lanes_start_one_cycle_apart():
+    stream = model.Stream(LAGS, 16, rings=model.RINGS_RAMP)
+    first_hit = {}
+    for cycle in range(24):
+        _, word = stream.step()
+        for pol in range(2):
+            rings = [model.error_unit(symbol_)[2] for symbol_ in word[pol]]
+            for j in range(model.SYMBOLS_PER_POL):
+                n = model.history_for(LAGS) + j
+                if rings[n - 2:n + 1] == [2, 2, 2]:
+                    first_hit.setdefault(16 * pol + j, cycle)
+    expected = {lane: (16 if lane % 16 < 2 else lane % 16) + 3 * (lane // 16) for lane in range(32)}
+    assert first_hit == expected

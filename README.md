@@ -72,7 +72,7 @@ Open:
 - Partition sign-off misses: one pin at 336 ps against the 320 ps slew limit, which needs a buffer that the routed ECO cannot place yet, and the VSS drop at 0.623% against 0.6% (run `partition-09`). The own vectorless IR check reads 1.7 to 1.8% in the partition and the partition's clock insertion is 306 ps against about 250.
 - Top, new floorplan (run `top-07`): route, extraction and sign-off not run; the die-area goal stands at 129,839 um2 from run `top-06` until then. With the bus stages over the whole core height the top's registers sit at 462 ps at SS, and the BUFx8 balancing chain left 27.6 ps at SS and -14.5 ps at FF across a partition port, a wider spread between the corners than before.
 - Partition power grid: fed at the crossings of the top's M6 straps, sign-off reads 0.849% VDD and 0.880% VSS against 0.6% at a register file (run `partition-10`); the derived denser straps over the register files are not built. The partition's clock tree (insertion 306 ps, 1,608 hold buffers) is not rebuilt.
-- The saturating revision (the functional ECO) is built as a change set of two modules in `rtl/sat/` with its own design file and sign-off configuration (`make function-sat`, run `function-03`). Its bench passes, but its mutant check fails (24 of 30, control 13 of 20), its ECO on the routed partition is not made, and the bench does not yet aim a clear at the cycle of an overflow or place resets in each cycle of the flag crossings.
+- The saturating revision (the functional ECO) is built as a change set of two modules in `rtl/sat/` with its own design file and sign-off configuration (`make function-sat`, run `function-03`). Its bench aims a clear at the cycle of an overflow, ends a window on an overflow and places resets of either domain in each cycle of the flag crossings (run `function-04`), but its ECO on the routed partition is not made.
 - Both levels are larger than the estimate: the partition by nearly half at `LAGS = 2`, the top by a factor of 2.5 (most of the top's adders sit in the drain combiner and fit engine, which the flow maps with Kogge-Stone trees and the ABC speed script, and hold repair adds 5,771 buffers). Run `synthesis-02` gives a smaller setting for the top, which the flow now uses.
 
 Every open item stands in `signoff/pending` with its figure. The sign-off command is required; the project writes no copy of its checks.
