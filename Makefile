@@ -58,6 +58,7 @@ clean:
 	rm -rf build/*
 
 -include flow/nse_partition.mk
+-include flow/nse_partition_sat.mk
 -include flow/nse_top.mk
 -include checks/checks.mk
 -include flow/handoff.mk

@@ -24,3 +24,4 @@ function-02-mutants,2026-12-24,fa3dbc5 with the uncommitted partition ring bench
 top-07-bus,2026-12-24,e9500d5 (flow) with the top RTL of fa3dbc5,top,cts,-2.7,-2.7,-0.2,0,,3645,,bus over the partitions: die 440.262 x 275.130 um; placed and globally routed before the tree without overflow; tree stage outside make: registers 462 ps at SS; 4,577 hold buffers (858 at the first bus stage); not routed
 handoff-01-views,2026-12-24,1b039f8 with the uncommitted hand-off scripts; databases of top-05 and partition-08,top,handoff,,,,,,,,first make handoff on the old databases: base folder written and its manifest check passes (15 files); views one corner a session in 96 to 138 s on one thread; clk clock tree path in the views follows the partition pins (181 to 202 ps at SS) while the top registers sit at 471 ps; saturating revision stopped without databases; 8 negative cases caught
 function-04-tests,2026-12-24,1b039f8 with uncommitted bench and cases,partition,function,,,,,,,,register file counts; divider case with bit 26; exact status copy; saturate phase 1 and reset trials; mutants 29 of 30 and 19 of 20 in both revisions (28 and 16 by the own bench)
+partition-12-eco-sat,2026-12-24,1b039f8 with the uncommitted ECO stage,partition,eco,,,,,,,,saturating revision as an ECO on the older routed partition: 160 cells added (36 flops) and 14 removed with no base cell moved; 3921 of 3921 claims proved by ABC; detailed route of the 259 touched nets stuck at 20 shorts and stopped; not run on the rebuilt base; no final database

@@ -6,7 +6,8 @@ from pathlib import Path
 
 root = Path(__file__).resolve().parents[2]
 config = (root / "flow/nse_partition/config.mk").read_text()
-toml_path = root / "signoff/nse_partition.toml"
+# The saturating revision is an ECO on the same grid, so its configuration takes the same sources.
+toml_paths = [root / "signoff/nse_partition.toml", root / "signoff/nse_partition_sat.toml"]
 
 
 def setting(name):
@@ -68,10 +69,11 @@ for net, points in sources.items():
 lines.append(end)
 block = "\n".join(lines)
 
-text = toml_path.read_text()
-if begin in text:
-    text = re.sub(rf"{begin}.*?{end}", lambda _: block, text, flags=re.S)
-else:
-    text = text.rstrip("\n") + "\n\n" + block + "\n"
-toml_path.write_text(text)
-print(f"power sources: written to {toml_path.relative_to(root)}")
+for toml_path in toml_paths:
+    text = toml_path.read_text()
+    if begin in text:
+        text = re.sub(rf"{begin}.*?{end}", lambda _: block, text, flags=re.S)
+    else:
+        text = text.rstrip("\n") + "\n\n" + block + "\n"
+    toml_path.write_text(text)
+    print(f"power sources: written to {toml_path.relative_to(root)}")

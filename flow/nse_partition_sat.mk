@@ -1,0 +1,96 @@
+# nse_partition saturating revision ECO
+
+SAT_BUILD := $(PARTITION_ROOT)/build/nse_partition_sat
+SAT_RESULTS := $(SAT_BUILD)/orfs/results/asap7/nse_partition/base
+SAT_CORES ?= 2
+SAT_ROUTE_ITERATIONS ?= 64
+
+# the routed base partition that takes the change, and its constraints
+PARTITION_ECO_BASE ?= $(PARTITION_BUILD)
+PARTITION_ECO_BASE_SDC ?= $(PARTITION_ECO_BASE)/routed.sdc
+
+# the base sources with the two modules of rtl/sat/ in their place
+SAT_CHANGED := rtl/nse_partition.sv rtl/nse_bin_engine.sv
+SAT_SOURCES := $(filter-out $(SAT_CHANGED),$(PARTITION_SOURCES)) $(subst rtl/,rtl/sat/,$(SAT_CHANGED))
+
+SAT_ORFS = $(MAKE) --no-print-directory -C $(SAT_BUILD) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PARTITION_CONFIG) WORK_HOME=$(SAT_BUILD)/orfs NUM_CORES=$(SAT_CORES) \
+  VERILOG_FILES='$(addprefix $(PARTITION_ROOT)/,$(SAT_SOURCES))'
+
+SAT_FILL_CELLS := $(foreach flavor,L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(flavor)))
+SAT_OPENROAD := openroad -no_init -no_splash -exit
+
+.PHONY: partition-eco-sat partition-sat-synth partition-sat-check partition-sat-check-bad partition-sat-timing
+
+partition-sat-synth: $(SAT_BUILD)/synth.v
+partition-eco-sat: $(SAT_BUILD)/final.odb $(SAT_BUILD)/check.txt partition-sat-timing
+
+# synthesis with the base partition's settings
+$(SAT_BUILD)/synth.v: $(addprefix $(PARTITION_ROOT)/,$(SAT_SOURCES)) $(PARTITION_CONFIG) $(PARTITION_ROOT)/flow/nse_partition/flow.sdc
+	mkdir -p $(SAT_BUILD)
+	$(SAT_ORFS) DONT_USE_CELLS='$(PARTITION_SYNTH_DONT_USE)' clean_synth
+	$(SAT_ORFS) DONT_USE_CELLS='$(PARTITION_SYNTH_DONT_USE)' synth > $(SAT_BUILD)/synth.log 2>&1
+	cp $(SAT_RESULTS)/1_2_yosys.v $@
+	cp $(SAT_RESULTS)/1_synth.odb $(SAT_BUILD)/synth.odb
+
+# copy of the base partition's final database
+$(SAT_BUILD)/start.odb: $(PARTITION_ECO_BASE)/final.odb
+	mkdir -p $(SAT_BUILD)
+	cp $< $@
+	cp $(PARTITION_ECO_BASE_SDC) $(SAT_BUILD)/start.sdc
+	echo "$(PARTITION_ECO_BASE)" > $(SAT_BUILD)/start.from
+
+# registers and cones that differ, as a patch of the base database
+$(SAT_BUILD)/patch.txt: $(SAT_BUILD)/start.odb $(SAT_BUILD)/synth.v $(PARTITION_ROOT)/flow/nse_partition/eco_sat_patch.py
+	ECO_BASE_ODB=$(SAT_BUILD)/start.odb ECO_SYNTH_ODB=$(SAT_BUILD)/synth.odb ECO_PATCH=$@ ECO_SCRATCH=$(SAT_BUILD) \
+	  openroad -python -no_splash -exit $(PARTITION_ROOT)/flow/nse_partition/eco_sat_patch.py > $(SAT_BUILD)/patch.log 2>&1
+	grep -E '^eco-sat: (base|register|plan|substitute|patch)' $(SAT_BUILD)/patch.log
+
+# New cells are placed beside their neighbours with every base cell locked. The untouched nets are then held as
+# special nets, so that the incremental global route and the detailed route take up only the touched ones.
+$(SAT_BUILD)/eco.odb: $(SAT_BUILD)/patch.txt $(addprefix $(PARTITION_ROOT)/flow/nse_partition/,eco_sat_place.tcl eco_sat_hold.py eco_sat_route.tcl)
+	ECO_START=$(SAT_BUILD)/start.odb ECO_PATCH=$< ECO_PLACED=$(SAT_BUILD)/placed.odb ECO_TOUCHED=$(SAT_BUILD)/touched.txt \
+	  $(SAT_OPENROAD) $(PARTITION_ROOT)/flow/nse_partition/eco_sat_place.tcl > $(SAT_BUILD)/place.log 2>&1
+	grep -E '^eco-sat:|max displacement' $(SAT_BUILD)/place.log
+	ECO_START=$(SAT_BUILD)/placed.odb ECO_TOUCHED=$(SAT_BUILD)/touched.txt ECO_HELD=$(SAT_BUILD)/held.odb \
+	  openroad -python -no_splash -exit $(PARTITION_ROOT)/flow/nse_partition/eco_sat_hold.py > $(SAT_BUILD)/hold.log 2>&1
+	grep -E '^eco-sat:' $(SAT_BUILD)/hold.log
+	ECO_HELD=$(SAT_BUILD)/held.odb ECO_TOUCHED=$(SAT_BUILD)/touched.txt ECO_OUT=$@ ECO_SCRATCH=$(SAT_BUILD) \
+	  ECO_FILL_CELLS='$(SAT_FILL_CELLS)' ECO_ROUTE_ITERATIONS=$(SAT_ROUTE_ITERATIONS) \
+	  $(SAT_OPENROAD) -threads $(SAT_CORES) $(PARTITION_ROOT)/flow/nse_partition/eco_sat_route.tcl > $(SAT_BUILD)/route.log 2>&1
+	grep -E '^eco-sat:|DRT-0199|ANT-0002' $(SAT_BUILD)/route.log
+
+# final report, netlist and merged GDS as the base flow's finish
+$(SAT_BUILD)/final.odb: $(SAT_BUILD)/eco.odb
+	cp $< $(SAT_RESULTS)/5_route.odb
+	cp $(SAT_BUILD)/start.sdc $(SAT_RESULTS)/5_route.sdc
+	$(SAT_ORFS) DONT_USE_CELLS='$(PARTITION_DONT_USE)' PARTITION_LATE=1 do-finish do-gds > $(SAT_BUILD)/finish.log 2>&1
+	cp $(SAT_RESULTS)/6_final.v $(SAT_BUILD)/final.v
+	cp $(SAT_RESULTS)/6_final.gds $(SAT_BUILD)/final.gds
+	cp $(SAT_RESULTS)/6_final.odb $@
+
+# every endpoint of the saturating synthesis against the ECO database
+$(SAT_BUILD)/check.txt: $(SAT_BUILD)/final.odb
+	ECO_MODE=check ECO_BASE_ODB=$< ECO_SYNTH_ODB=$(SAT_BUILD)/synth.odb ECO_SCRATCH=$(SAT_BUILD) \
+	  openroad -python -no_splash -exit $(PARTITION_ROOT)/flow/nse_partition/eco_sat_patch.py > $@.log 2>&1
+	grep -E '^eco-sat: check' $@.log
+	mv $@.log $@
+
+partition-sat-check: $(SAT_BUILD)/check.txt
+
+# the same check on the unchanged base database must fail
+partition-sat-check-bad: $(SAT_BUILD)/start.odb $(SAT_BUILD)/synth.v
+	if ECO_MODE=check ECO_BASE_ODB=$(SAT_BUILD)/start.odb ECO_SYNTH_ODB=$(SAT_BUILD)/synth.odb ECO_SCRATCH=$(SAT_BUILD) \
+	  openroad -python -no_splash -exit $(PARTITION_ROOT)/flow/nse_partition/eco_sat_patch.py > $(SAT_BUILD)/check_bad.log 2>&1; then \
+	  echo "eco-sat: the check passed the base database"; exit 1; \
+	fi
+	grep -E '^eco-sat: check' $(SAT_BUILD)/check_bad.log
+
+# setup and hold at SS and FF in func mode, extracted
+partition-sat-timing: $(SAT_BUILD)/final.odb
+	for corner in SS FF; do \
+	  cd $(PARTITION_ROOT) && REPORT_CORNER=$$corner REPORT_ODB=$< REPORT_SDC=constraints/nse_partition.func.sdc \
+	    REPORT_SPEF=$(SAT_BUILD)/timing_$$corner.spef REPORT_EXTRACT=1 \
+	    $(SAT_OPENROAD) -threads $(SAT_CORES) flow/nse_partition/corner_report.tcl > $(SAT_BUILD)/timing_$${corner}_func.txt 2>&1 || exit 1; \
+	  grep -E '^report:|^worst slack|^tns' $(SAT_BUILD)/timing_$${corner}_func.txt; \
+	done

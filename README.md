@@ -41,6 +41,7 @@ You need the installed tools of the ASAP7 flow machine: OpenROAD-flow-scripts in
 | `make bench-negative` | bench runs on broken copies of the RTL and cases, each of which must fail |
 | `make partition-synth` to `partition-final` | the partition stages (`-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-final`), each saving its database under `build/nse_partition/` |
 | `make partition-eco`, `partition-timing`, `partition-views`, `partition-signoff` | the slew ECO on the routed partition, timing one corner a session, the Liberty views and LEF for the top, and the full sign-off run |
+| `make partition-eco-sat` | the saturating revision as an ECO on the routed base partition, under `build/nse_partition_sat/` (`PARTITION_ECO_BASE` names another base folder); `partition-sat-check-bad` shows its endpoint check failing on the base |
 | `make top-synth` to `top-final`, `top-signoff` | the top stages on the partition's views (`-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-eco`, `-final`), and its full sign-off run; `top-eco` swaps LVT cells on paths under the setup margin for SLVT on the routed database |
 | `make check-scan`, `check-flat-timing`, `check-targets`, `check-all` | the project's own checks of the layout, each with a `-bad` target that shows it failing |
 | `make signoff` | every level to GDS, then the sign-off command at each level and the own checks; it fails until every level gives `SIGNOFF PASS` |
@@ -72,7 +73,7 @@ Open:
 - Partition sign-off misses: one pin at 336 ps against the 320 ps slew limit, which needs a buffer that the routed ECO cannot place yet, and the VSS drop at 0.623% against 0.6% (run `partition-09`). The own vectorless IR check reads 1.7 to 1.8% in the partition and the partition's clock insertion is 306 ps against about 250.
 - Top, new floorplan (run `top-07`): route, extraction and sign-off not run; the die-area goal stands at 129,839 um2 from run `top-06` until then. With the bus stages over the whole core height the top's registers sit at 462 ps at SS, and the BUFx8 balancing chain left 27.6 ps at SS and -14.5 ps at FF across a partition port, a wider spread between the corners than before.
 - Partition power grid: fed at the crossings of the top's M6 straps, sign-off reads 0.849% VDD and 0.880% VSS against 0.6% at a register file (run `partition-10`); the derived denser straps over the register files are not built. The partition's clock tree (insertion 306 ps, 1,608 hold buffers) is not rebuilt.
-- The saturating revision (the functional ECO) is built as a change set of two modules in `rtl/sat/` with its own design file and sign-off configuration (`make function-sat`, run `function-03`). Its bench aims a clear at the cycle of an overflow, ends a window on an overflow and places resets of either domain in each cycle of the flag crossings (run `function-04`), but its ECO on the routed partition is not made.
+- The saturating revision (the functional ECO) is built as a change set of two modules in `rtl/sat/` with its own design file and sign-off configuration (`make function-sat`, run `function-03`). Its bench aims a clear at the cycle of an overflow, ends a window on an overflow and places resets of either domain in each cycle of the flag crossings (run `function-04`). Its ECO stage (`make partition-eco-sat`, run `partition-12-eco-sat`) plans 159 added cells on the rebuilt base's tree database and placed 160 on the older base without moving a base cell, but its detailed route stopped at 20 shorts and no final database of the revision exists yet.
 - Both levels are larger than the estimate: the partition by nearly half at `LAGS = 2`, the top by a factor of 2.5 (most of the top's adders sit in the drain combiner and fit engine, which the flow maps with Kogge-Stone trees and the ABC speed script, and hold repair adds 5,771 buffers). Run `synthesis-02` gives a smaller setting for the top, which the flow now uses.
 
 Every open item stands in `signoff/pending` with its figure. The sign-off command is required; the project writes no copy of its checks.
