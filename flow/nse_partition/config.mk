@@ -82,7 +82,9 @@ export HOLD_SLACK_MARGIN = 10
 endif
 
 # global route
-export SKIP_INCREMENTAL_REPAIR = 0
+# Skip the repair at global route. Its incremental reroute stopped with GRT-0183 (heap underflow in 3D maze routing) on
+# a lane_entry_d2 net twice, with the slew margin and without it; the tree stage repairs at both corners already.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # finish
 export SKIP_REPORT_METRICS = 1
