@@ -27,7 +27,7 @@ TOP_FLOORPLAN_INPUTS := build/nse_top/synth.v $(TOP_PARTITION_LEF) \
   $(addprefix flow/nse_top/, floorplan.tcl pins.tcl partitions.tcl pdn.tcl floorplan_finish.tcl scan_swap.tcl)
 TOP_PLACE_INPUTS := build/nse_top/floorplan.hash $(addprefix flow/nse_top/, regions.tcl softbit_place.tcl softbit_fix.tcl)
 TOP_CTS_INPUTS := build/nse_top/place.hash constraints/nse_top.func.sdc constraints/nse_top.common.sdc \
-  $(addprefix flow/nse_top/, flow.sdc cts_prepare.tcl scan_stitch.tcl cts_finish.tcl) \
+  $(addprefix flow/nse_top/, flow.sdc cts_prepare.tcl scan_stitch.tcl cts_finish.tcl) flow/scan_order.tcl \
   $(wildcard $(TOP_PARTITION_VIEWS)/nse_partition_SS.lib $(TOP_PARTITION_VIEWS)/nse_partition_FF.lib)
 TOP_ROUTE_INPUTS := build/nse_top/cts.hash flow/nse_top/fastroute.tcl
 TOP_ECO_INPUTS := build/nse_top/route.hash flow/nse_top/eco.tcl flow/nse_top/eco_apply.tcl flow/nse_top/flow.sdc \

@@ -25,3 +25,4 @@ top-07-bus,2026-12-24,e9500d5 (flow) with the top RTL of fa3dbc5,top,cts,-2.7,-2
 handoff-01-views,2026-12-24,1b039f8 with the uncommitted hand-off scripts; databases of top-05 and partition-08,top,handoff,,,,,,,,first make handoff on the old databases: base folder written and its manifest check passes (15 files); views one corner a session in 96 to 138 s on one thread; clk clock tree path in the views follows the partition pins (181 to 202 ps at SS) while the top registers sit at 471 ps; saturating revision stopped without databases; 8 negative cases caught
 function-04-tests,2026-12-24,1b039f8 with uncommitted bench and cases,partition,function,,,,,,,,register file counts; divider case with bit 26; exact status copy; saturate phase 1 and reset trials; mutants 29 of 30 and 19 of 20 in both revisions (28 and 16 by the own bench)
 partition-12-eco-sat,2026-12-24,1b039f8 with the uncommitted ECO stage,partition,eco,,,,,,,,saturating revision as an ECO on the older routed partition: 160 cells added (36 flops) and 14 removed with no base cell moved; 3921 of 3921 claims proved by ABC; detailed route of the 259 touched nets stuck at 20 shorts and stopped; not run on the rebuilt base; no final database
+top-08-tree,2026-12-24,1b039f8 (make) and trials with the flow changes of this record,top,cts,2.4,0,7.0,0,,,,"committed flow: 5,794 hold buffers and a global route stopped unconverged after 75 min; SLVT clock cells, chains ordered by leaf, HB delay cells and soft-bit pins over the partition rows: 1,521 hold buffers, setup +2.4 and hold +7.0 ps at the tree stage; global route without overflow after 50 min of rip-up at the strip centre; partition views of partition-09; not routed"

@@ -129,7 +129,7 @@ export PRE_CTS_TCL = $(TOP_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(TOP_DIR)/cts_finish.tcl
 export TOP_FLOW_SDC = $(TOP_DIR)/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 
 # Repair at SS and FF from the tree on. The earlier stages see none of this, because the make stages give TOP_LATE only from the tree on.
 ifeq ($(TOP_LATE),1)

@@ -82,7 +82,7 @@ proc place_at {inst x y} {
 }
 
 # Put a chain of buffers between a net and some of its loads, step apart in x, and return the last net of the chain.
-proc delay_chain {source loads count prefix x y {cell BUFx2_ASAP7_75t_L} {step 0}} {
+proc delay_chain {source loads count prefix x y {cell BUFx2_ASAP7_75t_SL} {step 0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   set net $source
@@ -197,7 +197,7 @@ foreach inst [$block getInsts] {
   if {![string match scan_lockup_* [$inst getName]]} continue
   set clock_pin [$inst findITerm CLK]
   lassign [$inst getLocation] x y
-  delay_chain [$clock_pin getNet] [list $clock_pin] 1 "[$inst getName]_clock" $x $y BUFx4_ASAP7_75t_L
+  delay_chain [$clock_pin getNet] [list $clock_pin] 1 "[$inst getName]_clock" $x $y BUFx4_ASAP7_75t_SL
   incr buffered
 }
 puts "cts finish: $buffered lockup latches given a clock buffer of their own"
@@ -219,8 +219,8 @@ foreach {corner variable} {slow TOP_PARTITION_SLOW fast TOP_PARTITION_FAST} {
 }
 
 # Drive each clock's partition pins from a trunk of their own: a root buffer in the middle of the strip and a branch buffer between each pair of columns. Every pin then lies at the same wire length from its branch.
-set root_master [$db findMaster BUFx12_ASAP7_75t_L]
-set branch_master [$db findMaster BUFx12_ASAP7_75t_L]
+set root_master [$db findMaster BUFx12_ASAP7_75t_SL]
+set branch_master [$db findMaster BUFx12_ASAP7_75t_SL]
 set roots {}
 dict for {pin iterms} $::top_partition_clocks {
   set keyed {}
@@ -303,7 +303,7 @@ foreach pin {clk ring_clk} {
     lassign [[[lindex $loads 0] getInst] getLocation] x y
     # Build the balancing delay from the partition tree's own buffer, 10 um apart on its wire layer, so that it scales from SS to FF as that tree does.
     set prefix [expr {$miss > 0 ? "${pin}_register_delay" : "${pin}_partition_delay"}]
-    delay_chain $source $loads $count $prefix $x $y BUFx8_ASAP7_75t_L [expr {10 * [$block getDbUnitsPerMicron]}]
+    delay_chain $source $loads $count $prefix $x $y BUFx8_ASAP7_75t_SL [expr {10 * [$block getDbUnitsPerMicron]}]
     puts "cts finish: $pin, $count delay buffers ahead of the [expr {$miss > 0 ? {top's tree} : {partition trunk}}]"
 
     detailed_placement
@@ -331,6 +331,9 @@ foreach pin {clk ring_clk} {
       [expr {[dict get $registers $corner] - $partition_mean - [dict get $insertion $pin $corner]}]]
   }
 }
+
+# order each scan chain along the clock leaves
+source $::env(PROJECT_ROOT)/flow/scan_order.tcl
 
 # Source the constraints again with the tree built, so the port budgets count from the registers' mean clock arrival.
 set ::clock_tree_built 1
@@ -373,8 +376,15 @@ proc remove_dead_cells {} {
 puts "cts finish: [remove_dead_cells] buffers and inverters without a load removed"
 estimate_parasitics -placement
 
-# repair setup and hold at both corners
-repair_timing_helper
+# Repair setup, then hold with the delay cells allowed. An input whose hold budget is 0 ps against the mean clock arrival
+# needs about 60 ps of delay at SS, because OCV takes some 48 ps of the 480 ps insertion. The platform bars the HB delay
+# cells with the weak cells, and hold repair then strings five BUFx2 on each soft-bit input in the west bay, whose 4,600
+# buffers overflowed global routing there (run top-08).
+repair_timing_helper -setup
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 

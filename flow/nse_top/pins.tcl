@@ -117,11 +117,18 @@ for {set column 0} {$column < 4} {incr column} {
 place_edge [list tap_valid] M7 north $die_centre 1
 lappend placed tap_valid
 
-# M6 tracks along a side edge that stay clear of the top's M6 straps, so each bus bit can run straight over the partitions
+# M6 tracks along a side edge that stay clear of the top's M6 straps and lie over a partition row, so each bus bit can run
+# straight over the partitions. Bits at the strip's height crossed the strip's own M6 wires at the middle stage and left
+# 2,071 M6 overflows in the first pass of global routing (run top-08).
 proc clear_tracks {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
+  set rows {}
+  foreach name {u_part_x0 u_part_y0} {
+    set box [[$block findInst $name] getBBox]
+    lappend rows [list [$box yMin] [$box yMax]]
+  }
   set grid [$block findTrackGrid [[$block getTech] findLayer M6]]
   set width [expr {round($::env(TOP_M6_STRAP_WIDTH) * $dbu)}]
   set period [expr {round($::env(TOP_M6_STRAP_PITCH) * $dbu)}]
@@ -133,12 +140,18 @@ proc clear_tracks {} {
     if {$y < [$core yMin] + $keep || $y > [$core yMax] - $keep} continue
     set phase [expr {($y - $first) % $period}]
     if {$phase > $period - $keep || $phase < $covered + $keep} continue
+    set over 0
+    foreach row $rows {
+      lassign $row low high
+      if {$y > $low + $keep && $y < $high - $keep} { set over 1 }
+    }
+    if {!$over} continue
     lappend tracks $y
   }
   return $tracks
 }
 
-# Place a bus on one side edge, spread evenly over the clear tracks of the whole height in index order.
+# Place a bus on one side edge, spread evenly over the clear tracks of both partition rows in index order.
 proc place_side {names edge} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -159,7 +172,7 @@ proc place_side {names edge} {
   return [list [expr {double([lindex $tracks 0]) / $dbu}] [expr {double([lindex $tracks end]) / $dbu}] [llength $tracks]]
 }
 
-# soft-bit bus on M6 over the whole height, in on the west edge and out on the east
+# soft-bit bus on M6 over the partition rows, in on the west edge and out on the east
 set names [concat softbit_in_valid [bus_bits $block softbit_in_data]]
 lassign [place_side $names west] first last tracks
 puts "pins: soft-bit in, [llength $names] pins on the west edge from [format %.3f $first] to [format %.3f $last] um on $tracks clear tracks"
