@@ -197,3 +197,75 @@ The changes of the closure milestone (the soft-bit bus over the partitions and t
      - flat timing on the routed top; not run yet
 
 Checks that held in this review: the aspect (1.600), the 12 um channels and 27.8 um end bays; the bus on M6 over partitions that route M1 to M5; 513 pins 0.529 um apart, about 8 per 4.32 um strap period against about 55 free M6 tracks in it; stages 175 to 210 um apart, about 25 ps of wire per 100 um; the stages at 5.5% of the middle channel's rows and 2% of a bay's; the M7 drop of about 3.5 mV (0.5%) with 81 straps a net fed every 35 um, or 4.5 mV if the partitions draw 85% of the current on 68% of the area; M6 segments of 5.4 um at about 0.16 mV; a lockup latch clock buffer against a 5 ns half period in shift; M7 straps on 20% of M7 against about 250 tap bits a column.
+
+Partition grid and clock review
+-------------------------------
+
+The partition's denser M5 straps, the gathered clock gates, the SLVT clock cells at both levels, the scan order along the clock leaves, the HB cells in the top's hold repair and the soft-bit pins over the partition rows were reviewed by a reviewer who had no part in them and worked from the requirements and the changed plan alone. Figures in the findings are the reviewer's hand estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Finding
+     - Severity
+     - Response
+     - Covered by
+   * - R22
+     - The strap pitch is halved over the whole partition although only the register files need it, which doubles the supply metal and the rail-to-strap via stacks (about 11,000 instead of 5,800) in the channels beside the macros.
+     - medium
+     - open; the grid is built at 2.7 um over the whole partition in run ``partition-11``, and straps over the macro columns only remain the alternative if routing in the channels suffers
+     - DRC and routing of run ``partition-11``
+   * - R23
+     - Three straps of each net over a register file depend on the macro's position against the strap grid. A bar is only 3.03 pitches long, and with k = 2 the table uses the whole 4.2 mV.
+     - medium
+     - open; the macros are not placed on the strap grid, and the sign-off drop at each register file shows whether any has k = 2
+     - sign-off ``ir`` of run ``partition-11``
+   * - R24
+     - The register file rows of the grid table are not calibrated against a run, use 7.3 mA a macro where the limit counts 2 mW, and take 5.1 ohm/um for M5 where 0.12 um at about 0.46 ohm per square gives 3.8.
+     - medium
+     - open; the locked partition power counts each register file's Liberty power plus 2 mW, and sign-off ``ir`` of run ``partition-11`` is compared with the table
+     - sign-off ``ir`` of run ``partition-11``
+   * - R25
+     - The V5 cuts at the crossings of the top's M6 with the partition's M5 belong to neither level's analysis. Over a register file a crossing carries about 0.37 mA, some 4.4 mV through one 12 ohm cut.
+     - medium
+     - open; the top's analysis with the partition's current at its crossings (R18) would count them
+     - sign-off ``ir`` of the routed top; not run yet
+   * - R26
+     - The feed points are derived for the partition in R0. In the MX-flipped north row the VSS straps lie 0.384 um below the VDD straps instead of above, so one net's crossings move by 0.768 um against the list that the partition is signed off with.
+     - low
+     - open; the partition is signed off with the R0 set only
+     - a partition ``ir`` run with the MX set; not run yet
+   * - R27
+     - Gathering every clock gate under the clk pin gives each gated group beside the macros its own trunk of about 100 um, some 1.2 mm of M5 clock wire in the channels.
+     - medium
+     - open; the tree of run ``partition-11`` is measured, and gates for the lane groups at the head of their channel remain the alternative
+     - clock wire length and channel routing of run ``partition-11``
+   * - R28
+     - Nothing bounds the scan reorder after the tree. It could mix clk and ring_clk flops, end a chain on a synchronizer's first stage, or change chain lengths.
+     - low
+     - the reorder works only inside a segment of scan flops joined QN to SI, keeps the segment's first and last flop, and moves no flop between segments, so lockup latches, chain ends and lengths stay as stitched
+     - scan flush of the routed top; not run yet
+   * - R29
+     - The SLVT tree goes against the rule of SLVT only where timing needs it, and the insertion, balancing chain, early offsets and the 40 ps macro branch were not restated for it.
+     - low
+     - the specification now gives the timing reason (OCV acts on the whole insertion); the figures at SS and FF come from the tree stages of runs ``partition-11`` and ``top-08``
+     - tree stage reports of runs ``partition-11`` and ``top-08``
+   * - R30
+     - The specification still spread the soft-bit pins over the whole edge height.
+     - low
+     - the Soft-bit bus section now places them over the partition rows, about 0.47 um apart
+     - floorplan of the trial in run ``top-08``
+   * - R31
+     - The specification did not allow or restrict HB cells in the top's hold repair. An SLVT HB cell counts against the 35% and a weak output on a long wire risks the slew limit.
+     - low
+     - the specification now allows them; the flow frees only the HB cells and repairs hold after setup, but does not restrict their threshold voltage
+     - hold repair report and slew of the routed top; not run yet
+   * - R32
+     - The M5 track figures do not add up: 1,793 tracks less about 215 under straps leaves about 1,578, not 1,253 free plus 227 pins.
+     - low
+     - the pin script's free tracks also keep a clearance of one track and the wide-metal spacing on each side of a strap pair and 5 um at each corner, which the review did not count; the count comes from the pin script
+     - floorplan log of run ``partition-11``: 1,253 free tracks, 32 strap pairs counted to the die edge, 31 built
+
+Checks that held in this review: the cell-row drop at the 2.7 um pitch (0.36 mV at the average density and 1.1 mV at three times it); the register file figure with k = 3 (2.7 mV); 28 M6 crossings a strap; the 227 north-edge pins; the gathered gates' enable timing, about 500 ps to spare; 513 soft-bit pins on about 3,000 free M6 tracks over the partition rows; SLVT clock cells at 1 to 2% of the cells; the partition tree and the balancing chain both dominated by cell delay with SLVT on both sides.

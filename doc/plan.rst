@@ -245,7 +245,7 @@ Soft-bit bus
 
 The bus has three register stages, so its latency is exactly three cycles, the FEC team's ceiling. Only the valid bits are reset. The bus takes no part in the separator's function.
 
-The bus runs over the partitions on M6, not along the strip. Its 513 input pins (valid first, then data in bit order) are spread over the whole height of the west edge and its outputs over the east edge, on M6 tracks clear of the M6 supply straps, about 0.53 um apart. Stage 1 sits in the west end bay, stage 2 in the middle channel between partition columns 1 and 2 (counted from 0) over the whole core height, and stage 3 in the east end bay. Each stage flop is placed in the row of its bit's pins before detailed placement and held there, so each bit runs straight on M6 from pin to pin, about 200 um between stages. Repeaters, where a wire needs one, sit in the channels.
+The bus runs over the partitions on M6, not along the strip. Its 513 input pins (valid first, then data in bit order) are spread over the heights of the two partition rows on the west edge and its outputs likewise on the east edge, on M6 tracks clear of the M6 supply straps, about 0.47 um apart. No bit has its pins at the strip's height, so no bit runs along the strip. Stage 1 sits in the west end bay, stage 2 in the middle channel between partition columns 1 and 2 (counted from 0) over the partition rows, and stage 3 in the east end bay. Each stage flop is placed in the row of its bit's pins before detailed placement and held there, so each bit runs straight on M6 from pin to pin, about 200 um between stages. Repeaters, where a wire needs one, sit in the channels.
 
 Register ring
 -------------
@@ -301,11 +301,11 @@ The partition's ports are on its strip-facing edge. Each side of a partition por
 Clock, power and scan
 ---------------------
 
-Each partition builds its own ``clk`` tree (insertion delay about 250 ps at SS, LVT buffers, M5 clock wires). The macros' inputs need 50 ps of hold at every corner, more than a flop's clock-to-output at FF, so the macro clock pins take a branch about 40 ps earlier than the bin-engine flops, which the write paths can afford. ``wmask_in`` is tied high. The top's tree balances its own flops against the partitions' clock pins plus their insertion delay, so that flops on either side of a partition port lie within 30 ps. The balancing delay is a chain of the partition tree's BUFx8, 10 um apart, so that it scales from SS to FF as the partition's tree does. The top's leaves are delayed to a common arrival, except three groups that are clocked 15 ps early at SS, inside the 30 ps that registers on port paths and on either side of a partition port may lie from the mean: the tap registers, because their port inputs count their hold budget from another register's early clock and OCV on about 500 ps of insertion takes some 50 ps of it, while their outputs reach the partitions with over 100 ps of hold to spare; the drain combiner's return registers, because the partitions' drain outputs took most of the hold repair at FF; and the first soft-bit stage, whose port inputs meet the same case as the tap's. The same balancing serves ``ring_clk`` against the partitions' ``ring_clk`` pins. Each lockup latch has a clock buffer of its own.
+Each partition builds its own ``clk`` tree (insertion delay about 250 ps at SS, SLVT buffers, M5 clock wires). The clock gates of the register groups sit together just inside the north edge under the ``clk`` pin, so the tree reaches every gate in the same few stages and each gated subtree starts from one point. Once the tree is built, each scan chain is reordered so that flops on one clock leaf follow each other, and an SI path between two leaves is the exception rather than the rule. The macros' inputs need 50 ps of hold at every corner, more than a flop's clock-to-output at FF, so the macro clock pins take a branch about 40 ps earlier than the bin-engine flops, which the write paths can afford. ``wmask_in`` is tied high. The top's tree balances its own flops against the partitions' clock pins plus their insertion delay, so that flops on either side of a partition port lie within 30 ps. The balancing delay is a chain of the partition tree's SLVT BUFx8, 10 um apart, and the top's own tree, trunks and leaf delays use SLVT buffers as well, so that both sides scale alike from SS to FF. The top's leaves are delayed to a common arrival, except three groups that are clocked 15 ps early at SS, inside the 30 ps that registers on port paths and on either side of a partition port may lie from the mean: the tap registers, because their port inputs count their hold budget from another register's early clock and OCV on about 500 ps of insertion takes some 50 ps of it, while their outputs reach the partitions with over 100 ps of hold to spare; the drain combiner's return registers, because the partitions' drain outputs took most of the hold repair at FF; and the first soft-bit stage, whose port inputs meet the same case as the tap's. The same balancing serves ``ring_clk`` against the partitions' ``ring_clk`` pins. Each lockup latch has a clock buffer of its own.
 
-Partitions have M1 and M2 rails and M5 straps, which also reach the macros' M4 supply pins, and their supply pins are those M5 straps. The top adds M6 and M7 straps over the whole die, and its supply pins are its M7 straps, which the chip's M8 straps feed every 35 um. The top's M6 straps (0.288 um, 4.32 um pitch) land on every partition M5 strap, and those crossings are the feed points of the partition's own analysis. The top's M7 straps are 0.544 um wide at a 5.4 um pitch: about 710 mA at TT spread over the die gives each VDD strap about 9 mA, and a distributed load of i per micron on a strap of r per micron, fed every 35 um (L), then drops about i r L^2 / 8, some 3.5 mV or 0.5%. The first feed row lies 17.5 um from the south edge, and the integration notes give both figures as conditions of the hand-off. The top's M5 straps (5.4 um pitch) reach every rail of the strip, channels and bays, the outermost ones 1 um from a partition included, through M2 to M5 via stacks. The static IR-drop limit of 2% a rail is shared: 0.6% inside a partition and 1.4% in the top, counting 2 mW for each macro. The macro's Liberty gives 1.345 pJ a clock edge, about 6 mW with both clocks free-running, and the runs record that figure too.
+Partitions have M1 and M2 rails and M5 straps at a 2.7 um pitch, which also reach the macros' M4 supply pins, and their supply pins are those M5 straps. The top adds M6 and M7 straps over the whole die, and its supply pins are its M7 straps, which the chip's M8 straps feed every 35 um. The top's M6 straps (0.288 um, 4.32 um pitch) land on every partition M5 strap, and those crossings are the feed points of the partition's own analysis. The top's M7 straps are 0.544 um wide at a 5.4 um pitch: about 710 mA at TT spread over the die gives each VDD strap about 9 mA, and a distributed load of i per micron on a strap of r per micron, fed every 35 um (L), then drops about i r L^2 / 8, some 3.5 mV or 0.5%. The first feed row lies 17.5 um from the south edge, and the integration notes give both figures as conditions of the hand-off. The top's M5 straps (5.4 um pitch) reach every rail of the strip, channels and bays, the outermost ones 1 um from a partition included, through M2 to M5 via stacks. The static IR-drop limit of 2% a rail is shared: 0.6% inside a partition and 1.4% in the top, counting 2 mW for each macro. The macro's Liberty gives 1.345 pJ a clock edge, about 6 mW with both clocks free-running, and the runs record that figure too.
 
-Cells are LVT, with SLVT only where timing needs it (at most 35% of all cells). Clock gates are ASAP7 ICG cells behind a wrapper, with the test enable on ``scan_en``. Each partition has two scan chains and the top has sixteen, each a partition chain followed by a share of the top's flops. The ``ring_clk`` flops sit on their own chain segments behind lockup latches, and no chain ends on a synchronizer's first stage.
+Cells are LVT, with SLVT only where timing needs it (at most 35% of all cells). Clock buffers are SLVT at both levels, because the OCV derate of 5% a side acts on the whole insertion delay, and a shorter tree leaves more of the hold budget of every port input and every path across a partition port. Hold repair at the top may use the HB delay cells, so that an input with a 0 ps hold budget gets one or two delay cells instead of a string of buffers. Clock gates are ASAP7 ICG cells behind a wrapper, with the test enable on ``scan_en``. Each partition has two scan chains and the top has sixteen, each a partition chain followed by a share of the top's flops. The ``ring_clk`` flops sit on their own chain segments behind lockup latches, and no chain ends on a synchronizer's first stage.
 
 Partition power grid
 --------------------
@@ -324,17 +324,17 @@ The grid has three parts, sized as follows with the flow's resistance table (M1 
      - Current
      - Drop
    * - Rails
-     - M1 and M2 at 0.018 um on every row edge, so each net has a rail every 0.54 um, joined to the M5 straps every 5.4 um
-     - 9.3 uA on a 5.4 um rail segment
-     - 0.18 mV in the middle of a segment (28 ohm/um for M1 and M2 side by side, I R / 8)
+     - M1 and M2 at 0.018 um on every row edge, so each net has a rail every 0.54 um, joined to the M5 straps every 2.7 um
+     - 4.6 uA on a 2.7 um rail segment
+     - 0.05 mV in the middle of a segment (28 ohm/um for M1 and M2 side by side, I R / 8)
    * - Via stack from a rail to a strap
      - one cut on each of V2, V3 and V4, 46 ohm
-     - 9.3 uA
-     - 0.43 mV
+     - 4.6 uA
+     - 0.21 mV
    * - M5 strap between two M6 crossings
-     - 0.12 um wide (5.1 ohm/um), 4.32 um long, pairs 0.072 um apart at a 5.4 um pitch
-     - 75 uA, from 5.4 x 4.32 um of cells
-     - 0.20 mV
+     - 0.12 um wide (5.1 ohm/um), 4.32 um long, pairs 0.072 um apart at a 2.7 um pitch
+     - 37 uA, from 2.7 x 4.32 um of cells
+     - 0.10 mV
    * - Register file supply bars
      - 20 M4 bars a net, 0.096 x 8.17 um (5.1 ohm/um), each joined by one V4 cut to every M5 strap of its net that crosses it
      - 0.37 mA a bar
@@ -344,7 +344,7 @@ The grid has three parts, sized as follows with the flow's resistance table (M1 
      - 7.3 mA / k a strap
      - 3.1 / k mV
 
-In the cell rows the drop is 0.8 mV at the average density and 2.4 mV where the lag correlator's multipliers draw three times the average, within the 4.2 mV. The register files decide the grid. At the 5.4 um pitch a register file 8.36 um wide is crossed by one or two straps of each net (k = 1 or 2), which leaves a bar end up to 7 um from its strap. The table then gives 4 to 9 mV, and sign-off, fed at the crossings, reads 6.2 mV on VSS and 5.9 mV on VDD at the lane 2 bank A register file while no cell pin passes 3.5 mV (run ``partition-10``). With four straps of each net over every register file (k = 4, strap pairs at a 2.16 um pitch in the macro grid), the register file's drop falls to 0.1 + 1.1 + 0.8 = 2.0 mV. Those straps must reach the abstract's supply pins, so that the top's M6 straps are joined to them and their crossings are sources as well. The top's M6 pitch of 4.32 um needs no change for this.
+In the cell rows the drop is 0.4 mV at the average density and 1.1 mV where the lag correlator's multipliers draw three times the average, within the 4.2 mV. The register files decide the grid. At a 5.4 um pitch a register file 8.36 um wide is crossed by one or two straps of each net (k = 1 or 2), which leaves a bar end up to 7 um from its strap, and the table gives 4 to 9 mV. Sign-off, fed at the crossings, read 6.2 mV on VSS and 5.9 mV on VDD at the lane 2 bank A register file while no cell pin passed 3.5 mV (run ``partition-10``). The M5 straps are therefore placed at a 2.7 um pitch over the whole partition. Every register file is then crossed by three straps of each net (k = 3), and the table gives 0.2 + 1.5 + 1.0 = 2.7 mV, within the 4.2 mV. The straps stay the partition's supply pins, so the top's M6 straps join every one of them, and the crossings become 31 straps by 28 straps, 868 points a net. The straps take 12% of the M5 tracks, and the 227 signal pins on the north edge keep 1,253 free tracks.
 
 Size
 ----
