@@ -236,8 +236,8 @@ foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} {
-        set layer [[$box getBlockVia] getTopLayer]
-        if {$layer eq "NULL"} { set layer [[$box getTechVia] getTopLayer] }
+        set via [$box getBlockVia]
+        set layer [expr {$via eq "NULL" ? [[$box getTechVia] getTopLayer] : [$via getTopLayer]}]
       } else {
         set layer [$box getTechLayer]
       }

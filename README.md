@@ -14,8 +14,8 @@ The picture is the routed top of run `top-05`: the eight partitions in two rows 
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 909 ps | partition: setup +6.2 ps at SS, TNS 0; top: setup met at every corner in sign-off | `partition-09`, `top-06` |
-| Hold at SS, TT and FF | met | partition +14.6, +14.1 and +2.2 ps; top: -4.9 ps worst in func and -24.9 ps in shift, at tap inputs | `partition-09`, `top-06` |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 909 ps | partition: setup -65.1 ps at SS, 9 endpoints (+6.2 ps in `partition-09`); top: setup met at every corner in sign-off | `partition-11` (4eb77ff, bb744b3), `top-06` |
+| Hold at SS, TT and FF | met | partition -34.0, -41.5 and -52.3 ps (9, 85 and 367 endpoints; the repair at global route is skipped); top: -4.9 ps worst in func and -24.9 ps in shift, at tap inputs | `partition-11`, `top-06` |
 | Throughput | 32 symbols a cycle, no stall | 32.000 (bench figure `symbols_per_cycle`) | `partition-09` bench, 635a1c7 |
 | Fit inside the shortest window | at most 4,096 cycles | 1,024 cycles (bench figure `fit_cycles`) | `partition-09` bench, 635a1c7 |
 | Soft-bit bus latency | at most 3 cycles | 3 cycles, 513 of 513 bits (own check on the top's tree database) | `checks-01`, eea60ea |
@@ -24,8 +24,8 @@ The picture is the routed top of run `top-05`: the eight partitions in two rows 
 | SLVT share | at most 35% of cells | 0.4% (1,313 of 321,880, top on its tree database) | `checks-01`, eea60ea |
 | Partition starting utilization | 52% | 51.9% | `checks-01`, eea60ea |
 | Top aspect, channels | 1.6, at most 12 um | 1.600 (455.814 x 284.850 um), channels of 11.99 um | `top-05`, 16a01aa |
-| Partition clock insertion at SS | about 250 ps | 306 ps mean over the clk registers (own check), 270 ps in the view | `checks-01`, `partition-08` |
-| Static IR drop | 0.6% a partition, 1.4% in the top | partition 0.623% VSS; top 7.54% VDD and 2.26% VSS on the strip's edge rails | `partition-09`, `top-06` |
+| Partition clock insertion at SS | about 250 ps | 225.0 ps mean in the view (186.1 to 279.7 ps); the own check (306 ps on `partition-08`) not run again | `partition-11` |
+| Static IR drop | 0.6% a partition, 1.4% in the top | partition 0.44% VDD and 0.43% VSS, fed at the 868 crossings of the top's M6 straps; top 7.54% VDD and 2.26% VSS on the strip's edge rails | `partition-11`, `top-06` |
 | DRC, LVS, routing, equivalence, gate simulation | no violation | pass at both levels (LVS traces metal to pins, as the kit has no device deck) | `partition-09`, `top-06` |
 | Top slew | 320 ps | 141 pins over at SS, worst 470 ps | `top-06` |
 
@@ -70,9 +70,9 @@ The RTL is frozen at commit `635a1c7` (`doc/plan.rst`, RTL freeze). Landed: the 
 Open:
 
 - Top sign-off misses (run `top-06`): hold at the tap inputs (func -4.9 ps, shift -24.9 ps, because the tap registers are clocked about 90 ps after the mean arrival and the flow repairs only to the func budget), slew on 141 repeater inputs (worst 470 ps), one lockup latch clock pin at 87 ps against 60 ps at TT, and IR drop on the strip's outermost rails (VDD 7.54%, VSS 2.26%), whose via stacks the grid script leaves out. Each needs the top to be routed again.
-- Partition sign-off misses: one pin at 336 ps against the 320 ps slew limit, which needs a buffer that the routed ECO cannot place yet, and the VSS drop at 0.623% against 0.6% (run `partition-09`). The own vectorless IR check reads 1.7 to 1.8% in the partition and the partition's clock insertion is 306 ps against about 250.
-- Top, new floorplan (run `top-07`): route, extraction and sign-off not run; the die-area goal stands at 129,839 um2 from run `top-06` until then. With the bus stages over the whole core height the top's registers sit at 462 ps at SS, and the BUFx8 balancing chain left 27.6 ps at SS and -14.5 ps at FF across a partition port, a wider spread between the corners than before.
-- Partition power grid: fed at the crossings of the top's M6 straps, sign-off reads 0.849% VDD and 0.880% VSS against 0.6% at a register file (run `partition-10`); the derived denser straps over the register files are not built. The partition's clock tree (insertion 306 ps, 1,608 hold buffers) is not rebuilt.
+- Partition (run `partition-11`, full sign-off FAIL): the grid at a 2.7 um strap pitch meets the drop limit, and the gathered clock gates, SLVT tree and chain order bring the insertion to 225 ps and the tree stage's hold buffers to 298. Global routing's repair step stopped twice with `GRT-0183` and is skipped, so setup (-65.1 ps at SS), hold (-52.3 ps at FF, 367 endpoints, mostly register file inputs and SI paths) and slew (30 pins, 431 ps) miss on the routed database. A repair stage on the routed database is the next step.
+- Top (run `top-08`): with SLVT clock cells, chains ordered by clock leaf, HB delay cells for hold and the soft-bit pins over the partition rows, the tree stage needs 1,521 hold buffers instead of 5,794, and global routing ends without overflow after 50 minutes of rip-up at the strip centre. The top is not routed with these changes nor with the views of run `partition-11`, so the top's sign-off misses of run `top-06` (hold at the tap inputs, slew, one lockup latch clock pin, IR drop on the strip's edge rails) and the die-area goal (129,839 um2 routed; 121,124 um2 in the new floorplan) stand.
+- Hand-off: `make handoff` and the integration notes (`doc/integration.rst`) are in; the views were tried on the older databases only (run `handoff-01`), and no view is committed.
 - The saturating revision (the functional ECO) is built as a change set of two modules in `rtl/sat/` with its own design file and sign-off configuration (`make function-sat`, run `function-03`). Its bench aims a clear at the cycle of an overflow, ends a window on an overflow and places resets of either domain in each cycle of the flag crossings (run `function-04`). Its ECO stage (`make partition-eco-sat`, run `partition-12-eco-sat`) plans 159 added cells on the rebuilt base's tree database and placed 160 on the older base without moving a base cell, but its detailed route stopped at 20 shorts and no final database of the revision exists yet.
 - Both levels are larger than the estimate: the partition by nearly half at `LAGS = 2`, the top by a factor of 2.5 (most of the top's adders sit in the drain combiner and fit engine, which the flow maps with Kogge-Stone trees and the ABC speed script, and hold repair adds 5,771 buffers). Run `synthesis-02` gives a smaller setting for the top, which the flow now uses.
 
