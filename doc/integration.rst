@@ -154,7 +154,7 @@ The supply pins are the block's M7 straps, 0.544 um wide at a 5.4 um pitch, VDD 
 
 The block's IR analysis assumes that your M8 straps run east to west every 35 um, the first 17.5 um above the south edge of the die, and feed the M7 straps where they cross. On the die of run ``top-07`` that is eight rows (17.5 to 262.5 um) and 81 straps of each net, 648 feed points a net (the block's sign-off configuration). Place a VDD and a VSS strap at every row and join each to every M7 strap of its net that it crosses. The drop along an M7 strap grows with the square of the feed pitch, and the specification (Clock, power and scan) puts it at about 0.5% at 35 um for 710 mA at TT.
 
-The static drop is budgeted at 2% a rail, 1.4% in the top and 0.6% in a partition. The last full sign-off of the top read 7.54% on VDD and 2.26% on VSS, on the strip's outermost rails of the earlier grid and fed over the whole straps (run ``top-06``). The grid has since been rebuilt with the M8 feed and has not been analysed again. The partition reads 0.849% on VDD and 0.880% on VSS fed at the top's M6 crossings (run ``partition-10``). The top draws 497 mW at TT with each partition at 59.2 mW (runs ``top-06`` and ``partition-09``).
+The static drop is budgeted at 2% a rail, 1.4% in the top and 0.6% in a partition. The last full sign-off of the top read 7.54% on VDD and 2.26% on VSS, on the strip's outermost rails of the earlier grid and fed over the whole straps (run ``top-06``). The grid has since been rebuilt with the M8 feed and has not been analysed again. The partition reads 0.44% on VDD and 0.43% on VSS, fed at the 868 crossings a net of the top's M6 straps with its M5 straps at a 2.7 um pitch (run ``partition-11``). The top draws 497 mW at TT with each partition at 59.2 mW (runs ``top-06`` and ``partition-09``).
 
 Clocks
 ------
@@ -195,7 +195,7 @@ The insertion delay from the clock port to the block's own registers, in the vie
      - 290.0 ps, 278.0 to 318.6 ps
      - 176.8 ps, 166.0 to 194.8 ps
 
-The top's tree is balanced so that the partitions' registers sit at the same arrival (partition ``clk`` registers 270.1 ps mean at SS behind the partition's pins, run ``partition-08``). In the current floorplan the top's registers sit at 462.0 ps mean at SS after the tree, with estimated wires (run ``top-07``).
+The top's tree is balanced so that the partitions' registers sit at the same arrival (partition ``clk`` registers 225.0 ps mean at SS, 173.2 ps at TT and 145.1 ps at FF behind the partition's pins, in views written one corner a session, run ``partition-11``). In the current floorplan the top's registers sit at 462.0 ps mean at SS after the tree, with estimated wires (run ``top-07``).
 
 Balance your tree to the register arrivals above. The ``min_clock_tree_path`` and ``max_clock_tree_path`` that ``write_timing_model`` writes for ``clk`` (180.8 to 201.5 ps at SS) follow the partitions' clock pins and lie about 270 ps below the registers, so a tool that balances to those attributes clocks the block late against your own registers. The setup, hold and clock-to-output arcs of the views all count from the clock port and already hold the full insertion delay, so your timing of the block is right either way.
 
@@ -365,7 +365,7 @@ When you write 0 to ``PART_STATUS`` of any partition, the base revision returns 
 What was not checked
 --------------------
 
-* The block is not signed off. The top's last full sign-off failed on hold at the tap inputs (-4.9 ps in ``func``, -24.9 ps in ``shift``), slew on 141 pins, one lockup latch clock pin and IR drop (run ``top-06``), and the partition's run ended OPEN on one slew pin and the VSS drop (run ``partition-09``). The block is being rebuilt for these.
+* The block is not signed off. The top's last full sign-off failed on hold at the tap inputs (-4.9 ps in ``func``, -24.9 ps in ``shift``), slew on 141 pins, one lockup latch clock pin and IR drop (run ``top-06``), and the partition's last run failed on setup (-65.1 ps at SS), hold (-52.3 ps at FF) and slew (30 pins), because its repair at global route was skipped (run ``partition-11``). The block is being rebuilt for these.
 * The saturating revision has no layout yet, and its mutant check fails (24 of 30, run ``function-03``). Its views, chain lengths and timing come with its ECO.
 * The views of run ``handoff-01`` are of the old databases, and the ``[[rebuilt]]`` comparison of the committed views waits for the final ones.
 * The block was never timed in a chip context. Flat timing of the top with its eight partitions missed hold by 1.0 ps in ``func`` and 17.4 ps in ``shift`` at SS (run ``checks-02``).
