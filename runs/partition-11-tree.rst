@@ -40,7 +40,7 @@ The views, each written in a session with one corner alone, give the ``clk`` ins
 Routing
 -------
 
-Global routing stopped twice in its repair step with ``GRT-0183`` (heap underflow in 3D maze routing) on a ``lane_entry_d2`` net, once with a 20% slew margin and once without it. The repair at global route is therefore skipped (``SKIP_INCREMENTAL_REPAIR = 1``). Global routing then ends without overflow, and detailed routing ends without a violation after 77 minutes at 6 threads. The slew stage swapped 14 drivers to SLVT and left 30 pins over their limit.
+Global routing stopped twice in its repair step with ``GRT-0183`` (heap underflow in 3D maze routing) on a ``lane_entry_d2`` net, once with a 20% slew margin and once without it. The repair at global route is therefore skipped (``SKIP_INCREMENTAL_REPAIR = 1``). Two later trials on the tree database, outside ``make`` at 4 threads, showed that the failure is not tied to the repair itself: with the clock nets' non-default rules taken off, the stage stopped the same way on ``g_lane[3].u_bin_engine/_0100_``, and a plain global route without the flow's layer adjustments stopped on ``lane_entry_d2[39]`` before any repair. The router fails where it falls back to maze routing around the bin engines, which the M5 straps at the new pitch crowd (review row R22). Global routing then ends without overflow, and detailed routing ends without a violation after 77 minutes at 6 threads. The slew stage swapped 14 drivers to SLVT and left 30 pins over their limit.
 
 Sign-off
 --------
