@@ -4,12 +4,14 @@ PARTITION_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 PARTITION_BUILD := $(PARTITION_ROOT)/build/nse_partition
 PARTITION_CONFIG := $(PARTITION_ROOT)/flow/nse_partition/config.mk
 PARTITION_RESULTS := $(PARTITION_BUILD)/orfs/results/asap7/nse_partition/base
+PARTITION_LOGS := $(PARTITION_BUILD)/orfs/logs/asap7/nse_partition/base
 PARTITION_CORES ?= 4
 PARTITION_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # DFFHQx4 has no scan twin, and SLVT is left to timing repair, so synthesis maps neither.
 PARTITION_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 PARTITION_SYNTH_DONT_USE := $(PARTITION_DONT_USE) *_ASAP7_75t_SL
+PARTITION_FILL_CELLS := $(foreach flavor,L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(flavor)))
 
 PARTITION_ORFS = $(MAKE) --no-print-directory -C $(PARTITION_BUILD) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PARTITION_CONFIG) WORK_HOME=$(PARTITION_BUILD)/orfs NUM_CORES=$(PARTITION_CORES)
@@ -27,7 +29,7 @@ PARTITION_CTS_INPUTS := build/nse_partition/place.hash constraints/nse_partition
   $(addprefix flow/nse_partition/, flow.sdc cts_prepare.tcl scan_stitch.tcl cts_finish.tcl) flow/scan_order.tcl
 PARTITION_ROUTE_INPUTS := build/nse_partition/cts.hash
 PARTITION_ECO_INPUTS := build/nse_partition/route.hash constraints/nse_partition.common.sdc \
-  flow/nse_partition/flow.sdc flow/nse_partition/eco.tcl flow/nse_partition/eco_apply.tcl
+  flow/nse_partition/flow.sdc flow/nse_partition/eco_extract.tcl flow/nse_partition/eco_repair.tcl
 PARTITION_FINAL_INPUTS := build/nse_partition/eco.hash
 
 # Rewrite a stamp only when the hash of its inputs and settings changes, so a touched but unchanged file redoes nothing.
@@ -75,7 +77,7 @@ $(PARTITION_BUILD)/cts.hash: $(PARTITION_BUILD)/placed.odb FORCE
 	$(call partition_stamp,$@,$(PARTITION_CTS_INPUTS),$(PARTITION_DONT_USE),global route)
 
 $(PARTITION_BUILD)/route.hash: $(PARTITION_BUILD)/cts.odb FORCE
-	$(call partition_stamp,$@,$(PARTITION_ROUTE_INPUTS),$(PARTITION_DONT_USE),finish)
+	$(call partition_stamp,$@,$(PARTITION_ROUTE_INPUTS),$(PARTITION_DONT_USE),routed repair)
 
 $(PARTITION_BUILD)/eco.hash: $(PARTITION_BUILD)/routed.odb FORCE
 	$(call partition_stamp,$@,$(PARTITION_ECO_INPUTS),$(PARTITION_DONT_USE),finish)
@@ -125,23 +127,31 @@ $(PARTITION_BUILD)/routed.odb: $(PARTITION_BUILD)/route.hash
 	  cp $(PARTITION_BUILD)/cts.sdc $(PARTITION_RESULTS)/4_cts.sdc && \
 	  $(PARTITION_LATE_ORFS) clean_route && \
 	  $(PARTITION_LATE_ORFS) do-route && \
+	  mkdir -p $(PARTITION_BUILD)/route-logs && cp $(PARTITION_LOGS)/5_* $(PARTITION_BUILD)/route-logs/ && \
 	  cp $(PARTITION_RESULTS)/5_route.odb $@ && \
 	  cp $(PARTITION_RESULTS)/5_route.sdc $(PARTITION_BUILD)/routed.sdc)
 
-# Swap the LVT drivers of nets over their slew limit for SLVT, chosen with extracted parasitics and applied to the routed database in a second session.
-# The footprints match, so no wire changes.
+# Repair slew, setup and hold at SS, TT and FF on the extracted routed partition, legalize only the new and resized
+# cells, and route the repaired partition again with the flow's route stage.
 $(PARTITION_BUILD)/eco.odb: $(PARTITION_BUILD)/eco.hash
-	$(call partition_stage,$<,slew swaps, \
+	$(call partition_stage,$<,routed repair, \
 	  mkdir -p $(PARTITION_BUILD)/eco && cd $(PARTITION_ROOT) && \
-	  ECO_ODB=$(PARTITION_BUILD)/routed.odb ECO_SCRATCH=$(PARTITION_BUILD)/eco \
+	  ECO_ODB=$(PARTITION_BUILD)/routed.odb ECO_SPEF=$(PARTITION_BUILD)/eco/routed.spef \
+	  openroad -no_init -no_splash -exit -threads $(PARTITION_CORES) flow/nse_partition/eco_extract.tcl \
+	    > $(PARTITION_BUILD)/eco/extract.log 2>&1 && \
+	  ECO_ODB=$(PARTITION_BUILD)/routed.odb ECO_SPEF=$(PARTITION_BUILD)/eco/routed.spef \
 	  ECO_SDC=flow/nse_partition/flow.sdc PARTITION_SDC_DIR=constraints ECO_DONT_USE='$(PARTITION_DONT_USE)' \
-	  openroad -no_init -no_splash -exit -threads $(PARTITION_CORES) flow/nse_partition/eco.tcl \
-	    > $(PARTITION_BUILD)/eco/eco.log 2>&1 && \
-	  grep -E '^eco:|^worst slack|VIOLATED' $(PARTITION_BUILD)/eco/eco.log && \
-	  ECO_ODB=$(PARTITION_BUILD)/routed.odb ECO_SWAPS=$(PARTITION_BUILD)/eco/swaps.txt ECO_OUT=$@ \
-	  openroad -no_init -no_splash -exit flow/nse_partition/eco_apply.tcl > $(PARTITION_BUILD)/eco/apply.log 2>&1 && \
-	  grep -E '^eco:|ANT-000' $(PARTITION_BUILD)/eco/apply.log && \
-	  cp $(PARTITION_BUILD)/routed.sdc $(PARTITION_BUILD)/eco.sdc)
+	  ECO_OUT=$(PARTITION_BUILD)/eco/repaired.odb \
+	  env $$(sed -n 's/^export \(ECO_[A-Z_]*\) = \(.*\)/\1=\2/p' flow/nse_partition/config.mk) \
+	  openroad -no_init -no_splash -exit -threads $(PARTITION_CORES) flow/nse_partition/eco_repair.tcl \
+	    > $(PARTITION_BUILD)/eco/repair.log 2>&1 && \
+	  grep -E '^eco:|VIOLATED|^clk |^ring_clk ' $(PARTITION_BUILD)/eco/repair.log && \
+	  cp $(PARTITION_BUILD)/eco/repaired.odb $(PARTITION_RESULTS)/4_cts.odb && \
+	  cp $(PARTITION_BUILD)/cts.sdc $(PARTITION_RESULTS)/4_cts.sdc && \
+	  $(PARTITION_LATE_ORFS) clean_route && \
+	  $(PARTITION_LATE_ORFS) do-route && \
+	  cp $(PARTITION_RESULTS)/5_route.odb $@ && \
+	  cp $(PARTITION_RESULTS)/5_route.sdc $(PARTITION_BUILD)/eco.sdc)
 
 # final report, netlist and GDS
 $(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/final.hash

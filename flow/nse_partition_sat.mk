@@ -2,8 +2,7 @@
 
 SAT_BUILD := $(PARTITION_ROOT)/build/nse_partition_sat
 SAT_RESULTS := $(SAT_BUILD)/orfs/results/asap7/nse_partition/base
-SAT_CORES ?= 2
-SAT_ROUTE_ITERATIONS ?= 64
+SAT_CORES ?= 4
 
 # the routed base partition that takes the change, and its constraints
 PARTITION_ECO_BASE ?= $(PARTITION_BUILD)
@@ -17,7 +16,6 @@ SAT_ORFS = $(MAKE) --no-print-directory -C $(SAT_BUILD) -f $(FLOW_HOME)/Makefile
   DESIGN_CONFIG=$(PARTITION_CONFIG) WORK_HOME=$(SAT_BUILD)/orfs NUM_CORES=$(SAT_CORES) \
   VERILOG_FILES='$(addprefix $(PARTITION_ROOT)/,$(SAT_SOURCES))'
 
-SAT_FILL_CELLS := $(foreach flavor,L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(flavor)))
 SAT_OPENROAD := openroad -no_init -no_splash -exit
 
 .PHONY: partition-eco-sat partition-sat-synth partition-sat-check partition-sat-check-bad partition-sat-timing
@@ -46,19 +44,25 @@ $(SAT_BUILD)/patch.txt: $(SAT_BUILD)/start.odb $(SAT_BUILD)/synth.v $(PARTITION_
 	  openroad -python -no_splash -exit $(PARTITION_ROOT)/flow/nse_partition/eco_sat_patch.py > $(SAT_BUILD)/patch.log 2>&1
 	grep -E '^eco-sat: (base|register|plan|substitute|patch)' $(SAT_BUILD)/patch.log
 
-# New cells are placed beside their neighbours with every base cell locked. The untouched nets are then held as
-# special nets, so that the incremental global route and the detailed route take up only the touched ones.
-$(SAT_BUILD)/eco.odb: $(SAT_BUILD)/patch.txt $(addprefix $(PARTITION_ROOT)/flow/nse_partition/,eco_sat_place.tcl eco_sat_hold.py eco_sat_route.tcl)
-	ECO_START=$(SAT_BUILD)/start.odb ECO_PATCH=$< ECO_PLACED=$(SAT_BUILD)/placed.odb ECO_TOUCHED=$(SAT_BUILD)/touched.txt \
-	  $(SAT_OPENROAD) $(PARTITION_ROOT)/flow/nse_partition/eco_sat_place.tcl > $(SAT_BUILD)/place.log 2>&1
-	grep -E '^eco-sat:|max displacement' $(SAT_BUILD)/place.log
-	ECO_START=$(SAT_BUILD)/placed.odb ECO_TOUCHED=$(SAT_BUILD)/touched.txt ECO_HELD=$(SAT_BUILD)/held.odb \
-	  openroad -python -no_splash -exit $(PARTITION_ROOT)/flow/nse_partition/eco_sat_hold.py > $(SAT_BUILD)/hold.log 2>&1
-	grep -E '^eco-sat:' $(SAT_BUILD)/hold.log
-	ECO_HELD=$(SAT_BUILD)/held.odb ECO_TOUCHED=$(SAT_BUILD)/touched.txt ECO_OUT=$@ ECO_SCRATCH=$(SAT_BUILD) \
-	  ECO_FILL_CELLS='$(SAT_FILL_CELLS)' ECO_ROUTE_ITERATIONS=$(SAT_ROUTE_ITERATIONS) \
-	  $(SAT_OPENROAD) -threads $(SAT_CORES) $(PARTITION_ROOT)/flow/nse_partition/eco_sat_route.tcl > $(SAT_BUILD)/route.log 2>&1
-	grep -E '^eco-sat:|DRT-0199|ANT-0002' $(SAT_BUILD)/route.log
+# The patch goes into the routed repair stage of the base flow. Its new cells are legalized with every base cell
+# locked, the new paths get the same slew, setup and hold repair at SS, TT and FF on the extracted base wires, and the
+# flow's route stage then routes the revision.
+$(SAT_BUILD)/eco.odb: $(SAT_BUILD)/patch.txt $(addprefix $(PARTITION_ROOT)/flow/nse_partition/,eco_sat_apply.tcl eco_extract.tcl eco_repair.tcl)
+	cd $(PARTITION_ROOT) && ECO_ODB=$(SAT_BUILD)/start.odb ECO_SPEF=$(SAT_BUILD)/start.spef \
+	  $(SAT_OPENROAD) -threads $(SAT_CORES) flow/nse_partition/eco_extract.tcl > $(SAT_BUILD)/extract.log 2>&1
+	cd $(PARTITION_ROOT) && ECO_ODB=$(SAT_BUILD)/start.odb ECO_SPEF=$(SAT_BUILD)/start.spef \
+	  ECO_PATCH=$< ECO_PATCH_TCL=flow/nse_partition/eco_sat_apply.tcl \
+	  ECO_SDC=flow/nse_partition/flow.sdc PARTITION_SDC_DIR=constraints ECO_DONT_USE='$(PARTITION_DONT_USE)' \
+	  ECO_OUT=$(SAT_BUILD)/repaired.odb \
+	  env $$(sed -n 's/^export \(ECO_[A-Z_]*\) = \(.*\)/\1=\2/p' flow/nse_partition/config.mk) \
+	  $(SAT_OPENROAD) -threads $(SAT_CORES) flow/nse_partition/eco_repair.tcl > $(SAT_BUILD)/repair.log 2>&1
+	grep -E '^eco|VIOLATED|^clk |^ring_clk ' $(SAT_BUILD)/repair.log
+	mkdir -p $(SAT_RESULTS)
+	cp $(SAT_BUILD)/repaired.odb $(SAT_RESULTS)/4_cts.odb
+	cp $(SAT_BUILD)/start.sdc $(SAT_RESULTS)/4_cts.sdc
+	$(SAT_ORFS) DONT_USE_CELLS='$(PARTITION_DONT_USE)' PARTITION_LATE=1 clean_route
+	$(SAT_ORFS) DONT_USE_CELLS='$(PARTITION_DONT_USE)' PARTITION_LATE=1 do-route > $(SAT_BUILD)/route.log 2>&1
+	cp $(SAT_RESULTS)/5_route.odb $@
 
 # final report, netlist and merged GDS as the base flow's finish
 $(SAT_BUILD)/final.odb: $(SAT_BUILD)/eco.odb

@@ -86,5 +86,12 @@ endif
 # a lane_entry_d2 net twice, with the slew margin and without it; the tree stage repairs at both corners already.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# routed repair
+# Repair slew, setup and hold here rather than at global route. There, repair places new buffers on the steiner tree
+# before legalizing them, some over the register files, and its incremental reroute cannot reach their pins (GRT-0183).
+export ECO_SLEW_MARGIN = 15
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = 10
+
 # finish
 export SKIP_REPORT_METRICS = 1
