@@ -215,7 +215,7 @@ The partition's denser M5 straps, the gathered clock gates, the SLVT clock cells
    * - R22
      - The strap pitch is halved over the whole partition although only the register files need it, which doubles the supply metal and the rail-to-strap via stacks (about 11,000 instead of 5,800) in the channels beside the macros.
      - medium
-     - open; the grid is built at 2.7 um over the whole partition in run ``partition-11``, and straps over the macro columns only remain the alternative if routing in the channels suffers
+     - open; the grid is built at 2.7 um over the whole partition in run ``partition-11``, which routed with no violation. The GRT-0183 stop of the repair at global route was traced to repair buffers placed over the register files, not to the channels (run ``partition-13``), so straps over the macro columns only remain an alternative, not a need
      - DRC and routing of run ``partition-11``
    * - R23
      - Three straps of each net over a register file depend on the macro's position against the strap grid. A bar is only 3.03 pitches long, and with k = 2 the table uses the whole 4.2 mV.

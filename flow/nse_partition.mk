@@ -6,6 +6,7 @@ PARTITION_CONFIG := $(PARTITION_ROOT)/flow/nse_partition/config.mk
 PARTITION_RESULTS := $(PARTITION_BUILD)/orfs/results/asap7/nse_partition/base
 PARTITION_LOGS := $(PARTITION_BUILD)/orfs/logs/asap7/nse_partition/base
 PARTITION_CORES ?= 4
+PARTITION_ECO_ROUTE_ARGS = $(shell sed -n 's/^export ECO_ROUTE_ARGS = //p' $(PARTITION_CONFIG))
 PARTITION_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # DFFHQx4 has no scan twin, and SLVT is left to timing repair, so synthesis maps neither.
@@ -149,7 +150,7 @@ $(PARTITION_BUILD)/eco.odb: $(PARTITION_BUILD)/eco.hash
 	  cp $(PARTITION_BUILD)/eco/repaired.odb $(PARTITION_RESULTS)/4_cts.odb && \
 	  cp $(PARTITION_BUILD)/cts.sdc $(PARTITION_RESULTS)/4_cts.sdc && \
 	  $(PARTITION_LATE_ORFS) clean_route && \
-	  $(PARTITION_LATE_ORFS) do-route && \
+	  $(PARTITION_LATE_ORFS) GLOBAL_ROUTE_ARGS='$(PARTITION_ECO_ROUTE_ARGS)' do-route && \
 	  cp $(PARTITION_RESULTS)/5_route.odb $@ && \
 	  cp $(PARTITION_RESULTS)/5_route.sdc $(PARTITION_BUILD)/eco.sdc)
 

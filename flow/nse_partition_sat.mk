@@ -61,7 +61,7 @@ $(SAT_BUILD)/eco.odb: $(SAT_BUILD)/patch.txt $(addprefix $(PARTITION_ROOT)/flow/
 	cp $(SAT_BUILD)/repaired.odb $(SAT_RESULTS)/4_cts.odb
 	cp $(SAT_BUILD)/start.sdc $(SAT_RESULTS)/4_cts.sdc
 	$(SAT_ORFS) DONT_USE_CELLS='$(PARTITION_DONT_USE)' PARTITION_LATE=1 clean_route
-	$(SAT_ORFS) DONT_USE_CELLS='$(PARTITION_DONT_USE)' PARTITION_LATE=1 do-route > $(SAT_BUILD)/route.log 2>&1
+	$(SAT_ORFS) DONT_USE_CELLS='$(PARTITION_DONT_USE)' PARTITION_LATE=1 GLOBAL_ROUTE_ARGS='$(PARTITION_ECO_ROUTE_ARGS)' do-route > $(SAT_BUILD)/route.log 2>&1
 	cp $(SAT_RESULTS)/5_route.odb $@
 
 # final report, netlist and merged GDS as the base flow's finish

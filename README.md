@@ -40,7 +40,7 @@ You need the installed tools of the ASAP7 flow machine: OpenROAD-flow-scripts in
 | `make function` | `signoff run --only lock,design,bench` at both levels |
 | `make bench-negative` | bench runs on broken copies of the RTL and cases, each of which must fail |
 | `make partition-synth` to `partition-final` | the partition stages (`-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-final`), each saving its database under `build/nse_partition/` |
-| `make partition-eco`, `partition-timing`, `partition-views`, `partition-signoff` | the slew ECO on the routed partition, timing one corner a session, the Liberty views and LEF for the top, and the full sign-off run |
+| `make partition-eco`, `partition-timing`, `partition-views`, `partition-signoff` | the repair of slew, setup and hold on the extracted routed partition and its second route, timing one corner a session, the Liberty views and LEF for the top, and the full sign-off run |
 | `make partition-eco-sat` | the saturating revision as an ECO on the routed base partition, under `build/nse_partition_sat/` (`PARTITION_ECO_BASE` names another base folder); `partition-sat-check-bad` shows its endpoint check failing on the base |
 | `make top-synth` to `top-final`, `top-signoff` | the top stages on the partition's views (`-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-eco`, `-final`), and its full sign-off run; `top-eco` swaps LVT cells on paths under the setup margin for SLVT on the routed database |
 | `make check-scan`, `check-flat-timing`, `check-targets`, `check-all` | the project's own checks of the layout, each with a `-bad` target that shows it failing |
