@@ -143,7 +143,7 @@ $(PARTITION_BUILD)/eco.odb: $(PARTITION_BUILD)/eco.hash
 	  ECO_ODB=$(PARTITION_BUILD)/routed.odb ECO_SPEF=$(PARTITION_BUILD)/eco/routed.spef \
 	  ECO_SDC=flow/nse_partition/flow.sdc PARTITION_SDC_DIR=constraints ECO_DONT_USE='$(PARTITION_DONT_USE)' \
 	  ECO_OUT=$(PARTITION_BUILD)/eco/repaired.odb \
-	  env $$(sed -n 's/^export \(ECO_[A-Z_]*\) = \(.*\)/\1=\2/p' flow/nse_partition/config.mk) \
+	  env $$(sed -n 's/^export \(ECO_[A-Z]*_MARGIN\) = \(.*\)/\1=\2/p' flow/nse_partition/config.mk) \
 	  openroad -no_init -no_splash -exit -threads $(PARTITION_CORES) flow/nse_partition/eco_repair.tcl \
 	    > $(PARTITION_BUILD)/eco/repair.log 2>&1 && \
 	  grep -E '^eco:|VIOLATED|^clk |^ring_clk ' $(PARTITION_BUILD)/eco/repair.log && \

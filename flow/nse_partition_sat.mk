@@ -54,7 +54,7 @@ $(SAT_BUILD)/eco.odb: $(SAT_BUILD)/patch.txt $(addprefix $(PARTITION_ROOT)/flow/
 	  ECO_PATCH=$< ECO_PATCH_TCL=flow/nse_partition/eco_sat_apply.tcl \
 	  ECO_SDC=flow/nse_partition/flow.sdc PARTITION_SDC_DIR=constraints ECO_DONT_USE='$(PARTITION_DONT_USE)' \
 	  ECO_OUT=$(SAT_BUILD)/repaired.odb \
-	  env $$(sed -n 's/^export \(ECO_[A-Z_]*\) = \(.*\)/\1=\2/p' flow/nse_partition/config.mk) \
+	  env $$(sed -n 's/^export \(ECO_[A-Z]*_MARGIN\) = \(.*\)/\1=\2/p' flow/nse_partition/config.mk) \
 	  $(SAT_OPENROAD) -threads $(SAT_CORES) flow/nse_partition/eco_repair.tcl > $(SAT_BUILD)/repair.log 2>&1
 	grep -E '^eco|VIOLATED|^clk |^ring_clk ' $(SAT_BUILD)/repair.log
 	mkdir -p $(SAT_RESULTS)
