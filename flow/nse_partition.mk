@@ -6,7 +6,6 @@ PARTITION_CONFIG := $(PARTITION_ROOT)/flow/nse_partition/config.mk
 PARTITION_RESULTS := $(PARTITION_BUILD)/orfs/results/asap7/nse_partition/base
 PARTITION_LOGS := $(PARTITION_BUILD)/orfs/logs/asap7/nse_partition/base
 PARTITION_CORES ?= 4
-PARTITION_ECO_ROUTE_ARGS = $(shell sed -n 's/^export ECO_ROUTE_ARGS = //p' $(PARTITION_CONFIG))
 PARTITION_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # DFFHQx4 has no scan twin, and SLVT is left to timing repair, so synthesis maps neither.
@@ -143,14 +142,14 @@ $(PARTITION_BUILD)/eco.odb: $(PARTITION_BUILD)/eco.hash
 	  ECO_ODB=$(PARTITION_BUILD)/routed.odb ECO_SPEF=$(PARTITION_BUILD)/eco/routed.spef \
 	  ECO_SDC=flow/nse_partition/flow.sdc PARTITION_SDC_DIR=constraints ECO_DONT_USE='$(PARTITION_DONT_USE)' \
 	  ECO_OUT=$(PARTITION_BUILD)/eco/repaired.odb \
-	  env $$(sed -n 's/^export \(ECO_[A-Z]*_MARGIN\) = \(.*\)/\1=\2/p' flow/nse_partition/config.mk) \
+	  env $$(sed -n 's/^export \(ECO_[A-Z_]*\) = \(.*\)/\1=\2/p' flow/nse_partition/config.mk) \
 	  openroad -no_init -no_splash -exit -threads $(PARTITION_CORES) flow/nse_partition/eco_repair.tcl \
 	    > $(PARTITION_BUILD)/eco/repair.log 2>&1 && \
 	  grep -E '^eco:|VIOLATED|^clk |^ring_clk ' $(PARTITION_BUILD)/eco/repair.log && \
 	  cp $(PARTITION_BUILD)/eco/repaired.odb $(PARTITION_RESULTS)/4_cts.odb && \
 	  cp $(PARTITION_BUILD)/cts.sdc $(PARTITION_RESULTS)/4_cts.sdc && \
 	  $(PARTITION_LATE_ORFS) clean_route && \
-	  $(PARTITION_LATE_ORFS) GLOBAL_ROUTE_ARGS='$(PARTITION_ECO_ROUTE_ARGS)' do-route && \
+	  $(PARTITION_LATE_ORFS) do-route && \
 	  cp $(PARTITION_RESULTS)/5_route.odb $@ && \
 	  cp $(PARTITION_RESULTS)/5_route.sdc $(PARTITION_BUILD)/eco.sdc)
 

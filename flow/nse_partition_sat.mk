@@ -54,14 +54,14 @@ $(SAT_BUILD)/eco.odb: $(SAT_BUILD)/patch.txt $(addprefix $(PARTITION_ROOT)/flow/
 	  ECO_PATCH=$< ECO_PATCH_TCL=flow/nse_partition/eco_sat_apply.tcl \
 	  ECO_SDC=flow/nse_partition/flow.sdc PARTITION_SDC_DIR=constraints ECO_DONT_USE='$(PARTITION_DONT_USE)' \
 	  ECO_OUT=$(SAT_BUILD)/repaired.odb \
-	  env $$(sed -n 's/^export \(ECO_[A-Z]*_MARGIN\) = \(.*\)/\1=\2/p' flow/nse_partition/config.mk) \
+	  env $$(sed -n 's/^export \(ECO_[A-Z_]*\) = \(.*\)/\1=\2/p' flow/nse_partition/config.mk) \
 	  $(SAT_OPENROAD) -threads $(SAT_CORES) flow/nse_partition/eco_repair.tcl > $(SAT_BUILD)/repair.log 2>&1
 	grep -E '^eco|VIOLATED|^clk |^ring_clk ' $(SAT_BUILD)/repair.log
 	mkdir -p $(SAT_RESULTS)
 	cp $(SAT_BUILD)/repaired.odb $(SAT_RESULTS)/4_cts.odb
 	cp $(SAT_BUILD)/start.sdc $(SAT_RESULTS)/4_cts.sdc
 	$(SAT_ORFS) DONT_USE_CELLS='$(PARTITION_DONT_USE)' PARTITION_LATE=1 clean_route
-	$(SAT_ORFS) DONT_USE_CELLS='$(PARTITION_DONT_USE)' PARTITION_LATE=1 GLOBAL_ROUTE_ARGS='$(PARTITION_ECO_ROUTE_ARGS)' do-route > $(SAT_BUILD)/route.log 2>&1
+	$(SAT_ORFS) DONT_USE_CELLS='$(PARTITION_DONT_USE)' PARTITION_LATE=1 do-route > $(SAT_BUILD)/route.log 2>&1
 	cp $(SAT_RESULTS)/5_route.odb $@
 
 # final report, netlist and merged GDS as the base flow's finish

@@ -92,9 +92,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export ECO_SLEW_MARGIN = 15
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 10
-# The second global route ended with 24 overflows at the band's north edge after the stock 30 rounds, where the repair's
-# hold buffers crowd the exits of the lag accumulators. Give it more rounds and let detailed routing take what is left.
-export ECO_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -allow_congestion -verbose
+# Route the repaired partition with less reserve on M2 to M5. At the flow's 0.25 the second global route kept 24 to 30
+# overflows after 30 and 100 rounds, at the band's north edge where the repair's hold buffers crowd the lag accumulators'
+# exits. At 0.18 none was left after 5 rounds.
+export ECO_LAYER_ADJUSTMENT = 0.18
 
 # finish
 export SKIP_REPORT_METRICS = 1

@@ -93,4 +93,7 @@ foreach net [$block getNets] {
   incr unrouted
 }
 puts "eco: $unrouted nets left for the route stage"
+
+# set the reserve that the route stage reads from the database
+set_global_routing_layer_adjustment M2-M5 $::env(ECO_LAYER_ADJUSTMENT)
 write_db $::env(ECO_OUT)
