@@ -27,3 +27,4 @@ function-04-tests,2026-12-24,1b039f8 with uncommitted bench and cases,partition,
 partition-12-eco-sat,2026-12-24,1b039f8 with the uncommitted ECO stage,partition,eco,,,,,,,,saturating revision as an ECO on the older routed partition: 160 cells added (36 flops) and 14 removed with no base cell moved; 3921 of 3921 claims proved by ABC; detailed route of the 259 touched nets stuck at 20 shorts and stopped; not run on the rebuilt base; no final database
 top-08-tree,2026-12-24,1b039f8 (make) and trials with the flow changes of this record,top,cts,2.4,0,7.0,0,,,,"committed flow: 5,794 hold buffers and a global route stopped unconverged after 75 min; SLVT clock cells, chains ordered by leaf, HB delay cells and soft-bit pins over the partition rows: 1,521 hold buffers, setup +2.4 and hold +7.0 ps at the tree stage; global route without overflow after 50 min of rip-up at the strip centre; partition views of partition-09; not routed"
 partition-11-tree,2026-12-24,4eb77ff and bb744b3 (flow) at 6 threads,partition,signoff,-65.1,,-52.3,0,0,4574,,"straps at 2.7 um (868 feed points a net): sign-off drop 0.44% VDD and 0.43% VSS; gates at the clock entry, SLVT tree and chains ordered by leaf: clk insertion 225.0 ps at SS in the view, 298 hold buffers at the tree stage; repair at global route skipped after GRT-0183; full signoff FAIL on setup (-65.1 ps SS), hold (-52.3 ps FF at a register file input) and slew (30 pins at SS, 431 ps)"
+partition-13-repair,2026-12-25,70d4ba8 to a177980 (flow) at 6 and 8 threads,partition,eco,,,,30,,,,"GRT-0183 traced to repair buffers placed over the register files before legalization; routed repair stage: extracted timing equals sign-off (-65.1 setup SS, -52.3 hold FF), repaired to +9.1 setup SS and +10.0 hold FF before routing with 1,464 cells added (1,417 hold buffers); route over old wires stopped with DRT-1231; second global route at adjustment 0.25 kept 30 overflows at the band north edge; at 0.18 none (trial); final route not ended in this run"
