@@ -27,9 +27,9 @@ TOP_FLOORPLAN_INPUTS := build/nse_top/synth.v $(TOP_PARTITION_LEF) \
   $(addprefix flow/nse_top/, floorplan.tcl pins.tcl partitions.tcl pdn.tcl floorplan_finish.tcl scan_swap.tcl)
 TOP_PLACE_INPUTS := build/nse_top/floorplan.hash $(addprefix flow/nse_top/, regions.tcl softbit_place.tcl softbit_fix.tcl)
 TOP_CTS_INPUTS := build/nse_top/place.hash constraints/nse_top.func.sdc constraints/nse_top.common.sdc \
-  $(addprefix flow/nse_top/, flow.sdc cts_prepare.tcl scan_stitch.tcl cts_finish.tcl) flow/scan_order.tcl \
+  $(addprefix flow/nse_top/, flow.sdc cts_prepare.tcl scan_stitch.tcl cts_finish.tcl dead_cells.tcl) flow/scan_order.tcl \
   $(wildcard $(TOP_PARTITION_VIEWS)/nse_partition_SS.lib $(TOP_PARTITION_VIEWS)/nse_partition_FF.lib)
-TOP_ROUTE_INPUTS := build/nse_top/cts.hash flow/nse_top/fastroute.tcl
+TOP_ROUTE_INPUTS := build/nse_top/cts.hash $(addprefix flow/nse_top/, fastroute.tcl global_route_finish.tcl dead_cells.tcl)
 TOP_ECO_INPUTS := build/nse_top/route.hash flow/nse_top/eco.tcl flow/nse_top/eco_apply.tcl flow/nse_top/flow.sdc \
   constraints/nse_top.func.sdc constraints/nse_top.common.sdc \
   $(wildcard $(TOP_PARTITION_VIEWS)/nse_partition_SS.lib $(TOP_PARTITION_VIEWS)/nse_partition_FF.lib)
@@ -215,6 +215,37 @@ top-scan-check:
 	cd $(TOP_ROOT) && if SCAN_CHECK_ODB=$(TOP_SCAN_ODB) SCAN_CHECK_BREAK=1 \
 	  openroad -no_init -no_splash -exit flow/nse_top/scan_check.tcl; then \
 	  echo "top: the scan check passed a broken chain"; exit 1; else echo "top: the scan check caught the broken chain"; fi
+
+# Check that every rail outside the partitions meets a via stack from the M5 straps, then leave out the stacks of the
+# strip's top VDD rail and see the check fail.
+TOP_GRID_ODB ?= $(TOP_BUILD)/floorplan.odb
+.PHONY: top-grid-check
+top-grid-check:
+	cd $(TOP_ROOT) && GRID_CHECK_ODB=$(TOP_GRID_ODB) openroad -no_init -no_splash -exit flow/nse_top/grid_check.tcl
+	cd $(TOP_ROOT) && if GRID_CHECK_ODB=$(TOP_GRID_ODB) GRID_CHECK_BREAK=1 \
+	  openroad -no_init -no_splash -exit flow/nse_top/grid_check.tcl; then \
+	  echo "top: the grid check passed a rail without stacks"; exit 1; else echo "top: the grid check caught the rail without stacks"; fi
+
+# Check that no cell of the routed top drives nothing, then add a buffer without a load and see the check fail.
+TOP_DEAD_ODB ?= $(TOP_BUILD)/final.odb
+.PHONY: top-dead-check
+top-dead-check:
+	cd $(TOP_ROOT) && DEAD_CHECK_ODB=$(TOP_DEAD_ODB) openroad -no_init -no_splash -exit flow/nse_top/dead_check.tcl
+	cd $(TOP_ROOT) && if DEAD_CHECK_ODB=$(TOP_DEAD_ODB) DEAD_CHECK_BREAK=1 \
+	  openroad -no_init -no_splash -exit flow/nse_top/dead_check.tcl; then \
+	  echo "top: the dead cell check passed a buffer without a load"; exit 1; else echo "top: the dead cell check caught the buffer"; fi
+
+# Time a stage database in each mode at SS, TT and FF with the sign-off constraints, hold sorted by unit. Set TOP_MODE_GRT=1
+# for a database of the tree stage to be timed with global-route wires instead of placement estimates.
+TOP_MODE_ODB ?= $(TOP_BUILD)/cts.odb
+TOP_MODE_GRT ?= 0
+.PHONY: top-mode-report
+top-mode-report:
+	cd $(TOP_ROOT) && for mode in func shift; do for corner in SS TT FF; do \
+	  MODE_ODB=$(TOP_MODE_ODB) MODE_NAME=$$mode MODE_CORNER=$$corner MODE_GLOBAL_ROUTE=$(TOP_MODE_GRT) \
+	  MODE_PARTITION_VIEW=$(TOP_PARTITION_VIEWS)/nse_partition_$$corner.lib \
+	  openroad -no_init -no_splash -exit -threads $(TOP_CORES) flow/nse_top/mode_report.tcl | grep '^mode report'; \
+	done; done
 
 # The chip's M8 straps feed the top's M7 straps every 35 um. Write those points into the top's sign-off configuration.
 TOP_FEED_PITCH ?= 35

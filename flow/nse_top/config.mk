@@ -111,6 +111,11 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/regions.tcl
 export PLACE_DENSITY = 0.65
 
+# Place for timing and wire length only. Routability-driven inflation spread the strip's logic over its whole 436 um and
+# into the side channels, which doubled the wire length, left setup at -423 ps after the tree and still overflowed global
+# routing after ten rounds (run top-09).
+export GPL_ROUTABILITY_DRIVEN = 0
+
 # Take smaller placer steps, because the strip is thin and larger steps diverged (GPL-0307, at 1.02 with the taller strip too).
 export MAX_PLACE_STEP_COEF = 1.01
 
@@ -142,6 +147,7 @@ endif
 
 # global route
 export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route_finish.tcl
 
 # finish
 export SKIP_REPORT_METRICS = 1

@@ -348,32 +348,8 @@ report_worst_slack -min
 
 # Remove buffers and inverters that drive nothing, which placement repair leaves behind once the scan stitch and the moves
 # above have taken their loads, so that every cell serves the function.
-proc remove_dead_cells {} {
-  set block [ord::get_db_block]
-  set removed 0
-  while {1} {
-    set dead {}
-    foreach inst [$block getInsts] {
-      set master [$inst getMaster]
-      if {[$master isBlock] || ![regexp {^(BUF|INV|HB)} [$master getName]]} continue
-      set output [$inst findITerm Y]
-      if {$output eq "NULL"} continue
-      set net [$output getNet]
-      # Leave the tree builder's dummy loads (clkload*), whose output is open by design: they load a branch to balance it.
-      if {$net ne "NULL" && [$net getITermCount] == 1 && [$net getBTermCount] == 0} { lappend dead $inst }
-    }
-    if {![llength $dead]} break
-    foreach inst $dead {
-      if {$removed + [lsearch -exact $dead $inst] < 20} { puts "cts finish: no load on [$inst getName]" }
-      set net [[$inst findITerm Y] getNet]
-      odb::dbInst_destroy $inst
-      if {$net ne "NULL" && [$net getITermCount] == 0 && [$net getBTermCount] == 0} { odb::dbNet_destroy $net }
-    }
-    incr removed [llength $dead]
-  }
-  return $removed
-}
-puts "cts finish: [remove_dead_cells] buffers and inverters without a load removed"
+source [file join [file dirname [info script]] dead_cells.tcl]
+puts "cts finish: [remove_dead_cells {cts finish}] buffers and inverters without a load removed"
 estimate_parasitics -placement
 
 # Repair setup, then hold with the delay cells allowed. An input whose hold budget is 0 ps against the mean clock arrival
@@ -388,7 +364,8 @@ set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 
-puts "cts finish: [remove_dead_cells] buffers and inverters without a load removed after repair"
+puts "cts finish: [remove_dead_cells {cts finish}] buffers and inverters without a load removed after repair"
+check_dead_cells "cts finish"
 estimate_parasitics -placement
 
 # Connect the supply pins of the new cells, which the grid's connection rules do not reach by themselves.

@@ -107,6 +107,9 @@ for {set pass 0} {$pass < 2} {incr pass} {
     }
     if {![llength $ends]} continue
     lassign [pins_centre $ends] x y
+
+    # Keep the cell in the strip rows, because the centre of its pins can lie over a partition, out of the legalizer's reach.
+    set y [expr {min(max($y, $strip_south), $strip_north - [$master getHeight])}]
     $inst setLocation $x $y
     incr moved
   }

@@ -40,9 +40,8 @@ proc members {block name} {
   return [list $found $area]
 }
 
-# Fence the cells of one instance into a box
-proc fence {block name left bottom right top} {
-  lassign [members $block $name] found area
+# Fence some cells into a box, under a region of the given name
+proc fence_cells {block name found area left bottom right top} {
   set region [odb::dbRegion_create $block "${name}_region"]
   odb::dbBox_create $region [expr {int($left)}] [expr {int($bottom)}] [expr {int($right)}] [expr {int($top)}]
   $region setRegionType INCLUSIVE
@@ -56,6 +55,12 @@ proc fence {block name left bottom right top} {
     [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}] [expr {double($right) / $dbu}] [expr {double($top) / $dbu}]] um"
 }
 
+# Fence the cells of one instance into a box
+proc fence {block name left bottom right top} {
+  lassign [members $block $name] found area
+  fence_cells $block $name $found $area $left $bottom $right $top
+}
+
 # The soft-bit stages take the end bays and the middle channel over the whole core height, so each bit runs straight on M6
 # from pin to pin. The pre-detail-placement hook then puts every stage flop at the height of its bit.
 set west_partition [[$block findInst u_part_x0] getBBox]
@@ -63,7 +68,35 @@ set east_partition [[$block findInst u_part_x3] getBBox]
 set middle_left [[[$block findInst u_part_x1] getBBox] xMax]
 set middle_right [[[$block findInst u_part_x2] getBBox] xMin]
 fence $block u_softbit_west [$core xMin] [$core yMin] [$west_partition xMin] [$core yMax]
-fence $block u_softbit_middle $middle_left [$core yMin] $middle_right [$core yMax]
+
+# Fence the middle stage in two boxes, one over each partition row, and leave the strip free where the channel crosses it.
+# A single box cut the strip in two, so the placer packed the drain combiner and fit engine in halves on either side and
+# every net between the halves crossed the 12 um gap, which global routing cleared only after some 50 minutes (run top-08).
+lassign [members $block u_softbit_middle] found area
+set side {}
+foreach inst $found {
+  if {![regexp {/out_(valid|data\\?\[(\d+)\\?\])} [$inst getName] -> field index]} continue
+  if {[$inst findITerm CLK] eq "NULL"} continue
+  set port [expr {$field eq "valid" ? "softbit_in_valid" : "softbit_in_data\[$index\]"}]
+  lassign [[$block findBTerm $port] getFirstPinLocation] located pin_x pin_y
+  set north [expr {$pin_y >= $north_edge}]
+  dict set side $inst $north
+  set output [$inst findITerm QN]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    foreach iterm [[$output getNet] getITerms] { dict set side [$iterm getInst] $north }
+  }
+}
+foreach {suffix north bottom top} [list south 0 [$core yMin] $south_edge north 1 $north_edge [$core yMax]] {
+  set cells {}
+  set cells_area 0
+  foreach inst $found {
+    if {([dict exists $side $inst] ? [dict get $side $inst] : 0) != $north} continue
+    lappend cells $inst
+    set master [$inst getMaster]
+    set cells_area [expr {$cells_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  fence_cells $block u_softbit_middle_$suffix $cells $cells_area $middle_left $bottom $middle_right $top
+}
 fence $block u_softbit_east [$east_partition xMax] [$core yMin] [$core xMax] [$core yMax]
 
 # The tap registers sit in bands along their own column, X against the south row and Y against the north row.

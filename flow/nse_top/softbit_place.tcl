@@ -54,3 +54,24 @@ if {$snapped != 3 * 513} {
 set spread [lsort -integer $spread]
 puts [format "softbit place: %d flops moved to their bit's row, by %.2f um at the median and %.2f um at most" $snapped \
   [expr {double([lindex $spread [expr {[llength $spread] / 2}]]) / $dbu}] [expr {double([lindex $spread end]) / $dbu}]]
+
+# Move the cells that global placement left over a partition, where no row lies, to the partition's edge on the strip side,
+# so the legalizer finds them a row within its default reach. Given a reach over the whole die, it searched for over ten
+# minutes without an end.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend partitions [$inst getBBox] [string match u_part_x* [$inst getName]] }
+}
+set lifted 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isFixed] || [$inst getGroup] ne "NULL"} continue
+  lassign [$inst getLocation] x y
+  foreach {box south} $partitions {
+    if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} continue
+    $inst setLocation $x [expr {$south ? [$box yMax] : [$box yMin] - [$master getHeight]}]
+    incr lifted
+    break
+  }
+}
+puts "softbit place: $lifted cells moved off the partitions to the strip's edge"
