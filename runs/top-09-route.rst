@@ -1,7 +1,7 @@
 Top global route at the strip centre
 ====================================
 
-Run ``top-08`` needed some 50 minutes of rip-up before global routing of the tree database ended without overflow, at the strip centre where the middle channel crosses it and at the strip's north edge near x = 320 um. This run looks for the cause in the placement, changes the placement and tree scripts, and takes the top on through the tree and global route with ``make`` on the partition views of run ``partition-11`` (LEF, Liberty at SS, TT and FF, GDS and netlist copied from that run's build). The flow files are those of the working tree on top of 4afab04. The route stage stopped in the repair after global routing, so the top has no routed database from this run, and no sign-off run was made.
+Run ``top-08`` needed some 50 minutes of rip-up before global routing of the tree database ended without overflow, at the strip centre where the middle channel crosses it and at the strip's north edge near x = 320 um. This run looks for the cause in the placement, changes the placement and tree scripts, and takes the top on through the tree and global route with ``make`` on the partition views of run ``partition-11`` (LEF, Liberty at SS, TT and FF, GDS and netlist copied from that run's build). The flow files are those of the working tree on top of 4afab04, committed as e478dbc. The route stage stopped in the repair after global routing, so the top has no routed database from this run, and no sign-off run was made.
 
 Cause
 -----
