@@ -133,7 +133,7 @@ The stage then stopped. Its repair took 21 minutes, fixed 1,001 slew and 2 capac
     [INFO DPL-0034] Detailed placement failed on the following 22 instances:
     [ERROR DPL-0036] Detailed placement failed.
 
-The stage writes no database on this error, so the two nets were not identified. A session that repeated the repair on the tree database alone (SS only, six threads) had not ended after 40 minutes and was stopped. Two chains of eleven repeaters spread along a wire of well over 100 um point to wires that cross a partition, such as a port on the die's edge whose buffer the tree stage moved next to its loads in the strip. The repeaters that repair puts over a partition lie out of the legalizer's default reach of 100 rows.
+The stage writes no database on this error, so the two nets were not identified. A session that repeated the repair on the tree database alone (SS only, six threads) had not ended after 40 minutes and was stopped. Two chains of eleven repeaters spread along a wire of well over 100 um point to wires that cross a partition, such as a port on the die's edge whose buffer the tree stage moved next to its loads in the strip. The repeaters that repair puts over a partition lie out of the legalizer's default reach of 100 rows. Run ``partition-13`` met the same pattern one level down, where repair at global route put buffers over the register files before legalizing them, and moved that repair to the extracted routed database.
 
 Not done
 --------
