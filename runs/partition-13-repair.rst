@@ -41,9 +41,22 @@ Routing the repaired partition took three tries:
 
   The repair session now writes an adjustment of 0.18 into the database (``ECO_LAYER_ADJUSTMENT``), which the flow's route stage reads, and the stock 30 rounds stay.
 
+Second route and timing
+-----------------------
+
+With the adjustment of 0.18 (commit a177980, 8 threads) the stage took 4,527 s. Global routing ended without overflow, and detailed routing ended without a violation after 61 minutes (13,085 violations after the first pass, 2,186 after the second, then 338, 100, 8, 3 and 0). The finish stage wrote the GDS. A ``signoff run --only slack,electrical`` (``--out build/signoff/p13-timing``) on that database gives::
+
+    fail setup/func/SS: -0.019641 ns; 3 of 6828 endpoints miss (tangential[3] to product_low[1][12])
+    fail hold/func/TT: -0.005139 ns; 1 endpoint (product_high[1][66] to entry_b2[21] SI)
+    fail hold/func/FF: -0.018067 ns; 82 endpoints (entry_b2[20] to the lane 3 bank B register file wdata_in[20])
+    fail slew/func/SS: 43 pins over; worst entry_b3[22] SI at 401 ps
+    fail slew/func/FF: 67 pins over; worst u_lag_correlator/_31541_/A at 364 ps
+
+Setup and hold are far nearer than in run ``partition-11`` (-65.1 and -52.3 ps), but the route from scratch moved wires that the repair had been sized on, so the misses of 10 ps margin size came back smaller, and slew in the lag correlator is as before, which the repair did not take up at those pins. This is a partial sign-off run, not a full one.
+
 Not done
 --------
 
-The stage with the adjustment of 0.18 (commit a177980, 8 threads) was started at the end of this work, and its detailed route had not ended when this record was written, so no repaired and routed database exists yet. Nothing of this run is a sign-off figure, and the pending rows of run ``partition-11`` stand. Still to do: the finish stage, the views, a full ``signoff run --record`` of the repaired partition and then the saturating revision, which the same stage carries (its patch applied in the repair session was tried on the database of run ``partition-11``: 159 cells added, 21 removed, 273 nets touched, before the repair of the base's own misses).
+No full ``signoff run --record`` and no views were made of the repaired partition, and the pending rows of run ``partition-11`` stand. Still to do: a second repair round (or the repair before the route, with legal buffer positions), the slew of the lag correlator's ``_315xx_`` inputs at FF, the views, the full sign-off run and then the saturating revision, which the same stage carries (its patch applied in the repair session was tried on the database of run ``partition-11``: 159 cells added, 21 removed, 273 nets touched, before the repair of the base's own misses).
 
 The repair adds 1,464 cells, 1,417 of them hold buffers, which is more than the tree stage's 298. Most serve register file inputs, which need 50 ps of hold at every corner, and the paths between neighbouring lag correlator flops whose clock arrivals differ on the routed tree. Hold margin and the arrival of the register files' early branch are the levers if the second route does not close.

@@ -27,5 +27,5 @@ function-04-tests,2026-12-24,1b039f8 with uncommitted bench and cases,partition,
 partition-12-eco-sat,2026-12-24,1b039f8 with the uncommitted ECO stage,partition,eco,,,,,,,,saturating revision as an ECO on the older routed partition: 160 cells added (36 flops) and 14 removed with no base cell moved; 3921 of 3921 claims proved by ABC; detailed route of the 259 touched nets stuck at 20 shorts and stopped; not run on the rebuilt base; no final database
 top-08-tree,2026-12-24,1b039f8 (make) and trials with the flow changes of this record,top,cts,2.4,0,7.0,0,,,,"committed flow: 5,794 hold buffers and a global route stopped unconverged after 75 min; SLVT clock cells, chains ordered by leaf, HB delay cells and soft-bit pins over the partition rows: 1,521 hold buffers, setup +2.4 and hold +7.0 ps at the tree stage; global route without overflow after 50 min of rip-up at the strip centre; partition views of partition-09; not routed"
 partition-11-tree,2026-12-24,4eb77ff and bb744b3 (flow) at 6 threads,partition,signoff,-65.1,,-52.3,0,0,4574,,"straps at 2.7 um (868 feed points a net): sign-off drop 0.44% VDD and 0.43% VSS; gates at the clock entry, SLVT tree and chains ordered by leaf: clk insertion 225.0 ps at SS in the view, 298 hold buffers at the tree stage; repair at global route skipped after GRT-0183; full signoff FAIL on setup (-65.1 ps SS), hold (-52.3 ps FF at a register file input) and slew (30 pins at SS, 431 ps)"
-partition-13-repair,2026-12-25,70d4ba8 to a177980 (flow) at 6 and 8 threads,partition,eco,,,,30,,,,"GRT-0183 traced to repair buffers placed over the register files before legalization; routed repair stage: extracted timing equals sign-off (-65.1 setup SS, -52.3 hold FF), repaired to +9.1 setup SS and +10.0 hold FF before routing with 1,464 cells added (1,417 hold buffers); route over old wires stopped with DRT-1231; second global route at adjustment 0.25 kept 30 overflows at the band north edge; at 0.18 none (trial); final route not ended in this run"
+partition-13-repair,2026-12-25,70d4ba8 to a177980 (flow) at 6 and 8 threads,partition,eco,,,,30,,,,"GRT-0183 traced to repair buffers placed over the register files before legalization; routed repair stage: extracted timing equals sign-off (-65.1 setup SS, -52.3 hold FF), repaired to +9.1 setup SS and +10.0 hold FF before routing with 1,464 cells added (1,417 hold buffers); route over old wires stopped with DRT-1231; second global route at adjustment 0.25 kept 30 overflows at the band north edge; at 0.18 none (trial); second route at 0.18 clean (0 DRT violations, 61 min); partial sign-off (slack, electrical): setup -19.6 ps SS (3 endpoints), hold -18.1 ps FF (82), slew 43 pins SS and 67 FF"
 top-09-route,2026-12-25,flow of e478dbc (run from its working tree on 4afab04),top,grt,14.6,0,9.7,0,,,,"middle soft-bit fence in two boxes and placement without routability inflation: global route without overflow after 5 extra rounds (2 min) against 50 min in top-08; tree stage setup +14.6 and hold +9.7 ps with 1,684 hold buffers, hold met in both modes at SS TT FF with placement estimates; the repair after global route stopped with DPL-0036 on 22 long-wire repeaters; not routed, no sign-off"

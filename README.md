@@ -70,7 +70,7 @@ The RTL is frozen at commit `635a1c7` (`doc/plan.rst`, RTL freeze). Landed: the 
 Open:
 
 - Top sign-off misses (run `top-06`): hold at the tap inputs (func -4.9 ps, shift -24.9 ps, because the tap registers are clocked about 90 ps after the mean arrival and the flow repairs only to the func budget), slew on 141 repeater inputs (worst 470 ps), one lockup latch clock pin at 87 ps against 60 ps at TT, and IR drop on the strip's outermost rails (VDD 7.54%, VSS 2.26%), whose via stacks the grid script leaves out. Each needs the top to be routed again.
-- Partition (run `partition-11`, full sign-off FAIL): the grid at a 2.7 um strap pitch meets the drop limit, and the gathered clock gates, SLVT tree and chain order bring the insertion to 225 ps and the tree stage's hold buffers to 298. Setup (-65.1 ps at SS), hold (-52.3 ps at FF, 367 endpoints, mostly register file inputs and SI paths) and slew (30 pins, 431 ps) miss on the routed database, because the repair at global route is skipped. Run `partition-13` traced its `GRT-0183` stop to repair buffers placed over the register files, and `make partition-eco` now repairs the extracted routed partition at SS, TT and FF (to +9.1 ps setup and +10.0 ps hold before routing, 1,464 cells added) and routes it again with the flow's route stage. That route has not yet ended, so the repaired partition has no sign-off run.
+- Partition (run `partition-11`, full sign-off FAIL): the grid at a 2.7 um strap pitch meets the drop limit, and the gathered clock gates, SLVT tree and chain order bring the insertion to 225 ps and the tree stage's hold buffers to 298. Setup (-65.1 ps at SS), hold (-52.3 ps at FF, 367 endpoints, mostly register file inputs and SI paths) and slew (30 pins, 431 ps) miss on the routed database, because the repair at global route is skipped. Run `partition-13` traced its `GRT-0183` stop to repair buffers placed over the register files, and `make partition-eco` now repairs the extracted routed partition at SS, TT and FF (to +9.1 ps setup and +10.0 ps hold before routing, 1,464 cells added) and routes it again with the flow's route stage, which ends with no overflow and no DRT violation. A partial sign-off run (slack, electrical) of the result gives setup -19.6 ps at SS (3 endpoints), hold -18.1 ps at FF (82 endpoints) and 43 slew pins at SS; no full sign-off run and no views of it were made.
 - Top (run `top-08`): with SLVT clock cells, chains ordered by clock leaf, HB delay cells for hold and the soft-bit pins over the partition rows, the tree stage needs 1,521 hold buffers instead of 5,794, and global routing ended without overflow only after 50 minutes of rip-up at the strip centre. Run `top-09` found the cause: the middle soft-bit stage's fence cut the strip at the middle channel, and routability-driven placement pushed strip cells into the side channels. With the fence over the partition rows only, global routing of the tree database ends without overflow after 5 rounds (die 121,124 um2 under the 124,000 goal), and every strip rail has a via stack at least every 5.4 um. The route stage then stopped in the flow's repair after global routing (DPL-0036, 22 long-wire repeaters out of the legalizer's reach), so the top is not routed with these changes nor with the views of run `partition-11`, so the top's sign-off misses of run `top-06` (hold at the tap inputs, slew, one lockup latch clock pin, IR drop on the strip's edge rails) and the die-area goal (129,839 um2 routed; 121,124 um2 in the new floorplan) stand.
 - Hand-off: `make handoff` and the integration notes (`doc/integration.rst`) are in; the views were tried on the older databases only (run `handoff-01`), and no view is committed.
 - The saturating revision (the functional ECO) is built as a change set of two modules in `rtl/sat/` with its own design file and sign-off configuration (`make function-sat`, run `function-03`). Its bench aims a clear at the cycle of an overflow, ends a window on an overflow and places resets of either domain in each cycle of the flag crossings (run `function-04`). Its ECO stage (`make partition-eco-sat`, run `partition-12-eco-sat`) plans 159 added cells on the rebuilt base's tree database and placed 160 on the older base without moving a base cell, but its detailed route stopped at 20 shorts and no final database of the revision exists yet.
