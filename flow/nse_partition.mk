@@ -30,7 +30,9 @@ PARTITION_CTS_INPUTS := build/nse_partition/place.hash constraints/nse_partition
 PARTITION_ROUTE_INPUTS := build/nse_partition/cts.hash
 PARTITION_ECO_INPUTS := build/nse_partition/route.hash constraints/nse_partition.common.sdc \
   flow/nse_partition/flow.sdc flow/nse_partition/eco_extract.tcl flow/nse_partition/eco_repair.tcl
-PARTITION_FINAL_INPUTS := build/nse_partition/eco.hash
+PARTITION_TOUCHUP_INPUTS := build/nse_partition/eco.hash constraints/nse_partition.common.sdc \
+  flow/nse_partition/flow.sdc flow/nse_partition/eco_touchup.tcl
+PARTITION_FINAL_INPUTS := build/nse_partition/touchup.hash
 
 # Rewrite a stamp only when the hash of its inputs and settings changes, so a touched but unchanged file redoes nothing.
 # A stage reads config.mk only down to the heading of the next stage, so later settings leave earlier stages alone.
@@ -54,7 +56,7 @@ define partition_stage
 endef
 
 .PHONY: partition-synth partition-floorplan partition-place partition-check partition-report partition-clean FORCE
-.PHONY: partition-cts partition-route partition-eco partition-final partition-timing partition-views partition-picture partition-signoff
+.PHONY: partition-cts partition-route partition-eco partition-touchup partition-final partition-timing partition-views partition-picture partition-signoff
 
 partition-synth: $(PARTITION_BUILD)/synth.v
 partition-floorplan: $(PARTITION_BUILD)/floorplan.odb
@@ -62,6 +64,7 @@ partition-place: $(PARTITION_BUILD)/placed.odb
 partition-cts: $(PARTITION_BUILD)/cts.odb
 partition-route: $(PARTITION_BUILD)/routed.odb
 partition-eco: $(PARTITION_BUILD)/eco.odb
+partition-touchup: $(PARTITION_BUILD)/touchup.odb
 partition-final: $(PARTITION_BUILD)/final.odb
 
 $(PARTITION_BUILD)/synth.hash: FORCE
@@ -80,9 +83,12 @@ $(PARTITION_BUILD)/route.hash: $(PARTITION_BUILD)/cts.odb FORCE
 	$(call partition_stamp,$@,$(PARTITION_ROUTE_INPUTS),$(PARTITION_DONT_USE),routed repair)
 
 $(PARTITION_BUILD)/eco.hash: $(PARTITION_BUILD)/routed.odb FORCE
-	$(call partition_stamp,$@,$(PARTITION_ECO_INPUTS),$(PARTITION_DONT_USE),finish)
+	$(call partition_stamp,$@,$(PARTITION_ECO_INPUTS),$(PARTITION_DONT_USE),routed touch-up)
 
-$(PARTITION_BUILD)/final.hash: $(PARTITION_BUILD)/eco.odb FORCE
+$(PARTITION_BUILD)/touchup.hash: $(PARTITION_BUILD)/eco.odb FORCE
+	$(call partition_stamp,$@,$(PARTITION_TOUCHUP_INPUTS),$(PARTITION_DONT_USE),finish)
+
+$(PARTITION_BUILD)/final.hash: $(PARTITION_BUILD)/touchup.odb FORCE
 	$(call partition_stamp,$@,$(PARTITION_FINAL_INPUTS),$(PARTITION_DONT_USE),end of settings)
 
 # synthesis
@@ -153,11 +159,27 @@ $(PARTITION_BUILD)/eco.odb: $(PARTITION_BUILD)/eco.hash
 	  cp $(PARTITION_RESULTS)/5_route.odb $@ && \
 	  cp $(PARTITION_RESULTS)/5_route.sdc $(PARTITION_BUILD)/eco.sdc)
 
+# Repair once more on the extracted wires of the rerouted partition, and route only the changed nets and their
+# neighbours' signal nets, keeping every other net's guides and wires.
+PARTITION_TOUCHUP_ENV = $$(sed -n 's/^export \(\(ECO\|TOUCHUP\)_[A-Z_]*\|M[A-Z_]*ROUTING_LAYER\) = \(.*\)/\1=\3/p' \
+  flow/nse_partition/config.mk)
+$(PARTITION_BUILD)/touchup.odb: $(PARTITION_BUILD)/touchup.hash
+	$(call partition_stage,$<,routed touch-up, \
+	  mkdir -p $(PARTITION_BUILD)/touchup && cd $(PARTITION_ROOT) && \
+	  ECO_ODB=$(PARTITION_BUILD)/eco.odb ECO_SPEF=$(PARTITION_BUILD)/touchup/eco.spef \
+	  ECO_SDC=flow/nse_partition/flow.sdc PARTITION_SDC_DIR=constraints ECO_DONT_USE='$(PARTITION_DONT_USE)' \
+	  ECO_CONGESTION=$(PARTITION_BUILD)/touchup/congestion.rpt ECO_DRC=$(PARTITION_BUILD)/touchup/drc.rpt \
+	  ECO_OUT=$@.tmp env $(PARTITION_TOUCHUP_ENV) \
+	  openroad -no_init -no_splash -exit -threads $(PARTITION_CORES) flow/nse_partition/eco_touchup.tcl \
+	    > $(PARTITION_BUILD)/touchup/touchup.log 2>&1 && \
+	  grep -E '^touchup:|VIOLATED|^clk |^ring_clk ' $(PARTITION_BUILD)/touchup/touchup.log && \
+	  cp $(PARTITION_BUILD)/eco.sdc $(PARTITION_BUILD)/touchup.sdc && mv $@.tmp $@)
+
 # final report, netlist and GDS
 $(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/final.hash
 	$(call partition_stage,$<,finish, \
-	  cp $(PARTITION_BUILD)/eco.odb $(PARTITION_RESULTS)/5_route.odb && \
-	  cp $(PARTITION_BUILD)/eco.sdc $(PARTITION_RESULTS)/5_route.sdc && \
+	  cp $(PARTITION_BUILD)/touchup.odb $(PARTITION_RESULTS)/5_route.odb && \
+	  cp $(PARTITION_BUILD)/touchup.sdc $(PARTITION_RESULTS)/5_route.sdc && \
 	  $(PARTITION_LATE_ORFS) do-finish && \
 	  $(PARTITION_LATE_ORFS) do-gds && \
 	  cp $(PARTITION_RESULTS)/6_final.odb $@ && \

@@ -44,28 +44,22 @@ $(SAT_BUILD)/patch.txt: $(SAT_BUILD)/start.odb $(SAT_BUILD)/synth.v $(PARTITION_
 	  openroad -python -no_splash -exit $(PARTITION_ROOT)/flow/nse_partition/eco_sat_patch.py > $(SAT_BUILD)/patch.log 2>&1
 	grep -E '^eco-sat: (base|register|plan|substitute|patch)' $(SAT_BUILD)/patch.log
 
-# The patch goes into the routed repair stage of the base flow. Its new cells are legalized with every base cell
-# locked, the new paths get the same slew, setup and hold repair at SS, TT and FF on the extracted base wires, and the
-# flow's route stage then routes the revision.
-$(SAT_BUILD)/eco.odb: $(SAT_BUILD)/patch.txt $(addprefix $(PARTITION_ROOT)/flow/nse_partition/,eco_sat_apply.tcl eco_extract.tcl eco_repair.tcl)
-	cd $(PARTITION_ROOT) && ECO_ODB=$(SAT_BUILD)/start.odb ECO_SPEF=$(SAT_BUILD)/start.spef \
-	  $(SAT_OPENROAD) -threads $(SAT_CORES) flow/nse_partition/eco_extract.tcl > $(SAT_BUILD)/extract.log 2>&1
+# The patch goes into the touch-up stage of the base flow. Its new cells are legalized with every base cell locked, the
+# new paths get the same slew, setup and hold repair at SS, TT and FF on the extracted base wires, and only the changed
+# nets and those beside them are routed again, so the base's other wires, its clock tree among them, stay as they are.
+$(SAT_BUILD)/eco.odb: $(SAT_BUILD)/patch.txt $(addprefix $(PARTITION_ROOT)/flow/nse_partition/,eco_sat_apply.tcl eco_touchup.tcl)
 	cd $(PARTITION_ROOT) && ECO_ODB=$(SAT_BUILD)/start.odb ECO_SPEF=$(SAT_BUILD)/start.spef \
 	  ECO_PATCH=$< ECO_PATCH_TCL=flow/nse_partition/eco_sat_apply.tcl \
 	  ECO_SDC=flow/nse_partition/flow.sdc PARTITION_SDC_DIR=constraints ECO_DONT_USE='$(PARTITION_DONT_USE)' \
-	  ECO_OUT=$(SAT_BUILD)/repaired.odb \
-	  env $$(sed -n 's/^export \(ECO_[A-Z_]*\) = \(.*\)/\1=\2/p' flow/nse_partition/config.mk) \
-	  $(SAT_OPENROAD) -threads $(SAT_CORES) flow/nse_partition/eco_repair.tcl > $(SAT_BUILD)/repair.log 2>&1
-	grep -E '^eco|VIOLATED|^clk |^ring_clk ' $(SAT_BUILD)/repair.log
-	mkdir -p $(SAT_RESULTS)
-	cp $(SAT_BUILD)/repaired.odb $(SAT_RESULTS)/4_cts.odb
-	cp $(SAT_BUILD)/start.sdc $(SAT_RESULTS)/4_cts.sdc
-	$(SAT_ORFS) DONT_USE_CELLS='$(PARTITION_DONT_USE)' PARTITION_LATE=1 clean_route
-	$(SAT_ORFS) DONT_USE_CELLS='$(PARTITION_DONT_USE)' PARTITION_LATE=1 do-route > $(SAT_BUILD)/route.log 2>&1
-	cp $(SAT_RESULTS)/5_route.odb $@
+	  ECO_CONGESTION=$(SAT_BUILD)/congestion.rpt ECO_DRC=$(SAT_BUILD)/drc.rpt ECO_OUT=$@.tmp \
+	  env $(PARTITION_TOUCHUP_ENV) \
+	  $(SAT_OPENROAD) -threads $(SAT_CORES) flow/nse_partition/eco_touchup.tcl > $(SAT_BUILD)/touchup.log 2>&1
+	grep -E '^touchup:|^eco-sat:|VIOLATED|^clk |^ring_clk ' $(SAT_BUILD)/touchup.log
+	mv $@.tmp $@
 
 # final report, netlist and merged GDS as the base flow's finish
 $(SAT_BUILD)/final.odb: $(SAT_BUILD)/eco.odb
+	mkdir -p $(SAT_RESULTS)
 	cp $< $(SAT_RESULTS)/5_route.odb
 	cp $(SAT_BUILD)/start.sdc $(SAT_RESULTS)/5_route.sdc
 	$(SAT_ORFS) DONT_USE_CELLS='$(PARTITION_DONT_USE)' PARTITION_LATE=1 do-finish do-gds > $(SAT_BUILD)/finish.log 2>&1

@@ -97,5 +97,16 @@ export ECO_HOLD_MARGIN = 10
 # exits. At 0.18 none was left after 5 rounds.
 export ECO_LAYER_ADJUSTMENT = 0.18
 
+# routed touch-up
+# Repair again on the extracted wires of the rerouted partition, and route only the changed nets and those beside them.
+# Buffers that the routed repair added were sized on estimated wires, and rerouting the whole partition moved setup and
+# hold by up to 30 ps from what that repair saw (run partition-13).
+# One round takes about an hour, most of it in detailed route.
+export TOUCHUP_ROUNDS = 1
+export TOUCHUP_SLEW_MARGIN = 10
+export TOUCHUP_SLEW_BUFFER = BUFx6f_ASAP7_75t_L
+export TOUCHUP_SETUP_MARGIN = 10
+export TOUCHUP_HOLD_MARGIN = 10
+
 # finish
 export SKIP_REPORT_METRICS = 1
