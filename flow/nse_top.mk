@@ -30,16 +30,18 @@ TOP_CTS_INPUTS := build/nse_top/place.hash constraints/nse_top.func.sdc constrai
   $(addprefix flow/nse_top/, flow.sdc cts_prepare.tcl scan_stitch.tcl cts_finish.tcl dead_cells.tcl) flow/scan_order.tcl \
   $(wildcard $(TOP_PARTITION_VIEWS)/nse_partition_SS.lib $(TOP_PARTITION_VIEWS)/nse_partition_FF.lib)
 TOP_ROUTE_INPUTS := build/nse_top/cts.hash $(addprefix flow/nse_top/, fastroute.tcl global_route_finish.tcl dead_cells.tcl)
-TOP_ECO_INPUTS := build/nse_top/route.hash flow/nse_top/eco.tcl flow/nse_top/eco_apply.tcl flow/nse_top/flow.sdc \
-  constraints/nse_top.func.sdc constraints/nse_top.common.sdc \
-  $(wildcard $(TOP_PARTITION_VIEWS)/nse_partition_SS.lib $(TOP_PARTITION_VIEWS)/nse_partition_FF.lib)
+TOP_ECO_INPUTS := build/nse_top/route.hash constraints/nse_top.func.sdc constraints/nse_top.common.sdc \
+  $(addprefix flow/nse_top/, flow.sdc fastroute.tcl dead_cells.tcl eco_extract.tcl eco_repair.tcl) \
+  $(wildcard $(addprefix $(TOP_PARTITION_VIEWS)/nse_partition_, SS.lib TT.lib FF.lib))
 TOP_FINAL_INPUTS := build/nse_top/eco.hash $(wildcard $(TOP_ROOT)/build/nse_partition/final.gds)
 
 # Rewrite a stamp only when the hash of its inputs and settings changes, so a touched but unchanged file redoes nothing.
 # A stage reads config.mk only down to the heading of the next stage, so later settings leave earlier stages alone.
+# Paths are hashed relative to the project, because the partition views are named by absolute path and a build copied
+# from another worktree was otherwise redone from the floorplan on.
 define top_stamp
 	@mkdir -p $(dir $(1))
-	@cd $(TOP_ROOT) && { sha256sum $(2); awk '/^# $(4)/ { exit } { print }' flow/nse_top/config.mk; \
+	@cd $(TOP_ROOT) && { sha256sum $(2) | sed 's|$(TOP_ROOT)/||'; awk '/^# $(4)/ { exit } { print }' flow/nse_top/config.mk; \
 	  echo '$(3)'; } | sha256sum > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "top: $(notdir $(1)) changed"; fi
 endef
@@ -72,7 +74,7 @@ $(TOP_BUILD)/cts.hash: $(TOP_BUILD)/placed.odb FORCE
 	$(call top_stamp,$@,$(TOP_CTS_INPUTS),$(TOP_DONT_USE),global route)
 
 $(TOP_BUILD)/route.hash: $(TOP_BUILD)/cts.odb FORCE
-	$(call top_stamp,$@,$(TOP_ROUTE_INPUTS),$(TOP_DONT_USE),finish)
+	$(call top_stamp,$@,$(TOP_ROUTE_INPUTS),$(TOP_DONT_USE),routed repair)
 
 $(TOP_BUILD)/eco.hash: $(TOP_BUILD)/routed.odb FORCE
 	$(call top_stamp,$@,$(TOP_ECO_INPUTS),$(TOP_DONT_USE),finish)
@@ -147,26 +149,23 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.hash
 	  cp $(TOP_RESULTS)/5_route.odb $@ && \
 	  cp $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/routed.sdc)
 
-# Swap LVT data cells on paths under the setup margin for SLVT, chosen at SS with extracted parasitics, then time hold at FF
-# with the swaps in a session of its own, and apply them to the routed database in a third.
-TOP_ECO_SETUP_MARGIN ?= 2
-top_eco = cd $(TOP_ROOT) && ECO_ODB=$(TOP_BUILD)/routed.odb ECO_SCRATCH=$(TOP_BUILD)/eco \
-  ECO_SDC=flow/nse_top/flow.sdc TOP_SDC_DIR=constraints ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) $(1) \
-  openroad -no_init -no_splash -exit -threads $(TOP_CORES) flow/nse_top/eco.tcl
+# Repair slew, setup and hold at SS, TT and FF on the extracted routed top, legalize only the new and resized cells, and
+# route again only the nets that changed and the signal nets beside them.
+TOP_ECO_ENV = $$(sed -n 's/^export \(ECO_[A-Z_]*\|M[A-Z_]*ROUTING_LAYER\) = \(.*\)/\1=\2/p' flow/nse_top/config.mk)
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash
-	$(call top_stage,setup swaps, \
-	  rm -rf $(TOP_BUILD)/eco && mkdir -p $(TOP_BUILD)/eco && \
-	  $(call top_eco,ECO_CORNER=SS ECO_PARTITION_VIEW=$(TOP_PARTITION_VIEWS)/nse_partition_SS.lib ECO_EXTRACT=1 ECO_SWAP=1) \
-	    > $(TOP_BUILD)/eco/eco_ss.log 2>&1 && \
-	  grep -E '^eco:|^worst slack|^tns' $(TOP_BUILD)/eco/eco_ss.log && \
-	  $(call top_eco,ECO_CORNER=FF ECO_PARTITION_VIEW=$(TOP_PARTITION_VIEWS)/nse_partition_FF.lib ECO_EXTRACT=0 ECO_SWAP=0) \
-	    > $(TOP_BUILD)/eco/eco_ff.log 2>&1 && \
-	  grep -E '^eco:|^worst slack|^tns' $(TOP_BUILD)/eco/eco_ff.log && \
-	  touch $(TOP_BUILD)/eco/swaps.txt && \
-	  cd $(TOP_ROOT) && ECO_ODB=$(TOP_BUILD)/routed.odb ECO_SWAPS=$(TOP_BUILD)/eco/swaps.txt ECO_OUT=$@ \
-	  openroad -no_init -no_splash -exit flow/nse_top/eco_apply.tcl > $(TOP_BUILD)/eco/apply.log 2>&1 && \
-	  grep -E '^eco:|ANT-000' $(TOP_BUILD)/eco/apply.log && \
-	  cp $(TOP_BUILD)/routed.sdc $(TOP_BUILD)/eco.sdc)
+	$(call top_stage,routed repair, \
+	  rm -rf $(TOP_BUILD)/eco && mkdir -p $(TOP_BUILD)/eco && cd $(TOP_ROOT) && \
+	  ECO_ODB=$(TOP_BUILD)/routed.odb ECO_SPEF=$(TOP_BUILD)/eco/routed.spef \
+	  openroad -no_init -no_splash -exit -threads $(TOP_CORES) flow/nse_top/eco_extract.tcl \
+	    > $(TOP_BUILD)/eco/extract.log 2>&1 && \
+	  ECO_ODB=$(TOP_BUILD)/routed.odb ECO_SPEF=$(TOP_BUILD)/eco/routed.spef ECO_OUT=$@.tmp \
+	  ECO_SDC=flow/nse_top/flow.sdc TOP_SDC_DIR=constraints ECO_PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) \
+	  ECO_DONT_USE='$(TOP_DONT_USE)' ECO_CONGESTION=$(TOP_BUILD)/eco/congestion.rpt ECO_DRC=$(TOP_BUILD)/eco/drc.rpt \
+	  env $(TOP_ECO_ENV) \
+	  openroad -no_init -no_splash -exit -threads $(TOP_CORES) flow/nse_top/eco_repair.tcl \
+	    > $(TOP_BUILD)/eco/repair.log 2>&1; status=$$?; \
+	  grep -E '^eco:|DRT-1231|\[ERROR' $(TOP_BUILD)/eco/repair.log; \
+	  test $$status -eq 0 && cp $(TOP_BUILD)/routed.sdc $(TOP_BUILD)/eco.sdc && mv $@.tmp $@)
 
 # final report, netlist and GDS
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.hash
@@ -236,13 +235,15 @@ top-dead-check:
 	  echo "top: the dead cell check passed a buffer without a load"; exit 1; else echo "top: the dead cell check caught the buffer"; fi
 
 # Time a stage database in each mode at SS, TT and FF with the sign-off constraints, hold sorted by unit. Set TOP_MODE_GRT=1
-# for a database of the tree stage to be timed with global-route wires instead of placement estimates.
+# for a database of the tree stage to be timed with global-route wires instead of placement estimates, or TOP_MODE_SPEF
+# to the extracted parasitics of a routed database.
 TOP_MODE_ODB ?= $(TOP_BUILD)/cts.odb
 TOP_MODE_GRT ?= 0
+TOP_MODE_SPEF ?=
 .PHONY: top-mode-report
 top-mode-report:
 	cd $(TOP_ROOT) && for mode in func shift; do for corner in SS TT FF; do \
-	  MODE_ODB=$(TOP_MODE_ODB) MODE_NAME=$$mode MODE_CORNER=$$corner MODE_GLOBAL_ROUTE=$(TOP_MODE_GRT) \
+	  MODE_ODB=$(TOP_MODE_ODB) MODE_NAME=$$mode MODE_CORNER=$$corner MODE_GLOBAL_ROUTE=$(TOP_MODE_GRT) MODE_SPEF=$(TOP_MODE_SPEF) \
 	  MODE_PARTITION_VIEW=$(TOP_PARTITION_VIEWS)/nse_partition_$$corner.lib \
 	  openroad -no_init -no_splash -exit -threads $(TOP_CORES) flow/nse_top/mode_report.tcl | grep '^mode report'; \
 	done; done

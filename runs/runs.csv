@@ -29,3 +29,4 @@ top-08-tree,2026-12-24,1b039f8 (make) and trials with the flow changes of this r
 partition-11-tree,2026-12-24,4eb77ff and bb744b3 (flow) at 6 threads,partition,signoff,-65.1,,-52.3,0,0,4574,,"straps at 2.7 um (868 feed points a net): sign-off drop 0.44% VDD and 0.43% VSS; gates at the clock entry, SLVT tree and chains ordered by leaf: clk insertion 225.0 ps at SS in the view, 298 hold buffers at the tree stage; repair at global route skipped after GRT-0183; full signoff FAIL on setup (-65.1 ps SS), hold (-52.3 ps FF at a register file input) and slew (30 pins at SS, 431 ps)"
 partition-13-repair,2026-12-25,70d4ba8 to a177980 (flow) at 6 and 8 threads,partition,eco,,,,30,,,,"GRT-0183 traced to repair buffers placed over the register files before legalization; routed repair stage: extracted timing equals sign-off (-65.1 setup SS, -52.3 hold FF), repaired to +9.1 setup SS and +10.0 hold FF before routing with 1,464 cells added (1,417 hold buffers); route over old wires stopped with DRT-1231; second global route at adjustment 0.25 kept 30 overflows at the band north edge; at 0.18 none (trial); second route at 0.18 clean (0 DRT violations, 61 min); partial sign-off (slack, electrical): setup -19.6 ps SS (3 endpoints), hold -18.1 ps FF (82), slew 43 pins SS and 67 FF"
 top-09-route,2026-12-25,flow of e478dbc (run from its working tree on 4afab04),top,grt,14.6,0,9.7,0,,,,"middle soft-bit fence in two boxes and placement without routability inflation: global route without overflow after 5 extra rounds (2 min) against 50 min in top-08; tree stage setup +14.6 and hold +9.7 ps with 1,684 hold buffers, hold met in both modes at SS TT FF with placement estimates; the repair after global route stopped with DPL-0036 on 22 long-wire repeaters; not routed, no sign-off"
+top-10-route,2026-12-25,working tree on b0771b8 (flow) at 6 threads,top,route,-101.0,,-19.1,0,0,,,"repair after global route skipped (SKIP_INCREMENTAL_REPAIR); route stage 6,842 s: global route without overflow after 5 rounds, detailed route clean after 7 iterations (106 min); extracted routed timing with the flow constraints: setup -101.0 ps SS (1 endpoint), hold -13.7 / -12.6 / -19.1 ps at SS / TT / FF, 4,859 slew violations (scan enable SE pins); routed repair stage: 1,480 cells added and 108 resized, to setup +33.1 ps SS and hold +8.0 ps FF before its second route; second route stopped in its first pass at 50%, 9,110 violations; finish and sign-off not reached"

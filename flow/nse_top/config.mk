@@ -149,5 +149,15 @@ endif
 export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route_finish.tcl
 
+# Skip the repair after global routing. It strung long-wire repeaters along nets that cross a partition and left 22 of
+# them over the partitions, out of the legalizer's reach (DPL-0036, run top-09). The routed repair stage repairs instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# routed repair
+# Size and buffer on extracted wires with a smaller slew margin than placement's, since only the new nets are estimated.
+export ECO_SLEW_MARGIN = 15
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 8
+
 # finish
 export SKIP_REPORT_METRICS = 1

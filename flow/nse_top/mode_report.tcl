@@ -28,7 +28,13 @@ if {$::env(MODE_GLOBAL_ROUTE)} {
 set ::clock_tree_built 1
 read_sdc constraints/nse_top.$mode.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics [expr {$::env(MODE_GLOBAL_ROUTE) ? "-global_routing" : "-placement"}]
+
+# Read extracted parasitics for a routed database
+if {[info exists ::env(MODE_SPEF)] && $::env(MODE_SPEF) ne ""} {
+  read_spef $::env(MODE_SPEF)
+} else {
+  estimate_parasitics [expr {$::env(MODE_GLOBAL_ROUTE) ? "-global_routing" : "-placement"}]
+}
 
 # Sort the hold paths under 20 ps by the unit that they end in.
 set groups {u_tap_* taps u_softbit_west/* {first soft-bit stage} u_drain_combiner/return_* {drain returns} * other}
