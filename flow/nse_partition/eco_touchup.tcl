@@ -1,10 +1,10 @@
 # Routed touch-up
 
-# The first routed repair (eco_repair.tcl) routes the whole partition again after repairing, so the wires, the clock
-# tree's among them, differ from those that it repaired on. Here the guides of the nets that no change reaches come out
-# as before: global route runs on the placement that was routed, new and resized cells are then legalized with the rest
-# locked, only the nets whose pins changed or moved are routed again globally, and detailed route follows the guides.
-# Each round ends extracted, so that a next one repairs on real wires.
+# The first routed repair (eco_repair.tcl) repairs on extracted wires, but the buffers that it adds are sized on
+# estimated ones, and the whole partition is routed again after it. Here the repair runs once more on the extracted
+# wires of that route: new and resized cells are legalized with the rest locked, and global route on the same placement
+# and adjustment gives again the guides that detailed route followed, away from the changes. Each round ends extracted,
+# so that a next one repairs on real wires.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set library $platform/lib/NLDM
@@ -163,25 +163,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
     dict set places [$inst getName] [$inst getLocation]
   }
 
-  # Take out every wire and global route the partition as it stands, then note every net whose pins change or move.
-  # Global route skips nets that have wires, and without a full route in the session the incremental one routes the
-  # changed nets blind to the others' demand. On the same placement and adjustment the full route gives again the
-  # guides that detailed route followed.
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
-  }
-  pin_access
-  global_route -congestion_iterations 30 -verbose
-
-  # Read the extracted parasitics again, since global route replaced them with its own estimates.
-  foreach corner {slow typical fast} { read_spef -corner $corner $::env(ECO_SPEF).$round }
-  eco_report "round $round, globally routed, on the extracted wires"
-  global_route -start_incremental
-
-  # A functional change (the saturating revision) comes in here, in the first round, so that its paths are repaired too.
   set ::eco_touched {}
   if {$round == 1 && [info exists ::env(ECO_PATCH_TCL)]} { source $::env(ECO_PATCH_TCL) }
 
@@ -226,8 +207,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
   puts "touchup: round $round, $added cells added, [expr {[llength $changed] - $added}] resized or moved ($moved moved),\
     $removed removed"
 
-  # new guides for the nets whose pins changed or moved
-  global_route -end_incremental -congestion_report_file $::env(ECO_CONGESTION).$round
+  # Global route the repaired partition in full. An incremental route of the changed nets in a fresh session is blind
+  # to the other nets' demand, and after a full route of the routed placement it ran for over half an hour without
+  # ending (run partition-14). Away from the changes the router gives again the guides that detailed route followed.
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+  pin_access
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $::env(ECO_CONGESTION).$round -verbose
 
   # Detailed route every net on its guides. A detailed route over the untouched nets' old wires ran into 300,000
   # violations in its first pass, against 3,000 for a route from the guides alone.
