@@ -2,20 +2,20 @@
 
 Tubesnout-NSE is the linear and nonlinear noise separator of one line port of an 800G coherent DSP. Every window it taps 32 soft 16QAM symbols a cycle from carrier recovery and reports the white ASE floor, the amplitude and phase NLI, and the total amplitude and phase error power. It also carries the 512-bit soft-bit bus from carrier recovery to the FEC decoder across the block in exactly three cycles. It is built in ASAP7 at 1.1 GHz as eight hardened copies of `nse_partition` under `nse_top`, with 64 two-port register files, and its configuration and results travel on a register ring on a 200 MHz clock of their own.
 
-![Routed nse_top (run top-05)](runs/img/top-05-routed.png)
+![Routed nse_top (run top-10)](runs/img/top-10-routed.png)
 
-The picture is the routed top of run `top-05`: the eight partitions in two rows of four (north row mirrored), and between them the 40 um strip with the soft-bit stages (green) at the west end, the middle and the east end, the tap registers (blue) along the partition edges, the drain combiner (orange), the fit engine (purple) and the ring and reset logic (cyan). Grey is filler. The routed partition is in `runs/img/partition-08-routed.png`.
+The picture is the routed top of run `top-10`, before its routed repair: the eight partitions in two rows of four (north row mirrored), and between them the 30 um strip with the soft-bit stages (green) at the west edge, in the middle channel and at the east edge, the tap registers (blue) along the partition edges, the drain combiner (orange), the fit engine (purple) and the ring and reset logic (cyan). Grey is filler. The soft-bit bus runs over the partitions on M6. The routed partition is in `runs/img/partition-08-routed.png`.
 
-**The design is not signed off.** Both levels are routed to GDS and have a full `signoff run`. The partition ends OPEN with two listed misses (one slew pin and the VSS drop). The top's run ends FAIL with hold misses at its tap inputs, slew misses on long repeated wires, one clock slew pin and IR drop on the strip's edge rails, all listed in `signoff/pending` (see Status). Its crossing entries failed too, were corrected, and pass in a run of that check alone.
+**The design is not signed off.** The last full `signoff run` of each level ends FAIL: the partition's (run `partition-11`) on setup, hold and slew, the top's (run `top-06`) on hold at its tap inputs, slew on long repeated wires, one clock slew pin and IR drop on the strip's edge rails. Every miss stands in `signoff/pending` with its figure (see Status).
 
-**The routed results above predate the current flow.** From commit e9500d5 the top is built with the soft-bit bus over the partitions, a 30 um strip and a die of 440.262 x 275.130 um (121,124 um2 against the goal of 124,000), a grid fed from the chip's M8 rows, and an early-clocked tap and drain-return leaf. That floorplan has been placed and globally routed without overflow, and its clock tree was tried (run `top-07`); it has not been routed or signed off, so the table still gives the figures of runs `top-05` and `top-06`. From commit 74faf5b the partition registers `rst` at its port, which its bench, mutants and the top's bench pass, but the partition has not been rebuilt with it.
+**The top's sign-off figures predate its current floorplan.** Since run `top-07` the top is built with the soft-bit bus over the partitions, a 30 um strip and a die of 440.262 x 275.130 um (121,124 um2 against the goal of 124,000), a grid fed from the chip's M8 rows, and an early-clocked tap and drain-return leaf. Run `top-10` routed that floorplan without a violation but did not reach its final database, so the table still gives the top's sign-off figures of run `top-06`. The partition's figures come from the partial sign-off of run `partition-13`, whose flow registers `rst` at the port.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 909 ps | partition: setup -65.1 ps at SS, 9 endpoints (+6.2 ps in `partition-09`); top: setup met at every corner in sign-off | `partition-11` (4eb77ff, bb744b3), `top-06` |
-| Hold at SS, TT and FF | met | partition -34.0, -41.5 and -52.3 ps (9, 85 and 367 endpoints; the repair at global route is skipped); top: -4.9 ps worst in func and -24.9 ps in shift, at tap inputs | `partition-11`, `top-06` |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 909 ps | partition: setup -19.6 ps at SS, 3 endpoints (partial sign-off; -65.1 ps in the full run of `partition-11`); top: setup met at every corner in sign-off | `partition-13` (a177980), `top-06` |
+| Hold at SS, TT and FF | met | partition +6.7, -5.1 and -18.1 ps (0, 1 and 82 endpoints, partial sign-off); top: -4.9 ps worst in func and -24.9 ps in shift, at tap inputs | `partition-13`, `top-06` |
 | Throughput | 32 symbols a cycle, no stall | 32.000 (bench figure `symbols_per_cycle`) | `partition-09` bench, 635a1c7 |
 | Fit inside the shortest window | at most 4,096 cycles | 1,024 cycles (bench figure `fit_cycles`) | `partition-09` bench, 635a1c7 |
 | Soft-bit bus latency | at most 3 cycles | 3 cycles, 513 of 513 bits (own check on the top's tree database) | `checks-01`, eea60ea |
@@ -27,7 +27,7 @@ The picture is the routed top of run `top-05`: the eight partitions in two rows 
 | Partition clock insertion at SS | about 250 ps | 225.0 ps mean in the view (186.1 to 279.7 ps); the own check (306 ps on `partition-08`) not run again | `partition-11` |
 | Static IR drop | 0.6% a partition, 1.4% in the top | partition 0.44% VDD and 0.43% VSS, fed at the 868 crossings of the top's M6 straps; top 7.54% VDD and 2.26% VSS on the strip's edge rails | `partition-11`, `top-06` |
 | DRC, LVS, routing, equivalence, gate simulation | no violation | pass at both levels (LVS traces metal to pins, as the kit has no device deck) | `partition-09`, `top-06` |
-| Top slew | 320 ps | 141 pins over at SS, worst 470 ps | `top-06` |
+| Slew | 320 ps | partition: 43 pins over at SS and 67 at FF, worst 401 ps (partial sign-off); top: 141 pins over at SS, worst 470 ps | `partition-13`, `top-06` |
 
 ## Using the repository
 
@@ -70,10 +70,10 @@ The RTL is frozen at commit `635a1c7` (`doc/plan.rst`, RTL freeze). Landed: the 
 Open:
 
 - Top sign-off misses (run `top-06`): hold at the tap inputs (func -4.9 ps, shift -24.9 ps, because the tap registers are clocked about 90 ps after the mean arrival and the flow repairs only to the func budget), slew on 141 repeater inputs (worst 470 ps), one lockup latch clock pin at 87 ps against 60 ps at TT, and IR drop on the strip's outermost rails (VDD 7.54%, VSS 2.26%), whose via stacks the grid script leaves out. Each needs the top to be routed again.
-- Partition (run `partition-11`, full sign-off FAIL): the grid at a 2.7 um strap pitch meets the drop limit, and the gathered clock gates, SLVT tree and chain order bring the insertion to 225 ps and the tree stage's hold buffers to 298. Setup (-65.1 ps at SS), hold (-52.3 ps at FF, 367 endpoints, mostly register file inputs and SI paths) and slew (30 pins, 431 ps) miss on the routed database, because the repair at global route is skipped. Run `partition-13` traced its `GRT-0183` stop to repair buffers placed over the register files, and `make partition-eco` now repairs the extracted routed partition at SS, TT and FF (to +9.1 ps setup and +10.0 ps hold before routing, 1,464 cells added) and routes it again with the flow's route stage, which ends with no overflow and no DRT violation. A partial sign-off run (slack, electrical) of the result gives setup -19.6 ps at SS (3 endpoints), hold -18.1 ps at FF (82 endpoints) and 43 slew pins at SS; no full sign-off run and no views of it were made.
-- Top (run `top-08`): with SLVT clock cells, chains ordered by clock leaf, HB delay cells for hold and the soft-bit pins over the partition rows, the tree stage needs 1,521 hold buffers instead of 5,794, and global routing ended without overflow only after 50 minutes of rip-up at the strip centre. Run `top-09` found the cause: the middle soft-bit stage's fence cut the strip at the middle channel, and routability-driven placement pushed strip cells into the side channels. With the fence over the partition rows only, global routing of the tree database ends without overflow after 5 rounds (die 121,124 um2 under the 124,000 goal), and every strip rail has a via stack at least every 5.4 um. The route stage then stopped in the flow's repair after global routing (DPL-0036, 22 long-wire repeaters out of the legalizer's reach), so the top is not routed with these changes nor with the views of run `partition-11`, so the top's sign-off misses of run `top-06` (hold at the tap inputs, slew, one lockup latch clock pin, IR drop on the strip's edge rails) and the die-area goal (129,839 um2 routed; 121,124 um2 in the new floorplan) stand.
+- Partition (run `partition-11`, full sign-off FAIL): the grid at a 2.7 um strap pitch meets the drop limit, and the gathered clock gates, SLVT tree and chain order bring the insertion to 225 ps and the tree stage's hold buffers to 298. Setup (-65.1 ps at SS), hold (-52.3 ps at FF, 367 endpoints, mostly register file inputs and SI paths) and slew (30 pins, 431 ps) missed on the routed database, because the repair at global route is skipped. Run `partition-13` traced its `GRT-0183` stop to repair buffers placed over the register files, and `make partition-eco` now repairs the extracted routed partition at SS, TT and FF and routes it again; a partial sign-off run (slack, electrical) of the result gives setup -19.6 ps at SS (3 endpoints), hold -18.1 ps at FF (82 endpoints) and 43 slew pins at SS. Run `partition-14` adds `make partition-touchup`, which repairs once more on the extracted wires of that route (to +8.3 ps setup and +10.0 ps hold before routing, 656 cells added, 639 of them hold buffers) and splits the nets that `repair_design` misses on estimated wires. Its route did not finish within the run: the global route of the repaired placement kept 928 overflows where the hold buffers crowd the band's north edge, and detailed routing stood at about 3,200 violations after three passes. So no database of the committed partition flow has been through sign-off since run `partition-11`, and no views of it were written.
+- Top (runs `top-08` to `top-10`): with SLVT clock cells, chains ordered by clock leaf, HB delay cells for hold and the soft-bit pins over the partition rows, the tree stage needs 1,684 hold buffers instead of 5,794. With the middle soft-bit fence over the partition rows only, global routing ends without overflow after 5 rounds (die 121,124 um2 under the 124,000 goal), and every strip rail has a via stack at least every 5.4 um. Run `top-10` skips the repair after global routing, which had stopped with DPL-0036 on long-wire repeaters over the partitions, and routes the top without a violation in 106 minutes (views of run `partition-11`). On its extracted wires the routed top has setup -101.0 ps at SS on one endpoint, hold -19.1 ps at FF (149 endpoints) and 4,859 slew pins on the scan enable's tree; the new routed repair stage (`make top-eco`) repairs them to +33.1 ps and +8.0 ps before its second route, which did not finish in the run. The top has no final database or sign-off run on this floorplan, so the misses of run `top-06` (hold at the tap inputs, slew, one lockup latch clock pin, IR drop on the strip's edge rails) and the die-area goal (129,839 um2 routed) stand in `signoff/pending`.
 - Hand-off: `make handoff` and the integration notes (`doc/integration.rst`) are in; the views were tried on the older databases only (run `handoff-01`), and no view is committed.
-- The saturating revision (the functional ECO) is built as a change set of two modules in `rtl/sat/` with its own design file and sign-off configuration (`make function-sat`, run `function-03`). Its bench aims a clear at the cycle of an overflow, ends a window on an overflow and places resets of either domain in each cycle of the flag crossings (run `function-04`). Its ECO stage (`make partition-eco-sat`, run `partition-12-eco-sat`) plans 159 added cells on the rebuilt base's tree database and placed 160 on the older base without moving a base cell, but its detailed route stopped at 20 shorts and no final database of the revision exists yet.
+- The saturating revision (the functional ECO) is built as a change set of two modules in `rtl/sat/` with its own design file and sign-off configuration (`make function-sat`, run `function-03`). Its bench aims a clear at the cycle of an overflow, ends a window on an overflow and places resets of either domain in each cycle of the flag crossings (run `function-04`). Its ECO (`make partition-eco-sat`) plans 159 added cells (run `partition-12-eco-sat`) and now applies them in the touch-up stage on the base's final database; it has not been run since, because the base is not final, so no database or sign-off of the revision exists.
 - Both levels are larger than the estimate: the partition by nearly half at `LAGS = 2`, the top by a factor of 2.5 (most of the top's adders sit in the drain combiner and fit engine, which the flow maps with Kogge-Stone trees and the ABC speed script, and hold repair adds 5,771 buffers). Run `synthesis-02` gives a smaller setting for the top, which the flow now uses.
 
 Every open item stands in `signoff/pending` with its figure. The sign-off command is required; the project writes no copy of its checks.
