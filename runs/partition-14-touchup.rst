@@ -60,4 +60,4 @@ The record closes with the route still in its fourth pass, so the stage has writ
 Next steps
 ----------
 
-The hold buffers are the cost. At a 10 ps margin repair put 639 of them, most at register file inputs, which need 50 ps of hold at every corner, into the band edge that already needed a lower layer adjustment in run ``partition-13``, and the global route then overflowed. The lever is the register files' arrival: a clock branch that reaches them a few tens of picoseconds later than the flops that drive them (the early branch of the plan does the opposite for their read side), or delay cells at their inputs placed in the channel beside them, where the routing has room. A smaller hold margin on the extracted wires (the route on the same guides moved slack by a few picoseconds) would also roughly halve the count.
+The hold buffers are the cost. At a 10 ps margin repair put 639 of them, most at register file inputs, which need 50 ps of hold at every corner, into the band edge that already needed a lower layer adjustment in run ``partition-13``, and the global route then overflowed. The lever is the register files' clock arrival against that of the flops that drive their inputs: the earlier the register files are clocked, the less hold their inputs need, which is what the plan's early branch is for, and this run did not read how early the routed tree clocks them. Delay cells at their inputs, placed in the channel beside them where the routing has room, are the other way. A smaller hold margin on the extracted wires (the route on the same guides moved slack by a few picoseconds) would also roughly halve the count.
