@@ -52,10 +52,13 @@ Detailed routing on those guides went slower than the route from scratch of run 
      - 3,182 (17 min)
      - 338
    * - 3
-     - 2,526 at 40% of the pass
+     - 530
      - 100
+   * - 4 to 8
+     - 274, 230, 222, 213, 205 (about 4 minutes a pass)
+     - 8, 3, 0
 
-The record closes with the route still in its fourth pass, so the stage has written no database, and neither the finish stage, the views nor a sign-off run followed. The partition's figures stay those of the partial sign-off of run ``partition-13``, and its rows in ``signoff/pending`` name them.
+The record closes with the route in its ninth pass at about 200 violations and falling by a few per pass, 109 minutes into detailed routing, so the stage has written no database, and neither the finish stage, the views nor a sign-off run followed. The partition's figures stay those of the partial sign-off of run ``partition-13``, and its rows in ``signoff/pending`` name them.
 
 Next steps
 ----------

@@ -70,7 +70,7 @@ The RTL is frozen at commit `635a1c7` (`doc/plan.rst`, RTL freeze). Landed: the 
 Open:
 
 - Top sign-off misses (run `top-06`): hold at the tap inputs (func -4.9 ps, shift -24.9 ps, because the tap registers are clocked about 90 ps after the mean arrival and the flow repairs only to the func budget), slew on 141 repeater inputs (worst 470 ps), one lockup latch clock pin at 87 ps against 60 ps at TT, and IR drop on the strip's outermost rails (VDD 7.54%, VSS 2.26%), whose via stacks the grid script leaves out. Each needs the top to be routed again.
-- Partition (run `partition-11`, full sign-off FAIL): the grid at a 2.7 um strap pitch meets the drop limit, and the gathered clock gates, SLVT tree and chain order bring the insertion to 225 ps and the tree stage's hold buffers to 298. Setup (-65.1 ps at SS), hold (-52.3 ps at FF, 367 endpoints, mostly register file inputs and SI paths) and slew (30 pins, 431 ps) missed on the routed database, because the repair at global route is skipped. Run `partition-13` traced its `GRT-0183` stop to repair buffers placed over the register files, and `make partition-eco` now repairs the extracted routed partition at SS, TT and FF and routes it again; a partial sign-off run (slack, electrical) of the result gives setup -19.6 ps at SS (3 endpoints), hold -18.1 ps at FF (82 endpoints) and 43 slew pins at SS. Run `partition-14` adds `make partition-touchup`, which repairs once more on the extracted wires of that route (to +8.3 ps setup and +10.0 ps hold before routing, 656 cells added, 639 of them hold buffers) and splits the nets that `repair_design` misses on estimated wires. Its route did not finish within the run: the global route of the repaired placement kept 928 overflows where the hold buffers crowd the band's north edge, and detailed routing stood at about 3,200 violations after three passes. So no database of the committed partition flow has been through sign-off since run `partition-11`, and no views of it were written.
+- Partition (run `partition-11`, full sign-off FAIL): the grid at a 2.7 um strap pitch meets the drop limit, and the gathered clock gates, SLVT tree and chain order bring the insertion to 225 ps and the tree stage's hold buffers to 298. Setup (-65.1 ps at SS), hold (-52.3 ps at FF, 367 endpoints, mostly register file inputs and SI paths) and slew (30 pins, 431 ps) missed on the routed database, because the repair at global route is skipped. Run `partition-13` traced its `GRT-0183` stop to repair buffers placed over the register files, and `make partition-eco` now repairs the extracted routed partition at SS, TT and FF and routes it again; a partial sign-off run (slack, electrical) of the result gives setup -19.6 ps at SS (3 endpoints), hold -18.1 ps at FF (82 endpoints) and 43 slew pins at SS. Run `partition-14` adds `make partition-touchup`, which repairs once more on the extracted wires of that route (to +8.3 ps setup and +10.0 ps hold before routing, 656 cells added, 639 of them hold buffers) and splits the nets that `repair_design` misses on estimated wires. Its route did not finish within the run: the global route of the repaired placement kept 928 overflows where the hold buffers crowd the band's north edge, and detailed routing stood at 205 violations after nine passes (run `partition-13`'s route from scratch ended clean after seven). So no database of the committed partition flow has been through sign-off since run `partition-11`, and no views of it were written.
 - Top (runs `top-08` to `top-10`): with SLVT clock cells, chains ordered by clock leaf, HB delay cells for hold and the soft-bit pins over the partition rows, the tree stage needs 1,684 hold buffers instead of 5,794. With the middle soft-bit fence over the partition rows only, global routing ends without overflow after 5 rounds (die 121,124 um2 under the 124,000 goal), and every strip rail has a via stack at least every 5.4 um. Run `top-10` skips the repair after global routing, which had stopped with DPL-0036 on long-wire repeaters over the partitions, and routes the top without a violation in 106 minutes (views of run `partition-11`). On its extracted wires the routed top has setup -101.0 ps at SS on one endpoint, hold -19.1 ps at FF (149 endpoints) and 4,859 slew pins on the scan enable's tree; the new routed repair stage (`make top-eco`) repairs them to +33.1 ps and +8.0 ps before its second route, which did not finish in the run. The top has no final database or sign-off run on this floorplan, so the misses of run `top-06` (hold at the tap inputs, slew, one lockup latch clock pin, IR drop on the strip's edge rails) and the die-area goal (129,839 um2 routed) stand in `signoff/pending`.
 - Hand-off: `make handoff` and the integration notes (`doc/integration.rst`) are in; the views were tried on the older databases only (run `handoff-01`), and no view is committed.
 - The saturating revision (the functional ECO) is built as a change set of two modules in `rtl/sat/` with its own design file and sign-off configuration (`make function-sat`, run `function-03`). Its bench aims a clear at the cycle of an overflow, ends a window on an overflow and places resets of either domain in each cycle of the flag crossings (run `function-04`). Its ECO (`make partition-eco-sat`) plans 159 added cells (run `partition-12-eco-sat`) and now applies them in the touch-up stage on the base's final database; it has not been run since, because the base is not final, so no database or sign-off of the revision exists.
