@@ -106,7 +106,10 @@ export TOUCHUP_ROUNDS = 1
 export TOUCHUP_SLEW_MARGIN = 10
 export TOUCHUP_SLEW_BUFFER = BUFx6f_ASAP7_75t_L
 export TOUCHUP_SETUP_MARGIN = 10
-export TOUCHUP_HOLD_MARGIN = 10
+# Hold margin 6 ps: the touch-up repairs on the same extraction that sign-off reads (run partition-14 read the routed
+# partition's hold within 0.1 ps of the partial sign-off of run partition-13), and a 10 ps margin took 403 endpoints.
+export TOUCHUP_HOLD_MARGIN = 6
+export TOUCHUP_MAX_OVERFLOW = 50
 
 # finish
 export SKIP_REPORT_METRICS = 1

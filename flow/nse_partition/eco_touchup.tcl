@@ -169,7 +169,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_design -slew_margin $::env(TOUCHUP_SLEW_MARGIN)
   split_slow_nets $round
   repair_timing -setup -setup_margin $::env(TOUCHUP_SETUP_MARGIN)
+  # Hold with the delay cells allowed. The platform bars the HB cells with the weak cells, and with BUFx2 alone the repair
+  # put 639 buffers at the register files' write inputs, which need about 50 ps of hold each, and global route kept 928
+  # overflows there (run partition-14).
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $::env(TOUCHUP_HOLD_MARGIN)
+  set_dont_use $delay_cells
   eco_report "round $round, repaired, before placement"
 
   # Legalize only what repair added or resized; the rest stays locked so that its wires stay valid.
@@ -217,7 +223,23 @@ for {set round 1} {$round <= $rounds} {incr round} {
     incr unrouted
   }
   pin_access
+  # A route that keeps more than TOUCHUP_MAX_OVERFLOW overflows stops the stage here, before detailed route: with 928
+  # detailed route still had 180 violations after two hours (run partition-14). A few single-track overflows in the lag
+  # correlator's own nets remain after 30 rounds with 300 cells added (11, run partition-15); detailed route settles those.
+  file delete -force $::env(ECO_CONGESTION).$round
   global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $::env(ECO_CONGESTION).$round -verbose
+  set overflow 0
+  if {[file exists $::env(ECO_CONGESTION).$round]} {
+    set report [open $::env(ECO_CONGESTION).$round]
+    foreach line [split [read $report] "\n"] {
+      if {[regexp {overflow:(\d+)} $line -> count]} { incr overflow $count }
+    }
+    close $report
+  }
+  puts "touchup: round $round, $overflow global-route overflows left"
+  if {$overflow > $::env(TOUCHUP_MAX_OVERFLOW)} {
+    utl::error FLW 982 "touchup: $overflow global-route overflows, more than $::env(TOUCHUP_MAX_OVERFLOW); no detailed route"
+  }
 
   # Detailed route every net on its guides. A detailed route over the untouched nets' old wires ran into 300,000
   # violations in its first pass, against 3,000 for a route from the guides alone.
