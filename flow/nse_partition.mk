@@ -31,8 +31,10 @@ PARTITION_ROUTE_INPUTS := build/nse_partition/cts.hash
 PARTITION_ECO_INPUTS := build/nse_partition/route.hash constraints/nse_partition.common.sdc \
   flow/nse_partition/flow.sdc flow/nse_partition/eco_extract.tcl flow/nse_partition/eco_repair.tcl
 PARTITION_TOUCHUP_INPUTS := build/nse_partition/eco.hash constraints/nse_partition.common.sdc \
-  flow/nse_partition/flow.sdc flow/nse_partition/eco_touchup.tcl
-PARTITION_FINAL_INPUTS := build/nse_partition/touchup.hash
+  flow/nse_partition/flow.sdc flow/nse_partition/eco_extract.tcl flow/nse_partition/eco_touchup.tcl
+PARTITION_TOUCHUP2_INPUTS := build/nse_partition/touchup.hash constraints/nse_partition.common.sdc \
+  flow/nse_partition/flow.sdc flow/nse_partition/eco_extract.tcl flow/nse_partition/eco_touchup.tcl
+PARTITION_FINAL_INPUTS := build/nse_partition/touchup2.hash
 
 # Rewrite a stamp only when the hash of its inputs and settings changes, so a touched but unchanged file redoes nothing.
 # A stage reads config.mk only down to the heading of the next stage, so later settings leave earlier stages alone.
@@ -64,7 +66,7 @@ partition-place: $(PARTITION_BUILD)/placed.odb
 partition-cts: $(PARTITION_BUILD)/cts.odb
 partition-route: $(PARTITION_BUILD)/routed.odb
 partition-eco: $(PARTITION_BUILD)/eco.odb
-partition-touchup: $(PARTITION_BUILD)/touchup.odb
+partition-touchup: $(PARTITION_BUILD)/touchup2.odb
 partition-final: $(PARTITION_BUILD)/final.odb
 
 $(PARTITION_BUILD)/synth.hash: FORCE
@@ -86,9 +88,12 @@ $(PARTITION_BUILD)/eco.hash: $(PARTITION_BUILD)/routed.odb FORCE
 	$(call partition_stamp,$@,$(PARTITION_ECO_INPUTS),$(PARTITION_DONT_USE),routed touch-up)
 
 $(PARTITION_BUILD)/touchup.hash: $(PARTITION_BUILD)/eco.odb FORCE
-	$(call partition_stamp,$@,$(PARTITION_TOUCHUP_INPUTS),$(PARTITION_DONT_USE),finish)
+	$(call partition_stamp,$@,$(PARTITION_TOUCHUP_INPUTS),$(PARTITION_DONT_USE),second touch-up)
 
-$(PARTITION_BUILD)/final.hash: $(PARTITION_BUILD)/touchup.odb FORCE
+$(PARTITION_BUILD)/touchup2.hash: $(PARTITION_BUILD)/touchup.odb FORCE
+	$(call partition_stamp,$@,$(PARTITION_TOUCHUP2_INPUTS),$(PARTITION_DONT_USE),finish)
+
+$(PARTITION_BUILD)/final.hash: $(PARTITION_BUILD)/touchup2.odb FORCE
 	$(call partition_stamp,$@,$(PARTITION_FINAL_INPUTS),$(PARTITION_DONT_USE),end of settings)
 
 # synthesis
@@ -165,7 +170,10 @@ PARTITION_TOUCHUP_ENV = $$(sed -n 's/^export \(\(ECO\|TOUCHUP\)_[A-Z_]*\|M[A-Z_]
   flow/nse_partition/config.mk)
 $(PARTITION_BUILD)/touchup.odb: $(PARTITION_BUILD)/touchup.hash
 	$(call partition_stage,$<,routed touch-up, \
-	  mkdir -p $(PARTITION_BUILD)/touchup && cd $(PARTITION_ROOT) && \
+	  rm -rf $(PARTITION_BUILD)/touchup && mkdir -p $(PARTITION_BUILD)/touchup && cd $(PARTITION_ROOT) && \
+	  ECO_ODB=$(PARTITION_BUILD)/eco.odb ECO_SPEF=$(PARTITION_BUILD)/touchup/eco.spef \
+	  openroad -no_init -no_splash -exit -threads $(PARTITION_CORES) flow/nse_partition/eco_extract.tcl \
+	    > $(PARTITION_BUILD)/touchup/extract.log 2>&1 && \
 	  ECO_ODB=$(PARTITION_BUILD)/eco.odb ECO_SPEF=$(PARTITION_BUILD)/touchup/eco.spef \
 	  ECO_SDC=flow/nse_partition/flow.sdc PARTITION_SDC_DIR=constraints ECO_DONT_USE='$(PARTITION_DONT_USE)' \
 	  ECO_CONGESTION=$(PARTITION_BUILD)/touchup/congestion.rpt ECO_DRC=$(PARTITION_BUILD)/touchup/drc.rpt \
@@ -175,11 +183,27 @@ $(PARTITION_BUILD)/touchup.odb: $(PARTITION_BUILD)/touchup.hash
 	  grep -E '^touchup:|VIOLATED|^clk |^ring_clk ' $(PARTITION_BUILD)/touchup/touchup.log && \
 	  cp $(PARTITION_BUILD)/eco.sdc $(PARTITION_BUILD)/touchup.sdc && mv $@.tmp $@)
 
+# The same touch-up once more on the first one's routed database, for what the rerouted neighbours of its changes moved
+$(PARTITION_BUILD)/touchup2.odb: $(PARTITION_BUILD)/touchup2.hash
+	$(call partition_stage,$<,second routed touch-up, \
+	  rm -rf $(PARTITION_BUILD)/touchup2 && mkdir -p $(PARTITION_BUILD)/touchup2 && cd $(PARTITION_ROOT) && \
+	  ECO_ODB=$(PARTITION_BUILD)/touchup.odb ECO_SPEF=$(PARTITION_BUILD)/touchup2/eco.spef \
+	  openroad -no_init -no_splash -exit -threads $(PARTITION_CORES) flow/nse_partition/eco_extract.tcl \
+	    > $(PARTITION_BUILD)/touchup2/extract.log 2>&1 && \
+	  ECO_ODB=$(PARTITION_BUILD)/touchup.odb ECO_SPEF=$(PARTITION_BUILD)/touchup2/eco.spef \
+	  ECO_SDC=flow/nse_partition/flow.sdc PARTITION_SDC_DIR=constraints ECO_DONT_USE='$(PARTITION_DONT_USE)' \
+	  ECO_CONGESTION=$(PARTITION_BUILD)/touchup2/congestion.rpt ECO_DRC=$(PARTITION_BUILD)/touchup2/drc.rpt \
+	  ECO_OUT=$@.tmp env $(PARTITION_TOUCHUP_ENV) \
+	  openroad -no_init -no_splash -exit -threads $(PARTITION_CORES) flow/nse_partition/eco_touchup.tcl \
+	    > $(PARTITION_BUILD)/touchup2/touchup.log 2>&1 && \
+	  grep -E '^touchup:|VIOLATED|^clk |^ring_clk ' $(PARTITION_BUILD)/touchup2/touchup.log && \
+	  cp $(PARTITION_BUILD)/touchup.sdc $(PARTITION_BUILD)/touchup2.sdc && mv $@.tmp $@)
+
 # final report, netlist and GDS
 $(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/final.hash
 	$(call partition_stage,$<,finish, \
-	  cp $(PARTITION_BUILD)/touchup.odb $(PARTITION_RESULTS)/5_route.odb && \
-	  cp $(PARTITION_BUILD)/touchup.sdc $(PARTITION_RESULTS)/5_route.sdc && \
+	  cp $(PARTITION_BUILD)/touchup2.odb $(PARTITION_RESULTS)/5_route.odb && \
+	  cp $(PARTITION_BUILD)/touchup2.sdc $(PARTITION_RESULTS)/5_route.sdc && \
 	  $(PARTITION_LATE_ORFS) do-finish && \
 	  $(PARTITION_LATE_ORFS) do-gds && \
 	  cp $(PARTITION_RESULTS)/6_final.odb $@ && \

@@ -150,7 +150,7 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.hash
 	  cp $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/routed.sdc)
 
 # Repair slew, setup and hold at SS, TT and FF on the extracted routed top, legalize only the new and resized cells, and
-# route the whole top again on the same placement (global route, then detailed route from its guides).
+# route again only the nets that changed and the signal nets beside them.
 TOP_ECO_ENV = $$(sed -n 's/^export \(ECO_[A-Z_]*\|M[A-Z_]*ROUTING_LAYER\) = \(.*\)/\1=\2/p' flow/nse_top/config.mk)
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash
 	$(call top_stage,routed repair, \

@@ -31,3 +31,5 @@ partition-13-repair,2026-12-25,70d4ba8 to a177980 (flow) at 6 and 8 threads,part
 top-09-route,2026-12-25,flow of e478dbc (run from its working tree on 4afab04),top,grt,14.6,0,9.7,0,,,,"middle soft-bit fence in two boxes and placement without routability inflation: global route without overflow after 5 extra rounds (2 min) against 50 min in top-08; tree stage setup +14.6 and hold +9.7 ps with 1,684 hold buffers, hold met in both modes at SS TT FF with placement estimates; the repair after global route stopped with DPL-0036 on 22 long-wire repeaters; not routed, no sign-off"
 top-10-route,2026-12-25,working tree on b0771b8 (flow) at 6 threads,top,route,-101.0,,-19.1,0,0,,,"repair after global route skipped (SKIP_INCREMENTAL_REPAIR); route stage 6,842 s: global route without overflow after 5 rounds, detailed route clean after 7 iterations (106 min); extracted routed timing with the flow constraints: setup -101.0 ps SS (1 endpoint), hold -13.7 / -12.6 / -19.1 ps at SS / TT / FF, 4,859 slew violations (scan enable SE pins); routed repair stage: 1,480 cells added and 108 resized, to setup +33.1 ps SS and hold +8.0 ps FF before its second route; second route stopped in its first pass at 50%, 9,110 violations; finish and sign-off not reached"
 partition-14-touchup,2026-12-25,72690fb and 161a980 (flow) at 8 threads,partition,touchup,,,,928,,,,"second repair on the extracted wires of partition-13's route: extracted timing equals sign-off (-19.64 setup SS, -18.07 hold FF); repaired to +8.3 setup SS and +10.0 hold FF before placement with 656 cells added (639 hold buffers), 2 nets split for slew; route over old wires: 303,489 violations in the first pass; incremental global route in a fresh session blind to other nets (probe) and did not end in 30 min; full global route of the repaired placement: 928 overflows after 30 rounds; detailed route 17,594 / 3,223 / 3,182 / 530 / 274 / 230 / 222 / 213 / 205 violations after nine passes; not finished, no database, no sign-off"
+partition-15-touchup,2026-12-25,a20d523 (flow) at 8 threads,partition,touchup,-52.99,,-24.62,11,0,,,"touch-up with HB delay cells for hold at a 6 ps margin on the routed database of partition-13: repaired to +10.2 setup SS and +6.0 hold FF with 300 cells added (219 for hold, against 639); full global route 11 overflows (4 in its report), detailed route clean after 9 passes; routed again, setup -53.0 ps SS and hold -24.6 ps FF, 201 slew pins: the full route moves the wires that the repair saw; no finish, no sign-off"
+top-11-reroute,2026-12-25,a20d523 (flow) by hand at 6 threads on the routed database of top-10,top,eco,-254.7,,-17.9,0,0,,,"routed repair then a full global and detailed route: repaired to +33.1 setup SS and +8.0 hold FF (1,480 added, 108 resized); global route no overflow (17 min), detailed route clean after 8 passes (about 140 min); routed again setup -254.7 ps SS (249 endpoints), hold -17.9 ps FF, 1,066 slew and 47 capacitance violations; stage reverted to routing only the changed nets over the old wires"

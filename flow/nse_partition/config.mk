@@ -98,18 +98,20 @@ export ECO_HOLD_MARGIN = 10
 export ECO_LAYER_ADJUSTMENT = 0.18
 
 # routed touch-up
-# Repair again on the extracted wires of the rerouted partition, and route only the changed nets and those beside them.
-# Buffers that the routed repair added were sized on estimated wires, and rerouting the whole partition moved setup and
-# hold by up to 30 ps from what that repair saw (run partition-13).
-# One round takes about an hour, most of it in detailed route.
-export TOUCHUP_ROUNDS = 1
+# Repair again on the extracted wires of the rerouted partition, and route only the changed nets and those beside them,
+# over the other nets' wires. Buffers that the routed repair added were sized on estimated wires, and rerouting the
+# whole partition moved setup and hold by up to 30 ps from what that repair saw (run partition-13).
 export TOUCHUP_SLEW_MARGIN = 10
 export TOUCHUP_SLEW_BUFFER = BUFx6f_ASAP7_75t_L
 export TOUCHUP_SETUP_MARGIN = 10
 # Hold margin 6 ps: the touch-up repairs on the same extraction that sign-off reads (run partition-14 read the routed
 # partition's hold within 0.1 ps of the partial sign-off of run partition-13), and a 10 ps margin took 403 endpoints.
 export TOUCHUP_HOLD_MARGIN = 6
-export TOUCHUP_MAX_OVERFLOW = 50
+
+# second touch-up
+# The same stage once more, on the first one's routed database. Routing the changed nets again takes out the wires of
+# every signal net beside a change, and those new wires moved hold at FF by up to 27 ps at a register file input and
+# setup at SS by 8 ps from what the repair saw (run partition-16). The settings are those of the routed touch-up.
 
 # finish
 export SKIP_REPORT_METRICS = 1

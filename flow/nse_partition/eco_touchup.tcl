@@ -2,9 +2,12 @@
 
 # The first routed repair (eco_repair.tcl) repairs on extracted wires, but the buffers that it adds are sized on
 # estimated ones, and the whole partition is routed again after it. Here the repair runs once more on the extracted
-# wires of that route: new and resized cells are legalized with the rest locked, and global route on the same placement
-# and adjustment gives again the guides that detailed route followed, away from the changes. Each round ends extracted,
-# so that a next one repairs on real wires.
+# wires of that route, as an ECO that keeps them: new and resized cells are legalized with the rest locked, and only
+# the nets whose pins changed, and the signal nets of the cells beside a change, are routed again, over the other
+# nets' wires. Routing the whole partition again from a new global route moved setup by 30 to 60 ps and hold by 20 to
+# 40 ps from what the repair saw (runs partition-13 and partition-15), so a repair on the old wires could not hold.
+# The parasitics come from a session of their own (eco_extract.tcl), because extraction drops the router's patches
+# from the wires that it reads, and a detailed route over such wires began with 303,489 violations (run partition-14).
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set library $platform/lib/NLDM
@@ -149,112 +152,179 @@ foreach inst [$block getInsts] {
   dict set start_places [$inst getName] [$inst getLocation]
 }
 
-set rounds $::env(TOUCHUP_ROUNDS)
-for {set round 1} {$round <= $rounds} {incr round} {
-  extract $::env(ECO_SPEF).$round
-  eco_report "round $round, routed"
-  remove_fillers
+proc read_parasitics {spef} {
+  foreach corner {slow typical fast} { read_spef -corner $corner $spef }
+}
+read_parasitics $::env(ECO_SPEF)
+eco_report "routed"
+remove_fillers
 
-  # note the cells as routed
-  set masters {}
-  set places {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    dict set places [$inst getName] [$inst getLocation]
-  }
-
-  set ::eco_touched {}
-  if {$round == 1 && [info exists ::env(ECO_PATCH_TCL)]} { source $::env(ECO_PATCH_TCL) }
-
-  repair_design -slew_margin $::env(TOUCHUP_SLEW_MARGIN)
-  split_slow_nets $round
-  repair_timing -setup -setup_margin $::env(TOUCHUP_SETUP_MARGIN)
-  # Hold with the delay cells allowed. The platform bars the HB cells with the weak cells, and with BUFx2 alone the repair
-  # put 639 buffers at the register files' write inputs, which need about 50 ps of hold each, and global route kept 928
-  # overflows there (run partition-14).
-  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $::env(TOUCHUP_HOLD_MARGIN)
-  set_dont_use $delay_cells
-  eco_report "round $round, repaired, before placement"
-
-  # Legalize only what repair added or resized; the rest stays locked so that its wires stay valid.
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
-          && [$inst isPlaced] && ![$inst isFixed]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-  }
-  check_placement
-
-  # what changed in this round
-  set changed {}
-  set added 0
-  set moved 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-      incr added
-      lappend changed $inst
-    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
-    } elseif {[dict get $places $name] ne [$inst getLocation]} {
-      incr moved
-      lappend changed $inst
-    }
-  }
-  set removed 0
-  foreach name [dict keys $masters] { if {[$block findInst $name] eq "NULL"} { incr removed } }
-  puts "touchup: round $round, $added cells added, [expr {[llength $changed] - $added}] resized or moved ($moved moved),\
-    $removed removed"
-
-  # Global route the repaired partition in full. An incremental route of the changed nets in a fresh session is blind
-  # to the other nets' demand, and after a full route of the routed placement it ran for over half an hour without
-  # ending (run partition-14). Away from the changes the router gives again the guides that detailed route followed.
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
-  }
-  pin_access
-  # A route that keeps more than TOUCHUP_MAX_OVERFLOW overflows stops the stage here, before detailed route: with 928
-  # detailed route still had 180 violations after two hours (run partition-14). A few single-track overflows in the lag
-  # correlator's own nets remain after 30 rounds with 300 cells added (11, run partition-15); detailed route settles those.
-  file delete -force $::env(ECO_CONGESTION).$round
-  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $::env(ECO_CONGESTION).$round -verbose
-  set overflow 0
-  if {[file exists $::env(ECO_CONGESTION).$round]} {
-    set report [open $::env(ECO_CONGESTION).$round]
-    foreach line [split [read $report] "\n"] {
-      if {[regexp {overflow:(\d+)} $line -> count]} { incr overflow $count }
-    }
-    close $report
-  }
-  puts "touchup: round $round, $overflow global-route overflows left"
-  if {$overflow > $::env(TOUCHUP_MAX_OVERFLOW)} {
-    utl::error FLW 982 "touchup: $overflow global-route overflows, more than $::env(TOUCHUP_MAX_OVERFLOW); no detailed route"
-  }
-
-  # Detailed route every net on its guides. A detailed route over the untouched nets' old wires ran into 300,000
-  # violations in its first pass, against 3,000 for a route from the guides alone.
-  puts "touchup: round $round, $unrouted nets to route on their guides"
-
-  detailed_route -output_drc $::env(ECO_DRC).$round -save_guide_updates -verbose 1
-
-  # fill again and connect the new cells' supplies
-  filler_placement $fill_masters
-  global_connect
-  check_placement
+# note the cells and the pins of every net as routed
+set masters {}
+set places {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [$inst getLocation]
+}
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+  lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+  return [lsort $pins]
+}
+set routed_pins {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { dict set routed_pins [$net getName] [net_pins $net] }
 }
 
-# the partition as it leaves
-extract $::env(ECO_SPEF)
+# Let global route note every net whose pins change or move. The parasitics are read again after it, as a global
+# route replaces them.
+global_route -start_incremental
+read_parasitics $::env(ECO_SPEF)
+
+set ::eco_touched {}
+if {[info exists ::env(ECO_PATCH_TCL)]} { source $::env(ECO_PATCH_TCL) }
+
+# Split the nets over the slew limit while every net still has its extracted wires, then repair what is left.
+split_slow_nets 1
+repair_design -slew_margin $::env(TOUCHUP_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(TOUCHUP_SETUP_MARGIN)
+# Hold with the delay cells allowed. The platform bars the HB cells with the weak cells, and with BUFx2 alone the repair
+# put 639 buffers at the register files' write inputs, which need about 50 ps of hold each (run partition-14).
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $::env(TOUCHUP_HOLD_MARGIN)
+set_dont_use $delay_cells
+eco_report "repaired, before placement"
+
+# Legalize only what repair added or resized; the rest stays locked so that its wires stay valid.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
+        && [$inst isPlaced] && ![$inst isFixed]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+check_placement
+
+# what changed
+set changed {}
+set added 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+    dict set changed $name $inst
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    dict set changed $name $inst
+  } elseif {[dict get $places $name] ne [$inst getLocation]} {
+    incr moved
+    dict set changed $name $inst
+  }
+}
+set removed 0
+foreach name [dict keys $masters] { if {[$block findInst $name] eq "NULL"} { incr removed } }
+puts "touchup: $added cells added, [expr {[dict size $changed] - $added}] resized or moved ($moved moved), $removed removed"
+
+# Global route the nets whose pins changed or moved
+global_route -end_incremental -congestion_report_file $::env(ECO_CONGESTION)
+
+# Take out the wires of the nets whose pins changed and of every net on a changed cell
+set rip {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne [net_pins $net]} { dict set rip $name $net }
+}
+dict for {name inst} $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set rip [$net getName] $net }
+  }
+}
+
+# Take out the signal wires of the cells beside a change too, whose pin access the change can block (DRT-1231 on an
+# untouched net otherwise). Clock nets keep their wires, so the tree stays as routed.
+proc rip_neighbours {changed reach_x reach_y} {
+  upvar rip rip
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bucket [expr {int(5.0 * $dbu)}]
+  set buckets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "BLOCK"} continue
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
+      for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
+        dict lappend buckets "$bx,$by" $inst
+      }
+    }
+  }
+  set near {}
+  dict for {name inst} $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - int($reach_x * $dbu)}]
+    set y0 [expr {[$box yMin] - int($reach_y * $dbu)}]
+    set x1 [expr {[$box xMax] + int($reach_x * $dbu)}]
+    set y1 [expr {[$box yMax] + int($reach_y * $dbu)}]
+    for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+      for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+        if {![dict exists $buckets "$bx,$by"]} continue
+        foreach other [dict get $buckets "$bx,$by"] {
+          set other_box [$other getBBox]
+          if {[$other_box xMax] > $x0 && [$other_box xMin] < $x1 && [$other_box yMax] > $y0 && [$other_box yMin] < $y1} {
+            dict set near [$other getName] $other
+          }
+        }
+      }
+    }
+  }
+  foreach inst [dict values $near] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+      dict set rip [$net getName] $net
+    }
+  }
+  return [dict size $near]
+}
+
+proc rip_wires {nets} {
+  set count 0
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
+set near [rip_neighbours $changed 1.0 0.3]
+puts "touchup: $near cells at or beside a change, wires of [rip_wires [dict values $rip]] of [dict size $rip] nets taken out"
+
+# Route the nets without wires over the others, and once more with a wider neighbourhood if a pin finds no access
+set route_args [list -output_drc $::env(ECO_DRC) -save_guide_updates -verbose 1]
+if {[catch { detailed_route {*}$route_args } message]} {
+  puts "touchup: detailed route stopped: $message"
+  if {![string match *DRT-1231* $message]} { error $message }
+  set near [rip_neighbours $changed 3.0 0.6]
+  puts "touchup: $near cells within 3 um of a change, wires of [rip_wires [dict values $rip]] more nets taken out"
+  detailed_route {*}$route_args
+}
+
+# fill again and connect the new cells' supplies
+filler_placement $fill_masters
+global_connect
+check_placement
+write_db $::env(ECO_OUT)
+
+# the partition as it leaves, extracted after the database is written
+extract $::env(ECO_SPEF).after
 eco_report "touched up"
 
 set added 0
@@ -274,5 +344,3 @@ foreach inst [$block getInsts] {
 set removed 0
 foreach name [dict keys $start_masters] { if {[$block findInst $name] eq "NULL"} { incr removed } }
 puts "touchup: in all, $added cells added, $changed resized, $moved moved, $removed removed"
-
-write_db $::env(ECO_OUT)

@@ -49,16 +49,26 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
-# Note every cell as routed
+# Note every cell and the pins of every net as routed
 set masters {}
 set places {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
   dict set places [$inst getName] [$inst getLocation]
 }
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+  lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+  return [lsort $pins]
+}
+set routed_pins {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { dict set routed_pins [$net getName] [net_pins $net] }
+}
 
-# The route stage's layers and reserve, for the global route after the repair
+# Let global route note every net whose pins change or move, with the route stage's layers and reserve
 source [file join [file dirname [info script]] fastroute.tcl]
+global_route -start_incremental
 
 # Repair slew, then setup, then hold with the delay cells allowed
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
@@ -136,22 +146,93 @@ set removed 0
 foreach name [dict keys $masters] { if {[$block findInst $name] eq "NULL"} { incr removed } }
 puts "eco: $added cells added, $resized resized, $moved moved, $removed removed"
 
-# Global route the repaired top in full and detailed route every net on its guides. The incremental route of the
-# changed nets kept the other nets' old wires, and detailed route over them stopped in its first pass at 9,110
-# violations (run top-10); the partition's touch-up met the same (run partition-14), and an incremental global route in
-# a fresh session is blind to the untouched nets' demand. Without -allow_congestion a route that keeps overflows stops
-# the stage before detailed route.
-set unrouted 0
+# Route the nets whose pins changed or moved globally again
+global_route -end_incremental -congestion_report_file $::env(ECO_CONGESTION)
+
+# Take out the wires of the nets whose pins changed and of every net on a changed cell
+set rip {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr unrouted
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne [net_pins $net]} { dict set rip $name $net }
 }
-puts "eco: wires of $unrouted nets taken out"
-pin_access
-global_route -congestion_iterations 30 -congestion_report_file $::env(ECO_CONGESTION) -verbose
+dict for {name inst} $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set rip [$net getName] $net }
+  }
+}
+
+# Take out the signal wires of the cells beside a change too, whose pin access the change can block (DRT-1231 on an
+# untouched net otherwise). Clock nets of those cells keep their wires, so the tree stays as routed.
+proc rip_neighbours {changed reach_x reach_y} {
+  upvar rip rip
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bucket [expr {int(5.0 * $dbu)}]
+  set buckets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
+      for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
+        dict lappend buckets "$bx,$by" $inst
+      }
+    }
+  }
+  set near {}
+  dict for {name inst} $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - int($reach_x * $dbu)}]
+    set y0 [expr {[$box yMin] - int($reach_y * $dbu)}]
+    set x1 [expr {[$box xMax] + int($reach_x * $dbu)}]
+    set y1 [expr {[$box yMax] + int($reach_y * $dbu)}]
+    for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+      for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+        if {![dict exists $buckets "$bx,$by"]} continue
+        foreach other [dict get $buckets "$bx,$by"] {
+          set other_box [$other getBBox]
+          if {[$other_box xMax] > $x0 && [$other_box xMin] < $x1 && [$other_box yMax] > $y0 && [$other_box yMin] < $y1} {
+            dict set near [$other getName] $other
+          }
+        }
+      }
+    }
+  }
+  foreach inst [dict values $near] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+      dict set rip [$net getName] $net
+    }
+  }
+  return [dict size $near]
+}
+
+# Destroy the wires of the nets to rip and return how many had one
+proc rip_wires {nets} {
+  set count 0
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
+set near [rip_neighbours $changed 1.0 0.3]
+puts "eco: $near cells at or beside a change, wires of [rip_wires [dict values $rip]] of [dict size $rip] nets taken out"
+
+# Route the nets without wires, and once more with a wider neighbourhood if a pin finds no access
 set route_args [list -output_drc $::env(ECO_DRC) -save_guide_updates -verbose 1]
-detailed_route {*}$route_args
+if {[catch { detailed_route {*}$route_args } message]} {
+  puts "eco: detailed route stopped: $message"
+  if {![string match *DRT-1231* $message]} { error $message }
+  set near [rip_neighbours $changed 3.0 0.6]
+  puts "eco: $near cells within 3 um of a change, wires of [rip_wires [dict values $rip]] more nets taken out"
+  detailed_route {*}$route_args
+}
 
 # Repair antennas on the new wires
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
