@@ -46,7 +46,7 @@ $(SAT_BUILD)/patch.txt: $(SAT_BUILD)/start.odb $(SAT_BUILD)/synth.v $(PARTITION_
 
 # The patch goes into the touch-up stage of the base flow. Its new cells are legalized with every base cell locked, the
 # new paths get the same slew, setup and hold repair at SS, TT and FF on the extracted base wires, and only the changed
-# nets and those beside them are routed again, so the base's other wires, its clock tree among them, stay as they are.
+# nets and the signal nets beside them are routed again, over the base's other wires, its clock tree among them.
 $(SAT_BUILD)/eco.odb: $(SAT_BUILD)/patch.txt $(addprefix $(PARTITION_ROOT)/flow/nse_partition/,eco_sat_apply.tcl eco_extract.tcl eco_touchup.tcl)
 	cd $(PARTITION_ROOT) && ECO_ODB=$(SAT_BUILD)/start.odb ECO_SPEF=$(SAT_BUILD)/start.spef \
 	  $(SAT_OPENROAD) -threads $(SAT_CORES) flow/nse_partition/eco_extract.tcl > $(SAT_BUILD)/extract.log 2>&1
@@ -59,8 +59,20 @@ $(SAT_BUILD)/eco.odb: $(SAT_BUILD)/patch.txt $(addprefix $(PARTITION_ROOT)/flow/
 	grep -E '^touchup:|^eco-sat:|VIOLATED|^clk |^ring_clk ' $(SAT_BUILD)/touchup.log
 	mv $@.tmp $@
 
+# A second touch-up without the patch, as in the base flow, for what the rerouted neighbours of the changes moved
+$(SAT_BUILD)/eco2.odb: $(SAT_BUILD)/eco.odb $(addprefix $(PARTITION_ROOT)/flow/nse_partition/,eco_extract.tcl eco_touchup.tcl)
+	cd $(PARTITION_ROOT) && ECO_ODB=$(SAT_BUILD)/eco.odb ECO_SPEF=$(SAT_BUILD)/eco2.spef \
+	  $(SAT_OPENROAD) -threads $(SAT_CORES) flow/nse_partition/eco_extract.tcl > $(SAT_BUILD)/extract2.log 2>&1
+	cd $(PARTITION_ROOT) && ECO_ODB=$(SAT_BUILD)/eco.odb ECO_SPEF=$(SAT_BUILD)/eco2.spef \
+	  ECO_SDC=flow/nse_partition/flow.sdc PARTITION_SDC_DIR=constraints ECO_DONT_USE='$(PARTITION_DONT_USE)' \
+	  ECO_CONGESTION=$(SAT_BUILD)/congestion2.rpt ECO_DRC=$(SAT_BUILD)/drc2.rpt ECO_OUT=$@.tmp \
+	  env $(PARTITION_TOUCHUP_ENV) \
+	  $(SAT_OPENROAD) -threads $(SAT_CORES) flow/nse_partition/eco_touchup.tcl > $(SAT_BUILD)/touchup2.log 2>&1
+	grep -E '^touchup:|VIOLATED|^clk |^ring_clk ' $(SAT_BUILD)/touchup2.log
+	mv $@.tmp $@
+
 # final report, netlist and merged GDS as the base flow's finish
-$(SAT_BUILD)/final.odb: $(SAT_BUILD)/eco.odb
+$(SAT_BUILD)/final.odb: $(SAT_BUILD)/eco2.odb
 	mkdir -p $(SAT_RESULTS)
 	cp $< $(SAT_RESULTS)/5_route.odb
 	cp $(SAT_BUILD)/start.sdc $(SAT_RESULTS)/5_route.sdc
