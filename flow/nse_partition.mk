@@ -34,7 +34,7 @@ PARTITION_TOUCHUP_INPUTS := build/nse_partition/eco.hash constraints/nse_partiti
   flow/nse_partition/flow.sdc flow/nse_partition/eco_extract.tcl flow/nse_partition/eco_touchup.tcl
 PARTITION_TOUCHUP2_INPUTS := build/nse_partition/touchup.hash constraints/nse_partition.common.sdc \
   flow/nse_partition/flow.sdc flow/nse_partition/eco_extract.tcl flow/nse_partition/eco_touchup.tcl
-PARTITION_FINAL_INPUTS := build/nse_partition/touchup2.hash
+PARTITION_FINAL_INPUTS := build/nse_partition/touchup.hash
 
 # Rewrite a stamp only when the hash of its inputs and settings changes, so a touched but unchanged file redoes nothing.
 # A stage reads config.mk only down to the heading of the next stage, so later settings leave earlier stages alone.
@@ -58,7 +58,7 @@ define partition_stage
 endef
 
 .PHONY: partition-synth partition-floorplan partition-place partition-check partition-report partition-clean FORCE
-.PHONY: partition-cts partition-route partition-eco partition-touchup partition-final partition-timing partition-views partition-picture partition-signoff
+.PHONY: partition-cts partition-route partition-eco partition-touchup partition-touchup2 partition-final partition-timing partition-views partition-picture partition-signoff
 
 partition-synth: $(PARTITION_BUILD)/synth.v
 partition-floorplan: $(PARTITION_BUILD)/floorplan.odb
@@ -66,7 +66,8 @@ partition-place: $(PARTITION_BUILD)/placed.odb
 partition-cts: $(PARTITION_BUILD)/cts.odb
 partition-route: $(PARTITION_BUILD)/routed.odb
 partition-eco: $(PARTITION_BUILD)/eco.odb
-partition-touchup: $(PARTITION_BUILD)/touchup2.odb
+partition-touchup: $(PARTITION_BUILD)/touchup.odb
+partition-touchup2: $(PARTITION_BUILD)/touchup2.odb
 partition-final: $(PARTITION_BUILD)/final.odb
 
 $(PARTITION_BUILD)/synth.hash: FORCE
@@ -93,7 +94,7 @@ $(PARTITION_BUILD)/touchup.hash: $(PARTITION_BUILD)/eco.odb FORCE
 $(PARTITION_BUILD)/touchup2.hash: $(PARTITION_BUILD)/touchup.odb FORCE
 	$(call partition_stamp,$@,$(PARTITION_TOUCHUP2_INPUTS),$(PARTITION_DONT_USE),finish)
 
-$(PARTITION_BUILD)/final.hash: $(PARTITION_BUILD)/touchup2.odb FORCE
+$(PARTITION_BUILD)/final.hash: $(PARTITION_BUILD)/touchup.odb FORCE
 	$(call partition_stamp,$@,$(PARTITION_FINAL_INPUTS),$(PARTITION_DONT_USE),end of settings)
 
 # synthesis
@@ -183,7 +184,8 @@ $(PARTITION_BUILD)/touchup.odb: $(PARTITION_BUILD)/touchup.hash
 	  grep -E '^touchup:|VIOLATED|^clk |^ring_clk ' $(PARTITION_BUILD)/touchup/touchup.log && \
 	  cp $(PARTITION_BUILD)/eco.sdc $(PARTITION_BUILD)/touchup.sdc && mv $@.tmp $@)
 
-# The same touch-up once more on the first one's routed database, for what the rerouted neighbours of its changes moved
+# The same touch-up once more on the first one's routed database, for what the rerouted neighbours of its changes moved.
+# Not in the chain to the finish: its detailed route stood at 1,467 violations after six passes (run partition-16).
 $(PARTITION_BUILD)/touchup2.odb: $(PARTITION_BUILD)/touchup2.hash
 	$(call partition_stage,$<,second routed touch-up, \
 	  rm -rf $(PARTITION_BUILD)/touchup2 && mkdir -p $(PARTITION_BUILD)/touchup2 && cd $(PARTITION_ROOT) && \
@@ -202,8 +204,8 @@ $(PARTITION_BUILD)/touchup2.odb: $(PARTITION_BUILD)/touchup2.hash
 # final report, netlist and GDS
 $(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/final.hash
 	$(call partition_stage,$<,finish, \
-	  cp $(PARTITION_BUILD)/touchup2.odb $(PARTITION_RESULTS)/5_route.odb && \
-	  cp $(PARTITION_BUILD)/touchup2.sdc $(PARTITION_RESULTS)/5_route.sdc && \
+	  cp $(PARTITION_BUILD)/touchup.odb $(PARTITION_RESULTS)/5_route.odb && \
+	  cp $(PARTITION_BUILD)/touchup.sdc $(PARTITION_RESULTS)/5_route.sdc && \
 	  $(PARTITION_LATE_ORFS) do-finish && \
 	  $(PARTITION_LATE_ORFS) do-gds && \
 	  cp $(PARTITION_RESULTS)/6_final.odb $@ && \

@@ -33,3 +33,4 @@ top-10-route,2026-12-25,working tree on b0771b8 (flow) at 6 threads,top,route,-1
 partition-14-touchup,2026-12-25,72690fb and 161a980 (flow) at 8 threads,partition,touchup,,,,928,,,,"second repair on the extracted wires of partition-13's route: extracted timing equals sign-off (-19.64 setup SS, -18.07 hold FF); repaired to +8.3 setup SS and +10.0 hold FF before placement with 656 cells added (639 hold buffers), 2 nets split for slew; route over old wires: 303,489 violations in the first pass; incremental global route in a fresh session blind to other nets (probe) and did not end in 30 min; full global route of the repaired placement: 928 overflows after 30 rounds; detailed route 17,594 / 3,223 / 3,182 / 530 / 274 / 230 / 222 / 213 / 205 violations after nine passes; not finished, no database, no sign-off"
 partition-15-touchup,2026-12-25,a20d523 (flow) at 8 threads,partition,touchup,-52.99,,-24.62,11,0,,,"touch-up with HB delay cells for hold at a 6 ps margin on the routed database of partition-13: repaired to +10.2 setup SS and +6.0 hold FF with 300 cells added (219 for hold, against 639); full global route 11 overflows (4 in its report), detailed route clean after 9 passes; routed again, setup -53.0 ps SS and hold -24.6 ps FF, 201 slew pins: the full route moves the wires that the repair saw; no finish, no sign-off"
 top-11-reroute,2026-12-25,a20d523 (flow) by hand at 6 threads on the routed database of top-10,top,eco,-254.7,,-17.9,0,0,,,"routed repair then a full global and detailed route: repaired to +33.1 setup SS and +8.0 hold FF (1,480 added, 108 resized); global route no overflow (17 min), detailed route clean after 8 passes (about 140 min); routed again setup -254.7 ps SS (249 endpoints), hold -17.9 ps FF, 1,066 slew and 47 capacitance violations; stage reverted to routing only the changed nets over the old wires"
+partition-16-eco,2026-12-25,e543eba (touch-up) and the commit of this record (finish) at 8 threads,partition,signoff,2.2,0,-21.4,0,0,4718.6,,"touch-up as an ECO over the routed wires: round 1 adds 317 cells, routes 4,993 nets again over the others (clean after 9 passes); full sign-off FAIL on hold only: -0.8 ps TT (1 endpoint) and -21.4 ps FF (50 register-file write inputs); setup +2.2 ps SS, no slew pin, drc lvs ir power equiv gatesim mutants pass; round 2 (170 more hold cells) stopped with 1,467 detailed-route violations after six passes"

@@ -40,4 +40,9 @@ and their neighbours over the old wires (as in run ``top-10``), whose first deta
 violations at 60% when that run ended; it has not yet run to its end. Sizing the repair's new nets on estimated
 wires, not on none, is open.
 
-No database of this trial is kept or signed off.
+A second trial at 6 threads on the same database with the stage as committed in e543eba (changed nets and the signal
+nets of the cells beside a change routed over the old wires): 8,584 cells at or beside a change, wires of 8,430 of
+11,097 nets taken out, first detailed-route pass 21,387 violations; the second pass had not ended at this record's
+close (it shared the machine with the partition's runs and was paused for 35 minutes during a CI rehearsal).
+
+No database of either trial is kept or signed off.

@@ -112,6 +112,8 @@ export TOUCHUP_HOLD_MARGIN = 6
 # The same stage once more, on the first one's routed database. Routing the changed nets again takes out the wires of
 # every signal net beside a change, and those new wires moved hold at FF by up to 27 ps at a register file input and
 # setup at SS by 8 ps from what the repair saw (run partition-16). The settings are those of the routed touch-up.
+# The finish still takes the first round's database: the second round's 170 hold buffers, beside the first round's 219
+# at the register files' write inputs, left its detailed route at 1,467 violations after six passes (run partition-16).
 
 # finish
 export SKIP_REPORT_METRICS = 1

@@ -6,16 +6,16 @@ Tubesnout-NSE is the linear and nonlinear noise separator of one line port of an
 
 The picture is the routed top of run `top-10`, before its routed repair: the eight partitions in two rows of four (north row mirrored), and between them the 30 um strip with the soft-bit stages (green) at the west edge, in the middle channel and at the east edge, the tap registers (blue) along the partition edges, the drain combiner (orange), the fit engine (purple) and the ring and reset logic (cyan). Grey is filler. The soft-bit bus runs over the partitions on M6. The routed partition is in `runs/img/partition-08-routed.png`.
 
-**The design is not signed off.** The last full `signoff run` of each level ends FAIL: the partition's (run `partition-11`) on setup, hold and slew, the top's (run `top-06`) on hold at its tap inputs, slew on long repeated wires, one clock slew pin and IR drop on the strip's edge rails. Every miss stands in `signoff/pending` with its figure (see Status).
+**The design is not signed off.** The last full `signoff run` of each level ends FAIL: the partition's (run `partition-16`) on hold alone (-0.8 ps at TT on one endpoint, -21.4 ps at FF on 50 register-file write inputs), with setup, slew, DRC, LVS, IR drop and the other 24 checks passing, the top's (run `top-06`) on hold at its tap inputs, slew on long repeated wires, one clock slew pin and IR drop on the strip's edge rails. Every miss stands in `signoff/pending` with its figure (see Status).
 
-**The top's sign-off figures predate its current floorplan.** Since run `top-07` the top is built with the soft-bit bus over the partitions, a 30 um strip and a die of 440.262 x 275.130 um (121,124 um2 against the goal of 124,000), a grid fed from the chip's M8 rows, and an early-clocked tap and drain-return leaf. Run `top-10` routed that floorplan without a violation but did not reach its final database, so the table still gives the top's sign-off figures of run `top-06`. The partition's figures come from the partial sign-off of run `partition-13`, whose flow registers `rst` at the port.
+**The top's sign-off figures predate its current floorplan.** Since run `top-07` the top is built with the soft-bit bus over the partitions, a 30 um strip and a die of 440.262 x 275.130 um (121,124 um2 against the goal of 124,000), a grid fed from the chip's M8 rows, and an early-clocked tap and drain-return leaf. Run `top-10` routed that floorplan without a violation but did not reach its final database, so the table still gives the top's sign-off figures of run `top-06`. The partition's figures come from the full sign-off of run `partition-16`, whose flow registers `rst` at the port.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 909 ps | partition: setup -19.6 ps at SS, 3 endpoints (partial sign-off; -65.1 ps in the full run of `partition-11`); top: setup met at every corner in sign-off | `partition-13` (a177980), `top-06` |
-| Hold at SS, TT and FF | met | partition +6.7, -5.1 and -18.1 ps (0, 1 and 82 endpoints, partial sign-off); top: -4.9 ps worst in func and -24.9 ps in shift, at tap inputs | `partition-13`, `top-06` |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 909 ps | partition: setup +2.2 ps at SS, met at every corner in both modes; top: setup met at every corner in sign-off | `partition-16` (e543eba, this record's commit for the finish), `top-06` |
+| Hold at SS, TT and FF | met | partition: met at SS, -0.8 ps at TT (1 endpoint) and -21.4 ps at FF (50 endpoints, register-file write inputs); top: -4.9 ps worst in func and -24.9 ps in shift, at tap inputs | `partition-16`, `top-06` |
 | Throughput | 32 symbols a cycle, no stall | 32.000 (bench figure `symbols_per_cycle`) | `partition-09` bench, 635a1c7 |
 | Fit inside the shortest window | at most 4,096 cycles | 1,024 cycles (bench figure `fit_cycles`) | `partition-09` bench, 635a1c7 |
 | Soft-bit bus latency | at most 3 cycles | 3 cycles, 513 of 513 bits (own check on the top's tree database) | `checks-01`, eea60ea |
@@ -25,9 +25,9 @@ The picture is the routed top of run `top-10`, before its routed repair: the eig
 | Partition starting utilization | 52% | 51.9% | `checks-01`, eea60ea |
 | Top aspect, channels | 1.6, at most 12 um | 1.600 (455.814 x 284.850 um), channels of 11.99 um | `top-05`, 16a01aa |
 | Partition clock insertion at SS | about 250 ps | 225.0 ps mean in the view (186.1 to 279.7 ps); the own check (306 ps on `partition-08`) not run again | `partition-11` |
-| Static IR drop | 0.6% a partition, 1.4% in the top | partition 0.44% VDD and 0.43% VSS, fed at the 868 crossings of the top's M6 straps; top 7.54% VDD and 2.26% VSS on the strip's edge rails | `partition-11`, `top-06` |
-| DRC, LVS, routing, equivalence, gate simulation | no violation | pass at both levels (LVS traces metal to pins, as the kit has no device deck) | `partition-09`, `top-06` |
-| Slew | 320 ps | partition: 43 pins over at SS and 67 at FF, worst 401 ps (partial sign-off); top: 141 pins over at SS, worst 470 ps | `partition-13`, `top-06` |
+| Static IR drop | 0.6% a partition, 1.4% in the top | partition 0.44% VDD and 0.43% VSS, fed at the 868 crossings of the top's M6 straps; top 7.54% VDD and 2.26% VSS on the strip's edge rails | `partition-16`, `top-06` |
+| DRC, LVS, routing, equivalence, gate simulation | no violation | pass at both levels (LVS traces metal to pins, as the kit has no device deck) | `partition-16`, `top-06` |
+| Slew | 320 ps | partition: no pin over at SS, TT or FF; top: 141 pins over at SS, worst 470 ps | `partition-16`, `top-06` |
 
 ## Using the repository
 
@@ -40,7 +40,7 @@ You need the installed tools of the ASAP7 flow machine: OpenROAD-flow-scripts in
 | `make function` | `signoff run --only lock,design,bench` at both levels |
 | `make bench-negative` | bench runs on broken copies of the RTL and cases, each of which must fail |
 | `make partition-synth` to `partition-final` | the partition stages (`-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-final`), each saving its database under `build/nse_partition/` |
-| `make partition-eco`, `partition-touchup`, `partition-timing`, `partition-views`, `partition-signoff` | the repair of slew, setup and hold on the extracted routed partition and its second route, a second repair on the extracted wires of that route with a route on the guides of the same placement, timing one corner a session, the Liberty views and LEF for the top, and the full sign-off run |
+| `make partition-eco`, `partition-touchup`, `partition-timing`, `partition-views`, `partition-signoff` | the repair of slew, setup and hold on the extracted routed partition and its second route, then two touch-up rounds (`touchup`, `touchup2`) that each repair again on the extracted wires and route only the changed nets and the signal nets beside them over the other wires, timing one corner a session, the Liberty views and LEF for the top, and the full sign-off run |
 | `make partition-eco-sat` | the saturating revision as an ECO on the final base partition through the touch-up stage, under `build/nse_partition_sat/` (`PARTITION_ECO_BASE` names another base folder); `partition-sat-check-bad` shows its endpoint check failing on the base |
 | `make top-synth` to `top-final`, `top-signoff` | the top stages on the partition's views (`-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-eco`, `-final`), and its full sign-off run; `top-eco` repairs slew, setup and hold at SS, TT and FF on the extracted routed top and routes again only the changed nets and their neighbours |
 | `make check-scan`, `check-flat-timing`, `check-targets`, `check-all` | the project's own checks of the layout, each with a `-bad` target that shows it failing |
@@ -70,10 +70,10 @@ The RTL is frozen at commit `635a1c7` (`doc/plan.rst`, RTL freeze). Landed: the 
 Open:
 
 - Top sign-off misses (run `top-06`): hold at the tap inputs (func -4.9 ps, shift -24.9 ps, because the tap registers are clocked about 90 ps after the mean arrival and the flow repairs only to the func budget), slew on 141 repeater inputs (worst 470 ps), one lockup latch clock pin at 87 ps against 60 ps at TT, and IR drop on the strip's outermost rails (VDD 7.54%, VSS 2.26%), whose via stacks the grid script leaves out. Each needs the top to be routed again.
-- Partition (run `partition-11`, full sign-off FAIL): the grid at a 2.7 um strap pitch meets the drop limit, and the gathered clock gates, SLVT tree and chain order bring the insertion to 225 ps and the tree stage's hold buffers to 298. Setup (-65.1 ps at SS), hold (-52.3 ps at FF, 367 endpoints, mostly register file inputs and SI paths) and slew (30 pins, 431 ps) missed on the routed database, because the repair at global route is skipped. Run `partition-13` traced its `GRT-0183` stop to repair buffers placed over the register files, and `make partition-eco` now repairs the extracted routed partition at SS, TT and FF and routes it again; a partial sign-off run (slack, electrical) of the result gives setup -19.6 ps at SS (3 endpoints), hold -18.1 ps at FF (82 endpoints) and 43 slew pins at SS. Run `partition-14` adds `make partition-touchup`, which repairs once more on the extracted wires of that route (to +8.3 ps setup and +10.0 ps hold before routing, 656 cells added, 639 of them hold buffers) and splits the nets that `repair_design` misses on estimated wires. Its route did not finish within the run: the global route of the repaired placement kept 928 overflows where the hold buffers crowd the band's north edge, and detailed routing stood at 205 violations after nine passes (run `partition-13`'s route from scratch ended clean after seven). So no database of the committed partition flow has been through sign-off since run `partition-11`, and no views of it were written.
-- Top (runs `top-08` to `top-10`): with SLVT clock cells, chains ordered by clock leaf, HB delay cells for hold and the soft-bit pins over the partition rows, the tree stage needs 1,684 hold buffers instead of 5,794. With the middle soft-bit fence over the partition rows only, global routing ends without overflow after 5 rounds (die 121,124 um2 under the 124,000 goal), and every strip rail has a via stack at least every 5.4 um. Run `top-10` skips the repair after global routing, which had stopped with DPL-0036 on long-wire repeaters over the partitions, and routes the top without a violation in 106 minutes (views of run `partition-11`). On its extracted wires the routed top has setup -101.0 ps at SS on one endpoint, hold -19.1 ps at FF (149 endpoints) and 4,859 slew pins on the scan enable's tree; the new routed repair stage (`make top-eco`) repairs them to +33.1 ps and +8.0 ps before its second route, which did not finish in the run. The top has no final database or sign-off run on this floorplan, so the misses of run `top-06` (hold at the tap inputs, slew, one lockup latch clock pin, IR drop on the strip's edge rails) and the die-area goal (129,839 um2 routed) stand in `signoff/pending`.
+- Partition (runs `partition-11` to `partition-16`): the grid at a 2.7 um strap pitch meets the drop limit, and the gathered clock gates, SLVT tree and chain order bring the insertion to 225 ps and the tree stage's hold buffers to 298. Setup (-65.1 ps at SS), hold (-52.3 ps at FF, 367 endpoints, mostly register file inputs and SI paths) and slew (30 pins, 431 ps) missed on the routed database, because the repair at global route is skipped. Run `partition-13` traced its `GRT-0183` stop to repair buffers placed over the register files, and `make partition-eco` now repairs the extracted routed partition at SS, TT and FF and routes it again; a partial sign-off run (slack, electrical) of the result gives setup -19.6 ps at SS (3 endpoints), hold -18.1 ps at FF (82 endpoints) and 43 slew pins at SS. Runs `partition-14` and `partition-15` added a touch-up stage that repairs once more on the extracted wires of that route and then routed the whole partition again; with the HB delay cells allowed for hold it needs 219 hold buffers instead of 639 and routes clean, but the new route moved setup from +10.2 ps (repaired) to -53.0 ps and hold at FF to -24.6 ps, so a repair can hold only if the other wires stay. Since run `partition-16` each touch-up round extracts in a session of its own, repairs, and routes only the changed nets and the signal nets beside them over the other wires: the first round routes clean with setup +2.2 ps at SS, no slew pin over the limit and hold -0.8 ps at TT and -21.4 ps at FF (a register-file write input whose neighbourhood was routed again); the full sign-off of that database (run `partition-16`) ends FAIL on hold alone, -0.8 ps at TT on one endpoint and -21.4 ps at FF on 50 register-file write inputs (85 ps in all), with setup +2.2 ps at SS, no slew pin over the limit and the other 26 checks passing. A second round (`make partition-touchup2`) repaired those 50 with 170 more hold cells at the same crowded pin edges, and its detailed route stood at 1,467 violations after six passes, so the finish takes the first round's database. The hold at the register files' write pins, which need 50 ps of library hold, is what remains: delay upstream of the pin edge or an earlier register-file clock branch, not more cells at the pins. No views of this database were written, so the top still runs on those of run `partition-11`.
+- Top (runs `top-08` to `top-11`): with SLVT clock cells, chains ordered by clock leaf, HB delay cells for hold and the soft-bit pins over the partition rows, the tree stage needs 1,684 hold buffers instead of 5,794. With the middle soft-bit fence over the partition rows only, global routing ends without overflow after 5 rounds (die 121,124 um2 under the 124,000 goal), and every strip rail has a via stack at least every 5.4 um. Run `top-10` skips the repair after global routing, which had stopped with DPL-0036 on long-wire repeaters over the partitions, and routes the top without a violation in 106 minutes (views of run `partition-11`). On its extracted wires the routed top has setup -101.0 ps at SS on one endpoint, hold -19.1 ps at FF (149 endpoints) and 4,859 slew pins on the scan enable's tree; the new routed repair stage (`make top-eco`) repairs them to +33.1 ps and +8.0 ps before its second route, which did not finish in the run. A trial that routed the whole repaired top again from a new global route ended clean but at setup -254.7 ps and 1,066 slew pins (run `top-11`), so the stage routes only the changed nets and their neighbours over the old wires; a trial of that on the same database ended its first detailed-route pass at 21,387 violations and had not finished at the record's close. The top has no final database or sign-off run on this floorplan, so the misses of run `top-06` (hold at the tap inputs, slew, one lockup latch clock pin, IR drop on the strip's edge rails) and the die-area goal (129,839 um2 routed) stand in `signoff/pending`.
 - Hand-off: `make handoff` and the integration notes (`doc/integration.rst`) are in; the views were tried on the older databases only (run `handoff-01`), and no view is committed.
-- The saturating revision (the functional ECO) is built as a change set of two modules in `rtl/sat/` with its own design file and sign-off configuration (`make function-sat`, run `function-03`). Its bench aims a clear at the cycle of an overflow, ends a window on an overflow and places resets of either domain in each cycle of the flag crossings (run `function-04`). Its ECO (`make partition-eco-sat`) plans 159 added cells (run `partition-12-eco-sat`) and now applies them in the touch-up stage on the base's final database; it has not been run since, because the base is not final, so no database or sign-off of the revision exists.
+- The saturating revision (the functional ECO) is built as a change set of two modules in `rtl/sat/` with its own design file and sign-off configuration (`make function-sat`, run `function-03`). Its bench aims a clear at the cycle of an overflow, ends a window on an overflow and places resets of either domain in each cycle of the flag crossings (run `function-04`). Its ECO (`make partition-eco-sat`) plans 159 added cells (run `partition-12-eco-sat`) and applies them in a touch-up round on the base's final database, followed by a second round without the patch; it has not been run on a base database that signs off, so no database or sign-off of the revision exists.
 - Both levels are larger than the estimate: the partition by nearly half at `LAGS = 2`, the top by a factor of 2.5 (most of the top's adders sit in the drain combiner and fit engine, which the flow maps with Kogge-Stone trees and the ABC speed script, and hold repair adds 5,771 buffers). Run `synthesis-02` gives a smaller setting for the top, which the flow now uses.
 
 Every open item stands in `signoff/pending` with its figure. The sign-off command is required; the project writes no copy of its checks.
