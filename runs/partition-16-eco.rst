@@ -75,3 +75,12 @@ touch-up stage itself was not redone, as its stamp was unchanged), then
 The pending rows of setup at SS, hold at SS and slew are removed, and those of hold at TT and FF carry this run's
 figures. The routed partition is in ``img/partition-16-routed.png`` (``make partition-picture``). No timing views
 were written from this database.
+
+Probe: a hold-only round at a 1 ps margin
+-----------------------------------------
+
+Outside make, the same stage on the first round's database with ``TOUCHUP_HOLD_MARGIN=1`` (8 threads, scratch
+folder): 72 hold endpoints found and mended by 29 buffers and delay cells, 78 cells added in all, wires of 1,538 of
+1,748 nets taken out (1,008 cells at or beside a change). Detailed route: 4,821 / 861 / 651 violations after three
+passes (about 26 minutes), still running when this record was written; no database, timing or sign-off of it. It
+settles faster than the second round at a 6 ps margin (1,540 after five passes), but it has not been seen to end.

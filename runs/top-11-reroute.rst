@@ -42,7 +42,7 @@ wires, not on none, is open.
 
 A second trial at 6 threads on the same database with the stage as committed in e543eba (changed nets and the signal
 nets of the cells beside a change routed over the old wires): 8,584 cells at or beside a change, wires of 8,430 of
-11,097 nets taken out, first detailed-route pass 21,387 violations; the second pass had not ended at this record's
+11,097 nets taken out, detailed route 21,387 and 1,461 violations after its first two passes; the third had not ended at this record's
 close (it shared the machine with the partition's runs and was paused for 35 minutes during a CI rehearsal).
 
 No database of either trial is kept or signed off.

@@ -71,7 +71,7 @@ Open:
 
 - Top sign-off misses (run `top-06`): hold at the tap inputs (func -4.9 ps, shift -24.9 ps, because the tap registers are clocked about 90 ps after the mean arrival and the flow repairs only to the func budget), slew on 141 repeater inputs (worst 470 ps), one lockup latch clock pin at 87 ps against 60 ps at TT, and IR drop on the strip's outermost rails (VDD 7.54%, VSS 2.26%), whose via stacks the grid script leaves out. Each needs the top to be routed again.
 - Partition (runs `partition-11` to `partition-16`): the grid at a 2.7 um strap pitch meets the drop limit, and the gathered clock gates, SLVT tree and chain order bring the insertion to 225 ps and the tree stage's hold buffers to 298. Setup (-65.1 ps at SS), hold (-52.3 ps at FF, 367 endpoints, mostly register file inputs and SI paths) and slew (30 pins, 431 ps) missed on the routed database, because the repair at global route is skipped. Run `partition-13` traced its `GRT-0183` stop to repair buffers placed over the register files, and `make partition-eco` now repairs the extracted routed partition at SS, TT and FF and routes it again; a partial sign-off run (slack, electrical) of the result gives setup -19.6 ps at SS (3 endpoints), hold -18.1 ps at FF (82 endpoints) and 43 slew pins at SS. Runs `partition-14` and `partition-15` added a touch-up stage that repairs once more on the extracted wires of that route and then routed the whole partition again; with the HB delay cells allowed for hold it needs 219 hold buffers instead of 639 and routes clean, but the new route moved setup from +10.2 ps (repaired) to -53.0 ps and hold at FF to -24.6 ps, so a repair can hold only if the other wires stay. Since run `partition-16` each touch-up round extracts in a session of its own, repairs, and routes only the changed nets and the signal nets beside them over the other wires: the first round routes clean with setup +2.2 ps at SS, no slew pin over the limit and hold -0.8 ps at TT and -21.4 ps at FF (a register-file write input whose neighbourhood was routed again); the full sign-off of that database (run `partition-16`) ends FAIL on hold alone, -0.8 ps at TT on one endpoint and -21.4 ps at FF on 50 register-file write inputs (85 ps in all), with setup +2.2 ps at SS, no slew pin over the limit and the other 26 checks passing. A second round (`make partition-touchup2`) repaired those 50 with 170 more hold cells at the same crowded pin edges, and its detailed route stood at 1,467 violations after six passes, so the finish takes the first round's database. The hold at the register files' write pins, which need 50 ps of library hold, is what remains: delay upstream of the pin edge or an earlier register-file clock branch, not more cells at the pins. No views of this database were written, so the top still runs on those of run `partition-11`.
-- Top (runs `top-08` to `top-11`): with SLVT clock cells, chains ordered by clock leaf, HB delay cells for hold and the soft-bit pins over the partition rows, the tree stage needs 1,684 hold buffers instead of 5,794. With the middle soft-bit fence over the partition rows only, global routing ends without overflow after 5 rounds (die 121,124 um2 under the 124,000 goal), and every strip rail has a via stack at least every 5.4 um. Run `top-10` skips the repair after global routing, which had stopped with DPL-0036 on long-wire repeaters over the partitions, and routes the top without a violation in 106 minutes (views of run `partition-11`). On its extracted wires the routed top has setup -101.0 ps at SS on one endpoint, hold -19.1 ps at FF (149 endpoints) and 4,859 slew pins on the scan enable's tree; the new routed repair stage (`make top-eco`) repairs them to +33.1 ps and +8.0 ps before its second route, which did not finish in the run. A trial that routed the whole repaired top again from a new global route ended clean but at setup -254.7 ps and 1,066 slew pins (run `top-11`), so the stage routes only the changed nets and their neighbours over the old wires; a trial of that on the same database ended its first detailed-route pass at 21,387 violations and had not finished at the record's close. The top has no final database or sign-off run on this floorplan, so the misses of run `top-06` (hold at the tap inputs, slew, one lockup latch clock pin, IR drop on the strip's edge rails) and the die-area goal (129,839 um2 routed) stand in `signoff/pending`.
+- Top (runs `top-08` to `top-11`): with SLVT clock cells, chains ordered by clock leaf, HB delay cells for hold and the soft-bit pins over the partition rows, the tree stage needs 1,684 hold buffers instead of 5,794. With the middle soft-bit fence over the partition rows only, global routing ends without overflow after 5 rounds (die 121,124 um2 under the 124,000 goal), and every strip rail has a via stack at least every 5.4 um. Run `top-10` skips the repair after global routing, which had stopped with DPL-0036 on long-wire repeaters over the partitions, and routes the top without a violation in 106 minutes (views of run `partition-11`). On its extracted wires the routed top has setup -101.0 ps at SS on one endpoint, hold -19.1 ps at FF (149 endpoints) and 4,859 slew pins on the scan enable's tree; the new routed repair stage (`make top-eco`) repairs them to +33.1 ps and +8.0 ps before its second route, which did not finish in the run. A trial that routed the whole repaired top again from a new global route ended clean but at setup -254.7 ps and 1,066 slew pins (run `top-11`), so the stage routes only the changed nets and their neighbours over the old wires; a trial of that on the same database stood at 1,461 detailed-route violations after two passes when the run ended. The top has no final database or sign-off run on this floorplan, so the misses of run `top-06` (hold at the tap inputs, slew, one lockup latch clock pin, IR drop on the strip's edge rails) and the die-area goal (129,839 um2 routed) stand in `signoff/pending`.
 - Hand-off: `make handoff` and the integration notes (`doc/integration.rst`) are in; the views were tried on the older databases only (run `handoff-01`), and no view is committed.
 - The saturating revision (the functional ECO) is built as a change set of two modules in `rtl/sat/` with its own design file and sign-off configuration (`make function-sat`, run `function-03`). Its bench aims a clear at the cycle of an overflow, ends a window on an overflow and places resets of either domain in each cycle of the flag crossings (run `function-04`). Its ECO (`make partition-eco-sat`) plans 159 added cells (run `partition-12-eco-sat`) and applies them in a touch-up round on the base's final database, followed by a second round without the patch; it has not been run on a base database that signs off, so no database or sign-off of the revision exists.
 - Both levels are larger than the estimate: the partition by nearly half at `LAGS = 2`, the top by a factor of 2.5 (most of the top's adders sit in the drain combiner and fit engine, which the flow maps with Kogge-Stone trees and the ABC speed script, and hold repair adds 5,771 buffers). Run `synthesis-02` gives a smaller setting for the top, which the flow now uses.
