@@ -34,7 +34,10 @@ PARTITION_TOUCHUP_INPUTS := build/nse_partition/eco.hash constraints/nse_partiti
   flow/nse_partition/flow.sdc flow/nse_partition/eco_extract.tcl flow/nse_partition/eco_touchup.tcl
 PARTITION_TOUCHUP2_INPUTS := build/nse_partition/touchup.hash constraints/nse_partition.common.sdc \
   flow/nse_partition/flow.sdc flow/nse_partition/eco_extract.tcl flow/nse_partition/eco_touchup.tcl
-PARTITION_FINAL_INPUTS := build/nse_partition/touchup.hash
+PARTITION_HOLD_INPUTS := build/nse_partition/touchup.hash constraints/nse_partition.common.sdc \
+  flow/nse_partition/flow.sdc flow/nse_partition/eco_extract.tcl flow/nse_partition/eco_hold.tcl \
+  flow/nse_partition/eco_hold.sh
+PARTITION_FINAL_INPUTS := build/nse_partition/hold.hash
 
 # Rewrite a stamp only when the hash of its inputs and settings changes, so a touched but unchanged file redoes nothing.
 # A stage reads config.mk only down to the heading of the next stage, so later settings leave earlier stages alone.
@@ -58,7 +61,7 @@ define partition_stage
 endef
 
 .PHONY: partition-synth partition-floorplan partition-place partition-check partition-report partition-clean FORCE
-.PHONY: partition-cts partition-route partition-eco partition-touchup partition-touchup2 partition-final partition-timing partition-views partition-picture partition-signoff
+.PHONY: partition-cts partition-route partition-eco partition-touchup partition-touchup2 partition-hold partition-final partition-timing partition-views partition-picture partition-signoff
 
 partition-synth: $(PARTITION_BUILD)/synth.v
 partition-floorplan: $(PARTITION_BUILD)/floorplan.odb
@@ -68,6 +71,7 @@ partition-route: $(PARTITION_BUILD)/routed.odb
 partition-eco: $(PARTITION_BUILD)/eco.odb
 partition-touchup: $(PARTITION_BUILD)/touchup.odb
 partition-touchup2: $(PARTITION_BUILD)/touchup2.odb
+partition-hold: $(PARTITION_BUILD)/hold.odb
 partition-final: $(PARTITION_BUILD)/final.odb
 
 $(PARTITION_BUILD)/synth.hash: FORCE
@@ -92,9 +96,12 @@ $(PARTITION_BUILD)/touchup.hash: $(PARTITION_BUILD)/eco.odb FORCE
 	$(call partition_stamp,$@,$(PARTITION_TOUCHUP_INPUTS),$(PARTITION_DONT_USE),second touch-up)
 
 $(PARTITION_BUILD)/touchup2.hash: $(PARTITION_BUILD)/touchup.odb FORCE
-	$(call partition_stamp,$@,$(PARTITION_TOUCHUP2_INPUTS),$(PARTITION_DONT_USE),finish)
+	$(call partition_stamp,$@,$(PARTITION_TOUCHUP2_INPUTS),$(PARTITION_DONT_USE),hold round)
 
-$(PARTITION_BUILD)/final.hash: $(PARTITION_BUILD)/touchup.odb FORCE
+$(PARTITION_BUILD)/hold.hash: $(PARTITION_BUILD)/touchup.odb FORCE
+	$(call partition_stamp,$@,$(PARTITION_HOLD_INPUTS),$(PARTITION_DONT_USE),finish)
+
+$(PARTITION_BUILD)/final.hash: $(PARTITION_BUILD)/hold.odb FORCE
 	$(call partition_stamp,$@,$(PARTITION_FINAL_INPUTS),$(PARTITION_DONT_USE),end of settings)
 
 # synthesis
@@ -167,7 +174,7 @@ $(PARTITION_BUILD)/eco.odb: $(PARTITION_BUILD)/eco.hash
 
 # Repair once more on the extracted wires of the rerouted partition, and route only the changed nets and their
 # neighbours' signal nets, keeping every other net's guides and wires.
-PARTITION_TOUCHUP_ENV = $$(sed -n 's/^export \(\(ECO\|TOUCHUP\)_[A-Z_]*\|M[A-Z_]*ROUTING_LAYER\) = \(.*\)/\1=\3/p' \
+PARTITION_TOUCHUP_ENV = $$(sed -n 's/^export \(\(ECO\|TOUCHUP\|HOLD\)_[A-Z_]*\|M[A-Z_]*ROUTING_LAYER\) = \(.*\)/\1=\3/p' \
   flow/nse_partition/config.mk)
 $(PARTITION_BUILD)/touchup.odb: $(PARTITION_BUILD)/touchup.hash
 	$(call partition_stage,$<,routed touch-up, \
@@ -201,11 +208,21 @@ $(PARTITION_BUILD)/touchup2.odb: $(PARTITION_BUILD)/touchup2.hash
 	  grep -E '^touchup:|VIOLATED|^clk |^ring_clk ' $(PARTITION_BUILD)/touchup2/touchup.log && \
 	  cp $(PARTITION_BUILD)/touchup.sdc $(PARTITION_BUILD)/touchup2.sdc && mv $@.tmp $@)
 
+# Hold rounds on the touched-up database: repair hold on its extracted wires and route only the changed nets, until the
+# extracted result meets hold or HOLD_ROUNDS rounds have run.
+$(PARTITION_BUILD)/hold.odb: $(PARTITION_BUILD)/hold.hash
+	$(call partition_stage,$<,routed hold rounds, \
+	  rm -rf $(PARTITION_BUILD)/hold && mkdir -p $(PARTITION_BUILD)/hold && cd $(PARTITION_ROOT) && \
+	  ECO_SDC=flow/nse_partition/flow.sdc PARTITION_SDC_DIR=constraints ECO_DONT_USE='$(PARTITION_DONT_USE)' \
+	  PARTITION_CORES=$(PARTITION_CORES) env $(PARTITION_TOUCHUP_ENV) \
+	  flow/nse_partition/eco_hold.sh $(PARTITION_BUILD)/touchup.odb $@.tmp $(PARTITION_BUILD)/hold && \
+	  cp $(PARTITION_BUILD)/touchup.sdc $(PARTITION_BUILD)/hold.sdc && mv $@.tmp $@)
+
 # final report, netlist and GDS
 $(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/final.hash
 	$(call partition_stage,$<,finish, \
-	  cp $(PARTITION_BUILD)/touchup.odb $(PARTITION_RESULTS)/5_route.odb && \
-	  cp $(PARTITION_BUILD)/touchup.sdc $(PARTITION_RESULTS)/5_route.sdc && \
+	  cp $(PARTITION_BUILD)/hold.odb $(PARTITION_RESULTS)/5_route.odb && \
+	  cp $(PARTITION_BUILD)/hold.sdc $(PARTITION_RESULTS)/5_route.sdc && \
 	  $(PARTITION_LATE_ORFS) do-finish && \
 	  $(PARTITION_LATE_ORFS) do-gds && \
 	  cp $(PARTITION_RESULTS)/6_final.odb $@ && \

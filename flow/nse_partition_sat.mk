@@ -44,10 +44,10 @@ $(SAT_BUILD)/patch.txt: $(SAT_BUILD)/start.odb $(SAT_BUILD)/synth.v $(PARTITION_
 	  openroad -python -no_splash -exit $(PARTITION_ROOT)/flow/nse_partition/eco_sat_patch.py > $(SAT_BUILD)/patch.log 2>&1
 	grep -E '^eco-sat: (base|register|plan|substitute|patch)' $(SAT_BUILD)/patch.log
 
-# The patch goes into the touch-up stage of the base flow. Its new cells are legalized with every base cell locked, the
-# new paths get the same slew, setup and hold repair at SS, TT and FF on the extracted base wires, and only the changed
-# nets and the signal nets beside them are routed again, over the base's other wires, its clock tree among them.
-$(SAT_BUILD)/eco.odb: $(SAT_BUILD)/patch.txt $(addprefix $(PARTITION_ROOT)/flow/nse_partition/,eco_sat_apply.tcl eco_extract.tcl eco_touchup.tcl)
+# The patch round (eco_sat_round.tcl): the patch's new cells are legalized with every base cell locked, the new paths
+# get slew, setup and hold repair with no margin at SS, TT and FF on the extracted base wires, and only the nets that
+# the patch or the repair changed are routed again, over the base's other wires, its clock tree among them.
+$(SAT_BUILD)/eco.odb: $(SAT_BUILD)/patch.txt $(addprefix $(PARTITION_ROOT)/flow/nse_partition/,eco_sat_apply.tcl eco_extract.tcl eco_sat_round.tcl)
 	cd $(PARTITION_ROOT) && ECO_ODB=$(SAT_BUILD)/start.odb ECO_SPEF=$(SAT_BUILD)/start.spef \
 	  $(SAT_OPENROAD) -threads $(SAT_CORES) flow/nse_partition/eco_extract.tcl > $(SAT_BUILD)/extract.log 2>&1
 	cd $(PARTITION_ROOT) && ECO_ODB=$(SAT_BUILD)/start.odb ECO_SPEF=$(SAT_BUILD)/start.spef \
@@ -55,21 +55,22 @@ $(SAT_BUILD)/eco.odb: $(SAT_BUILD)/patch.txt $(addprefix $(PARTITION_ROOT)/flow/
 	  ECO_SDC=flow/nse_partition/flow.sdc PARTITION_SDC_DIR=constraints ECO_DONT_USE='$(PARTITION_DONT_USE)' \
 	  ECO_CONGESTION=$(SAT_BUILD)/congestion.rpt ECO_DRC=$(SAT_BUILD)/drc.rpt ECO_OUT=$@.tmp \
 	  env $(PARTITION_TOUCHUP_ENV) \
-	  $(SAT_OPENROAD) -threads $(SAT_CORES) flow/nse_partition/eco_touchup.tcl > $(SAT_BUILD)/touchup.log 2>&1
-	grep -E '^touchup:|^eco-sat:|VIOLATED|^clk |^ring_clk ' $(SAT_BUILD)/touchup.log
+	  $(SAT_OPENROAD) -threads $(SAT_CORES) flow/nse_partition/eco_sat_round.tcl > $(SAT_BUILD)/touchup.log 2>&1
+	grep -E '^hold:|^eco-sat:|VIOLATED|^clk |^ring_clk ' $(SAT_BUILD)/touchup.log
+	mv $@.tmp.slack $@.slack
 	mv $@.tmp $@
 
-# A second touch-up without the patch, as in the base flow, for what the rerouted neighbours of the changes moved
-$(SAT_BUILD)/eco2.odb: $(SAT_BUILD)/eco.odb $(addprefix $(PARTITION_ROOT)/flow/nse_partition/,eco_extract.tcl eco_touchup.tcl)
-	cd $(PARTITION_ROOT) && ECO_ODB=$(SAT_BUILD)/eco.odb ECO_SPEF=$(SAT_BUILD)/eco2.spef \
-	  $(SAT_OPENROAD) -threads $(SAT_CORES) flow/nse_partition/eco_extract.tcl > $(SAT_BUILD)/extract2.log 2>&1
-	cd $(PARTITION_ROOT) && ECO_ODB=$(SAT_BUILD)/eco.odb ECO_SPEF=$(SAT_BUILD)/eco2.spef \
-	  ECO_SDC=flow/nse_partition/flow.sdc PARTITION_SDC_DIR=constraints ECO_DONT_USE='$(PARTITION_DONT_USE)' \
-	  ECO_CONGESTION=$(SAT_BUILD)/congestion2.rpt ECO_DRC=$(SAT_BUILD)/drc2.rpt ECO_OUT=$@.tmp \
-	  env $(PARTITION_TOUCHUP_ENV) \
-	  $(SAT_OPENROAD) -threads $(SAT_CORES) flow/nse_partition/eco_touchup.tcl > $(SAT_BUILD)/touchup2.log 2>&1
-	grep -E '^touchup:|VIOLATED|^clk |^ring_clk ' $(SAT_BUILD)/touchup2.log
-	mv $@.tmp $@
+# The hold rounds of the base flow, if the patch round's routed result misses hold; each cell they add counts
+# against the revision's 300.
+$(SAT_BUILD)/eco2.odb: $(SAT_BUILD)/eco.odb $(addprefix $(PARTITION_ROOT)/flow/nse_partition/,eco_extract.tcl eco_hold.tcl eco_hold.sh)
+	rm -rf $(SAT_BUILD)/hold
+	if awk -v s="$$(cat $<.slack)" 'BEGIN { exit !(s >= 0) }'; then \
+	  echo "hold: the patch round meets hold ($$(cat $<.slack) ps), no hold round"; cp $< $@; \
+	else \
+	  cd $(PARTITION_ROOT) && ECO_SDC=flow/nse_partition/flow.sdc PARTITION_SDC_DIR=constraints \
+	    ECO_DONT_USE='$(PARTITION_DONT_USE)' PARTITION_CORES=$(SAT_CORES) env $(PARTITION_TOUCHUP_ENV) \
+	    flow/nse_partition/eco_hold.sh $< $@.tmp $(SAT_BUILD)/hold && mv $@.tmp $@; \
+	fi
 
 # final report, netlist and merged GDS as the base flow's finish
 $(SAT_BUILD)/final.odb: $(SAT_BUILD)/eco2.odb

@@ -109,11 +109,21 @@ export TOUCHUP_SETUP_MARGIN = 10
 export TOUCHUP_HOLD_MARGIN = 6
 
 # second touch-up
-# The same stage once more, on the first one's routed database. Routing the changed nets again takes out the wires of
-# every signal net beside a change, and those new wires moved hold at FF by up to 27 ps at a register file input and
-# setup at SS by 8 ps from what the repair saw (run partition-16). The settings are those of the routed touch-up.
-# The finish still takes the first round's database: the second round's 170 hold buffers, beside the first round's 219
-# at the register files' write inputs, left its detailed route at 1,467 violations after six passes (run partition-16).
+# The same stage once more, on the first one's routed database (make partition-touchup2, not in the chain to the
+# finish). Routing the changed nets again takes out the wires of every signal net beside a change, and those new wires
+# moved hold at FF by up to 27 ps at a register file input and setup at SS by 8 ps from what the repair saw (run
+# partition-16). A second round's 170 hold buffers, beside the first round's 219 at the register files' write inputs,
+# left its detailed route at 1,467 violations after six passes (run partition-16). The settings are those of the
+# routed touch-up.
+
+# hold round
+# Hold alone on the touched-up database, routing only the nets that the repair changed (eco_hold.sh, eco_hold.tcl).
+# The worst path of run partition-16 had its hold from a 324 ps slew detour of the old wire, which the touch-up's
+# reroute of the neighbouring nets took away; a round that leaves the neighbours' wires alone moves less than the
+# 6 ps margin of the touch-up. Margin 3 ps: the register files' write inputs need about 50 ps of library hold, and
+# the rounds repeat, each on a fresh extraction, until the routed result meets hold.
+export HOLD_MARGIN = 3
+export HOLD_ROUNDS = 3
 
 # finish
 export SKIP_REPORT_METRICS = 1
