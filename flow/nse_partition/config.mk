@@ -109,10 +109,10 @@ export TOUCHUP_SETUP_MARGIN = 10
 export TOUCHUP_HOLD_MARGIN = 6
 
 # second touch-up
-# The same stage once more, on the first one's routed database (make partition-touchup2, not in the chain to the
-# finish). Routing the changed nets again takes out the wires of every signal net beside a change, and those new wires
-# moved hold at FF by up to 27 ps at a register file input and setup at SS by 8 ps from what the repair saw (run
-# partition-16). A second round's 170 hold buffers, beside the first round's 219 at the register files' write inputs,
+# The same stage once more, on the first one's routed database (make partition-touchup2, outside the chain that
+# leads to the GDS). Routing the changed nets again takes out the wires of every signal net beside a change, and those
+# new wires moved hold at FF by up to 27 ps at a register file input and setup at SS by 8 ps from what the repair saw
+# (run partition-16). A second round's 170 hold buffers, beside the first round's 219 at the register files' write inputs,
 # left its detailed route at 1,467 violations after six passes (run partition-16). The settings are those of the
 # routed touch-up.
 
@@ -124,6 +124,12 @@ export TOUCHUP_HOLD_MARGIN = 6
 # the rounds repeat, each on a fresh extraction, until the routed result meets hold.
 export HOLD_MARGIN = 3
 export HOLD_ROUNDS = 3
+
+# detour reroute
+# The hold round's detailed route took up untouched nets where it repaired violations, and 223 came out more than
+# 0.5 fF longer (up to 20 fF), with slew up to 462 ps and setup -116 ps at SS (run partition-17). Their wires, and
+# those of every net that drives a pin over the slew limit, are routed again from their guides.
+export REROUTE_GROWTH = 0.5
 
 # finish
 export SKIP_REPORT_METRICS = 1
