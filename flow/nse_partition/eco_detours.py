@@ -32,7 +32,8 @@ def load(path):
                 if line.startswith('*') and not line.startswith(('*D_NET', '*PORTS', '*POWER', '*GROUND')) \
                         and len(line.split(None, 1)) == 2:
                     key, name = line.split(None, 1)
-                    names[key] = name.strip()
+                    # SPEF escapes the dot of a flattened instance name, which the database keeps bare
+                    names[key] = name.strip().replace('\\.', '.')
                     continue
                 in_map = False
             if line.startswith('*D_NET'):

@@ -70,7 +70,7 @@ set rip {}
 foreach name [dict keys $names] {
   set net [$block findNet $name]
   if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
-  if {$net eq "NULL"} { puts "reroute: no net $name"; continue }
+  if {$net eq "NULL"} { utl::error FLW 982 "reroute: no net $name in the database" }
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
   lappend rip $net
 }
