@@ -366,7 +366,7 @@ What was not checked
 --------------------
 
 * The block is not signed off. The top's last full sign-off failed on hold at the tap inputs (-4.9 ps in ``func``, -24.9 ps in ``shift``), slew on 141 pins, one lockup latch clock pin and IR drop (run ``top-06``), and the partition's last run failed on hold alone: -0.8 ps at TT on one endpoint and -21.4 ps at FF on 50 register-file write inputs, with setup, slew and the other checks passing (run ``partition-16``). The top has not been rebuilt on that partition.
-* The saturating revision has no layout yet, and its mutant check fails (24 of 30, run ``function-03``). Its views, chain lengths and timing come with its ECO.
+* The saturating revision has no layout yet. Its mutant check passes with the bench of run ``function-04`` (28 of 30 and 16 of 20 control mutants by the top's bench; the two survivors are equivalent at the partition's ports). Its views, chain lengths and timing come with its ECO.
 * The views of run ``handoff-01`` are of the old databases, and the ``[[rebuilt]]`` comparison of the committed views waits for the final ones.
 * The block was never timed in a chip context. Flat timing of the top with its eight partitions missed hold by 1.0 ps in ``func`` and 17.4 ps in ``shift`` at SS (run ``checks-02``).
 * The IR drop with your M8 straps as the only feed has not been analysed on a routed block. Current density was not checked, because the kit gives no limit.

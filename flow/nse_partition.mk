@@ -242,7 +242,7 @@ $(PARTITION_BUILD)/reroute.odb: $(PARTITION_BUILD)/reroute.hash
 	  openroad -no_init -no_splash -exit -threads $(PARTITION_CORES) flow/nse_partition/eco_reroute.tcl \
 	    > $(PARTITION_BUILD)/reroute/reroute.log 2>&1 && \
 	  grep -E '^reroute:|VIOLATED|^clk |^ring_clk ' $(PARTITION_BUILD)/reroute/reroute.log && \
-	  cp $(PARTITION_BUILD)/hold.sdc $(PARTITION_BUILD)/reroute.sdc && mv $@.tmp $@)
+	  cp $(PARTITION_BUILD)/hold.sdc $(PARTITION_BUILD)/reroute.sdc && mv $@.tmp.slack $@.slack && mv $@.tmp $@)
 
 # final report, netlist and GDS
 $(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/final.hash

@@ -93,3 +93,10 @@ extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
 write_spef $::env(ECO_SPEF).after
 read_parasitics $::env(ECO_SPEF).after
 eco_report "rerouted"
+
+# the worst hold slack over the three corners after routing, for the decision on a hold round
+set worst [sta::worst_slack_cmd min]
+puts "reroute: worst hold slack after routing [format %.2f [expr {$worst * 1e12}]] ps"
+set out [open $::env(ECO_OUT).slack w]
+puts $out [format %.4f [expr {$worst * 1e12}]]
+close $out
