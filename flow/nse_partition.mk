@@ -37,10 +37,7 @@ PARTITION_TOUCHUP2_INPUTS := build/nse_partition/touchup.hash constraints/nse_pa
 PARTITION_HOLD_INPUTS := build/nse_partition/touchup.hash constraints/nse_partition.common.sdc \
   flow/nse_partition/flow.sdc flow/nse_partition/eco_extract.tcl flow/nse_partition/eco_hold.tcl \
   flow/nse_partition/eco_hold.sh
-PARTITION_REROUTE_INPUTS := build/nse_partition/hold.hash constraints/nse_partition.common.sdc \
-  flow/nse_partition/flow.sdc flow/nse_partition/eco_extract.tcl flow/nse_partition/eco_detours.py \
-  flow/nse_partition/eco_reroute.tcl
-PARTITION_FINAL_INPUTS := build/nse_partition/reroute.hash
+PARTITION_FINAL_INPUTS := build/nse_partition/hold.hash
 
 # Rewrite a stamp only when the hash of its inputs and settings changes, so a touched but unchanged file redoes nothing.
 # A stage reads config.mk only down to the heading of the next stage, so later settings leave earlier stages alone.
@@ -64,7 +61,7 @@ define partition_stage
 endef
 
 .PHONY: partition-synth partition-floorplan partition-place partition-check partition-report partition-clean FORCE
-.PHONY: partition-cts partition-route partition-eco partition-touchup partition-touchup2 partition-hold partition-reroute partition-final partition-timing partition-views partition-picture partition-signoff
+.PHONY: partition-cts partition-route partition-eco partition-touchup partition-touchup2 partition-hold partition-final partition-timing partition-views partition-picture partition-signoff
 
 partition-synth: $(PARTITION_BUILD)/synth.v
 partition-floorplan: $(PARTITION_BUILD)/floorplan.odb
@@ -75,7 +72,6 @@ partition-eco: $(PARTITION_BUILD)/eco.odb
 partition-touchup: $(PARTITION_BUILD)/touchup.odb
 partition-touchup2: $(PARTITION_BUILD)/touchup2.odb
 partition-hold: $(PARTITION_BUILD)/hold.odb
-partition-reroute: $(PARTITION_BUILD)/reroute.odb
 partition-final: $(PARTITION_BUILD)/final.odb
 
 $(PARTITION_BUILD)/synth.hash: FORCE
@@ -103,12 +99,9 @@ $(PARTITION_BUILD)/touchup2.hash: $(PARTITION_BUILD)/touchup.odb FORCE
 	$(call partition_stamp,$@,$(PARTITION_TOUCHUP2_INPUTS),$(PARTITION_DONT_USE),hold round)
 
 $(PARTITION_BUILD)/hold.hash: $(PARTITION_BUILD)/touchup.odb FORCE
-	$(call partition_stamp,$@,$(PARTITION_HOLD_INPUTS),$(PARTITION_DONT_USE),detour reroute)
+	$(call partition_stamp,$@,$(PARTITION_HOLD_INPUTS),$(PARTITION_DONT_USE),finish)
 
-$(PARTITION_BUILD)/reroute.hash: $(PARTITION_BUILD)/hold.odb FORCE
-	$(call partition_stamp,$@,$(PARTITION_REROUTE_INPUTS),$(PARTITION_DONT_USE),finish)
-
-$(PARTITION_BUILD)/final.hash: $(PARTITION_BUILD)/reroute.odb FORCE
+$(PARTITION_BUILD)/final.hash: $(PARTITION_BUILD)/hold.odb FORCE
 	$(call partition_stamp,$@,$(PARTITION_FINAL_INPUTS),$(PARTITION_DONT_USE),end of settings)
 
 # synthesis
@@ -215,8 +208,8 @@ $(PARTITION_BUILD)/touchup2.odb: $(PARTITION_BUILD)/touchup2.hash
 	  grep -E '^touchup:|VIOLATED|^clk |^ring_clk ' $(PARTITION_BUILD)/touchup2/touchup.log && \
 	  cp $(PARTITION_BUILD)/touchup.sdc $(PARTITION_BUILD)/touchup2.sdc && mv $@.tmp $@)
 
-# Hold rounds on the touched-up database: repair hold on its extracted wires and route only the changed nets, until the
-# extracted result meets hold or HOLD_ROUNDS rounds have run.
+# Hold rounds on the touched-up database: repair hold on its extracted wires and route the changed nets and the signal
+# nets beside them, until the extracted result meets hold or HOLD_ROUNDS rounds have run.
 $(PARTITION_BUILD)/hold.odb: $(PARTITION_BUILD)/hold.hash
 	$(call partition_stage,$<,routed hold rounds, \
 	  rm -rf $(PARTITION_BUILD)/hold && mkdir -p $(PARTITION_BUILD)/hold && cd $(PARTITION_ROOT) && \
@@ -225,30 +218,11 @@ $(PARTITION_BUILD)/hold.odb: $(PARTITION_BUILD)/hold.hash
 	  flow/nse_partition/eco_hold.sh $(PARTITION_BUILD)/touchup.odb $@.tmp $(PARTITION_BUILD)/hold && \
 	  cp $(PARTITION_BUILD)/touchup.sdc $(PARTITION_BUILD)/hold.sdc && mv $@.tmp $@)
 
-# Route again the nets that the hold rounds detoured, against the extraction of the touched-up database.
-$(PARTITION_BUILD)/reroute.odb: $(PARTITION_BUILD)/reroute.hash
-	$(call partition_stage,$<,detour reroute, \
-	  rm -rf $(PARTITION_BUILD)/reroute && mkdir -p $(PARTITION_BUILD)/reroute && cd $(PARTITION_ROOT) && \
-	  ECO_ODB=$(PARTITION_BUILD)/hold.odb ECO_SPEF=$(PARTITION_BUILD)/reroute/hold.spef \
-	  openroad -no_init -no_splash -exit -threads $(PARTITION_CORES) flow/nse_partition/eco_extract.tcl \
-	    > $(PARTITION_BUILD)/reroute/extract.log 2>&1 && \
-	  $(PARTITION_PYTHON) flow/nse_partition/eco_detours.py $(PARTITION_BUILD)/hold/round1.spef \
-	    $(PARTITION_BUILD)/reroute/hold.spef $$(sed -n 's/^export REROUTE_GROWTH = //p' flow/nse_partition/config.mk) \
-	    > $(PARTITION_BUILD)/reroute/list.txt && \
-	  ECO_ODB=$(PARTITION_BUILD)/hold.odb ECO_SPEF=$(PARTITION_BUILD)/reroute/hold.spef \
-	  REROUTE_LIST=$(PARTITION_BUILD)/reroute/list.txt \
-	  ECO_SDC=flow/nse_partition/flow.sdc PARTITION_SDC_DIR=constraints ECO_DONT_USE='$(PARTITION_DONT_USE)' \
-	  ECO_DRC=$(PARTITION_BUILD)/reroute/drc.rpt ECO_OUT=$@.tmp env $(PARTITION_TOUCHUP_ENV) \
-	  openroad -no_init -no_splash -exit -threads $(PARTITION_CORES) flow/nse_partition/eco_reroute.tcl \
-	    > $(PARTITION_BUILD)/reroute/reroute.log 2>&1 && \
-	  grep -E '^reroute:|VIOLATED|^clk |^ring_clk ' $(PARTITION_BUILD)/reroute/reroute.log && \
-	  cp $(PARTITION_BUILD)/hold.sdc $(PARTITION_BUILD)/reroute.sdc && mv $@.tmp.slack $@.slack && mv $@.tmp $@)
-
 # final report, netlist and GDS
 $(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/final.hash
 	$(call partition_stage,$<,finish, \
-	  cp $(PARTITION_BUILD)/reroute.odb $(PARTITION_RESULTS)/5_route.odb && \
-	  cp $(PARTITION_BUILD)/reroute.sdc $(PARTITION_RESULTS)/5_route.sdc && \
+	  cp $(PARTITION_BUILD)/hold.odb $(PARTITION_RESULTS)/5_route.odb && \
+	  cp $(PARTITION_BUILD)/hold.sdc $(PARTITION_RESULTS)/5_route.sdc && \
 	  $(PARTITION_LATE_ORFS) do-finish && \
 	  $(PARTITION_LATE_ORFS) do-gds && \
 	  cp $(PARTITION_RESULTS)/6_final.odb $@ && \

@@ -60,35 +60,16 @@ $(SAT_BUILD)/eco.odb: $(SAT_BUILD)/patch.txt $(addprefix $(PARTITION_ROOT)/flow/
 	mv $@.tmp.slack $@.slack
 	mv $@.tmp $@
 
-# Route again the nets that the patch round's detailed route lengthened, against the base's extraction, as the base
-# flow's detour reroute does after its hold round.
-SAT_REROUTE = ECO_ODB=$(1) ECO_SPEF=$(SAT_BUILD)/$(2).spef \
-	  $(SAT_OPENROAD) -threads $(SAT_CORES) flow/nse_partition/eco_extract.tcl > $(SAT_BUILD)/$(2)_extract.log 2>&1 && \
-	$(PARTITION_PYTHON) flow/nse_partition/eco_detours.py $(3) $(SAT_BUILD)/$(2).spef \
-	  $$(sed -n 's/^export REROUTE_GROWTH = //p' flow/nse_partition/config.mk) > $(SAT_BUILD)/$(2)_list.txt && \
-	ECO_ODB=$(1) ECO_SPEF=$(SAT_BUILD)/$(2).spef REROUTE_LIST=$(SAT_BUILD)/$(2)_list.txt \
-	  ECO_SDC=flow/nse_partition/flow.sdc PARTITION_SDC_DIR=constraints ECO_DONT_USE='$(PARTITION_DONT_USE)' \
-	  ECO_DRC=$(SAT_BUILD)/$(2)_drc.rpt ECO_OUT=$(4) env $(PARTITION_TOUCHUP_ENV) \
-	  $(SAT_OPENROAD) -threads $(SAT_CORES) flow/nse_partition/eco_reroute.tcl > $(SAT_BUILD)/$(2).log 2>&1 && \
-	grep -E '^reroute:|VIOLATED|^clk |^ring_clk ' $(SAT_BUILD)/$(2).log
-
-$(SAT_BUILD)/eco_r.odb: $(SAT_BUILD)/eco.odb $(addprefix $(PARTITION_ROOT)/flow/nse_partition/,eco_extract.tcl eco_detours.py eco_reroute.tcl)
-	cd $(PARTITION_ROOT) && $(call SAT_REROUTE,$<,reroute1,$(SAT_BUILD)/start.spef,$@.tmp)
-	mv $@.tmp.slack $@.slack
-	mv $@.tmp $@
-
-# The hold rounds of the base flow and their detour reroute, if the rerouted patch misses hold; each cell they add
-# counts against the revision's 300.
-$(SAT_BUILD)/eco2.odb: $(SAT_BUILD)/eco_r.odb $(addprefix $(PARTITION_ROOT)/flow/nse_partition/,eco_extract.tcl eco_hold.tcl eco_hold.sh eco_detours.py eco_reroute.tcl)
+# The hold rounds of the base flow, if the patch round's routed result misses hold; each cell they add counts
+# against the revision's 300.
+$(SAT_BUILD)/eco2.odb: $(SAT_BUILD)/eco.odb $(addprefix $(PARTITION_ROOT)/flow/nse_partition/,eco_extract.tcl eco_hold.tcl eco_hold.sh)
 	rm -rf $(SAT_BUILD)/hold
 	if awk -v s="$$(cat $<.slack)" 'BEGIN { exit !(s >= 0) }'; then \
-	  echo "hold: the rerouted patch meets hold ($$(cat $<.slack) ps), no hold round"; cp $< $@; \
+	  echo "hold: the patch round meets hold ($$(cat $<.slack) ps), no hold round"; cp $< $@; \
 	else \
 	  cd $(PARTITION_ROOT) && ECO_SDC=flow/nse_partition/flow.sdc PARTITION_SDC_DIR=constraints \
 	    ECO_DONT_USE='$(PARTITION_DONT_USE)' PARTITION_CORES=$(SAT_CORES) env $(PARTITION_TOUCHUP_ENV) \
-	    flow/nse_partition/eco_hold.sh $< $(SAT_BUILD)/hold.odb $(SAT_BUILD)/hold && \
-	  $(call SAT_REROUTE,$(SAT_BUILD)/hold.odb,reroute2,$(SAT_BUILD)/hold/round1.spef,$@.tmp) && \
-	  mv $@.tmp $@; \
+	    flow/nse_partition/eco_hold.sh $< $@.tmp $(SAT_BUILD)/hold && mv $@.tmp $@; \
 	fi
 
 # final report, netlist and merged GDS as the base flow's finish

@@ -117,19 +117,14 @@ export TOUCHUP_HOLD_MARGIN = 6
 # routed touch-up.
 
 # hold round
-# Hold alone on the touched-up database, routing only the nets that the repair changed (eco_hold.sh, eco_hold.tcl).
-# The worst path of run partition-16 had its hold from a 324 ps slew detour of the old wire, which the touch-up's
-# reroute of the neighbouring nets took away; a round that leaves the neighbours' wires alone moves less than the
-# 6 ps margin of the touch-up. Margin 3 ps: the register files' write inputs need about 50 ps of library hold, and
-# the rounds repeat, each on a fresh extraction, until the routed result meets hold.
+# Hold alone on the touched-up database (eco_hold.sh, eco_hold.tcl), routed as the touch-up routes: the changed nets
+# and the signal nets of the cells beside a change, over the other wires. Routing only the changed nets met hold
+# (+3.6 ps) but its detailed route lengthened 223 untouched nets by more than 0.5 fF, to setup -116 ps at SS and slew
+# up to 462 ps, and routing those nets again from their guides made them longer still (run partition-17). Margin 3 ps:
+# the register files' write inputs need about 50 ps of library hold, and the rounds repeat, each on a fresh
+# extraction, until the routed result meets hold.
 export HOLD_MARGIN = 3
 export HOLD_ROUNDS = 3
-
-# detour reroute
-# The hold round's detailed route took up untouched nets where it repaired violations, and 223 came out more than
-# 0.5 fF longer (up to 20 fF), with slew up to 462 ps and setup -116 ps at SS (run partition-17). Their wires, and
-# those of every net that drives a pin over the slew limit, are routed again from their guides.
-export REROUTE_GROWTH = 0.5
 
 # finish
 export SKIP_REPORT_METRICS = 1

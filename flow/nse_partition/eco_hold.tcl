@@ -1,11 +1,11 @@
 # Routed hold round
 
-# A hold repair on the extracted wires of the touched-up partition, routed as an ECO that takes out only the wires of
-# the nets that the repair changed. The touch-up (eco_touchup.tcl) also routes again the signal nets of every cell
-# beside a change; their new wires moved hold at FF by up to 27 ps at the register files' write inputs from what its
-# repair saw, since a detour of the old wire had been carrying that delay (run partition-16). Here the neighbours'
-# wires are taken out only if a pin finds no access (DRT-1231), and the round repeats, in sessions of their own, until
-# the extracted result meets hold (eco_hold.sh).
+# A hold repair on the extracted wires of the touched-up partition, routed as an ECO: the changed nets and the signal
+# nets of the cells beside a change are routed again over the other nets' wires, as in the touch-up. Rerouting the
+# neighbours moves their paths (a register file write input lost 27 ps of hold at FF when the wire that had carried a
+# detour was routed short, run partition-16), so the round repeats, each on an extraction in a session of its own,
+# until the routed result meets hold (eco_hold.sh). Routing only the changed nets was tried and lengthened untouched
+# nets instead (run partition-17).
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set library $platform/lib/NLDM
@@ -158,8 +158,10 @@ dict for {name inst} $changed {
   }
 }
 
-# The signal wires of the cells beside a change, whose pin access the change can block (DRT-1231 on an untouched net).
-# Clock nets keep their wires, so the tree stays as routed.
+# Take out the signal wires of the cells beside a change too, within 1.0 um (x) and 0.3 um (y). Routed over the old
+# wires without them, the detailed route took up untouched nets wherever it repaired a violation, and 223 came out
+# more than 0.5 fF longer (setup -116 ps at SS, slew to 462 ps, run partition-17); with them, the touch-up's route
+# converged in nine passes and kept setup and slew (run partition-16). Clock nets keep their wires, so the tree stays.
 proc rip_neighbours {changed reach_x reach_y} {
   upvar rip rip
   set block [ord::get_db_block]
@@ -215,14 +217,14 @@ proc rip_wires {nets} {
   return $count
 }
 
+set near [rip_neighbours $changed 1.0 0.3]
 set ripped [rip_wires [dict values $rip]]
 puts "hold: $added cells added, [expr {[dict size $changed] - $added}] resized or moved ($moved moved), $removed removed"
-puts "hold: wires of $ripped of [dict size $rip] nets taken out"
+puts "hold: $near cells at or beside a change, wires of $ripped of [dict size $rip] nets taken out"
 
-# Route the nets without wires over the others. If a pin finds no access, take out the signal wires of the cells
-# beside the changes as well, first within 1.0 um (x) and 0.3 um (y), then within 3.0 um and 0.6 um.
+# Route the nets without wires over the others, and once more with a wider neighbourhood if a pin finds no access
 set route_args [list -output_drc $::env(ECO_DRC) -save_guide_updates -verbose 1]
-set reaches {{1.0 0.3} {3.0 0.6}}
+set reaches {{3.0 0.6}}
 while {[catch { detailed_route {*}$route_args } message]} {
   puts "hold: detailed route stopped: $message"
   if {![string match *DRT-1231* $message] || [llength $reaches] == 0} { error $message }

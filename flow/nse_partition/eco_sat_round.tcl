@@ -2,9 +2,9 @@
 
 # The patch (eco_sat_apply.tcl) goes in on the extracted base wires. Its new cells are legalized with every base cell
 # locked, slew, setup and hold are repaired with no margin, so that the repair mends only what the patch broke and
-# adds no cell on a base path that already passes, and only the nets that the patch or the repair changed are routed
-# again, over the base's other wires, as in the base flow's hold rounds (eco_hold.tcl). The neighbours' wires are
-# taken out only if a pin finds no access (DRT-1231). The hold rounds follow (eco_hold.sh).
+# adds no cell on a base path that already passes, and the nets that the patch or the repair changed, with the signal
+# nets of the cells beside a change, are routed again over the base's other wires, as in the base flow's hold rounds
+# (eco_hold.tcl). The hold rounds follow if the result misses hold (eco_hold.sh).
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set library $platform/lib/NLDM
@@ -159,8 +159,10 @@ dict for {name inst} $changed {
   }
 }
 
-# The signal wires of the cells beside a change, whose pin access the change can block (DRT-1231 on an untouched net).
-# Clock nets keep their wires, so the tree stays as routed.
+# Take out the signal wires of the cells beside a change too, within 1.0 um (x) and 0.3 um (y). Routed over the old
+# wires without them, the detailed route took up untouched nets wherever it repaired a violation, and 223 came out
+# more than 0.5 fF longer (setup -116 ps at SS, slew to 462 ps, run partition-17); with them, the touch-up's route
+# converged in nine passes and kept setup and slew (run partition-16). Clock nets keep their wires, so the tree stays.
 proc rip_neighbours {changed reach_x reach_y} {
   upvar rip rip
   set block [ord::get_db_block]
@@ -216,14 +218,14 @@ proc rip_wires {nets} {
   return $count
 }
 
+set near [rip_neighbours $changed 1.0 0.3]
 set ripped [rip_wires [dict values $rip]]
 puts "hold: $added cells added, [expr {[dict size $changed] - $added}] resized or moved ($moved moved), $removed removed"
-puts "hold: wires of $ripped of [dict size $rip] nets taken out"
+puts "hold: $near cells at or beside a change, wires of $ripped of [dict size $rip] nets taken out"
 
-# Route the nets without wires over the others. If a pin finds no access, take out the signal wires of the cells
-# beside the changes as well, first within 1.0 um (x) and 0.3 um (y), then within 3.0 um and 0.6 um.
+# Route the nets without wires over the others, and once more with a wider neighbourhood if a pin finds no access
 set route_args [list -output_drc $::env(ECO_DRC) -save_guide_updates -verbose 1]
-set reaches {{1.0 0.3} {3.0 0.6}}
+set reaches {{3.0 0.6}}
 while {[catch { detailed_route {*}$route_args } message]} {
   puts "hold: detailed route stopped: $message"
   if {![string match *DRT-1231* $message] || [llength $reaches] == 0} { error $message }
