@@ -34,3 +34,6 @@ partition-14-touchup,2026-12-25,72690fb and 161a980 (flow) at 8 threads,partitio
 partition-15-touchup,2026-12-25,a20d523 (flow) at 8 threads,partition,touchup,-52.99,,-24.62,11,0,,,"touch-up with HB delay cells for hold at a 6 ps margin on the routed database of partition-13: repaired to +10.2 setup SS and +6.0 hold FF with 300 cells added (219 for hold, against 639); full global route 11 overflows (4 in its report), detailed route clean after 9 passes; routed again, setup -53.0 ps SS and hold -24.6 ps FF, 201 slew pins: the full route moves the wires that the repair saw; no finish, no sign-off"
 top-11-reroute,2026-12-25,a20d523 (flow) by hand at 6 threads on the routed database of top-10,top,eco,-254.7,,-17.9,0,0,,,"routed repair then a full global and detailed route: repaired to +33.1 setup SS and +8.0 hold FF (1,480 added, 108 resized); global route no overflow (17 min), detailed route clean after 8 passes (about 140 min); routed again setup -254.7 ps SS (249 endpoints), hold -17.9 ps FF, 1,066 slew and 47 capacitance violations; stage reverted to routing only the changed nets over the old wires"
 partition-16-eco,2026-12-25,e543eba (touch-up) and the commit of this record (finish) at 8 threads,partition,signoff,2.2,0,-21.4,0,0,4718.6,,"touch-up as an ECO over the routed wires: round 1 adds 317 cells, routes 4,993 nets again over the others (clean after 9 passes); full sign-off FAIL on hold only: -0.8 ps TT (1 endpoint) and -21.4 ps FF (50 register-file write inputs); setup +2.2 ps SS, no slew pin, drc lvs ir power equiv gatesim mutants pass; round 2 (170 more hold cells) stopped with 1,467 detailed-route violations after six passes"
+partition-17-hold,2026-12-25,06b9104 (hold round) at 8 threads,partition,hold,-116.16,,3.55,,0,,,"hold alone at a 3 ps margin on the touched-up database of partition-16, routing only the changed nets: 124 endpoints, 132 cells added; detailed route clean after 32 passes (6,663 s); hold met at every corner (+3.55 ps FF) but 223 untouched nets lengthened by over 0.5 fF: setup -116.2 ps SS, 42 slew pins up to 462 ps; make reran it at 15a756d with the same pass counts; no finish, no sign-off"
+partition-17-reroute,2026-12-25,8d0ff2a scripts by hand at 7 threads,partition,reroute,-118.13,,14.65,,0,,,"probe: wires of 210 lengthened or slow nets taken out and routed again from their guides on the hold round's database: clean after 34 passes (about 100 min) but longer still, 42 slew pins up to 552 ps, setup -118.1 ps SS; stage taken out at 7425c96"
+partition-17-sat-trial,2026-12-25,06b9104 scripts by hand at 4 threads,partition,eco-sat,-10.10,,-3.75,,0,,,"saturating patch round on the final database of partition-16 (not a signed-off base), routing only the changed nets: patch 160 cells (35 flops), 25 removed, 4,214 of 4,214 equalities proved; repair added 105 (22 for slew, 83 for hold); 433 nets routed clean; 7 slew pins (418 ps), setup -10.1 ps SS, hold -3.75 ps FF"

@@ -70,10 +70,10 @@ The RTL is frozen at commit `635a1c7` (`doc/plan.rst`, RTL freeze). Landed: the 
 Open:
 
 - Top sign-off misses (run `top-06`): hold at the tap inputs (func -4.9 ps, shift -24.9 ps, because the tap registers are clocked about 90 ps after the mean arrival and the flow repairs only to the func budget), slew on 141 repeater inputs (worst 470 ps), one lockup latch clock pin at 87 ps against 60 ps at TT, and IR drop on the strip's outermost rails (VDD 7.54%, VSS 2.26%), whose via stacks the grid script leaves out. Each needs the top to be routed again.
-- Partition (runs `partition-11` to `partition-16`): the grid at a 2.7 um strap pitch meets the drop limit, and the gathered clock gates, SLVT tree and chain order bring the insertion to 225 ps and the tree stage's hold buffers to 298. Setup (-65.1 ps at SS), hold (-52.3 ps at FF, 367 endpoints, mostly register file inputs and SI paths) and slew (30 pins, 431 ps) missed on the routed database, because the repair at global route is skipped. Run `partition-13` traced its `GRT-0183` stop to repair buffers placed over the register files, and `make partition-eco` now repairs the extracted routed partition at SS, TT and FF and routes it again; a partial sign-off run (slack, electrical) of the result gives setup -19.6 ps at SS (3 endpoints), hold -18.1 ps at FF (82 endpoints) and 43 slew pins at SS. Runs `partition-14` and `partition-15` added a touch-up stage that repairs once more on the extracted wires of that route and then routed the whole partition again; with the HB delay cells allowed for hold it needs 219 hold buffers instead of 639 and routes clean, but the new route moved setup from +10.2 ps (repaired) to -53.0 ps and hold at FF to -24.6 ps, so a repair can hold only if the other wires stay. Since run `partition-16` each touch-up round extracts in a session of its own, repairs, and routes only the changed nets and the signal nets beside them over the other wires: the first round routes clean with setup +2.2 ps at SS, no slew pin over the limit and hold -0.8 ps at TT and -21.4 ps at FF (a register-file write input whose neighbourhood was routed again); the full sign-off of that database (run `partition-16`) ends FAIL on hold alone, -0.8 ps at TT on one endpoint and -21.4 ps at FF on 50 register-file write inputs (85 ps in all), with setup +2.2 ps at SS, no slew pin over the limit and the other 26 checks passing. A second round (`make partition-touchup2`) repaired those 50 with 170 more hold cells at the same crowded pin edges, and its detailed route stood at 1,467 violations after six passes, so the finish takes the first round's database. The hold at the register files' write pins, which need 50 ps of library hold, is what remains: delay upstream of the pin edge or an earlier register-file clock branch, not more cells at the pins. No views of this database were written, so the top still runs on those of run `partition-11`.
+- Partition (runs `partition-11` to `partition-17`): the grid at a 2.7 um strap pitch meets the drop limit, and the gathered clock gates, SLVT tree and chain order bring the insertion to 225 ps and the tree stage's hold buffers to 298. The routed repair (`make partition-eco`) repairs the extracted routed partition at SS, TT and FF and routes it again; the touch-up (`make partition-touchup`, run `partition-16`) repairs once more on the extracted wires and routes the changed nets and the signal nets beside them over the other wires. The full sign-off of that database (run `partition-16`) ends FAIL on hold alone: -0.8 ps at TT on one endpoint and -21.4 ps at FF on 50 register-file write inputs (85 ps in all), with setup +2.2 ps at SS, no slew pin over the limit and the other 26 checks passing. Run `partition-17` added a hold round (`make partition-hold`) that repairs hold alone at a 3 ps margin: routing only its changed nets, it met hold at every corner (+3.6 ps) with 132 cells, but its detailed route lengthened 223 untouched nets in the lag correlator (setup -116 ps at SS, 42 slew pins up to 462 ps), and routing those again from their guides made them longer still. The hold round now routes the signal nets beside each change as the touch-up does, repeating on a fresh extraction until hold is met, and the finish takes its database; that flow was started at commit `7425c96` and has no result or sign-off in this record, so the misses of run `partition-16` stand in `signoff/pending`. No views of either database were written, so the top still runs on those of run `partition-11`.
 - Top (runs `top-08` to `top-11`): with SLVT clock cells, chains ordered by clock leaf, HB delay cells for hold and the soft-bit pins over the partition rows, the tree stage needs 1,684 hold buffers instead of 5,794. With the middle soft-bit fence over the partition rows only, global routing ends without overflow after 5 rounds (die 121,124 um2 under the 124,000 goal), and every strip rail has a via stack at least every 5.4 um. Run `top-10` skips the repair after global routing, which had stopped with DPL-0036 on long-wire repeaters over the partitions, and routes the top without a violation in 106 minutes (views of run `partition-11`). On its extracted wires the routed top has setup -101.0 ps at SS on one endpoint, hold -19.1 ps at FF (149 endpoints) and 4,859 slew pins on the scan enable's tree; the new routed repair stage (`make top-eco`) repairs them to +33.1 ps and +8.0 ps before its second route, which did not finish in the run. A trial that routed the whole repaired top again from a new global route ended clean but at setup -254.7 ps and 1,066 slew pins (run `top-11`), so the stage routes only the changed nets and their neighbours over the old wires; a trial of that on the same database stood at 1,461 detailed-route violations after two passes when the run ended. The top has no final database or sign-off run on this floorplan, so the misses of run `top-06` (hold at the tap inputs, slew, one lockup latch clock pin, IR drop on the strip's edge rails) and the die-area goal (129,839 um2 routed) stand in `signoff/pending`.
 - Hand-off: `make handoff` and the integration notes (`doc/integration.rst`) are in; the views were tried on the older databases only (run `handoff-01`), and no view is committed.
-- The saturating revision (the functional ECO) is built as a change set of two modules in `rtl/sat/` with its own design file and sign-off configuration (`make function-sat`, run `function-03`). Its bench aims a clear at the cycle of an overflow, ends a window on an overflow and places resets of either domain in each cycle of the flag crossings (run `function-04`). Its ECO (`make partition-eco-sat`) plans 159 added cells (run `partition-12-eco-sat`) and applies them in a touch-up round on the base's final database, followed by a second round without the patch; it has not been run on a base database that signs off, so no database or sign-off of the revision exists.
+- The saturating revision (the functional ECO) is built as a change set of two modules in `rtl/sat/` with its own design file and sign-off configuration (`make function-sat`, run `function-03`). Its bench aims a clear at the cycle of an overflow, ends a window on an overflow and places resets of either domain in each cycle of the flag crossings (run `function-04`). Its ECO (`make partition-eco-sat`) patches the base's final database with 160 cells (35 flops), removes 25 base cells and proves every equality that the patch rests on (4,214 of 4,214, run `partition-17`), repairs the new paths with no margin and routes the changed nets with their neighbours, then runs the hold rounds only if hold misses. A trial of its patch round on the database of run `partition-16`, routing only the changed nets, added 265 cells in all and left setup -10.1 ps at SS, hold -3.75 ps at FF and 7 slew pins (run `partition-17`). It has not run on a base database that signs off, so no database or sign-off of the revision exists.
 - Both levels are larger than the estimate: the partition by nearly half at `LAGS = 2`, the top by a factor of 2.5 (most of the top's adders sit in the drain combiner and fit engine, which the flow maps with Kogge-Stone trees and the ABC speed script, and hold repair adds 5,771 buffers). Run `synthesis-02` gives a smaller setting for the top, which the flow now uses.
 
 Every open item stands in `signoff/pending` with its figure. The sign-off command is required; the project writes no copy of its checks.
