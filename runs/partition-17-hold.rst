@@ -73,7 +73,11 @@ The touch-up's own route (run ``partition-16``) took out the signal wires of eve
 wires had carried detours. The hold round therefore now routes as the touch-up does, with those neighbours' wires
 taken out, and repeats on a fresh extraction until the routed result meets hold (at most three rounds, 3 ps margin);
 the saturating ECO's patch round routes its neighbours in the same way. That flow was started by make at commit
-7425c96; its result is not part of this record.
+7425c96 (``make partition-final PARTITION_CORES=8``, followed by a full sign-off): its first round found the same 124
+endpoints and added the same 132 cells, and took out the wires of 1,659 of 2,112 nets (1,282 cells at or beside a
+change). Its detailed route stood at 7,117 / 1,188 / 913 / 555 / 469 / 438 / 368 / 363 / 304 violations after nine
+passes when this record was closed, slower than the touch-up's (194 after four); no database, timing or sign-off of
+it is part of this record.
 
 The saturating patch round without neighbours
 ---------------------------------------------
