@@ -85,11 +85,12 @@ else
 ($(awk '$1 == "clashes" { $1 = $2 = ""; print }' "$chain_file" | xargs)); the simulation renames the cells"
 fi
 
-# cell models from the typical LVT and SLVT Liberty, with the clock gates and latches written by hand
+# cell models from the typical LVT, SLVT and RVT Liberty (the partition's hold round swaps cells to RVT), with the clock
+# gates and latches written by hand
 if [ ! -s "$out/../cells.v" ]; then
   progress "writing cell models from Liberty"
   script=""
-  for flavor in LVT SLVT; do
+  for flavor in LVT SLVT RVT; do
     for group in AO INVBUF OA SEQ SIMPLE; do
       for path in "$library"/asap7sc7p5t_${group}_${flavor}_TT_nldm_*; do
         script+="read_liberty -ignore_miss_func $path; "

@@ -35,8 +35,8 @@ PARTITION_TOUCHUP_INPUTS := build/nse_partition/eco.hash constraints/nse_partiti
 PARTITION_TOUCHUP2_INPUTS := build/nse_partition/touchup.hash constraints/nse_partition.common.sdc \
   flow/nse_partition/flow.sdc flow/nse_partition/eco_extract.tcl flow/nse_partition/eco_touchup.tcl
 PARTITION_HOLD_INPUTS := build/nse_partition/touchup.hash constraints/nse_partition.common.sdc \
-  flow/nse_partition/flow.sdc flow/nse_partition/eco_extract.tcl flow/nse_partition/eco_hold.tcl \
-  flow/nse_partition/eco_hold.sh
+  flow/nse_partition/flow.sdc flow/nse_partition/eco_extract.tcl flow/nse_partition/eco_vt_library.tcl \
+  flow/nse_partition/eco_vt.tcl flow/nse_partition/eco_hold.sh
 PARTITION_FINAL_INPUTS := build/nse_partition/hold.hash
 
 # Rewrite a stamp only when the hash of its inputs and settings changes, so a touched but unchanged file redoes nothing.
@@ -174,7 +174,7 @@ $(PARTITION_BUILD)/eco.odb: $(PARTITION_BUILD)/eco.hash
 
 # Repair once more on the extracted wires of the rerouted partition, and route only the changed nets and their
 # neighbours' signal nets, keeping every other net's guides and wires.
-PARTITION_TOUCHUP_ENV = $$(sed -n 's/^export \(\(ECO\|TOUCHUP\|HOLD\)_[A-Z_]*\|M[A-Z_]*ROUTING_LAYER\) = \(.*\)/\1=\3/p' \
+PARTITION_TOUCHUP_ENV = $$(sed -n 's/^export \(\(ECO\|TOUCHUP\|VT\)_[A-Z_]*\|M[A-Z_]*ROUTING_LAYER\) = \(.*\)/\1=\3/p' \
   flow/nse_partition/config.mk)
 $(PARTITION_BUILD)/touchup.odb: $(PARTITION_BUILD)/touchup.hash
 	$(call partition_stage,$<,routed touch-up, \
@@ -208,14 +208,12 @@ $(PARTITION_BUILD)/touchup2.odb: $(PARTITION_BUILD)/touchup2.hash
 	  grep -E '^touchup:|VIOLATED|^clk |^ring_clk ' $(PARTITION_BUILD)/touchup2/touchup.log && \
 	  cp $(PARTITION_BUILD)/touchup.sdc $(PARTITION_BUILD)/touchup2.sdc && mv $@.tmp $@)
 
-# Hold rounds on the touched-up database: repair hold on its extracted wires and route the changed nets and the signal
-# nets beside them, until the extracted result meets hold or HOLD_ROUNDS rounds have run.
+# Hold on the touched-up database by threshold-voltage swaps, which keep every wire (eco_hold.sh, eco_vt.tcl)
 $(PARTITION_BUILD)/hold.odb: $(PARTITION_BUILD)/hold.hash
-	$(call partition_stage,$<,routed hold rounds, \
+	$(call partition_stage,$<,hold by threshold-voltage swaps, \
 	  rm -rf $(PARTITION_BUILD)/hold && mkdir -p $(PARTITION_BUILD)/hold && cd $(PARTITION_ROOT) && \
-	  ECO_SDC=flow/nse_partition/flow.sdc PARTITION_SDC_DIR=constraints ECO_DONT_USE='$(PARTITION_DONT_USE)' \
-	  PARTITION_CORES=$(PARTITION_CORES) env $(PARTITION_TOUCHUP_ENV) \
-	  flow/nse_partition/eco_hold.sh $(PARTITION_BUILD)/touchup.odb $@.tmp $(PARTITION_BUILD)/hold && \
+	  ECO_SDC=flow/nse_partition/flow.sdc PARTITION_SDC_DIR=constraints PARTITION_CORES=$(PARTITION_CORES) \
+	  env $(PARTITION_TOUCHUP_ENV) flow/nse_partition/eco_hold.sh $(PARTITION_BUILD)/touchup.odb $@.tmp $(PARTITION_BUILD)/hold && \
 	  cp $(PARTITION_BUILD)/touchup.sdc $(PARTITION_BUILD)/hold.sdc && mv $@.tmp $@)
 
 # final report, netlist and GDS
@@ -223,8 +221,8 @@ $(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/final.hash
 	$(call partition_stage,$<,finish, \
 	  cp $(PARTITION_BUILD)/hold.odb $(PARTITION_RESULTS)/5_route.odb && \
 	  cp $(PARTITION_BUILD)/hold.sdc $(PARTITION_RESULTS)/5_route.sdc && \
-	  $(PARTITION_LATE_ORFS) do-finish && \
-	  $(PARTITION_LATE_ORFS) do-gds && \
+	  $(PARTITION_LATE_ORFS) PARTITION_FINISH=1 do-finish && \
+	  $(PARTITION_LATE_ORFS) PARTITION_FINISH=1 do-gds && \
 	  cp $(PARTITION_RESULTS)/6_final.odb $@ && \
 	  cp $(PARTITION_RESULTS)/6_final.v $(PARTITION_BUILD)/final.v && \
 	  cp $(PARTITION_RESULTS)/6_final.gds $(PARTITION_BUILD)/final.gds)

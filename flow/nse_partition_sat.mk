@@ -60,15 +60,15 @@ $(SAT_BUILD)/eco.odb: $(SAT_BUILD)/patch.txt $(addprefix $(PARTITION_ROOT)/flow/
 	mv $@.tmp.slack $@.slack
 	mv $@.tmp $@
 
-# The hold rounds of the base flow, if the patch round's routed result misses hold; each cell they add counts
-# against the revision's 300.
-$(SAT_BUILD)/eco2.odb: $(SAT_BUILD)/eco.odb $(addprefix $(PARTITION_ROOT)/flow/nse_partition/,eco_extract.tcl eco_hold.tcl eco_hold.sh)
+# The base flow's hold round (threshold-voltage swaps, no wire moved), if the patch round's routed result misses hold;
+# each cell it swaps counts against the revision's 300.
+$(SAT_BUILD)/eco2.odb: $(SAT_BUILD)/eco.odb $(addprefix $(PARTITION_ROOT)/flow/nse_partition/,eco_extract.tcl eco_vt_library.tcl eco_vt.tcl eco_hold.sh)
 	rm -rf $(SAT_BUILD)/hold
 	if awk -v s="$$(cat $<.slack)" 'BEGIN { exit !(s >= 0) }'; then \
 	  echo "hold: the patch round meets hold ($$(cat $<.slack) ps), no hold round"; cp $< $@; \
 	else \
 	  cd $(PARTITION_ROOT) && ECO_SDC=flow/nse_partition/flow.sdc PARTITION_SDC_DIR=constraints \
-	    ECO_DONT_USE='$(PARTITION_DONT_USE)' PARTITION_CORES=$(SAT_CORES) env $(PARTITION_TOUCHUP_ENV) \
+	    PARTITION_CORES=$(SAT_CORES) env $(PARTITION_TOUCHUP_ENV) \
 	    flow/nse_partition/eco_hold.sh $< $@.tmp $(SAT_BUILD)/hold && mv $@.tmp $@; \
 	fi
 
@@ -77,7 +77,7 @@ $(SAT_BUILD)/final.odb: $(SAT_BUILD)/eco2.odb
 	mkdir -p $(SAT_RESULTS)
 	cp $< $(SAT_RESULTS)/5_route.odb
 	cp $(SAT_BUILD)/start.sdc $(SAT_RESULTS)/5_route.sdc
-	$(SAT_ORFS) DONT_USE_CELLS='$(PARTITION_DONT_USE)' PARTITION_LATE=1 do-finish do-gds > $(SAT_BUILD)/finish.log 2>&1
+	$(SAT_ORFS) DONT_USE_CELLS='$(PARTITION_DONT_USE)' PARTITION_LATE=1 PARTITION_FINISH=1 do-finish do-gds > $(SAT_BUILD)/finish.log 2>&1
 	cp $(SAT_RESULTS)/6_final.v $(SAT_BUILD)/final.v
 	cp $(SAT_RESULTS)/6_final.gds $(SAT_BUILD)/final.gds
 	cp $(SAT_RESULTS)/6_final.odb $@

@@ -117,14 +117,23 @@ export TOUCHUP_HOLD_MARGIN = 6
 # routed touch-up.
 
 # hold round
-# Hold alone on the touched-up database (eco_hold.sh, eco_hold.tcl), routed as the touch-up routes: the changed nets
-# and the signal nets of the cells beside a change, over the other wires. Routing only the changed nets met hold
-# (+3.6 ps) but its detailed route lengthened 223 untouched nets by more than 0.5 fF, to setup -116 ps at SS and slew
-# up to 462 ps, and routing those nets again from their guides made them longer still (run partition-17). Margin 3 ps:
-# the register files' write inputs need about 50 ps of library hold, and the rounds repeat, each on a fresh
-# extraction, until the routed result meets hold.
-export HOLD_MARGIN = 3
-export HOLD_ROUNDS = 3
+# Hold by threshold-voltage swap on the touched-up database (eco_hold.sh, eco_vt.tcl): cells on the paths that miss
+# the target take their RVT twins, which have the same outline and pins, so no wire moves and the extraction stays
+# that of the routed partition. Routed hold rounds were tried first: routing only the changed nets met hold (+3.6 ps)
+# but its detailed route lengthened 223 untouched nets (setup -116 ps at SS, slew to 462 ps), routing those again
+# made them longer still, and routing the neighbours of 132 new cells stood at 304 violations after nine passes
+# (run partition-17). Target 2 ps at every corner; a swap is kept only while the worst setup slack stays at 2 ps or
+# at what it was, if less.
+export VT_HOLD_TARGET = 2
+export VT_SETUP_FLOOR = 2
 
 # finish
 export SKIP_REPORT_METRICS = 1
+# The hold round's RVT cells: their LEF for the GDS writer, their layouts for the merge, their views for the finish's
+# reports. Given to the finish alone (PARTITION_FINISH), so that synthesis and placement never see RVT.
+ifeq ($(PARTITION_FINISH),1)
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+export ADDITIONAL_GDS += $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+export SLOW_LIB_FILES += $(subst PLACEHOLDER,RVT,$(WC_NLDM_LIB_FILES_T))
+export FAST_LIB_FILES += $(subst PLACEHOLDER,RVT,$(BC_NLDM_LIB_FILES_T))
+endif

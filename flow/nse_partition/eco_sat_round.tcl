@@ -3,8 +3,8 @@
 # The patch (eco_sat_apply.tcl) goes in on the extracted base wires. Its new cells are legalized with every base cell
 # locked, slew, setup and hold are repaired with no margin, so that the repair mends only what the patch broke and
 # adds no cell on a base path that already passes, and the nets that the patch or the repair changed, with the signal
-# nets of the cells beside a change, are routed again over the base's other wires, as in the base flow's hold rounds
-# (eco_hold.tcl). The hold rounds follow if the result misses hold (eco_hold.sh).
+# nets of the cells beside a change, are routed again over the base's other wires, as in the base flow's touch-up
+# (eco_touchup.tcl). The base flow's threshold-voltage swaps follow if the result misses hold (eco_hold.sh).
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set library $platform/lib/NLDM
@@ -12,8 +12,10 @@ set library $platform/lib/NLDM
 # SS, TT and FF views
 define_corners slow typical fast
 foreach {corner tag} {slow SS typical TT fast FF} {
-  foreach path [lsort [glob $library/asap7sc7p5t_*_LVT_${tag}_nldm_2*.lib* $library/asap7sc7p5t_*_SLVT_${tag}_nldm_2*.lib*]] {
-    read_liberty -corner $corner $path
+  # RVT too, for the base's hold swaps (eco_vt.tcl); the kit holds its RVT SIMPLE FF views twice (211120, 250407)
+  foreach path [lsort [glob $library/asap7sc7p5t_*_LVT_${tag}_nldm_2*.lib* $library/asap7sc7p5t_*_SLVT_${tag}_nldm_2*.lib* \
+                         $library/asap7sc7p5t_*_RVT_${tag}_nldm_2*.lib*]] {
+    if {![string match *_250407.* $path]} { read_liberty -corner $corner $path }
   }
   read_liberty -corner $corner $library/fakeregfile_64x64.lib
 }

@@ -5,8 +5,10 @@ set library $platform/lib/NLDM
 set corner $::env(VIEW_CORNER)
 
 # read this corner's views only
-foreach pattern [list *_LVT_${corner}_nldm_* *_SLVT_${corner}_nldm_*] {
-  foreach path [lsort [glob $library/$pattern]] { read_liberty $path }
+# RVT too: the partition's hold round swaps cells to RVT (the kit holds its RVT SIMPLE FF views twice, under the
+# names 211120 and 250407; the 211120 file is read, as by the flow and sign-off)
+foreach pattern [list *_LVT_${corner}_nldm_* *_SLVT_${corner}_nldm_* *_RVT_${corner}_nldm_*] {
+  foreach path [lsort [glob $library/$pattern]] { if {![string match *_250407.* $path]} { read_liberty $path } }
 }
 read_liberty $library/fakeregfile_64x64.lib
 
