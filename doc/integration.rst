@@ -42,7 +42,7 @@ You check a folder against its manifest with ``make handoff-check``. It fails on
 
 Each Liberty view is written from constraints that hold only the two clocks and the bounds of the crossings and resets (900 ps, no hold). They carry no uncertainty, derate, port delay or driving cell, so you apply your own. A driving cell on ``clk`` would be counted into every arc of the model, and a session with several corners loaded gives the fast view the slow clock-to-output, which hides hold at the chip. Every arc counts from the ``clk`` or ``ring_clk`` port and includes the block's own clock insertion delay.
 
-The ASAP7 kit has one set of extraction rules, so the three SPEF files of a level carry the same parasitics. For flat timing you link ``nse_top.v`` with ``nse_partition.v``, read the top's SPEF and read the partition's SPEF once for each copy with ``-path`` (``u_part_x0`` to ``u_part_x3`` and ``u_part_y0`` to ``u_part_y3``). The SDC files are in ps and fF, and they name registers inside the block as the reference pins of the port budgets.
+The partition's netlist holds RVT cells beside the LVT and SLVT ones, because its last hold misses were mended by swapping cells to their RVT twins (run ``partition-18``). Read the RVT Liberty of each corner too when you time the block flat, and merge the kit's RVT layouts if you stream it from its DEF. The ASAP7 kit has one set of extraction rules, so the three SPEF files of a level carry the same parasitics. For flat timing you link ``nse_top.v`` with ``nse_partition.v``, read the top's SPEF and read the partition's SPEF once for each copy with ``-path`` (``u_part_x0`` to ``u_part_x3`` and ``u_part_y0`` to ``u_part_y3``). The SDC files are in ps and fF, and they name registers inside the block as the reference pins of the port budgets.
 
 Ports
 -----
@@ -365,7 +365,7 @@ When you write 0 to ``PART_STATUS`` of any partition, the base revision returns 
 What was not checked
 --------------------
 
-* The block is not signed off. The top's last full sign-off failed on hold at the tap inputs (-4.9 ps in ``func``, -24.9 ps in ``shift``), slew on 141 pins, one lockup latch clock pin and IR drop (run ``top-06``), and the partition's last run failed on hold alone: -0.8 ps at TT on one endpoint and -21.4 ps at FF on 50 register-file write inputs, with setup, slew and the other checks passing (run ``partition-16``). The top has not been rebuilt on that partition.
+* The block is not signed off. The top's last full sign-off failed on hold at the tap inputs (-4.9 ps in ``func``, -24.9 ps in ``shift``), slew on 141 pins, one lockup latch clock pin and IR drop (run ``top-06``), while the partition signs off (run ``partition-19``). The top has not been rebuilt on that partition, and its views are not written yet.
 * The saturating revision has no layout yet. Its mutant check passes with the bench of run ``function-04`` (28 of 30 and 16 of 20 control mutants by the top's bench; the two survivors are equivalent at the partition's ports). Its views, chain lengths and timing come with its ECO.
 * The views of run ``handoff-01`` are of the old databases, and the ``[[rebuilt]]`` comparison of the committed views waits for the final ones.
 * The block was never timed in a chip context. Flat timing of the top with its eight partitions missed hold by 1.0 ps in ``func`` and 17.4 ps in ``shift`` at SS (run ``checks-02``).

@@ -305,7 +305,7 @@ Each partition builds its own ``clk`` tree (insertion delay about 250 ps at SS, 
 
 Partitions have M1 and M2 rails and M5 straps at a 2.7 um pitch, which also reach the macros' M4 supply pins, and their supply pins are those M5 straps. The top adds M6 and M7 straps over the whole die, and its supply pins are its M7 straps, which the chip's M8 straps feed every 35 um. The top's M6 straps (0.288 um, 4.32 um pitch) land on every partition M5 strap, and those crossings are the feed points of the partition's own analysis. The top's M7 straps are 0.544 um wide at a 5.4 um pitch: about 710 mA at TT spread over the die gives each VDD strap about 9 mA, and a distributed load of i per micron on a strap of r per micron, fed every 35 um (L), then drops about i r L^2 / 8, some 3.5 mV or 0.5%. The first feed row lies 17.5 um from the south edge, and the integration notes give both figures as conditions of the hand-off. The top's M5 straps (5.4 um pitch) reach every rail of the strip, channels and bays, the outermost ones 1 um from a partition included, through M2 to M5 via stacks. The static IR-drop limit of 2% a rail is shared: 0.6% inside a partition and 1.4% in the top, counting 2 mW for each macro. The macro's Liberty gives 1.345 pJ a clock edge, about 6 mW with both clocks free-running, and the runs record that figure too.
 
-Cells are LVT, with SLVT only where timing needs it (at most 35% of all cells). Clock buffers are SLVT at both levels, because the OCV derate of 5% a side acts on the whole insertion delay, and a shorter tree leaves more of the hold budget of every port input and every path across a partition port. Hold repair at the top may use the HB delay cells, so that an input with a 0 ps hold budget gets one or two delay cells instead of a string of buffers. Clock gates are ASAP7 ICG cells behind a wrapper, with the test enable on ``scan_en``. Each partition has two scan chains and the top has sixteen, each a partition chain followed by a share of the top's flops. The ``ring_clk`` flops sit on their own chain segments behind lockup latches, and no chain ends on a synchronizer's first stage.
+Cells are LVT, with SLVT only where timing needs it (at most 35% of all cells). The last hold misses of the routed partition are mended by swapping cells on those paths to their RVT twins, which have the same outline and pins, so that no wire moves. Clock buffers are SLVT at both levels, because the OCV derate of 5% a side acts on the whole insertion delay, and a shorter tree leaves more of the hold budget of every port input and every path across a partition port. Hold repair at the top may use the HB delay cells, so that an input with a 0 ps hold budget gets one or two delay cells instead of a string of buffers. Clock gates are ASAP7 ICG cells behind a wrapper, with the test enable on ``scan_en``. Each partition has two scan chains and the top has sixteen, each a partition chain followed by a share of the top's flops. The ``ring_clk`` flops sit on their own chain segments behind lockup latches, and no chain ends on a synchronizer's first stage.
 
 Partition power grid
 --------------------

@@ -37,3 +37,5 @@ partition-16-eco,2026-12-25,e543eba (touch-up) and the commit of this record (fi
 partition-17-hold,2026-12-25,06b9104 (hold round) at 8 threads,partition,hold,-116.16,,3.55,,0,,,"hold alone at a 3 ps margin on the touched-up database of partition-16, routing only the changed nets: 124 endpoints, 132 cells added; detailed route clean after 32 passes (6,663 s); hold met at every corner (+3.55 ps FF) but 223 untouched nets lengthened by over 0.5 fF: setup -116.2 ps SS, 42 slew pins up to 462 ps; make reran it at 15a756d with the same pass counts; no finish, no sign-off"
 partition-17-reroute,2026-12-25,8d0ff2a scripts by hand at 7 threads,partition,reroute,-118.13,,14.65,,0,,,"probe: wires of 210 lengthened or slow nets taken out and routed again from their guides on the hold round's database: clean after 34 passes (about 100 min) but longer still, 42 slew pins up to 552 ps, setup -118.1 ps SS; stage taken out at 7425c96"
 partition-17-sat-trial,2026-12-25,06b9104 scripts by hand at 4 threads,partition,eco-sat,-10.10,,-3.75,,0,,,"saturating patch round on the final database of partition-16 (not a signed-off base), routing only the changed nets: patch 160 cells (35 flops), 25 removed, 4,214 of 4,214 equalities proved; repair added 105 (22 for slew, 83 for hold); 433 nets routed clean; 7 slew pins (418 ps), setup -10.1 ps SS, hold -3.75 ps FF"
+partition-18,2026-12-26,0643094 and e498108 at 8 threads,partition,hold,2.16,,2.03,,0,,,"hold by RVT swaps on the touched-up database of partition-16, no wire moved: 152 data cells and 4 clock cells swapped (189 s); setup +2.16 ps SS, hold +13.37 / +11.83 / +2.03 ps at SS / TT / FF; full sign-off FAIL only on the two stale pending hold rows (nothing failed under them)"
+partition-19,2026-12-26,e498108 with the hold rows out of signoff/pending,partition,signoff,2.16,,2.03,,0,,,"full sign-off of the partition-18 database at 8 jobs (1,286 s): SIGNOFF PASS, 28 checks passed; IR 0.437% VDD / 0.434% VSS, power 59.97 mW, clock slew 32.4 ps TT, port skew 31.9 ps SS"

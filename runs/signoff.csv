@@ -6,10 +6,10 @@ nse_partition,core_area_um2,10051.6
 nse_partition,die_area_um2,10272.3
 nse_partition,excepted_endpoints,18
 nse_partition,exceptions,5
-nse_partition,hold_slack_ns,-0.021437
+nse_partition,hold_slack_ns,0.002029
 nse_partition,max_delays_ns,0.9
 nse_partition,period_ns,0.909
-nse_partition,power_mw,59.9743
+nse_partition,power_mw,59.9674
 nse_partition,setup_slack_ns,0.002164
 nse_partition,synth_cells,33487
 nse_partition,timed_endpoints,13812

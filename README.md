@@ -6,16 +6,16 @@ Tubesnout-NSE is the linear and nonlinear noise separator of one line port of an
 
 The picture is the routed top of run `top-10`, before its routed repair: the eight partitions in two rows of four (north row mirrored), and between them the 30 um strip with the soft-bit stages (green) at the west edge, in the middle channel and at the east edge, the tap registers (blue) along the partition edges, the drain combiner (orange), the fit engine (purple) and the ring and reset logic (cyan). Grey is filler. The soft-bit bus runs over the partitions on M6. The routed partition is in `runs/img/partition-08-routed.png`.
 
-**The design is not signed off.** The last full `signoff run` of each level ends FAIL: the partition's (run `partition-16`) on hold alone (-0.8 ps at TT on one endpoint, -21.4 ps at FF on 50 register-file write inputs), with setup, slew, DRC, LVS, IR drop and the other 24 checks passing, the top's (run `top-06`) on hold at its tap inputs, slew on long repeated wires, one clock slew pin and IR drop on the strip's edge rails. Every miss stands in `signoff/pending` with its figure (see Status).
+**The partition is signed off; the top is not.** The full `signoff run` of `nse_partition` ends `SIGNOFF PASS` (run `partition-19`, 28 checks), with setup +2.2 ps at SS and hold +2.0 ps at FF after the last hold misses were mended by RVT swaps that move no wire. The top's last full run (run `top-06`) ends FAIL on hold at its tap inputs, slew on long repeated wires, one clock slew pin and IR drop on the strip's edge rails, and the saturating revision has no signed-off database yet. Every miss stands in `signoff/pending` with its figure (see Status).
 
-**The top's sign-off figures predate its current floorplan.** Since run `top-07` the top is built with the soft-bit bus over the partitions, a 30 um strip and a die of 440.262 x 275.130 um (121,124 um2 against the goal of 124,000), a grid fed from the chip's M8 rows, and an early-clocked tap and drain-return leaf. Run `top-10` routed that floorplan without a violation but did not reach its final database, so the table still gives the top's sign-off figures of run `top-06`. The partition's figures come from the full sign-off of run `partition-16`, whose flow registers `rst` at the port.
+**The top's sign-off figures predate its current floorplan.** Since run `top-07` the top is built with the soft-bit bus over the partitions, a 30 um strip and a die of 440.262 x 275.130 um (121,124 um2 against the goal of 124,000), a grid fed from the chip's M8 rows, and an early-clocked tap and drain-return leaf. Run `top-10` routed that floorplan without a violation but did not reach its final database, so the table still gives the top's sign-off figures of run `top-06`. The partition's figures come from the full sign-off of run `partition-19`, whose flow registers `rst` at the port.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 909 ps | partition: setup +2.2 ps at SS, met at every corner in both modes; top: setup met at every corner in sign-off | `partition-16` (e543eba, this record's commit for the finish), `top-06` |
-| Hold at SS, TT and FF | met | partition: met at SS, -0.8 ps at TT (1 endpoint) and -21.4 ps at FF (50 endpoints, register-file write inputs); top: -4.9 ps worst in func and -24.9 ps in shift, at tap inputs | `partition-16`, `top-06` |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 909 ps | partition: setup +2.2 ps at SS, met at every corner in both modes; top: setup met at every corner in sign-off | `partition-19` (e498108), `top-06` |
+| Hold at SS, TT and FF | met | partition: +13.4, +11.8 and +2.0 ps at SS, TT and FF; top: -4.9 ps worst in func and -24.9 ps in shift, at tap inputs | `partition-19` (e498108), `top-06` |
 | Throughput | 32 symbols a cycle, no stall | 32.000 (bench figure `symbols_per_cycle`) | `partition-09` bench, 635a1c7 |
 | Fit inside the shortest window | at most 4,096 cycles | 1,024 cycles (bench figure `fit_cycles`) | `partition-09` bench, 635a1c7 |
 | Soft-bit bus latency | at most 3 cycles | 3 cycles, 513 of 513 bits (own check on the top's tree database) | `checks-01`, eea60ea |
@@ -25,9 +25,9 @@ The picture is the routed top of run `top-10`, before its routed repair: the eig
 | Partition starting utilization | 52% | 51.9% | `checks-01`, eea60ea |
 | Top aspect, channels | 1.6, at most 12 um | 1.600 (455.814 x 284.850 um), channels of 11.99 um | `top-05`, 16a01aa |
 | Partition clock insertion at SS | about 250 ps | 225.0 ps mean in the view (186.1 to 279.7 ps); the own check (306 ps on `partition-08`) not run again | `partition-11` |
-| Static IR drop | 0.6% a partition, 1.4% in the top | partition 0.44% VDD and 0.43% VSS, fed at the 868 crossings of the top's M6 straps; top 7.54% VDD and 2.26% VSS on the strip's edge rails | `partition-16`, `top-06` |
-| DRC, LVS, routing, equivalence, gate simulation | no violation | pass at both levels (LVS traces metal to pins, as the kit has no device deck) | `partition-16`, `top-06` |
-| Slew | 320 ps | partition: no pin over at SS, TT or FF; top: 141 pins over at SS, worst 470 ps | `partition-16`, `top-06` |
+| Static IR drop | 0.6% a partition, 1.4% in the top | partition 0.44% VDD and 0.43% VSS, fed at the 868 crossings of the top's M6 straps; top 7.54% VDD and 2.26% VSS on the strip's edge rails | `partition-19`, `top-06` |
+| DRC, LVS, routing, equivalence, gate simulation | no violation | pass at both levels (LVS traces metal to pins, as the kit has no device deck) | `partition-19`, `top-06` |
+| Slew | 320 ps | partition: no pin over at SS, TT or FF; top: 141 pins over at SS, worst 470 ps | `partition-19`, `top-06` |
 
 ## Using the repository
 
@@ -40,7 +40,7 @@ You need the installed tools of the ASAP7 flow machine: OpenROAD-flow-scripts in
 | `make function` | `signoff run --only lock,design,bench` at both levels |
 | `make bench-negative` | bench runs on broken copies of the RTL and cases, each of which must fail |
 | `make partition-synth` to `partition-final` | the partition stages (`-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-final`), each saving its database under `build/nse_partition/` |
-| `make partition-eco`, `partition-touchup`, `partition-timing`, `partition-views`, `partition-signoff` | the repair of slew, setup and hold on the extracted routed partition and its second route, then two touch-up rounds (`touchup`, `touchup2`) that each repair again on the extracted wires and route only the changed nets and the signal nets beside them over the other wires, timing one corner a session, the Liberty views and LEF for the top, and the full sign-off run |
+| `make partition-eco`, `partition-touchup`, `partition-timing`, `partition-views`, `partition-signoff` | the repair of slew, setup and hold on the extracted routed partition and its second route, then two touch-up rounds (`touchup`, `touchup2`) that each repair again on the extracted wires and route only the changed nets and the signal nets beside them over the other wires, the hold stage (`partition-hold`) that swaps cells on the last failing hold paths to RVT, timing one corner a session, the Liberty views and LEF for the top, and the full sign-off run |
 | `make partition-eco-sat` | the saturating revision as an ECO on the final base partition through the touch-up stage, under `build/nse_partition_sat/` (`PARTITION_ECO_BASE` names another base folder); `partition-sat-check-bad` shows its endpoint check failing on the base |
 | `make top-synth` to `top-final`, `top-signoff` | the top stages on the partition's views (`-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-eco`, `-final`), and its full sign-off run; `top-eco` repairs slew, setup and hold at SS, TT and FF on the extracted routed top and routes again only the changed nets and their neighbours |
 | `make check-scan`, `check-flat-timing`, `check-targets`, `check-all` | the project's own checks of the layout, each with a `-bad` target that shows it failing |
@@ -67,10 +67,13 @@ Make `build/` a link to a folder under `/var/cache` before a long run. A stage i
 
 The RTL is frozen at commit `635a1c7` (`doc/plan.rst`, RTL freeze). Landed: the specification with the cases of a second review, the RTL of both levels at full size with `LAGS = 2`, the reference model and the twelve-run testbench with its directed cases (coverage 100% in the partition, 99.7% lines and 97.6% branches in the top), both levels routed to GDS with a full `signoff run` each, a setup ECO stage on the routed top, and the project's own checks.
 
+Closed:
+
+- Partition (runs `partition-11` to `partition-19`): signed off. The grid at a 2.7 um strap pitch meets the drop limit, and the gathered clock gates, SLVT tree and chain order bring the insertion to 225 ps and the tree stage's hold buffers to 298. The routed repair (`make partition-eco`) repairs the extracted routed partition at SS, TT and FF and routes it again; the touch-up (`make partition-touchup`) repairs once more on the extracted wires and routes the changed nets and the signal nets beside them over the other wires (run `partition-16`). That left hold at the register files' write inputs, which need 50 ps of library hold: -21.4 ps at FF. Every attempt to mend it with new cells needed a route that moved other paths (run `partition-17`), so the hold stage (`make partition-hold`) now swaps 156 cells on the failing paths to their RVT twins, which keep outline and pins, and no wire moves (run `partition-18`). Its database signs off (run `partition-19`). No views of it are written yet, so the top still runs on those of run `partition-11`.
+
 Open:
 
 - Top sign-off misses (run `top-06`): hold at the tap inputs (func -4.9 ps, shift -24.9 ps, because the tap registers are clocked about 90 ps after the mean arrival and the flow repairs only to the func budget), slew on 141 repeater inputs (worst 470 ps), one lockup latch clock pin at 87 ps against 60 ps at TT, and IR drop on the strip's outermost rails (VDD 7.54%, VSS 2.26%), whose via stacks the grid script leaves out. Each needs the top to be routed again.
-- Partition (runs `partition-11` to `partition-17`): the grid at a 2.7 um strap pitch meets the drop limit, and the gathered clock gates, SLVT tree and chain order bring the insertion to 225 ps and the tree stage's hold buffers to 298. The routed repair (`make partition-eco`) repairs the extracted routed partition at SS, TT and FF and routes it again; the touch-up (`make partition-touchup`, run `partition-16`) repairs once more on the extracted wires and routes the changed nets and the signal nets beside them over the other wires. The full sign-off of that database (run `partition-16`) ends FAIL on hold alone: -0.8 ps at TT on one endpoint and -21.4 ps at FF on 50 register-file write inputs (85 ps in all), with setup +2.2 ps at SS, no slew pin over the limit and the other 26 checks passing. Run `partition-17` added a hold round (`make partition-hold`) that repairs hold alone at a 3 ps margin: routing only its changed nets, it met hold at every corner (+3.6 ps) with 132 cells, but its detailed route lengthened 223 untouched nets in the lag correlator (setup -116 ps at SS, 42 slew pins up to 462 ps), and routing those again from their guides made them longer still. The hold round now routes the signal nets beside each change as the touch-up does, repeating on a fresh extraction until hold is met, and the finish takes its database; that flow was started at commit `7425c96` and has no result or sign-off in this record, so the misses of run `partition-16` stand in `signoff/pending`. No views of either database were written, so the top still runs on those of run `partition-11`.
 - Top (runs `top-08` to `top-11`): with SLVT clock cells, chains ordered by clock leaf, HB delay cells for hold and the soft-bit pins over the partition rows, the tree stage needs 1,684 hold buffers instead of 5,794. With the middle soft-bit fence over the partition rows only, global routing ends without overflow after 5 rounds (die 121,124 um2 under the 124,000 goal), and every strip rail has a via stack at least every 5.4 um. Run `top-10` skips the repair after global routing, which had stopped with DPL-0036 on long-wire repeaters over the partitions, and routes the top without a violation in 106 minutes (views of run `partition-11`). On its extracted wires the routed top has setup -101.0 ps at SS on one endpoint, hold -19.1 ps at FF (149 endpoints) and 4,859 slew pins on the scan enable's tree; the new routed repair stage (`make top-eco`) repairs them to +33.1 ps and +8.0 ps before its second route, which did not finish in the run. A trial that routed the whole repaired top again from a new global route ended clean but at setup -254.7 ps and 1,066 slew pins (run `top-11`), so the stage routes only the changed nets and their neighbours over the old wires; a trial of that on the same database stood at 1,461 detailed-route violations after two passes when the run ended. The top has no final database or sign-off run on this floorplan, so the misses of run `top-06` (hold at the tap inputs, slew, one lockup latch clock pin, IR drop on the strip's edge rails) and the die-area goal (129,839 um2 routed) stand in `signoff/pending`.
 - Hand-off: `make handoff` and the integration notes (`doc/integration.rst`) are in; the views were tried on the older databases only (run `handoff-01`), and no view is committed.
 - The saturating revision (the functional ECO) is built as a change set of two modules in `rtl/sat/` with its own design file and sign-off configuration (`make function-sat`, run `function-03`). Its bench aims a clear at the cycle of an overflow, ends a window on an overflow and places resets of either domain in each cycle of the flag crossings (run `function-04`). Its ECO (`make partition-eco-sat`) patches the base's final database with 160 cells (35 flops), removes 25 base cells and proves every equality that the patch rests on (4,214 of 4,214, run `partition-17`), repairs the new paths with no margin and routes the changed nets with their neighbours, then runs the hold rounds only if hold misses. A trial of its patch round on the database of run `partition-16`, routing only the changed nets, added 265 cells in all and left setup -10.1 ps at SS, hold -3.75 ps at FF and 7 slew pins (run `partition-17`). It has not run on a base database that signs off, so no database or sign-off of the revision exists.
