@@ -167,6 +167,31 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash
 	  grep -E '^eco:|DRT-1231|\[ERROR' $(TOP_BUILD)/eco/repair.log; \
 	  test $$status -eq 0 && cp $(TOP_BUILD)/routed.sdc $(TOP_BUILD)/eco.sdc && mv $@.tmp $@)
 
+# Mend hold on a routed top by threshold-voltage swaps (eco_vt.tcl), which move no wire, so the extraction of the input
+# stays valid. TOP_HOLD_SPEF names that extraction, or it is made first. The result is not fed to the finish, whose GDS
+# merge and reports do not yet take the RVT cells.
+TOP_HOLD_ODB ?= $(TOP_BUILD)/routed.odb
+TOP_HOLD_SPEF ?=
+TOP_VT_ENV = $$(sed -n 's/^export \(VT_[A-Z_]*\) = \(.*\)/\1=\2/p' flow/nse_top/config.mk)
+.PHONY: top-hold
+top-hold:
+	rm -rf $(TOP_BUILD)/hold && mkdir -p $(TOP_BUILD)/hold
+	cd $(TOP_ROOT) && spef=$(or $(TOP_HOLD_SPEF),$(TOP_BUILD)/hold/routed.spef) && \
+	  if [ -z "$(TOP_HOLD_SPEF)" ]; then ECO_ODB=$(TOP_HOLD_ODB) ECO_SPEF=$$spef \
+	    openroad -no_init -no_splash -exit -threads $(TOP_CORES) flow/nse_top/eco_extract.tcl \
+	    > $(TOP_BUILD)/hold/extract.log 2>&1; fi && \
+	  ECO_ODB=$(TOP_HOLD_ODB) ECO_OUT=$(TOP_BUILD)/hold/library.odb \
+	  openroad -no_init -no_splash -exit flow/nse_partition/eco_vt_library.tcl > $(TOP_BUILD)/hold/library.log 2>&1 && \
+	  ECO_ODB=$(TOP_BUILD)/hold/library.odb ECO_SPEF=$$spef ECO_OUT=$(TOP_BUILD)/hold/flow.odb \
+	  ECO_SWAPS=$(TOP_BUILD)/hold/flow_swaps.txt ECO_SDC=flow/nse_top/flow.sdc TOP_SDC_DIR=constraints \
+	  ECO_PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) VT_PORT_PATHS=0 env $(TOP_VT_ENV) \
+	  openroad -no_init -no_splash -exit -threads $(TOP_CORES) flow/nse_top/eco_vt.tcl > $(TOP_BUILD)/hold/flow.log 2>&1 && \
+	  ECO_ODB=$(TOP_BUILD)/hold/flow.odb ECO_SPEF=$$spef ECO_OUT=$(TOP_BUILD)/hold/swapped.odb \
+	  ECO_SWAPS=$(TOP_BUILD)/hold/shift_swaps.txt ECO_SDC=constraints/nse_top.shift.sdc \
+	  ECO_PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) VT_PORT_PATHS=1 env $(TOP_VT_ENV) \
+	  openroad -no_init -no_splash -exit -threads $(TOP_CORES) flow/nse_top/eco_vt.tcl > $(TOP_BUILD)/hold/shift.log 2>&1 \
+	  || status=$$?; grep -hE '^vt:|\[ERROR' $(TOP_BUILD)/hold/flow.log $(TOP_BUILD)/hold/shift.log || true; exit $${status:-0}
+
 # final report, netlist and GDS
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.hash
 	$(call top_stage,finish, \

@@ -39,3 +39,4 @@ partition-17-reroute,2026-12-25,8d0ff2a scripts by hand at 7 threads,partition,r
 partition-17-sat-trial,2026-12-25,06b9104 scripts by hand at 4 threads,partition,eco-sat,-10.10,,-3.75,,0,,,"saturating patch round on the final database of partition-16 (not a signed-off base), routing only the changed nets: patch 160 cells (35 flops), 25 removed, 4,214 of 4,214 equalities proved; repair added 105 (22 for slew, 83 for hold); 433 nets routed clean; 7 slew pins (418 ps), setup -10.1 ps SS, hold -3.75 ps FF"
 partition-18,2026-12-26,0643094 and e498108 at 8 threads,partition,hold,2.16,,2.03,,0,,,"hold by RVT swaps on the touched-up database of partition-16, no wire moved: 152 data cells and 4 clock cells swapped (189 s); setup +2.16 ps SS, hold +13.37 / +11.83 / +2.03 ps at SS / TT / FF; full sign-off FAIL only on the two stale pending hold rows (nothing failed under them)"
 partition-19,2026-12-26,e498108 with the hold rows out of signoff/pending,partition,signoff,2.16,,2.03,,0,,,"full sign-off of the partition-18 database at 8 jobs (1,286 s): SIGNOFF PASS, 28 checks passed; IR 0.437% VDD / 0.434% VSS, power 59.97 mW, clock slew 32.4 ps TT, port skew 31.9 ps SS"
+top-13-slew-hold,2026-12-26,working tree on 0643094 (flow) at 4 threads,top,grt,-64.02,-64.02,-19.65,0,,,,"tree stage leaves the scan_en tree where placement spread it and repairs slew after the stitch (1,194 buffers): slew 4,145 to 0 at the tree stage and 4,684 to 70 at global route (69 on one 98-pin scan_en leaf); a repair after global route stopped with DPL-0036 and was taken out; no detailed route; RVT swaps on the routed database of top-10 (519 data, 2 clock cells): func hold met at SS TT FF (+2.5 ps FF), shift hold -31.5 ps FF at tap inputs with only an RVT port buffer left; setup -101.0 ps SS unchanged (fit clock gate enable, all-SLVT path reaches -3.7 ps)"

@@ -237,7 +237,17 @@ while {[catch { detailed_route {*}$route_args } message]} {
   puts "hold: $near cells within $reach_x um of a change, wires of [rip_wires [dict values $rip]] more nets taken out"
 }
 
-# fill again and connect the new cells' supplies
+# keep the routed result before the fill
+write_db $::env(ECO_OUT).routed
+
+# Fill again and connect the new cells' supplies. The base's RVT cells need RVT fillers beside them (DPL-0050).
+set db [ord::get_db]
+foreach name $fill_masters {
+  if {[regsub {_ASAP7_75t_(L|SL)$} $name {_ASAP7_75t_R} twin] && [$db findMaster $twin] ne "NULL" \
+        && [lsearch -exact $fill_masters $twin] < 0} {
+    lappend fill_masters $twin
+  }
+}
 filler_placement $fill_masters
 global_connect
 check_placement

@@ -159,5 +159,11 @@ export ECO_SLEW_MARGIN = 15
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 8
 
+# hold by threshold-voltage swap
+# Swap cells on the paths under the target to their RVT twins (make top-hold, eco_vt.tcl), keeping every path at the
+# setup floor or where it stood: first on the flow constraints, then on the shift constraints for the input paths.
+export VT_HOLD_TARGET = 2
+export VT_SETUP_FLOOR = 2
+
 # finish
 export SKIP_REPORT_METRICS = 1

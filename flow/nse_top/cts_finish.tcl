@@ -352,6 +352,12 @@ source [file join [file dirname [info script]] dead_cells.tcl]
 puts "cts finish: [remove_dead_cells {cts finish}] buffers and inverters without a load removed"
 estimate_parasitics -placement
 
+# Repair slew and capacitance here, because placement repaired before the soft-bit rows, the scan stitch and the moves
+# above, and the route stage skips its own repair. Without this the tree stage left 4,145 slew violations (run top-10).
+puts "cts finish: [sta::max_slew_violation_count] slew violations before repair"
+repair_design_helper
+estimate_parasitics -placement
+
 # Repair setup, then hold with the delay cells allowed. An input whose hold budget is 0 ps against the mean clock arrival
 # needs about 60 ps of delay at SS, because OCV takes some 48 ps of the 480 ps insertion. The platform bars the HB delay
 # cells with the weak cells, and hold repair then strings five BUFx2 on each soft-bit input in the west bay, whose 4,600
@@ -372,7 +378,7 @@ estimate_parasitics -placement
 global_connect
 
 estimate_parasitics -placement
-puts "cts finish: after repair"
+puts "cts finish: after repair, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 report_worst_slack -max
 report_tns
 report_worst_slack -min

@@ -59,6 +59,10 @@ foreach bterm [$block getBTerms] {
     if {$driver ne ""} { lappend ends $driver }
   }
   if {![llength $buffers] || ![llength $ends]} continue
+
+  # Leave the tree of a port with over 50 loads where placement spread it. Moved to the centre of its 6,126 loads, the
+  # 177 buffers of scan_en stood in one 12 um square and drove nets up to 335 um long (run top-10).
+  if {[llength $ends] > 50} continue
   lassign [pins_centre $ends] x y
   foreach inst $buffers {
     $inst setLocation $x $y

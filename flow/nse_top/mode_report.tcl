@@ -5,9 +5,10 @@ set library $platform/lib/NLDM
 set corner $::env(MODE_CORNER)
 set mode $::env(MODE_NAME)
 
-# one corner's views, register files and partition included
-foreach pattern [list *_LVT_${corner}_nldm_* *_SLVT_${corner}_nldm_*] {
-  foreach path [lsort [glob $library/$pattern]] { read_liberty $path }
+# One corner's views, register files and partition included. RVT is read for the hold swaps (make top-hold), and of the
+# kit's two RVT SIMPLE FF views the 211120 file, as by the flow and sign-off.
+foreach pattern [list *_LVT_${corner}_nldm_* *_SLVT_${corner}_nldm_* *_RVT_${corner}_nldm_*] {
+  foreach path [lsort [glob $library/$pattern]] { if {![string match *_250407.* $path]} { read_liberty $path } }
 }
 read_liberty $library/fakeregfile_64x64.lib
 read_liberty $::env(MODE_PARTITION_VIEW)
