@@ -60,17 +60,14 @@ $(SAT_BUILD)/eco.odb: $(SAT_BUILD)/patch.txt $(addprefix $(PARTITION_ROOT)/flow/
 	mv $@.tmp.slack $@.slack
 	mv $@.tmp $@
 
-# The base flow's hold round (threshold-voltage swaps, no wire moved), if the patch round's routed result misses hold;
-# each cell it swaps counts against the revision's 300.
+# The base flow's hold round on the patch round's result: threshold-voltage swaps that move no wire, for slew over the
+# limit (drivers to SLVT) and hold under 2 ps (cells to RVT). Each swapped cell counts against the revision's 300.
 $(SAT_BUILD)/eco2.odb: $(SAT_BUILD)/eco.odb $(addprefix $(PARTITION_ROOT)/flow/nse_partition/,eco_extract.tcl eco_vt_library.tcl eco_vt.tcl eco_hold.sh)
 	rm -rf $(SAT_BUILD)/hold
-	if awk -v s="$$(cat $<.slack)" 'BEGIN { exit !(s >= 0) }'; then \
-	  echo "hold: the patch round meets hold ($$(cat $<.slack) ps), no hold round"; cp $< $@; \
-	else \
-	  cd $(PARTITION_ROOT) && ECO_SDC=flow/nse_partition/flow.sdc PARTITION_SDC_DIR=constraints \
-	    PARTITION_CORES=$(SAT_CORES) env $(PARTITION_TOUCHUP_ENV) \
-	    flow/nse_partition/eco_hold.sh $< $@.tmp $(SAT_BUILD)/hold && mv $@.tmp $@; \
-	fi
+	cd $(PARTITION_ROOT) && ECO_SDC=flow/nse_partition/flow.sdc PARTITION_SDC_DIR=constraints \
+	  PARTITION_CORES=$(SAT_CORES) env $(PARTITION_TOUCHUP_ENV) \
+	  flow/nse_partition/eco_hold.sh $< $@.tmp $(SAT_BUILD)/hold
+	mv $@.tmp $@
 
 # final report, netlist and merged GDS as the base flow's finish
 $(SAT_BUILD)/final.odb: $(SAT_BUILD)/eco2.odb

@@ -290,7 +290,8 @@ class Patch:
         self.counter += 1
         return f"{prefix}{self.counter}"
 
-    # choose the existing net for a value: an unbuffered driver first, then the smallest fanout
+    # Choose the existing net for a value: an unbuffered cell driver first, then a buffer, then the port itself, and
+    # then the smallest fanout. A port net feeds only its input buffer, so that every port stays buffered.
     def existing(self, value, target, inverted=False):
         # once one net of a value class is refuted for a target, the class as a whole shares its value by chance
         if (None, target, inverted) in self.refuted:
@@ -301,7 +302,9 @@ class Patch:
 
         def rank(net):
             driver = self.base.drivers[net]
-            buffered = driver[0] == "cell" and BUFFER.match(self.base.cells[driver[1]]["master"])
+            if driver[0] == "port":
+                return (2, len(self.base.loads.get(net, [])), net)
+            buffered = BUFFER.match(self.base.cells[driver[1]]["master"])
             return (1 if buffered else 0, len(self.base.loads.get(net, [])), net)
         chosen = min(nets, key=rank)
         self.claims.add((chosen, target, inverted))

@@ -5,7 +5,8 @@
 # a new GDS. The RVT cells are slower, which is what hold needs; a swap is kept only while the worst setup slack over
 # SS, TT and FF stays at or above the floor.
 #
-# Two steps, each over the endpoints whose hold slack at any corner is under the target:
+# Slew comes first (drivers of nets over the limit take their SLVT twins), then two steps, each over the endpoints whose
+# hold slack at any corner is under the target:
 #  1. data path: from the endpoint back to the launching register, the first cell whose swap keeps setup is swapped;
 #     the step repeats on the new timing until no endpoint is left or no swap is kept.
 #  2. launch clock: for what is left, the clock cells that drive the launching register and not the capturing one
@@ -80,10 +81,16 @@ proc same_shapes {a b} {
   return 1
 }
 proc rvt_twin {cell} {
-  global db twin_checked
   if {[regexp {^(XOR|XNOR|HA)} $cell]} { return "" }
   if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $cell -> base]} { return "" }
-  set twin ${base}_ASAP7_75t_R
+  return [checked_twin $cell ${base}_ASAP7_75t_R]
+}
+proc slvt_twin {cell} {
+  if {![regexp {^(.*)_ASAP7_75t_L$} $cell -> base]} { return "" }
+  return [checked_twin $cell ${base}_ASAP7_75t_SL]
+}
+proc checked_twin {cell twin} {
+  global db twin_checked
   if {![dict exists $twin_checked $twin]} {
     set a [$db findMaster $cell]
     set b [$db findMaster $twin]
@@ -163,6 +170,47 @@ proc swap {name new} {
   replace_cell [get_cells $name] $new
 }
 
+# Slew first: the driver of each net over the limit takes its SLVT twin, kept only if it lowers the count of pins over
+# and keeps setup. A new load on a scan enable net near the limit needs this after an ECO (13 SE pins up to 333 ps
+# at SS in the saturating revision's patch round). The hold steps below see any hold that the faster driver takes.
+proc slew_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  return [lsort -unique $drivers]
+}
+for {set pass 1} {$pass <= 5} {incr pass} {
+  set over [sta::max_slew_violation_count]
+  set drivers [slew_drivers]
+  puts "vt: slew pass $pass, $over pins over the limit, [llength $drivers] drivers"
+  if {$over == 0} break
+  set kept 0
+  foreach name $drivers {
+    if {[dict exists $swapped $name]} continue
+    set cell [get_property [get_cells $name] ref_name]
+    set twin [slvt_twin $cell]
+    if {$twin eq ""} continue
+    set before [sta::max_slew_violation_count]
+    swap $name $twin
+    if {[worst max] < $setup_floor || [sta::max_slew_violation_count] >= $before} {
+      swap $name $cell
+      continue
+    }
+    dict set swapped $name [list $cell $twin slew]
+    incr kept
+  }
+  if {$kept == 0} break
+}
+
 # step 1: data paths
 for {set pass 1} {$pass <= 30} {incr pass} {
   set hold [worst min]
@@ -221,9 +269,10 @@ for {set pass 1} {$pass <= 10} {incr pass} {
 set out [open $::env(ECO_SWAPS) w]
 dict for {name swap} $swapped { puts $out "$name [join $swap { }]" }
 close $out
+set slew_swaps [llength [lsearch -all -index 2 [dict values $swapped] slew]]
 set data_swaps [llength [lsearch -all -index 2 [dict values $swapped] data]]
 set clock_swaps [llength [lsearch -all -index 2 [dict values $swapped] clock]]
-puts "vt: $data_swaps data cells and $clock_swaps clock cells swapped to RVT"
+puts "vt: $slew_swaps drivers swapped to SLVT, $data_swaps data cells and $clock_swaps clock cells to RVT"
 
 write_db $::env(ECO_OUT)
 eco_report "swapped"
