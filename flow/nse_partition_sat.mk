@@ -38,11 +38,13 @@ $(SAT_BUILD)/start.odb: $(PARTITION_ECO_BASE)/final.odb
 	cp $(PARTITION_ECO_BASE_SDC) $(SAT_BUILD)/start.sdc
 	echo "$(PARTITION_ECO_BASE)" > $(SAT_BUILD)/start.from
 
-# registers and cones that differ, as a patch of the base database
-$(SAT_BUILD)/patch.txt: $(SAT_BUILD)/start.odb $(SAT_BUILD)/synth.v $(PARTITION_ROOT)/flow/nse_partition/eco_sat_patch.py
-	ECO_BASE_ODB=$(SAT_BUILD)/start.odb ECO_SYNTH_ODB=$(SAT_BUILD)/synth.odb ECO_PATCH=$@ ECO_SCRATCH=$(SAT_BUILD) \
-	  openroad -python -no_splash -exit $(PARTITION_ROOT)/flow/nse_partition/eco_sat_patch.py > $(SAT_BUILD)/patch.log 2>&1
-	grep -E '^eco-sat: (base|register|plan|substitute|patch)' $(SAT_BUILD)/patch.log
+# registers and cones that differ, as a patch of the base database, each endpoint checked on a copy of the base before
+# routing (eco_sat_plan.sh)
+$(SAT_BUILD)/patch.txt: $(SAT_BUILD)/start.odb $(SAT_BUILD)/synth.v \
+    $(addprefix $(PARTITION_ROOT)/flow/nse_partition/,eco_sat_patch.py eco_sat_plan.sh eco_sat_preview.tcl eco_sat_apply.tcl)
+	cd $(PARTITION_ROOT) && flow/nse_partition/eco_sat_plan.sh $(SAT_BUILD)/start.odb $(SAT_BUILD)/synth.odb $@ \
+	  $(SAT_BUILD)/plan > $(SAT_BUILD)/patch.log 2>&1 || { cat $(SAT_BUILD)/patch.log; exit 1; }
+	cat $(SAT_BUILD)/patch.log
 
 # The patch round (eco_sat_round.tcl): the patch's new cells are legalized with every base cell locked, the new paths
 # get slew, setup and hold repair with no margin at SS, TT and FF on the extracted base wires, and only the nets that

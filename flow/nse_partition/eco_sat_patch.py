@@ -802,6 +802,7 @@ def compare(base, synth, refuted):
     changed = {}
     new = []
     claims = set()
+    claim_keys = {}
     for key, pin in synth_points.items():
         want = synth.pin_net(pin)
         if want is None:
@@ -814,8 +815,9 @@ def compare(base, synth, refuted):
             changed[key] = (base_points[key], want)
         else:
             claims.add((have, want, False))
+            claim_keys.setdefault((have, want, False), []).append(key)
     gone = [key for key in base_points if key not in synth_points]
-    return changed, new, gone, claims
+    return changed, new, gone, claims, claim_keys
 
 
 def location(inst):
@@ -897,15 +899,21 @@ def main():
     # without the refuted ones until each claim the plan rests on is proved.
     refuted = set()
     for attempt in range(1, 9):
-        changed, new, gone, claims = compare(base, synth, refuted)
+        changed, new, gone, claims, claim_keys = compare(base, synth, refuted)
         if mode == "check":
             proved, refuted = prove(base, synth, claims, functions, scratch)
             unproved = claims - proved - refuted
             log(f"check: {len(claims)} endpoints equal in simulation, {len(proved)} of them proved, "
                 f"{len(refuted)} refuted, {len(unproved)} undecided")
             log(f"check: {len(changed)} endpoints differ in simulation, {len(new)} missing from the layout")
+            refuted_keys = sorted({key for claim in refuted for key in claim_keys.get(claim, [])})
             for claim in sorted(refuted):
                 log(f"check: refuted {claim[0]} against {claim[1]}")
+            for key in refuted_keys:
+                log(f"check: refuted endpoint {' '.join(key)}")
+            if os.environ.get("ECO_REFUTED"):
+                with open(os.environ["ECO_REFUTED"], "w") as listing:
+                    listing.writelines("\t".join(key) + "\n" for key in refuted_keys + sorted(changed) + sorted(new))
             for key in sorted(changed):
                 log(f"check: differs {' '.join(key)}")
             for key in sorted(new):
@@ -927,8 +935,20 @@ def main():
                 if output is None:
                     raise SystemExit(f"eco-sat: new register {key[1]} has no output")
                 patch.build(output)
-        remaining = patch.substitute({pin: want for pin, want in changed.values()})
+        # Endpoints that a check of an earlier patch refuted are rebuilt from the synthesis, never put right by a
+        # substitution, whose effect on its endpoints is judged by simulation alone.
+        keep_out = set()
+        if os.environ.get("ECO_KEEP_OUT"):
+            with open(os.environ["ECO_KEEP_OUT"]) as listing:
+                keep_out = {tuple(line.rstrip("\n").split("\t")) for line in listing if line.strip()}
+        demands = {pin: want for key, (pin, want) in changed.items() if key not in keep_out}
+        remaining = patch.substitute(demands)
         patch.rectify(remaining)
+        for key in sorted(keep_out & set(changed)):
+            pin, want = changed[key]
+            patch.reconnect(pin, patch.build(want))
+        if keep_out:
+            log(f"keep out: {len(keep_out & set(changed))} endpoints built from the synthesis")
         flops = []
         while patch.flop_queue:
             cell, key, source = patch.flop_queue.pop(0)
