@@ -67,7 +67,7 @@ merged. The rows were removed and run ``partition-19`` signed off the same datab
 
 The full run took 1,286 s at 8 jobs.
 
-The routed partition is in ``img/partition-18-routed.png``; its wires are those of run ``partition-16``.
+The routed partition is in ``img/partition-18-routed.png``; its wires are those of run ``partition-16``. The hold stage ran again at commit a06bdcb, whose first step swaps drivers of nets over the slew limit (none here): it made the same 156 swaps, and the finish wrote a netlist identical to the one signed off.
 
 Not run
 -------

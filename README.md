@@ -74,9 +74,9 @@ Closed:
 Open:
 
 - Top sign-off misses (run `top-06`): hold at the tap inputs (func -4.9 ps, shift -24.9 ps, because the tap registers are clocked about 90 ps after the mean arrival and the flow repairs only to the func budget), slew on 141 repeater inputs (worst 470 ps), one lockup latch clock pin at 87 ps against 60 ps at TT, and IR drop on the strip's outermost rails (VDD 7.54%, VSS 2.26%), whose via stacks the grid script leaves out. Each needs the top to be routed again.
-- Top (runs `top-08` to `top-11`): with SLVT clock cells, chains ordered by clock leaf, HB delay cells for hold and the soft-bit pins over the partition rows, the tree stage needs 1,684 hold buffers instead of 5,794. With the middle soft-bit fence over the partition rows only, global routing ends without overflow after 5 rounds (die 121,124 um2 under the 124,000 goal), and every strip rail has a via stack at least every 5.4 um. Run `top-10` skips the repair after global routing, which had stopped with DPL-0036 on long-wire repeaters over the partitions, and routes the top without a violation in 106 minutes (views of run `partition-11`). On its extracted wires the routed top has setup -101.0 ps at SS on one endpoint, hold -19.1 ps at FF (149 endpoints) and 4,859 slew pins on the scan enable's tree; the new routed repair stage (`make top-eco`) repairs them to +33.1 ps and +8.0 ps before its second route, which did not finish in the run. A trial that routed the whole repaired top again from a new global route ended clean but at setup -254.7 ps and 1,066 slew pins (run `top-11`), so the stage routes only the changed nets and their neighbours over the old wires; a trial of that on the same database stood at 1,461 detailed-route violations after two passes when the run ended. The top has no final database or sign-off run on this floorplan, so the misses of run `top-06` (hold at the tap inputs, slew, one lockup latch clock pin, IR drop on the strip's edge rails) and the die-area goal (129,839 um2 routed) stand in `signoff/pending`.
+- Top (runs `top-08` to `top-13`): with SLVT clock cells, chains ordered by clock leaf, HB delay cells for hold and the soft-bit pins over the partition rows, the tree stage needs 1,684 hold buffers instead of 5,794. With the middle soft-bit fence over the partition rows only, global routing ends without overflow after 5 rounds (die 121,124 um2 under the 124,000 goal), and every strip rail has a via stack at least every 5.4 um. Run `top-10` skips the repair after global routing, which had stopped with DPL-0036 on long-wire repeaters over the partitions, and routes the top without a violation in 106 minutes (views of run `partition-11`). On its extracted wires the routed top has setup -101.0 ps at SS on one endpoint, hold -19.1 ps at FF (149 endpoints) and 4,859 slew pins on the scan enable's tree; the new routed repair stage (`make top-eco`) repairs them to +33.1 ps and +8.0 ps before its second route, which did not finish in the run. A trial that routed the whole repaired top again from a new global route ended clean but at setup -254.7 ps and 1,066 slew pins (run `top-11`), so the stage routes only the changed nets and their neighbours over the old wires; a trial of that on the same database stood at 1,461 detailed-route violations after two passes when the run ended. Run `top-13` found the cause of those slew pins: the tree stage moved the scan enable's whole buffer tree to the centre of its 6,126 loads, and nothing repaired slew after it. The tree stage now leaves that tree where placement spread it and repairs slew after the scan stitch (4,145 to 0 at the tree stage, 4,684 to 70 at global route), and `make top-hold` mends hold on a routed top by RVT swaps that move no wire (func hold met at SS, TT and FF on the routed database of run `top-10`; shift hold at the tap inputs still -31.5 ps at FF, where only an earlier tap clock or a delay cell helps). The top has no final database or sign-off run on this floorplan, so the misses of run `top-06` (hold at the tap inputs, slew, one lockup latch clock pin, IR drop on the strip's edge rails) and the die-area goal (129,839 um2 routed) stand in `signoff/pending`.
 - Hand-off: `make handoff` and the integration notes (`doc/integration.rst`) are in; the views were tried on the older databases only (run `handoff-01`), and no view is committed.
-- The saturating revision (the functional ECO) is built as a change set of two modules in `rtl/sat/` with its own design file and sign-off configuration (`make function-sat`, run `function-03`). Its bench aims a clear at the cycle of an overflow, ends a window on an overflow and places resets of either domain in each cycle of the flag crossings (run `function-04`). Its ECO (`make partition-eco-sat`) patches the base's final database with 160 cells (35 flops), removes 25 base cells and proves every equality that the patch rests on (4,214 of 4,214, run `partition-17`), repairs the new paths with no margin and routes the changed nets with their neighbours, then runs the hold rounds only if hold misses. A trial of its patch round on the database of run `partition-16`, routing only the changed nets, added 265 cells in all and left setup -10.1 ps at SS, hold -3.75 ps at FF and 7 slew pins (run `partition-17`). It has not run on a base database that signs off, so no database or sign-off of the revision exists.
+- The saturating revision (the functional ECO) is built as a change set of two modules in `rtl/sat/` with its own design file and sign-off configuration (`make function-sat`, run `function-03`). Its bench aims a clear at the cycle of an overflow, ends a window on an overflow and places resets of either domain in each cycle of the flag crossings (run `function-04`). Its ECO (`make partition-eco-sat`) ran on the signed-off base (run `partition-20`): it kept pins, placement and clock tree, added 207 cells (at most 300), met setup (+2.3 ps) and, after 30 RVT swaps, hold (+2.0 ps), but sign-off failed on five ring node registers (`out_data[6]`, `reg_write_data[4]` to `[7]`) that the patch had put right by a substitution judged on random simulation alone, on 13 scan enable pins over the slew limit and on three reset ports read before their input buffers. The stage now checks every endpoint of its patch on an unrouted copy of the base and builds refuted endpoints from the synthesis (the next patch, 171 cells, proves all 4,738 endpoints), swaps the slow scan enable driver to SLVT and reads ports after their buffers. Those fixes have not yet been through a routed run and sign-off, so the misses of run `partition-20` stand in `signoff/pending`.
 - Both levels are larger than the estimate: the partition by nearly half at `LAGS = 2`, the top by a factor of 2.5 (most of the top's adders sit in the drain combiner and fit engine, which the flow maps with Kogge-Stone trees and the ABC speed script, and hold repair adds 5,771 buffers). Run `synthesis-02` gives a smaller setting for the top, which the flow now uses.
 
 Every open item stands in `signoff/pending` with its figure. The sign-off command is required; the project writes no copy of its checks.
