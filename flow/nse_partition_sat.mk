@@ -63,11 +63,12 @@ $(SAT_BUILD)/eco.odb: $(SAT_BUILD)/patch.txt $(addprefix $(PARTITION_ROOT)/flow/
 	mv $@.tmp $@
 
 # The base flow's hold round on the patch round's result: threshold-voltage swaps that move no wire, for slew over the
-# limit (drivers to SLVT) and hold under 2 ps (cells to RVT). Each swapped cell counts against the revision's 300.
+# limit (drivers to SLVT) and hold under 2 ps (cells to RVT). The clock cells keep their masters, because the revision
+# keeps the base's clock tree (a clock gate swapped in run partition-21 failed the frozen clock tree).
 $(SAT_BUILD)/eco2.odb: $(SAT_BUILD)/eco.odb $(addprefix $(PARTITION_ROOT)/flow/nse_partition/,eco_extract.tcl eco_vt_library.tcl eco_vt.tcl eco_hold.sh)
 	rm -rf $(SAT_BUILD)/hold
 	cd $(PARTITION_ROOT) && ECO_SDC=flow/nse_partition/flow.sdc PARTITION_SDC_DIR=constraints \
-	  PARTITION_CORES=$(SAT_CORES) env $(PARTITION_TOUCHUP_ENV) \
+	  PARTITION_CORES=$(SAT_CORES) env $(PARTITION_TOUCHUP_ENV) VT_CLOCK_SWAPS=0 \
 	  flow/nse_partition/eco_hold.sh $< $@.tmp $(SAT_BUILD)/hold
 	mv $@.tmp $@
 

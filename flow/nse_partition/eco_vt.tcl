@@ -239,8 +239,9 @@ for {set pass 1} {$pass <= 30} {incr pass} {
   if {$kept == 0} break
 }
 
-# step 2: the launching register's own clock branch
-for {set pass 1} {$pass <= 10} {incr pass} {
+# step 2: the launching register's own clock branch, unless the clock tree is frozen (VT_CLOCK_SWAPS = 0)
+set clock_passes [expr {[info exists ::env(VT_CLOCK_SWAPS)] && !$::env(VT_CLOCK_SWAPS) ? 0 : 10}]
+for {set pass 1} {$pass <= $clock_passes} {incr pass} {
   set hold [worst min]
   set parts [short_paths]
   puts [format "vt: clock pass %d, %d endpoints under %.1f ps, worst hold %.2f ps" $pass [llength $parts] $target $hold]
