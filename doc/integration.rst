@@ -366,7 +366,7 @@ What was not checked
 --------------------
 
 * The block is not signed off. The top's last full sign-off failed on hold at the tap inputs (-4.9 ps in ``func``, -24.9 ps in ``shift``), slew on 141 pins, one lockup latch clock pin and IR drop (run ``top-06``), while the partition signs off (run ``partition-19``). The top has not been rebuilt on that partition, and its views are not written yet.
-* The saturating revision has no layout yet. Its mutant check passes with the bench of run ``function-04`` (28 of 30 and 16 of 20 control mutants by the top's bench; the two survivors are equivalent at the partition's ports). Its views, chain lengths and timing come with its ECO.
+* The saturating partition signs off as an ECO of the base (run ``partition-21``), but its views, the top built on it and its scan chain lengths are not made yet.
 * The views of run ``handoff-01`` are of the old databases, and the ``[[rebuilt]]`` comparison of the committed views waits for the final ones.
 * The block was never timed in a chip context. Flat timing of the top with its eight partitions missed hold by 1.0 ps in ``func`` and 17.4 ps in ``shift`` at SS (run ``checks-02``).
 * The IR drop with your M8 straps as the only feed has not been analysed on a routed block. Current density was not checked, because the kit gives no limit.

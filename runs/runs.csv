@@ -42,3 +42,4 @@ partition-19,2026-12-26,e498108 with the hold rows out of signoff/pending,partit
 top-13-slew-hold,2026-12-26,working tree on 0643094 (flow) at 4 threads,top,grt,-64.02,-64.02,-19.65,0,,,,"tree stage leaves the scan_en tree where placement spread it and repairs slew after the stitch (1,194 buffers): slew 4,145 to 0 at the tree stage and 4,684 to 70 at global route (69 on one 98-pin scan_en leaf); a repair after global route stopped with DPL-0036 and was taken out; no detailed route; RVT swaps on the routed database of top-10 (519 data, 2 clock cells): func hold met at SS TT FF (+2.5 ps FF), shift hold -31.5 ps FF at tap inputs with only an RVT port buffer left; setup -101.0 ps SS unchanged (fit clock gate enable, all-SLVT path reaches -3.7 ps)"
 partition-20,2026-12-26,117c487 at 8 threads on the final database of partition-18,partition_sat,eco-sat,2.34,,2.03,,0,4744.6,,"saturating patch round on the signed-off base: patch 160 cells, repair 47, 25 removed, 2,787 nets routed again with their neighbours (clean after the passes 7,013 / 864 / 615 / 133 / ... / 0); hold -11.34 ps mended by 30 RVT swaps; sign-off FAIL: equiv, rtl and gatesim on 5 ring node registers (patch substitution accepted on simulation), 13 SE slew pins at SS (333 ps) and 3 unbuffered reset ports; frozen pass, eco_cells 207 of 300, slack pass"
 top-14-route,2026-12-26,117c487 at 4 (tree) and 6 (route) threads on the partition-18 views,top,route,-28.7,,-28.3,0,0,,,"tree stage with the scan enable tree left in place: 638 slew pins repaired to 0 (1,191 buffers), 1,766 hold buffers; global route no overflow, 354 slew pins; detailed route clean after 6 passes (6,761 s); extracted: 481 slew pins, setup -28.7 ps SS (2 endpoints), hold -28.3 / -24.0 / -26.4 ps func SS/TT/FF and -40.9 ps shift SS; RVT swaps (make top-hold) take func hold to -16.5 / -16.0 / -22.7 ps; no routed repair, finish or sign-off"
+partition-21,2026-12-26,f72287b and f63f5e8 at 8 threads on the final database of the signed-off base,partition_sat,eco-sat,2.34,,1.20,,0,4744.6,,"patch checked before routing: round 1 refuted the same 5 ring node endpoints, round 2 (171 cells, 32 removed) proved 4,738 of 4,738; 216 cells added, route clean after 7 passes; hold round: 1 SLVT driver for 19 slew pins, 33 RVT data swaps (a clock gate swap failed the frozen clock tree in sign-off partition-sat-02 and is no longer allowed); sign-off partition-sat-04 SIGNOFF PASS, 29 checks, eco_cells 216 of 300"

@@ -6,7 +6,7 @@ Tubesnout-NSE is the linear and nonlinear noise separator of one line port of an
 
 The picture is the routed top of run `top-14`, before any routed repair: the eight partitions in two rows of four (north row mirrored), and between them the 30 um strip with the soft-bit stages (green) at the west edge, in the middle channel and at the east edge, the tap registers (blue) along the partition edges, the drain combiner (orange), the fit engine (purple) and the ring and reset logic (cyan). Grey is filler. The soft-bit bus runs over the partitions on M6. The routed partition is in `runs/img/partition-18-routed.png`.
 
-**The partition is signed off; the top is not.** The full `signoff run` of `nse_partition` ends `SIGNOFF PASS` (run `partition-19`, 28 checks), with setup +2.2 ps at SS and hold +2.0 ps at FF after the last hold misses were mended by RVT swaps that move no wire. The top's last full run (run `top-06`) ends FAIL on hold at its tap inputs, slew on long repeated wires, one clock slew pin and IR drop on the strip's edge rails, and the saturating revision has no signed-off database yet. Every miss stands in `signoff/pending` with its figure (see Status).
+**Both revisions of the partition are signed off; the top is not.** The full `signoff run` of `nse_partition` ends `SIGNOFF PASS` (run `partition-19`, 28 checks), with setup +2.2 ps at SS and hold +2.0 ps at FF after the last hold misses were mended by RVT swaps that move no wire. The top's last full run (run `top-06`) ends FAIL on hold at its tap inputs, slew on long repeated wires, one clock slew pin and IR drop on the strip's edge rails, and the saturating revision signs off as an ECO of that partition (run `partition-21`). Every miss stands in `signoff/pending` with its figure (see Status).
 
 **The top's sign-off figures predate its current floorplan.** Since run `top-07` the top is built with the soft-bit bus over the partitions, a 30 um strip and a die of 440.262 x 275.130 um (121,124 um2 against the goal of 124,000), a grid fed from the chip's M8 rows, and an early-clocked tap and drain-return leaf. Run `top-10` routed that floorplan without a violation but did not reach its final database, so the table still gives the top's sign-off figures of run `top-06`. The partition's figures come from the full sign-off of run `partition-19`, whose flow registers `rst` at the port.
 
@@ -76,7 +76,7 @@ Open:
 - Top sign-off misses (run `top-06`): hold at the tap inputs (func -4.9 ps, shift -24.9 ps, because the tap registers are clocked about 90 ps after the mean arrival and the flow repairs only to the func budget), slew on 141 repeater inputs (worst 470 ps), one lockup latch clock pin at 87 ps against 60 ps at TT, and IR drop on the strip's outermost rails (VDD 7.54%, VSS 2.26%), whose via stacks the grid script leaves out. Each needs the top to be routed again.
 - Top (runs `top-08` to `top-14`): with SLVT clock cells, chains ordered by clock leaf, HB delay cells for hold and the soft-bit pins over the partition rows, the tree stage needs 1,684 hold buffers instead of 5,794. With the middle soft-bit fence over the partition rows only, global routing ends without overflow after 5 rounds (die 121,124 um2 under the 124,000 goal), and every strip rail has a via stack at least every 5.4 um. Run `top-10` skips the repair after global routing, which had stopped with DPL-0036 on long-wire repeaters over the partitions, and routes the top without a violation in 106 minutes (views of run `partition-11`). On its extracted wires the routed top has setup -101.0 ps at SS on one endpoint, hold -19.1 ps at FF (149 endpoints) and 4,859 slew pins on the scan enable's tree; the new routed repair stage (`make top-eco`) repairs them to +33.1 ps and +8.0 ps before its second route, which did not finish in the run. A trial that routed the whole repaired top again from a new global route ended clean but at setup -254.7 ps and 1,066 slew pins (run `top-11`), so the stage routes only the changed nets and their neighbours over the old wires; a trial of that on the same database stood at 1,461 detailed-route violations after two passes when the run ended. Run `top-13` found the cause of those slew pins: the tree stage moved the scan enable's whole buffer tree to the centre of its 6,126 loads, and nothing repaired slew after it. The tree stage now leaves that tree where placement spread it and repairs slew after the scan stitch (4,145 to 0 at the tree stage, 4,684 to 70 at global route), and `make top-hold` mends hold on a routed top by RVT swaps that move no wire (func hold met at SS, TT and FF on the routed database of run `top-10`; shift hold at the tap inputs still -31.5 ps at FF, where only an earlier tap clock or a delay cell helps). On the signed-off partition's views the top now routes clean with 481 slew pins and hold at -28.3 ps in func and -40.9 ps in shift on its extracted wires, which RVT swaps bring to -22.7 ps in func (run `top-14`); the rest needs the routed repair, whose reroute has not yet converged on a full run. The top has no final database or sign-off run on this floorplan, so the misses of run `top-06` (hold at the tap inputs, slew, one lockup latch clock pin, IR drop on the strip's edge rails) and the die-area goal (129,839 um2 routed) stand in `signoff/pending`.
 - Hand-off: `make handoff` and the integration notes (`doc/integration.rst`) are in; the views were tried on the older databases only (run `handoff-01`), and no view is committed.
-- The saturating revision (the functional ECO) is built as a change set of two modules in `rtl/sat/` with its own design file and sign-off configuration (`make function-sat`, run `function-03`). Its bench aims a clear at the cycle of an overflow, ends a window on an overflow and places resets of either domain in each cycle of the flag crossings (run `function-04`). Its ECO (`make partition-eco-sat`) ran on the signed-off base (run `partition-20`): it kept pins, placement and clock tree, added 207 cells (at most 300), met setup (+2.3 ps) and, after 30 RVT swaps, hold (+2.0 ps), but sign-off failed on five ring node registers (`out_data[6]`, `reg_write_data[4]` to `[7]`) that the patch had put right by a substitution judged on random simulation alone, on 13 scan enable pins over the slew limit and on three reset ports read before their input buffers. The stage now checks every endpoint of its patch on an unrouted copy of the base and builds refuted endpoints from the synthesis (the next patch, 171 cells, proves all 4,738 endpoints), swaps the slow scan enable driver to SLVT and reads ports after their buffers. Those fixes have not yet been through a routed run and sign-off, so the misses of run `partition-20` stand in `signoff/pending`.
+- The saturating revision (the functional ECO) is built as a change set of two modules in `rtl/sat/` with its own design file and sign-off configuration (`make function-sat`, run `function-03`), and its bench aims a clear at the cycle of an overflow, ends a window on an overflow and places resets of either domain in each cycle of the flag crossings (run `function-04`). Its ECO (`make partition-eco-sat`) signs off on the signed-off base (run `partition-21`, `SIGNOFF PASS`, 29 checks): pins, placement and clock tree kept, 216 cells added (at most 300) and 34 swapped in place, setup +2.3 ps and hold +1.2 ps. A first patch had put five ring node registers right by a substitution judged on random simulation alone, which sign-off caught (run `partition-20`); the stage now checks every endpoint of its patch on an unrouted copy of the base before routing. The revision's views, the top with the saturating partition and its chain lengths are open.
 - Both levels are larger than the estimate: the partition by nearly half at `LAGS = 2`, the top by a factor of 2.5 (most of the top's adders sit in the drain combiner and fit engine, which the flow maps with Kogge-Stone trees and the ABC speed script, and hold repair adds 5,771 buffers). Run `synthesis-02` gives a smaller setting for the top, which the flow now uses.
 
 Every open item stands in `signoff/pending` with its figure. The sign-off command is required; the project writes no copy of its checks.
