@@ -107,3 +107,8 @@ partition-sat-timing: $(SAT_BUILD)/final.odb
 	    $(SAT_OPENROAD) -threads $(SAT_CORES) flow/nse_partition/corner_report.tcl > $(SAT_BUILD)/timing_$${corner}_func.txt 2>&1 || exit 1; \
 	  grep -E '^report:|^worst slack|^tns' $(SAT_BUILD)/timing_$${corner}_func.txt; \
 	done
+
+# the saturating revision's full sign-off run
+.PHONY: partition-sat-signoff
+partition-sat-signoff: $(SAT_BUILD)/final.odb
+	cd $(PARTITION_ROOT) && signoff run signoff/nse_partition_sat.toml -j $(SAT_CORES) --out build/signoff/partition-sat-full

@@ -30,8 +30,9 @@ TOP_CTS_INPUTS := build/nse_top/place.hash constraints/nse_top.func.sdc constrai
   $(addprefix flow/nse_top/, flow.sdc cts_prepare.tcl scan_stitch.tcl cts_finish.tcl dead_cells.tcl) flow/scan_order.tcl \
   $(wildcard $(TOP_PARTITION_VIEWS)/nse_partition_SS.lib $(TOP_PARTITION_VIEWS)/nse_partition_FF.lib)
 TOP_ROUTE_INPUTS := build/nse_top/cts.hash $(addprefix flow/nse_top/, fastroute.tcl global_route_finish.tcl dead_cells.tcl)
-TOP_ECO_INPUTS := build/nse_top/route.hash constraints/nse_top.func.sdc constraints/nse_top.common.sdc \
-  $(addprefix flow/nse_top/, flow.sdc fastroute.tcl dead_cells.tcl eco_extract.tcl eco_repair.tcl) \
+TOP_ECO_INPUTS := build/nse_top/route.hash constraints/nse_top.func.sdc constraints/nse_top.shift.sdc \
+  constraints/nse_top.common.sdc flow/nse_partition/eco_vt_library.tcl \
+  $(addprefix flow/nse_top/, flow.sdc fastroute.tcl dead_cells.tcl eco_extract.tcl eco_clock.tcl eco_vt.tcl) \
   $(wildcard $(addprefix $(TOP_PARTITION_VIEWS)/nse_partition_, SS.lib TT.lib FF.lib))
 TOP_FINAL_INPUTS := build/nse_top/eco.hash $(wildcard $(TOP_ROOT)/build/nse_partition/final.gds)
 
@@ -149,56 +150,49 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.hash
 	  cp $(TOP_RESULTS)/5_route.odb $@ && \
 	  cp $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/routed.sdc)
 
-# Repair slew, setup and hold at SS, TT and FF on the extracted routed top, legalize only the new and resized cells, and
-# route again only the nets that changed and the signal nets beside them.
-TOP_ECO_ENV = $$(sed -n 's/^export \(ECO_[A-Z_]*\|M[A-Z_]*ROUTING_LAYER\) = \(.*\)/\1=\2/p' flow/nse_top/config.mk)
+# Routed repair, in steps that each keep the wires of the routed top (eco_clock.tcl, eco_vt.tcl): take delay buffers out of
+# the chains of the tap leaves whose input hold fails and route those short chain nets again over the other wires, then
+# on the new extraction swap the drivers of nets over the slew limit and the cells of paths under the setup floor to their
+# SLVT twins, and the cells of short paths to their RVT twins, first on the flow constraints and then on the shift
+# constraints for the input paths. A swap keeps outline and pins, so no wire moves.
+TOP_ECO_ENV = $$(sed -n 's/^export \(ECO_[A-Z_]*\|VT_[A-Z_]*\|M[A-Z_]*ROUTING_LAYER\) = \(.*\)/\1=\2/p' flow/nse_top/config.mk)
+TOP_ECO_COMMON = ECO_PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) TOP_SDC_DIR=constraints
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash
 	$(call top_stage,routed repair, \
 	  rm -rf $(TOP_BUILD)/eco && mkdir -p $(TOP_BUILD)/eco && cd $(TOP_ROOT) && \
 	  ECO_ODB=$(TOP_BUILD)/routed.odb ECO_SPEF=$(TOP_BUILD)/eco/routed.spef \
 	  openroad -no_init -no_splash -exit -threads $(TOP_CORES) flow/nse_top/eco_extract.tcl \
 	    > $(TOP_BUILD)/eco/extract.log 2>&1 && \
-	  ECO_ODB=$(TOP_BUILD)/routed.odb ECO_SPEF=$(TOP_BUILD)/eco/routed.spef ECO_OUT=$@.tmp \
-	  ECO_SDC=flow/nse_top/flow.sdc TOP_SDC_DIR=constraints ECO_PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) \
-	  ECO_DONT_USE='$(TOP_DONT_USE)' ECO_CONGESTION=$(TOP_BUILD)/eco/congestion.rpt ECO_DRC=$(TOP_BUILD)/eco/drc.rpt \
-	  env $(TOP_ECO_ENV) \
-	  openroad -no_init -no_splash -exit -threads $(TOP_CORES) flow/nse_top/eco_repair.tcl \
-	    > $(TOP_BUILD)/eco/repair.log 2>&1; status=$$?; \
-	  grep -E '^eco:|DRT-1231|\[ERROR' $(TOP_BUILD)/eco/repair.log; \
-	  test $$status -eq 0 && cp $(TOP_BUILD)/routed.sdc $(TOP_BUILD)/eco.sdc && mv $@.tmp $@)
-
-# Mend hold on a routed top by threshold-voltage swaps (eco_vt.tcl), which move no wire, so the extraction of the input
-# stays valid. TOP_HOLD_SPEF names that extraction, or it is made first. The result is not fed to the finish, whose GDS
-# merge and reports do not yet take the RVT cells.
-TOP_HOLD_ODB ?= $(TOP_BUILD)/routed.odb
-TOP_HOLD_SPEF ?=
-TOP_VT_ENV = $$(sed -n 's/^export \(VT_[A-Z_]*\) = \(.*\)/\1=\2/p' flow/nse_top/config.mk)
-.PHONY: top-hold
-top-hold:
-	rm -rf $(TOP_BUILD)/hold && mkdir -p $(TOP_BUILD)/hold
-	cd $(TOP_ROOT) && spef=$(or $(TOP_HOLD_SPEF),$(TOP_BUILD)/hold/routed.spef) && \
-	  if [ -z "$(TOP_HOLD_SPEF)" ]; then ECO_ODB=$(TOP_HOLD_ODB) ECO_SPEF=$$spef \
-	    openroad -no_init -no_splash -exit -threads $(TOP_CORES) flow/nse_top/eco_extract.tcl \
-	    > $(TOP_BUILD)/hold/extract.log 2>&1; fi && \
-	  ECO_ODB=$(TOP_HOLD_ODB) ECO_OUT=$(TOP_BUILD)/hold/library.odb \
-	  openroad -no_init -no_splash -exit flow/nse_partition/eco_vt_library.tcl > $(TOP_BUILD)/hold/library.log 2>&1 && \
-	  ECO_ODB=$(TOP_BUILD)/hold/library.odb ECO_SPEF=$$spef ECO_OUT=$(TOP_BUILD)/hold/flow.odb \
-	  ECO_SWAPS=$(TOP_BUILD)/hold/flow_swaps.txt ECO_SDC=flow/nse_top/flow.sdc TOP_SDC_DIR=constraints \
-	  ECO_PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) VT_PORT_PATHS=0 env $(TOP_VT_ENV) \
-	  openroad -no_init -no_splash -exit -threads $(TOP_CORES) flow/nse_top/eco_vt.tcl > $(TOP_BUILD)/hold/flow.log 2>&1 && \
-	  ECO_ODB=$(TOP_BUILD)/hold/flow.odb ECO_SPEF=$$spef ECO_OUT=$(TOP_BUILD)/hold/swapped.odb \
-	  ECO_SWAPS=$(TOP_BUILD)/hold/shift_swaps.txt ECO_SDC=constraints/nse_top.shift.sdc \
-	  ECO_PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) VT_PORT_PATHS=1 env $(TOP_VT_ENV) \
-	  openroad -no_init -no_splash -exit -threads $(TOP_CORES) flow/nse_top/eco_vt.tcl > $(TOP_BUILD)/hold/shift.log 2>&1 \
-	  || status=$$?; grep -hE '^vt:|\[ERROR' $(TOP_BUILD)/hold/flow.log $(TOP_BUILD)/hold/shift.log || true; exit $${status:-0}
+	  ECO_ODB=$(TOP_BUILD)/routed.odb ECO_SPEF=$(TOP_BUILD)/eco/routed.spef ECO_OUT=$(TOP_BUILD)/eco/clock.odb \
+	  ECO_SDC=flow/nse_top/flow.sdc ECO_CONGESTION=$(TOP_BUILD)/eco/congestion.rpt ECO_DRC=$(TOP_BUILD)/eco/drc.rpt \
+	  $(TOP_ECO_COMMON) env $(TOP_ECO_ENV) \
+	  openroad -no_init -no_splash -exit -threads $(TOP_CORES) flow/nse_top/eco_clock.tcl \
+	    > $(TOP_BUILD)/eco/clock.log 2>&1 && \
+	  grep -E '^eco clock:|\[ERROR' $(TOP_BUILD)/eco/clock.log && \
+	  ECO_ODB=$(TOP_BUILD)/eco/clock.odb ECO_SPEF=$(TOP_BUILD)/eco/clock.spef \
+	  openroad -no_init -no_splash -exit -threads $(TOP_CORES) flow/nse_top/eco_extract.tcl \
+	    > $(TOP_BUILD)/eco/extract_clock.log 2>&1 && \
+	  ECO_ODB=$(TOP_BUILD)/eco/clock.odb ECO_OUT=$(TOP_BUILD)/eco/library.odb \
+	  openroad -no_init -no_splash -exit flow/nse_partition/eco_vt_library.tcl > $(TOP_BUILD)/eco/library.log 2>&1 && \
+	  ECO_ODB=$(TOP_BUILD)/eco/library.odb ECO_SPEF=$(TOP_BUILD)/eco/clock.spef ECO_OUT=$(TOP_BUILD)/eco/flow.odb \
+	  ECO_SWAPS=$(TOP_BUILD)/eco/flow_swaps.txt ECO_SDC=flow/nse_top/flow.sdc VT_PORT_PATHS=0 VT_FAST_STEPS=1 \
+	  $(TOP_ECO_COMMON) env $(TOP_ECO_ENV) \
+	  openroad -no_init -no_splash -exit -threads $(TOP_CORES) flow/nse_top/eco_vt.tcl > $(TOP_BUILD)/eco/flow.log 2>&1 && \
+	  grep -E '^vt:|\[ERROR' $(TOP_BUILD)/eco/flow.log && \
+	  ECO_ODB=$(TOP_BUILD)/eco/flow.odb ECO_SPEF=$(TOP_BUILD)/eco/clock.spef ECO_OUT=$(TOP_BUILD)/eco/swapped.odb \
+	  ECO_SWAPS=$(TOP_BUILD)/eco/shift_swaps.txt ECO_SDC=constraints/nse_top.shift.sdc VT_PORT_PATHS=1 VT_FAST_STEPS=0 \
+	  $(TOP_ECO_COMMON) env $(TOP_ECO_ENV) \
+	  openroad -no_init -no_splash -exit -threads $(TOP_CORES) flow/nse_top/eco_vt.tcl > $(TOP_BUILD)/eco/shift.log 2>&1 && \
+	  grep -E '^vt:|\[ERROR' $(TOP_BUILD)/eco/shift.log && \
+	  cp $(TOP_BUILD)/routed.sdc $(TOP_BUILD)/eco.sdc && cp $(TOP_BUILD)/eco/swapped.odb $@)
 
 # final report, netlist and GDS
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.hash
 	$(call top_stage,finish, \
 	  cp $(TOP_BUILD)/eco.odb $(TOP_RESULTS)/5_route.odb && \
 	  cp $(TOP_BUILD)/eco.sdc $(TOP_RESULTS)/5_route.sdc && \
-	  $(TOP_LATE_ORFS) do-finish && \
-	  $(TOP_LATE_ORFS) do-gds && \
+	  $(TOP_LATE_ORFS) TOP_FINISH=1 do-finish && \
+	  $(TOP_LATE_ORFS) TOP_FINISH=1 do-gds && \
 	  cp $(TOP_RESULTS)/6_final.odb $@ && \
 	  cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v && \
 	  cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds)
@@ -207,6 +201,23 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.hash
 TOP_SIGNOFF_JOBS ?= $(TOP_CORES)
 top-signoff: $(TOP_BUILD)/final.odb
 	cd $(TOP_ROOT) && signoff run signoff/nse_top.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/top-full
+
+# The saturating revision's top: the base top's layout, whose partition abstract the revision keeps, with the revision's
+# partition merged into the GDS. Its sign-off times the partitions from the revision's own views (handoff-sat-views).
+TOP_SAT_BUILD := $(TOP_ROOT)/build/nse_top_sat
+TOP_SAT_PARTITION := $(TOP_ROOT)/build/nse_partition_sat
+.PHONY: top-sat-final top-sat-signoff
+top-sat-final: $(TOP_SAT_BUILD)/final.gds
+$(TOP_SAT_BUILD)/final.gds: $(TOP_BUILD)/final.gds $(TOP_SAT_PARTITION)/final.gds
+	@cmp -s <(grep -v '^#' $(TOP_PARTITION_LEF)) <(grep -v '^#' $(TOP_SAT_PARTITION)/views/nse_partition.lef) || \
+	  { echo "top: the saturating partition's abstract differs from the base's, so the base top's layout does not serve it"; exit 1; }
+	mkdir -p $(TOP_SAT_BUILD)
+	cd $(TOP_ROOT) && $(or $(PYTHON_EXE),python3) scripts/handoff_gds.py merge $(TOP_BUILD)/final.gds \
+	  $(TOP_SAT_PARTITION)/final.gds $@.tmp > $(TOP_SAT_BUILD)/merge.log 2>&1; status=$$?; cat $(TOP_SAT_BUILD)/merge.log; \
+	  test $$status -eq 0 && mv $@.tmp $@
+
+top-sat-signoff: $(TOP_SAT_BUILD)/final.gds
+	cd $(TOP_ROOT) && signoff run signoff/nse_top_sat.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/top-sat-full
 
 top-signoff-quick: $(TOP_BUILD)/final.odb
 	cd $(TOP_ROOT) && signoff run signoff/nse_top.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/top-quick \
@@ -280,3 +291,4 @@ top-power-sources: $(TOP_BUILD)/floorplan.odb
 	cd $(TOP_ROOT) && SOURCES_ODB=$< SOURCES_OUT=$(TOP_BUILD)/power_sources.toml TOP_FEED_PITCH=$(TOP_FEED_PITCH) \
 	  openroad -no_init -no_splash -exit flow/nse_top/power_sources.tcl
 	$(or $(PYTHON_EXE),python3) $(TOP_ROOT)/scripts/splice_power.py $(TOP_ROOT)/signoff/nse_top.toml $(TOP_BUILD)/power_sources.toml
+	$(or $(PYTHON_EXE),python3) $(TOP_ROOT)/scripts/splice_power.py $(TOP_ROOT)/signoff/nse_top_sat.toml $(TOP_BUILD)/power_sources.toml

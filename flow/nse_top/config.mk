@@ -154,16 +154,26 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route_finish.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # routed repair
-# Size and buffer on extracted wires with a smaller slew margin than placement's, since only the new nets are estimated.
-export ECO_SLEW_MARGIN = 15
-export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 8
+# Take delay buffers out of a tap leaf's chain until its registers' input hold is 20 ps or more at SS, TT and FF
+# (eco_clock.tcl), because the tap leaves came out up to 30 ps after the mean arrival once routed (run top-14). The stage
+# times the three corners in one session, where the input budgets count from the register nearest the mean at every
+# corner; sign-off times one corner a session from the register nearest that corner's mean, which read the tap inputs
+# 12 ps worse at SS on the routed top of run top-14 (-52.7 against -40.9 ps in shift mode). The goal holds 8 ps above that.
+export ECO_CLOCK_HOLD_GOAL = 20
 
-# hold by threshold-voltage swap
-# Swap cells on the paths under the target to their RVT twins (make top-hold, eco_vt.tcl), keeping every path at the
-# setup floor or where it stood: first on the flow constraints, then on the shift constraints for the input paths.
+# Then swap cells in place (eco_vt.tcl): drivers of nets over the slew limit and cells of paths under the setup floor to
+# SLVT, and cells of the paths under the hold target to RVT, keeping every path at the setup floor or where it stood:
+# first on the flow constraints, then on the shift constraints for the input paths.
 export VT_HOLD_TARGET = 2
 export VT_SETUP_FLOOR = 2
 
 # finish
 export SKIP_REPORT_METRICS = 1
+# The routed repair's RVT cells: their LEF for the GDS writer, their layouts for the merge, their views for the finish's
+# reports. Given to the finish alone (TOP_FINISH), so that synthesis and placement never see RVT.
+ifeq ($(TOP_FINISH),1)
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+export ADDITIONAL_GDS += $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+export SLOW_LIB_FILES += $(subst PLACEHOLDERVT,RVT,$(WC_NLDM_LIB_FILES_T))
+export FAST_LIB_FILES += $(subst PLACEHOLDERVT,RVT,$(BC_NLDM_LIB_FILES_T))
+endif

@@ -91,6 +91,21 @@ proc rvt_twin {cell} {
   return $twin
 }
 
+# An LVT cell's SLVT twin, for the slew and setup steps
+proc slvt_twin {cell} {
+  global db twin_checked
+  if {![regexp {^(.*)_ASAP7_75t_L$} $cell -> base]} { return "" }
+  set twin ${base}_ASAP7_75t_SL
+  if {![dict exists $twin_checked $twin]} {
+    set a [$db findMaster $cell]
+    set b [$db findMaster $twin]
+    if {$a eq "NULL" || $b eq "NULL"} { return "" }
+    if {![same_shapes $a $b]} { error "vt: $twin differs from $cell in outline or pins" }
+    dict set twin_checked $twin 1
+  }
+  return $twin
+}
+
 # Split a path into its data cells and the launching clock cells that the capturing clock does not share. Pins come
 # from the endpoint back, and the first clock pin (a flop's CLK or a partition's clk) ends the data part.
 proc path_parts {path_end} {
@@ -181,10 +196,103 @@ set setup_floor [expr {min($start_setup, $floor)}]
 puts [format "vt: target %.1f ps hold, setup floor %.2f ps (start %.2f)" $target $setup_floor $start_setup]
 vt_report "routed"
 
-set swapped {}
 proc keeps_setup {name before} {
   global setup_floor floor
   return [expr {[worst max] >= $setup_floor && [through_setup $name] >= min($before, $floor)}]
+}
+
+# Slew and setup first, where VT_FAST_STEPS is 1 (the flow pass): the driver of each net over the slew limit, and the
+# data cells of each path under the setup floor, take their SLVT twins. A swap is kept only if it lowers the count of
+# pins over the slew limit or raises the path's setup slack, without taking any hold endpoint through the cell under
+# the hold target or under where it stood. The hold steps below see any hold that a faster cell takes.
+proc through_hold {name} {
+  set slack 1e9
+  foreach pin [get_pins -quiet $name/*] {
+    if {[get_property $pin direction] ne "output"} continue
+    set value [get_property $pin slack_min]
+    if {[string is double -strict $value]} { set slack [expr {min($slack, $value)}] }
+  }
+  return $slack
+}
+proc keeps_hold {name before} {
+  global target
+  return [expr {[through_hold $name] >= min($before, $target)}]
+}
+proc slew_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  return [lsort -unique $drivers]
+}
+set swapped {}
+if {$::env(VT_FAST_STEPS)} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set over [sta::max_slew_violation_count]
+    set drivers [slew_drivers]
+    puts "vt: slew pass $pass, $over pins over the limit, [llength $drivers] drivers"
+    if {$over == 0} break
+    set kept 0
+    foreach name $drivers {
+      if {[dict exists $swapped $name]} continue
+      set cell [get_property [get_cells $name] ref_name]
+      set twin [slvt_twin $cell]
+      if {$twin eq ""} continue
+      set before [sta::max_slew_violation_count]
+      set hold_before [through_hold $name]
+      replace_cell [get_cells $name] $twin
+      if {[worst max] < $setup_floor || [sta::max_slew_violation_count] >= $before || ![keeps_hold $name $hold_before]} {
+        replace_cell [get_cells $name] $cell
+        continue
+      }
+      dict set swapped $name [list $cell $twin slew]
+      incr kept
+    }
+    puts "vt: slew pass $pass, $kept drivers kept"
+    if {$kept == 0} break
+  }
+
+  for {set pass 1} {$pass <= 20} {incr pass} {
+    # Read the worst slack before the paths, and take the paths apart before any other search frees them.
+    set setup [worst max]
+    set parts [lmap path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $floor] { path_parts $path_end }]
+    puts [format "vt: setup pass %d, %d endpoints under %.1f ps, worst setup %.2f ps" $pass [llength $parts] $floor $setup]
+    if {![llength $parts]} break
+    set kept 0
+    foreach part $parts {
+      set endpoint [lindex $part 2]
+      foreach name [lindex $part 0] {
+        if {[dict exists $swapped $name]} continue
+        set cell [get_property [get_cells $name] ref_name]
+        set twin [slvt_twin $cell]
+        if {$twin eq ""} continue
+        set ends_before [find_timing_paths -path_delay max -to $endpoint -group_path_count 1 -endpoint_path_count 1]
+        set end_before [get_property [lindex $ends_before 0] slack]
+        set hold_before [through_hold $name]
+        replace_cell [get_cells $name] $twin
+        set ends_after [find_timing_paths -path_delay max -to $endpoint -group_path_count 1 -endpoint_path_count 1]
+        if {[get_property [lindex $ends_after 0] slack] <= $end_before || ![keeps_hold $name $hold_before]} {
+          replace_cell [get_cells $name] $cell
+          continue
+        }
+        dict set swapped $name [list $cell $twin setup]
+        incr kept
+      }
+    }
+    puts "vt: setup pass $pass, $kept cells kept"
+    if {$kept == 0} break
+  }
+  set setup_floor [expr {min([worst max], $floor)}]
+  vt_report "after the slew and setup steps"
 }
 
 # swap data cells, one a path and pass
@@ -254,6 +362,9 @@ for {set pass 1} {$pass <= 10} {incr pass} {
 set out [open $::env(ECO_SWAPS) w]
 dict for {name swap} $swapped { puts $out "$name [join $swap { }]" }
 close $out
+set slew_swaps [llength [lsearch -all -index 2 [dict values $swapped] slew]]
+set setup_swaps [llength [lsearch -all -index 2 [dict values $swapped] setup]]
+puts "vt: $slew_swaps slew drivers and $setup_swaps setup path cells swapped to SLVT"
 set data_swaps [llength [lsearch -all -index 2 [dict values $swapped] data]]
 set clock_swaps [llength [lsearch -all -index 2 [dict values $swapped] clock]]
 puts "vt: $data_swaps data cells and $clock_swaps clock cells swapped to RVT"

@@ -5,7 +5,7 @@ set library $platform/lib/NLDM
 set corner $::env(MODE_CORNER)
 set mode $::env(MODE_NAME)
 
-# One corner's views, register files and partition included. RVT is read for the hold swaps (make top-hold), and of the
+# One corner's views, register files and partition included. RVT is read for the hold swaps (make top-eco), and of the
 # kit's two RVT SIMPLE FF views the 211120 file, as by the flow and sign-off.
 foreach pattern [list *_LVT_${corner}_nldm_* *_SLVT_${corner}_nldm_* *_RVT_${corner}_nldm_*] {
   foreach path [lsort [glob $library/$pattern]] { if {![string match *_250407.* $path]} { read_liberty $path } }
