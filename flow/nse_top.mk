@@ -78,7 +78,7 @@ $(TOP_BUILD)/route.hash: $(TOP_BUILD)/cts.odb FORCE
 	$(call top_stamp,$@,$(TOP_ROUTE_INPUTS),$(TOP_DONT_USE),routed repair)
 
 $(TOP_BUILD)/eco.hash: $(TOP_BUILD)/routed.odb FORCE
-	$(call top_stamp,$@,$(TOP_ECO_INPUTS),$(TOP_DONT_USE),finish)
+	$(call top_stamp,$@,$(TOP_ECO_INPUTS),$(TOP_DONT_USE)$(if $(filter 0,$(TOP_ECO_CLOCK)), without the clock step),finish)
 
 $(TOP_BUILD)/final.hash: $(TOP_BUILD)/eco.odb FORCE
 	$(call top_stamp,$@,$(TOP_FINAL_INPUTS),$(TOP_DONT_USE),end of settings)
@@ -157,12 +157,15 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.hash
 # constraints for the input paths. A swap keeps outline and pins, so no wire moves.
 TOP_ECO_ENV = $$(sed -n 's/^export \(ECO_[A-Z_]*\|VT_[A-Z_]*\|M[A-Z_]*ROUTING_LAYER\) = \(.*\)/\1=\2/p' flow/nse_top/config.mk)
 TOP_ECO_COMMON = ECO_PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) TOP_SDC_DIR=constraints
+# TOP_ECO_CLOCK=0 on make's command line leaves the clock step out, for a trial of the swaps alone on the routed top.
+TOP_ECO_CLOCK ?= 1
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash
 	$(call top_stage,routed repair, \
 	  rm -rf $(TOP_BUILD)/eco && mkdir -p $(TOP_BUILD)/eco && cd $(TOP_ROOT) && \
 	  ECO_ODB=$(TOP_BUILD)/routed.odb ECO_SPEF=$(TOP_BUILD)/eco/routed.spef \
 	  openroad -no_init -no_splash -exit -threads $(TOP_CORES) flow/nse_top/eco_extract.tcl \
 	    > $(TOP_BUILD)/eco/extract.log 2>&1 && \
+	  if [ "$(TOP_ECO_CLOCK)" = 1 ]; then \
 	  ECO_ODB=$(TOP_BUILD)/routed.odb ECO_SPEF=$(TOP_BUILD)/eco/routed.spef ECO_OUT=$(TOP_BUILD)/eco/clock.odb \
 	  ECO_SDC=flow/nse_top/flow.sdc ECO_CONGESTION=$(TOP_BUILD)/eco/congestion.rpt ECO_DRC=$(TOP_BUILD)/eco/drc.rpt \
 	  $(TOP_ECO_COMMON) env $(TOP_ECO_ENV) \
@@ -171,7 +174,8 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash
 	  grep -E '^eco clock:|\[ERROR' $(TOP_BUILD)/eco/clock.log && \
 	  ECO_ODB=$(TOP_BUILD)/eco/clock.odb ECO_SPEF=$(TOP_BUILD)/eco/clock.spef \
 	  openroad -no_init -no_splash -exit -threads $(TOP_CORES) flow/nse_top/eco_extract.tcl \
-	    > $(TOP_BUILD)/eco/extract_clock.log 2>&1 && \
+	    > $(TOP_BUILD)/eco/extract_clock.log 2>&1; \
+	  else cp $(TOP_BUILD)/routed.odb $(TOP_BUILD)/eco/clock.odb && cp $(TOP_BUILD)/eco/routed.spef $(TOP_BUILD)/eco/clock.spef; fi && \
 	  ECO_ODB=$(TOP_BUILD)/eco/clock.odb ECO_OUT=$(TOP_BUILD)/eco/library.odb \
 	  openroad -no_init -no_splash -exit flow/nse_partition/eco_vt_library.tcl > $(TOP_BUILD)/eco/library.log 2>&1 && \
 	  ECO_ODB=$(TOP_BUILD)/eco/library.odb ECO_SPEF=$(TOP_BUILD)/eco/clock.spef ECO_OUT=$(TOP_BUILD)/eco/flow.odb \
@@ -213,8 +217,8 @@ $(TOP_SAT_BUILD)/final.gds: $(TOP_BUILD)/final.gds $(TOP_SAT_PARTITION)/final.gd
 	  { echo "top: the saturating partition's abstract differs from the base's, so the base top's layout does not serve it"; exit 1; }
 	mkdir -p $(TOP_SAT_BUILD)
 	cd $(TOP_ROOT) && $(or $(PYTHON_EXE),python3) scripts/handoff_gds.py merge $(TOP_BUILD)/final.gds \
-	  $(TOP_SAT_PARTITION)/final.gds $@.tmp > $(TOP_SAT_BUILD)/merge.log 2>&1; status=$$?; cat $(TOP_SAT_BUILD)/merge.log; \
-	  test $$status -eq 0 && mv $@.tmp $@
+	  $(TOP_SAT_PARTITION)/final.gds $(TOP_SAT_BUILD)/final.tmp.gds > $(TOP_SAT_BUILD)/merge.log 2>&1; status=$$?; cat $(TOP_SAT_BUILD)/merge.log; \
+	  test $$status -eq 0 && mv $(TOP_SAT_BUILD)/final.tmp.gds $@
 
 top-sat-signoff: $(TOP_SAT_BUILD)/final.gds
 	cd $(TOP_ROOT) && signoff run signoff/nse_top_sat.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/top-sat-full
