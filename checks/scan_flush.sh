@@ -87,19 +87,22 @@ fi
 
 # cell models from the typical LVT, SLVT and RVT Liberty (the partition's hold round swaps cells to RVT), with the clock
 # gates and latches written by hand
-if [ ! -s "$out/../cells.v" ]; then
-  progress "writing cell models from Liberty"
-  script=""
-  for flavor in LVT SLVT RVT; do
-    for group in AO INVBUF OA SEQ SIMPLE; do
-      for path in "$library"/asap7sc7p5t_${group}_${flavor}_TT_nldm_*; do
-        script+="read_liberty -ignore_miss_func $path; "
-      done
+# The models are kept for the next level's run, and written again whenever the list of Liberty files changes, so that a
+# model file from an older list (one without RVT stopped the build at the first RVT cell) is never reused.
+script=""
+for flavor in LVT SLVT RVT; do
+  for group in AO INVBUF OA SEQ SIMPLE; do
+    for path in "$library"/asap7sc7p5t_${group}_${flavor}_TT_nldm_*; do
+      script+="read_liberty -ignore_miss_func $path; "
     done
   done
+done
+if [ ! -s "$out/../cells.v" ] || [ "$(cat "$out/../cells.v.key" 2>/dev/null)" != "$script" ]; then
+  progress "writing cell models from Liberty"
   yosys -q -p "$script delete ICG* DLL* DHL*; write_verilog -noattr $out/../cells.v.tmp" > "$out/yosys.log" 2>&1 \
     || { item MISS "scan_${level}_models" "yosys failed, see $out/yosys.log"; exit 0; }
   mv "$out/../cells.v.tmp" "$out/../cells.v"
+  printf '%s' "$script" > "$out/../cells.v.key"
 fi
 
 # build the testbench
