@@ -235,14 +235,17 @@ To shift, hold ``scan_en`` and ``test_mode`` at 1 and clock ``clk`` and ``ring_c
    * - Chain
      - Base revision
      - Saturating revision
-   * - each partition chain
-     - 1,544 flops (run ``checks-01``)
-     - not yet built
+   * - partition chain 0 (``scan_in[2p]`` of partition ``p``)
+     - 1,544 flops and 1 lockup latch, not inverted
+     - 1,572 flops and 1 lockup latch, not inverted
+   * - partition chain 1 (``scan_in[2p+1]``)
+     - 1,545 flops and 1 lockup latch, inverted
+     - 1,552 flops and 1 lockup latch, not inverted
    * - each of the sixteen top chains, partition chain included
-     - 1,925 to 1,927 flops, every chain flushed in simulation (run ``checks-02``, databases of runs ``partition-08`` and ``top-05``)
-     - not yet built
+     - 1,925 flops (chains 0, 2, 4, 6) or 1,927 (8, 10, 12, 14), each inverted; 1,927 (1, 3, 5, 7) inverted or 1,928 (9, 11, 13, 15) not inverted
+     - 1,953 flops (chains 0, 2, 4, 6) or 1,955 (8, 10, 12, 14), each inverted; 1,934 (1, 3, 5, 7) not inverted or 1,935 (9, 11, 13, 15) inverted
 
-The figures are from the last routed databases. The rebuilt partition and top stitch their chains again, and the scan check (``make check-scan``) on their final databases gives the lengths to use.
+The figures are from the scan flush on the netlists written from the final databases of both revisions (run ``checks-03``: every chain walked from ``scan_in`` to ``scan_out``, and a pattern shifted through each in simulation, whose length and polarity at ``scan_out`` equal the walk's). The top of both revisions is the layout of run ``top-15``. The saturating revision's 35 new flops join the existing chains on their clock leaves, 28 on chain 0 and 7 on chain 1, so chain 1 changes from inverting to not inverting: a pattern set for one revision does not serve the other.
 
 Soft-bit bus
 ------------
@@ -355,7 +358,7 @@ The two revisions differ only inside the partition. The top, its pins, the outli
      - 8 ``clk`` cycles later, so it holds the window's last overflows
    * - partition layout
      - built by the partition flow
-     - a functional ECO of the routed base partition, beside the macros, with at most 300 cells added or moved (specification, Saturating revision); not yet built
+     - a functional ECO of the routed base partition, beside the macros: 216 cells added and 34 swapped in place (at most 300 added or moved, specification, Saturating revision), signed off in run ``partition-23``
    * - hand-off folder
      - ``build/handoff/base``, ``views/base``
      - ``build/handoff/sat``, ``views/sat``
@@ -365,10 +368,9 @@ When you write 0 to ``PART_STATUS`` of any partition, the base revision returns 
 What was not checked
 --------------------
 
-* The block is not signed off. The top's last full sign-off failed on hold at the tap inputs (-4.9 ps in ``func``, -24.9 ps in ``shift``), slew on 141 pins, one lockup latch clock pin and IR drop (run ``top-06``), while the partition signs off (run ``partition-19``). The top has not been rebuilt on that partition, and its views are not written yet.
-* The saturating partition signs off as an ECO of the base (run ``partition-21``), but its views, the top built on it and its scan chain lengths are not made yet.
-* The views of run ``handoff-01`` are of the old databases, and the ``[[rebuilt]]`` comparison of the committed views waits for the final ones.
+* The block is not signed off. Both revisions of the partition sign off (runs ``partition-22`` and ``partition-23``), but the full sign-off of the top fails in both revisions (runs ``top-15`` and ``top-sat-01``): hold at tap inputs (-19.6 ps in ``func`` and -39.6 ps in ``shift`` at SS), slew on about 400 pins of the soft-bit bus (up to 740 ps at SS against 320 ps), port skew of 94.8 ps against 45.5 ps at the first soft-bit stage, one clock pin at 149 ps against 60 ps at TT, and static IR drop of 1.78% against 1.4%. The hand-off views of run ``handoff-02`` are written from those final databases and carry those misses.
+* The views of both revisions are committed under ``views/base`` and ``views/sat`` from run ``handoff-02``; the top's LEF is the same in both, and the sign-off's ``[[rebuilt]]`` comparison of them ran only as a separate check (see the run record).
 * The block was never timed in a chip context. Flat timing of the top with its eight partitions missed hold by 1.0 ps in ``func`` and 17.4 ps in ``shift`` at SS (run ``checks-02``).
-* The IR drop with your M8 straps as the only feed has not been analysed on a routed block. Current density was not checked, because the kit gives no limit.
+* The static IR drop with your M8 straps as the only feed, at the 648 points where they cross the top's M7 straps, is 1.78% on VDD and 1.79% on VSS on the routed top (run ``top-sat-01``), over the 1.4% of the specification; no dynamic drop was analysed. Current density was not checked, because the kit gives no limit.
 * The kit has no antenna rules in the sign-off, so antennas at your wires into the block's pins are not checked here. LVS traces metal and vias to the cells' pins, since the kit has no device deck.
 * Scan was flushed in simulation only. No test patterns were generated, and the bench keeps ``scan_en`` and ``test_mode`` at 0.

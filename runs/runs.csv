@@ -43,3 +43,9 @@ top-13-slew-hold,2026-12-26,working tree on 0643094 (flow) at 4 threads,top,grt,
 partition-20,2026-12-26,117c487 at 8 threads on the final database of partition-18,partition_sat,eco-sat,2.34,,2.03,,0,4744.6,,"saturating patch round on the signed-off base: patch 160 cells, repair 47, 25 removed, 2,787 nets routed again with their neighbours (clean after the passes 7,013 / 864 / 615 / 133 / ... / 0); hold -11.34 ps mended by 30 RVT swaps; sign-off FAIL: equiv, rtl and gatesim on 5 ring node registers (patch substitution accepted on simulation), 13 SE slew pins at SS (333 ps) and 3 unbuffered reset ports; frozen pass, eco_cells 207 of 300, slack pass"
 top-14-route,2026-12-26,117c487 at 4 (tree) and 6 (route) threads on the partition-18 views,top,route,-28.7,,-28.3,0,0,,,"tree stage with the scan enable tree left in place: 638 slew pins repaired to 0 (1,191 buffers), 1,766 hold buffers; global route no overflow, 354 slew pins; detailed route clean after 6 passes (6,761 s); extracted: 481 slew pins, setup -28.7 ps SS (2 endpoints), hold -28.3 / -24.0 / -26.4 ps func SS/TT/FF and -40.9 ps shift SS; RVT swaps (make top-hold) take func hold to -16.5 / -16.0 / -22.7 ps; no routed repair, finish or sign-off"
 partition-21,2026-12-26,f72287b and f63f5e8 at 8 threads on the final database of the signed-off base,partition_sat,eco-sat,2.34,,1.20,,0,4744.6,,"patch checked before routing: round 1 refuted the same 5 ring node endpoints, round 2 (171 cells, 32 removed) proved 4,738 of 4,738; 216 cells added, route clean after 7 passes; hold round: 1 SLVT driver for 19 slew pins, 33 RVT data swaps (a clock gate swap failed the frozen clock tree in sign-off partition-sat-02 and is no longer allowed); sign-off partition-sat-04 SIGNOFF PASS, 29 checks, eco_cells 216 of 300"
+top-15-eco,2026-12-26,e4dcd2e and dbb7c3e at 6 (repair) and 8 (finish) threads on the routed database of top-14,top,eco,25.2,,-19.6,,0,,,"routed repair in place: 177 tap-leaf delay buffers out and 15 leaves hung one tree level up (30 nets routed again: 399 / 75 / 74 / 0 violations), then 58 SLVT (26 slew drivers, 32 setup cells) and 153 RVT swaps (5,113 s); sign-off top-full FAIL: hold func -19.6 / -10.0 / -14.5 ps and shift -39.6 / -30.0 / -34.5 ps SS/TT/FF at tap inputs, 402 slew pins (soft-bit bus, 740 ps), port skew 94.8 ps, one clock pin 149 ps TT, IR 1.78% / 1.79%; setup met; the hold and setup figures here are sign-off's"
+partition-22,2026-12-26,e4dcd2e at 5 jobs,partition,signoff,2.16,,2.03,,0,,,"make rebuilt the hold stage (same 152 data and 4 clock RVT swaps as partition-18) and the finish; full sign-off SIGNOFF PASS, 29 checks"
+partition-23,2026-12-26,dbb7c3e at 5 jobs on the database of partition-21,partition_sat,signoff,2.34,,1.20,,0,,,"full sign-off of the saturating revision (build/signoff/partition-sat-full): SIGNOFF PASS, 30 checks"
+top-sat-01,2026-12-26,b230638 at 4 jobs on the final top of top-15 with the saturating partition merged,top_sat,signoff,,,-19.6,,,,,"make top-sat-final merge (168 cells equal to the revision's GDS) and sign-off top-sat-full: fails on the items of top-15 (hold, slew, port skew, one clock pin, IR 1.78% / 1.79%)"
+handoff-02,2026-12-26,dbb7c3e,both,handoff,,,,,,,,"hand-off folders of both revisions from top-15 and the partitions of partition-22 and partition-21, 15 of 15 files in each manifest; LEF, Liberty and SDC committed under views/ and [[rebuilt]] 6 of 6 at each top"
+checks-03,2026-12-26,b230638,both,checks,,,,,,,,"scan flush of all chains on the final databases of both revisions: 22 of 22 items each (partition chains 1,544 / 1,545 base and 1,572 / 1,552 saturating; top chains 1,925 to 1,928 and 1,934 to 1,955)"
