@@ -3,7 +3,7 @@ Tubesnout-NSE integration notes
 
 ``nse_top`` is delivered to the chip as one hard macro in ASAP7. It holds eight hardened copies of ``nse_partition`` in two rows of four and a strip of top logic between them, runs its core at 1.1 GHz on ``clk`` and its register ring at 200 MHz on ``ring_clk``, and carries the 512-bit soft-bit bus straight across from the west edge to the east edge. You place it as a block, feed its M7 supply straps from the chip's M8, and time it with its Liberty views or flat with its netlists and parasitics.
 
-The current floorplan gives a die of 440.262 x 275.130 um (121,124 um2, run ``top-07``). That floorplan is placed and globally routed but not yet routed. The last routed database is 455.814 x 284.850 um (run ``top-05``), and the views made so far (run ``handoff-01``) are of that database. Take the outline, pins and timing from the abstract and views of the final hand-off, never from this text.
+The die is 440.262 x 275.130 um (121,124 um2), and the views of both revisions (run ``handoff-02``) are written from the final top of run ``top-15``, which does not yet sign off (see What was not checked). Take the outline, pins and timing from the abstract and views of the hand-off, never from this text.
 
 Hand-off views
 --------------
@@ -154,7 +154,7 @@ The supply pins are the block's M7 straps, 0.544 um wide at a 5.4 um pitch, VDD 
 
 The block's IR analysis assumes that your M8 straps run east to west every 35 um, the first 17.5 um above the south edge of the die, and feed the M7 straps where they cross. On the die of run ``top-07`` that is eight rows (17.5 to 262.5 um) and 81 straps of each net, 648 feed points a net (the block's sign-off configuration). Place a VDD and a VSS strap at every row and join each to every M7 strap of its net that it crosses. The drop along an M7 strap grows with the square of the feed pitch, and the specification (Clock, power and scan) puts it at about 0.5% at 35 um for 710 mA at TT.
 
-The static drop is budgeted at 2% a rail, 1.4% in the top and 0.6% in a partition. The last full sign-off of the top read 7.54% on VDD and 2.26% on VSS, on the strip's outermost rails of the earlier grid and fed over the whole straps (run ``top-06``). The grid has since been rebuilt with the M8 feed and has not been analysed again. The partition reads 0.44% on VDD and 0.43% on VSS, fed at the 868 crossings a net of the top's M6 straps with its M5 straps at a 2.7 um pitch (run ``partition-11``). The top draws 497 mW at TT with each partition at 59.2 mW (runs ``top-06`` and ``partition-09``).
+The static drop is budgeted at 2% a rail, 1.4% in the top and 0.6% in a partition. The full sign-off of the top, fed only at those 648 points a net, reads 1.78% on VDD and 1.79% on VSS, worst over a partition (run ``top-15``), over the 1.4% of the top. The partition reads 0.44% on VDD and 0.43% on VSS in its own sign-off, fed at the 868 crossings a net of the top's M6 straps with its M5 straps at a 2.7 um pitch (run ``partition-22``); the project's own check of the partition, with 2 mW a register file, reads 0.875% and 1.297%.
 
 Clocks
 ------
@@ -177,27 +177,27 @@ Clocks
 
 Both clocks enter on the south edge. Each partition has its own ``clk`` and ``ring_clk`` trees, and the top balances its registers against the partitions' clock pins plus their insertion delay. Nothing crosses between the two clocks except through toggle-qualified hold registers and two-stage synchronizers, so you can treat them as asynchronous.
 
-The insertion delay from the clock port to the block's own registers, in the views of run ``handoff-01`` (database of run ``top-05``), is:
+The insertion delay from the clock port to the block's own registers, in the views of run ``handoff-02`` (final top of run ``top-15``, the same in both revisions), is:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``clk``, mean and range at the top's 5,768 registers
+     - ``clk``, mean and range at the top's 3,894 registers
      - ``ring_clk``, mean and range at the top's 348 registers
    * - SS
-     - 471.2 ps, 466.3 to 508.7 ps
-     - 273.6 ps, 259.5 to 291.0 ps
+     - 392.8 ps, 335.9 to 495.4 ps
+     - 304.9 ps, 278.1 to 335.4 ps
    * - TT
-     - 356.8 ps, 347.6 to 388.6 ps
-     - 211.7 ps, 199.5 to 229.5 ps
+     - 304.2 ps, 268.2 to 408.8 ps
+     - 240.6 ps, 219.8 to 263.6 ps
    * - FF
-     - 290.0 ps, 278.0 to 318.6 ps
-     - 176.8 ps, 166.0 to 194.8 ps
+     - 256.5 ps, 231.5 to 362.3 ps
+     - 204.9 ps, 187.3 to 223.6 ps
 
-The top's tree is balanced so that the partitions' registers sit at the same arrival (partition ``clk`` registers 225.0 ps mean at SS, 173.2 ps at TT and 145.1 ps at FF behind the partition's pins, in views written one corner a session, run ``partition-11``). In the current floorplan the top's registers sit at 462.0 ps mean at SS after the tree, with estimated wires (run ``top-07``).
+The top's tree is balanced so that the partitions' registers sit at the same arrival (partition ``clk`` registers 230.7 ps mean at SS, 178.2 ps at TT and 149.7 ps at FF behind the partition's pins, in views written one corner a session). The routed repair clocks the tap registers earlier than the rest (run ``top-15``).
 
-Balance your tree to the register arrivals above. The ``min_clock_tree_path`` and ``max_clock_tree_path`` that ``write_timing_model`` writes for ``clk`` (180.8 to 201.5 ps at SS) follow the partitions' clock pins and lie about 270 ps below the registers, so a tool that balances to those attributes clocks the block late against your own registers. The setup, hold and clock-to-output arcs of the views all count from the clock port and already hold the full insertion delay, so your timing of the block is right either way.
+Balance your tree to the register arrivals above. The ``min_clock_tree_path`` and ``max_clock_tree_path`` that ``write_timing_model`` writes for ``clk`` (328.8 to 543.3 ps at SS in run ``handoff-02``) span the top's registers and the partitions' clock pins, so a tool that balances to those attributes alone does not see the mean above. The setup, hold and clock-to-output arcs of the views all count from the clock port and already hold the full insertion delay, so your timing of the block is right either way.
 
 Resets
 ------

@@ -50,11 +50,16 @@ The stage took 5,113 s, the finish 359 s.
 
 Sign-off of the final database (``build/signoff/top-full``, one corner a session)::
 
-    SIGNOFF_TOP_VERDICT
+    SIGNOFF FAIL nse_top (not signed off): 24 passed; failed: clocks, goals, record; open: ir, slack, electrical;
+    not applicable: frozen, antenna, rebuilt, faults
+    (goals: only the pending row of the die-area goal, which now passes at 121,130 um2; record: the figures moved
+    from run top-06, such as die area 121,130 against 129,840 um2 and wire length 698,400 against 619,740 um,
+    and were recorded afresh in build/signoff/top-record)
 
     hold     func   SS -19.6 ps   TT -10.0 ps   FF -14.5 ps   all at tap inputs (tap_data[707] to u_tap_y3/sym_data[67])
     hold     shift  SS -39.6 ps   TT -30.0 ps   FF -34.5 ps   the same tap inputs, whose shift budget is 0 ps
-    setup    met at every corner in both modes
+    setup    met at every corner in both modes (+25.2 ps at SS)
+    drc, lvs, equiv, gatesim, levels: pass; ir 1.78% VDD and 1.79% VSS against 1.4%
     slew     402 pins over 320 ps at SS, 276 at TT, 231 at FF
     clocks   port skew 94.8 ps at SS against 45.5 ps (u_softbit_west/out_data[500] at 519.7 ps against a mean of
              424.9 ps; 279 of 1,756 port registers over); one clock pin at 149.1 ps against 60 ps at TT

@@ -16,14 +16,15 @@ The picture is the final top of run `top-15`: the eight partitions in two rows o
 | Hold at SS, TT and FF | met | partition: +13.4, +11.8 and +2.0 ps at SS, TT and FF; top: -19.6, -10.0 and -14.5 ps in func on 5 to 8 tap inputs, -39.6, -30.0 and -34.5 ps in shift on 83 to 316 | `partition-22` (e4dcd2e), `top-15` (dbb7c3e) |
 | Throughput | 32 symbols a cycle, no stall | 32.000 (bench figure `symbols_per_cycle`) | `partition-09` bench, 635a1c7 |
 | Fit inside the shortest window | at most 4,096 cycles | 1,024 cycles (bench figure `fit_cycles`) | `partition-09` bench, 635a1c7 |
-| Soft-bit bus latency | at most 3 cycles | 3 cycles, 513 of 513 bits (own check on the top's tree database) | `checks-01`, eea60ea |
+| Soft-bit bus latency | at most 3 cycles | 3 cycles, 513 of 513 bits (own check on the final top) | `checks-03`, b230638 |
 | Partition size (estimate) | 25,000 placed cells | 36,404 placed cells at `LAGS = 2` | `partition-09`, 9e9c382 |
 | Top size (estimate) | 15,000 cells | 37,832 placed cells, 5,771 of them hold buffers (run `top-05`); the current top's tree stage adds 1,766 hold buffers | `top-05`, 6cfb850; `top-14` |
-| SLVT share | at most 35% of cells | 0.4% (1,313 of 321,880, top on its tree database) | `checks-01`, eea60ea |
-| Partition starting utilization | 52% | 51.9% | `checks-01`, eea60ea |
-| Top aspect, channels | 1.6, at most 12 um | 1.600 (440.262 x 275.130 um, 121,124 um2 under the goal of 124,000), channels of 12 um | `top-15` |
-| Partition clock insertion at SS | about 250 ps | 225.0 ps mean in the view (186.1 to 279.7 ps); the own check (306 ps on `partition-08`) not run again | `partition-11` |
-| Static IR drop | 0.6% a partition, 1.4% in the top | partition 0.44% VDD and 0.43% VSS, fed at the 868 crossings of the top's M6 straps; top 1.78% VDD and 1.79% VSS, fed at the 648 crossings of the chip's M8 rows with its M7 straps, worst over a partition | `partition-22`, `top-15` |
+| SLVT share | at most 35% of cells | 3.4% (10,847 of 322,685 cells over eight partitions and the top; 8.4% in the top, 2.7% in the partition) | `checks-03`, b230638 |
+| Partition starting utilization | 52% | 51.2% | `checks-03`, b230638 |
+| Top aspect, channels | 1.6, at most 12 um | 1.600 (440.262 x 275.130 um, 121,124 um2 under the goal of 124,000), six channels of 11.99 um | `top-15`, `checks-03` |
+| Partition clock insertion at SS | about 250 ps | 262.5 ps mean over 3,021 registers (216.2 to 348.4 ps) in the own check | `checks-03`, b230638 |
+| Port skew at partition ports | 30 ps | 67.7 ps at SS and 54.4 ps at FF (own check, at a tap-driven `sym_data` port); sign-off's port-register skew 94.8 ps against 45.5 ps | `checks-03`, `top-15` |
+| Static IR drop | 0.6% a partition, 1.4% in the top, 2% a rail in all | sign-off: partition 0.44% VDD and 0.43% VSS fed at the 868 crossings of the top's M6 straps, top 1.78% VDD and 1.79% VSS fed at the 648 crossings of the chip's M8 rows; own check (2 mW a register file): partition 0.875% and 1.297%, top 1.324% and 1.268%, totals 2.199% and 2.565% | `partition-22`, `top-15`, `checks-03` |
 | DRC, LVS, routing, equivalence, gate simulation | no violation | pass at both levels (LVS traces metal to pins, as the kit has no device deck) | `partition-22`, `top-15` |
 | Slew | 320 ps | partition: no pin over at SS, TT or FF; top: 402 pins over at SS, worst 740 ps, on the soft-bit bus between its stages | `partition-22`, `top-15` |
 
@@ -79,6 +80,7 @@ Open:
   - slew on about 400 pins of the soft-bit bus (up to 740 ps at SS): all 513 middle-stage flops sit in one column of the 12 um middle channel, and the bus nets detour into it on M2 and M3 (a 99 um net routed over 440 um). SLVT drivers took 77 pins under the limit; the cure is a wider middle channel or the stage split over two channels, which the die's 2,876 um2 under its goal allows.
   - port skew 94.8 ps against 45.5 ps, with the first soft-bit stage clocked up to 95 ps after the mean (as in run `top-14`), and one clock pin at 149 ps against 60 ps at TT (`u_softbit_middle/out_valid`, alone at the die's south edge on a 98 um tree net).
   - static IR drop 1.78% VDD and 1.79% VSS against 1.4%, worst over a partition, with the grid fed only from the chip's M8 rows (7.54% in run `top-06`, before the grid was revised).
+- Own checks on the final databases (run `checks-03`): the scan flush passes on every chain of both revisions, and the soft-bit latency, SLVT share, channels, aspect and partition insertion meet the plan. Misses: flat hold at the tap inputs (-12.1 ps func and -39.7 ps shift at SS); a tap-to-partition boundary path at -5.3 ps at FF, which the earlier tap clock of the routed repair causes and the top's sign-off on partition views does not see; hold inside a partition at -1.6 ps flat at FF (2.0 ps alone, so the partition's margin is under the 4 to 6 ps that flat timing takes); port skew 67.7 ps against 30 ps at a tap-driven port; IR totals 2.199% and 2.565% against 2% (the top alone meets 1.4%, the partition's grid reads 0.875% and 1.297% against 0.6%); and seven placement repeaters of the base partition that drive nothing and carry no wire (the saturating ECO removes them).
 - Release 1.0: not made. A clean-checkout `make signoff` of both revisions needs about ten hours (partition 4 to 5 h, top 4 to 5 h), more than a session; the `--release` runs and the tag `v1.0` wait for a top that signs off.
 - Both levels are larger than the estimate: the partition by nearly half at `LAGS = 2`, the top by a factor of 2.5 (most of the top's adders sit in the drain combiner and fit engine, which the flow maps with Kogge-Stone trees and the ABC speed script, and hold repair adds buffers). Run `synthesis-02` gives a smaller setting for the top, which the flow now uses.
 
