@@ -210,11 +210,24 @@ top-signoff: $(TOP_BUILD)/final.odb
 # partition merged into the GDS. Its sign-off times the partitions from the revision's own views (handoff-sat-views).
 TOP_SAT_BUILD := $(TOP_ROOT)/build/nse_top_sat
 TOP_SAT_PARTITION := $(TOP_ROOT)/build/nse_partition_sat
-.PHONY: top-sat-final top-sat-signoff
+.PHONY: top-sat-final top-sat-signoff top-sat-abstract-check top-sat-abstract-check-bad
 top-sat-final: $(TOP_SAT_BUILD)/final.gds
+TOP_SAT_LEF ?= $(TOP_SAT_PARTITION)/views/nse_partition.lef
+top-sat-abstract-check:
+	@cmp -s <(grep -v '^#' $(TOP_PARTITION_LEF)) <(grep -v '^#' $(TOP_SAT_LEF)) || \
+	  { echo "top: the saturating partition's abstract $(TOP_SAT_LEF) differs from the base's, so the base top's layout does not serve it"; exit 1; }
+	@echo "top: the saturating partition's abstract equals the base's, header comments aside"
+
+# The same check on a copy of the revision's abstract with one pin's first rectangle moved by one track, which must fail.
+top-sat-abstract-check-bad:
+	mkdir -p $(TOP_SAT_BUILD)
+	awk '/^ *PIN / { pin = 1 } pin && /^ *RECT / && !done { $$2 = sprintf("%.3f", $$2 + 0.144); $$4 = sprintf("%.3f", $$4 + 0.144); done = 1 } { print }' \
+	  $(TOP_SAT_PARTITION)/views/nse_partition.lef > $(TOP_SAT_BUILD)/bad_abstract.lef
+	@if $(MAKE) --no-print-directory top-sat-abstract-check TOP_SAT_LEF=$(TOP_SAT_BUILD)/bad_abstract.lef; then \
+	  echo "top: the abstract check passed a moved pin"; exit 1; else echo "top: the abstract check caught the moved pin"; fi
+
 $(TOP_SAT_BUILD)/final.gds: $(TOP_BUILD)/final.gds $(TOP_SAT_PARTITION)/final.gds
-	@cmp -s <(grep -v '^#' $(TOP_PARTITION_LEF)) <(grep -v '^#' $(TOP_SAT_PARTITION)/views/nse_partition.lef) || \
-	  { echo "top: the saturating partition's abstract differs from the base's, so the base top's layout does not serve it"; exit 1; }
+	$(MAKE) --no-print-directory top-sat-abstract-check
 	mkdir -p $(TOP_SAT_BUILD)
 	cd $(TOP_ROOT) && $(or $(PYTHON_EXE),python3) scripts/handoff_gds.py merge $(TOP_BUILD)/final.gds \
 	  $(TOP_SAT_PARTITION)/final.gds $(TOP_SAT_BUILD)/final.tmp.gds > $(TOP_SAT_BUILD)/merge.log 2>&1; status=$$?; cat $(TOP_SAT_BUILD)/merge.log; \
