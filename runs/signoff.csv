@@ -32,16 +32,16 @@ nse_partition_sat,timed_endpoints,13952
 nse_partition_sat,wire_length_um,204090
 nse_top,bench_fit_cycles,1024
 nse_top,bench_symbols_per_cycle,32
-nse_top,cell_area_um2,5335.1
-nse_top,core_area_um2,126658
-nse_top,die_area_um2,129839
-nse_top,excepted_endpoints,1118
+nse_top,cell_area_um2,5071.22
+nse_top,core_area_um2,118057
+nse_top,die_area_um2,121129
+nse_top,excepted_endpoints,1116
 nse_top,exceptions,12
-nse_top,hold_slack_ns,-0.024913
+nse_top,hold_slack_ns,-0.039645
 nse_top,max_delays_ns,0.9
 nse_top,period_ns,0.909
 nse_top,power_mw,496.949
-nse_top,setup_slack_ns,0.006276
-nse_top,synth_cells,27190
+nse_top,setup_slack_ns,0.025222
+nse_top,synth_cells,26448
 nse_top,timed_endpoints,27869
-nse_top,wire_length_um,619736
+nse_top,wire_length_um,698396

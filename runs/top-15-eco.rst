@@ -54,7 +54,8 @@ Sign-off of the final database (``build/signoff/top-full``, one corner a session
     not applicable: frozen, antenna, rebuilt, faults
     (goals: only the pending row of the die-area goal, which now passes at 121,130 um2; record: the figures moved
     from run top-06, such as die area 121,130 against 129,840 um2 and wire length 698,400 against 619,740 um,
-    and were recorded afresh in build/signoff/top-record)
+    and were recorded afresh in runs/signoff.csv by a --record run of size, placement, routing, slack and exceptions,
+    build/signoff/top-record)
 
     hold     func   SS -19.6 ps   TT -10.0 ps   FF -14.5 ps   all at tap inputs (tap_data[707] to u_tap_y3/sym_data[67])
     hold     shift  SS -39.6 ps   TT -30.0 ps   FF -34.5 ps   the same tap inputs, whose shift budget is 0 ps
