@@ -90,3 +90,20 @@ rather than in the routed repair:
   (up to 518 ps against a mean of 427 ps at SS on the routed top of run ``top-14``, read in a session of its own), so the
   tree stage's leaf delays put it there; whether the earlier tap leaves add to the 279 registers over was not read. It
   needs the same tree-stage fix as the tap inputs.
+
+The saturating revision's top (run top-sat-01)
+----------------------------------------------
+
+``make top-sat-final`` merged the revision's partition into the final GDS of this run (168 cells equal to the revision's
+own GDS, 8 copies placed), and ``make top-sat-signoff TOP_SIGNOFF_JOBS=4`` signed it off with its own configuration
+(``build/signoff/top-sat-full``, 5,006 s at 4 jobs beside the base run)::
+
+    SIGNOFF FAIL nse_top_sat (not signed off): 25 passed; failed: ir, slack, clocks, electrical, rebuilt, record;
+    not applicable: frozen, antenna, faults
+
+Its bench (the twelve top-level runs with ``+revision=saturating``, the ``saturate`` run in place of ``long``),
+coverage, mutants, equivalence, gate simulation, DRC, LVS and ``levels`` (against the revision's partition run
+``partition-23``) pass. Slack, slew, clocks and IR fail on the same items and by the same figures as the base top
+(IR 1.7814% and 1.7924%). ``rebuilt`` failed because the run started before ``views/sat`` was committed; run alone
+afterwards it passes 6 of 6. ``record`` failed for want of a row of ``nse_top_sat`` in ``runs/signoff.csv``, which a
+``--record`` run of the checks that give the figures then wrote (``build/signoff/top-sat-record``).
