@@ -5,7 +5,7 @@ TOP_BUILD := $(TOP_ROOT)/build/nse_top
 TOP_CONFIG := $(TOP_ROOT)/flow/nse_top/config.mk
 TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/nse_top/base
 TOP_REPORTS := $(TOP_BUILD)/orfs/reports/asap7/nse_top/base
-TOP_CORES ?= 4
+TOP_CORES ?= 12
 
 # DFFHQx4 has no scan twin, and SLVT is left to timing repair, so synthesis maps neither.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*

@@ -135,6 +135,8 @@ export POST_CTS_TCL = $(TOP_DIR)/cts_finish.tcl
 export TOP_FLOW_SDC = $(TOP_DIR)/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+# Repair the tap inputs' hold in the tree stage to 20 ps below their budget (flow.sdc).
+export TOP_TAP_HOLD_MARGIN = 20
 
 # Repair at SS and FF from the tree on. The earlier stages see none of this, because the make stages give TOP_LATE only from the tree on.
 ifeq ($(TOP_LATE),1)
@@ -160,6 +162,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # corner; sign-off times one corner a session from the register nearest that corner's mean, which read the tap inputs
 # 12 ps worse at SS on the routed top of run top-14 (-52.7 against -40.9 ps in shift mode). The goal holds 8 ps above that.
 export ECO_CLOCK_HOLD_GOAL = 20
+# and leave a tap leaf alone once its registers are 20 ps ahead of the mean arrival at SS, so the step cannot break the
+# port skew limit of 45 ps (run top-15 brought tap leaves up to 62 ps ahead).
+export ECO_CLOCK_EARLIEST = 20
 
 # Then swap cells in place (eco_vt.tcl): drivers of nets over the slew limit and cells of paths under the setup floor to
 # SLVT, and cells of the paths under the hold target to RVT, keeping every path at the setup floor or where it stood:

@@ -135,14 +135,45 @@ proc leaf_share {net pattern} {
 # buffers of the tree stage of run top-07.
 set leaf_advance {u_tap_* 15.0 u_drain_combiner/return_* 15.0 u_softbit_west/* 15.0}
 
-# Delay every leaf of the top's tree that reaches its registers early, up to the arrival that all but a twentieth of the registers meet, less its advance. The tree builder leaves about 120 ps between the ends and the middle of the strip, and the registers at the ports must lie near the mean.
+# Give each flop that hangs over 40 um from the tree buffer driving it a clock buffer of its own beside it, before the leaves
+# are balanced, so that the balance counts the buffer. The soft-bit middle stage's valid flop sat alone at the die's south
+# edge on a 98 um level-5 net of the tree and saw 149 ps of clock slew at TT against 60 ps (run top-15).
+set lone 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF|ASYNC_DFF)} [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [[$clock_pin getNet] getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq ""} continue
+  lassign [$inst getLocation] x y
+  lassign [$driver getLocation] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) <= 40 * [$block getDbUnitsPerMicron]} continue
+  delay_chain [$clock_pin getNet] [list $clock_pin] 1 clock_lone_buffer $x $y BUFx4_ASAP7_75t_SL
+  incr lone
+}
+puts "cts finish: $lone flops far from their tree buffer given a clock buffer of their own"
+if {$lone} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Delay every leaf of the top's tree that reaches its registers early, up to the latest leaf's mean arrival, less its advance.
+# The tree builder leaves about 120 ps between the ends and the middle of the strip, and the registers at the ports must lie
+# within 45 ps of the mean. A target at the arrival that all but a twentieth of the registers meet (runs top-06 to top-15)
+# left the latest leaves of the first soft-bit stage, behind a long-wire repeater of the tree in the west bay, 64 ps after
+# the mean on placement estimates and 95 ps after it once routed, which broke the port skew limit at every corner (run top-15).
+# The target is set once, from the arrivals before any chain, and the first round fills only three quarters of each gap
+# on a guess of 20 ps a buffer: ring_clk's leaves took more than that, overshot in the first round, and a target taken
+# anew each round then climbed from 336 to 390 ps and left ring_clk's registers 100 ps apart (first tree of run top-16).
 foreach clock {clk ring_clk} {
-  for {set round 0} {$round < 2} {incr round} {
+  for {set round 0} {$round < 3} {incr round} {
     set leaves [leaf_arrivals $clock]
-    lassign [::clock_arrival::measure $clock] name pins means
-    set times [lsort -real [lmap {pin corners} $pins { expr {[dict get $corners slow] * 1e12} }]]
-    set target [lindex $times [expr {int(0.95 * ([llength $times] - 1))}]]
+    if {$round == 0} { set target [tcl::mathfunc::max {*}[dict values $leaves]] }
     set per_buffer [expr {$round == 0 ? 20.0 : $measured_per_buffer}]
+    set share [expr {$round == 0 ? 0.75 : 1.0}]
     set added 0
     set moved {}
     dict for {net time} $leaves {
@@ -150,7 +181,7 @@ foreach clock {clk ring_clk} {
       foreach {pattern early} $leaf_advance {
         if {[leaf_share $net $pattern] >= 0.5} { set advance $early }
       }
-      set count [expr {int(round(($target - $advance - $time) / $per_buffer))}]
+      set count [expr {int(round($share * ($target - $advance - $time) / $per_buffer))}]
       if {$count < 1} continue
 
       # delay the leaf driver's clock input
@@ -362,8 +393,10 @@ estimate_parasitics -placement
 # needs about 60 ps of delay at SS, because OCV takes some 48 ps of the 480 ps insertion. The platform bars the HB delay
 # cells with the weak cells, and hold repair then strings five BUFx2 on each soft-bit input in the west bay, whose 4,600
 # buffers overflowed global routing there (run top-08).
+# HB4xp67 stays barred: one of them took 238 ps at SS on a tap input whose hold it repaired at FF, and left 170 tap inputs
+# up to 62 ps short of setup (first tree of run top-16), so the repair strings the shorter HB1 to HB3 instead.
 repair_timing_helper -setup
-set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
 repair_timing_helper -hold
 set_dont_use $delay_cells

@@ -170,15 +170,43 @@ foreach net [$block getNets] {
 source [file join [file dirname [info script]] fastroute.tcl]
 global_route -start_incremental
 
+# mean clock arrival in ps at SS of each tap leaf's registers, and of all the top's registers
+proc leaf_times {} {
+  upvar #0 leaves leaves
+  lassign [::clock_arrival::measure clk] name pins means
+  set times {}
+  dict for {pin corners} $pins {
+    dict lappend times [[[sta::sta_to_db_pin $pin] getNet] getName] [expr {[dict get $corners slow] * 1e12}]
+  }
+  set result [dict create "" [expr {[dict get $means slow] * 1e12}]]
+  dict for {leaf entry} $leaves {
+    if {[dict exists $times $leaf]} {
+      set values [dict get $times $leaf]
+      dict set result $leaf [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+  }
+  return $result
+}
+
+# A tap register is a port register, which must lie within 45 ps of the mean arrival at every corner. Leave a leaf that is
+# already ECO_CLOCK_EARLIEST ps ahead of the mean where it is, because bringing tap leaves up to 62 ps ahead of the mean for
+# their input hold broke the port skew limit (run top-15).
+set earliest $::env(ECO_CLOCK_EARLIEST)
 set before_other [other_short]
 set bypassed {}
 for {set round 1} {$round <= 6} {incr round} {
   set undos {}
+  set times [leaf_times]
+  set mean [dict get $times ""]
   dict for {leaf entry} $leaves {
     lassign $entry driver chain taps
     if {![llength $chain] && [dict exists $lifted $leaf]} continue
     set slack [leaf_hold $taps]
     if {$slack >= $goal} continue
+    if {[dict exists $times $leaf] && [dict get $times $leaf] < $mean - $earliest} {
+      puts [format "eco clock: %s at %.1f ps against a mean of %.1f ps stays, with hold at %.1f ps" $leaf [dict get $times $leaf] $mean $slack]
+      continue
+    }
     if {[llength $chain]} {
       lappend undos [bypass $leaf]
     } else {
