@@ -400,6 +400,44 @@ set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB
 unset_dont_use $delay_cells
 repair_timing_helper -hold
 set_dont_use $delay_cells
+
+# Hold repair puts its delay cells at the port end of an input's wire, and the legalizer then finds them a row half way down:
+# an HB3 on a tap input drove 29 fF of the wire from the north edge with a 550 ps slew and took 316 ps at SS, and 144 tap
+# inputs missed setup by up to 206 ps once routed (run top-16). Move each input's delay cells, and the buffers between them,
+# next to the cells they serve, as the tree stage's preparation does for the port buffers, so that the port's own driver
+# drives the long wire.
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk ring_clk}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set chain {}
+  set ends {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend chain $inst
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend nets $output }
+      } else {
+        lappend ends $iterm
+      }
+    }
+  }
+  if {![llength $ends] || [llength $ends] > 50} continue
+  if {![llength [lsearch -all -inline -regexp [lmap inst $chain { [$inst getMaster] getName }] {^HB}]]} continue
+  lassign [pins_centre $ends] x y
+  foreach inst $chain {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts "cts finish: $moved delay cells and buffers on input wires moved next to the cells they serve"
 detailed_placement
 check_placement -verbose
 

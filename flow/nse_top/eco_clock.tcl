@@ -283,11 +283,18 @@ foreach net $rip {
 }
 puts "eco clock: wires of $ripped of [llength $rip] changed nets taken out: [lmap net $rip { $net getName }]"
 
-set route_args [list -output_drc $::env(ECO_DRC) -save_guide_updates -verbose 1]
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
+# The router sweeps the whole design even for a few nets, which took most of an hour in run top-15, so it runs only when a
+# net changed.
+if {[llength $rip]} {
+  set route_args [list -output_drc $::env(ECO_DRC) -save_guide_updates -verbose 1]
   detailed_route {*}$route_args
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+} else {
+  puts "eco clock: no net changed, so nothing is routed again"
+  close [open $::env(ECO_DRC) w]
 }
 
 filler_placement $fill_masters
