@@ -49,3 +49,5 @@ partition-23,2026-12-26,dbb7c3e at 5 jobs on the database of partition-21,partit
 top-sat-01,2026-12-26,b230638 at 4 jobs on the final top of top-15 with the saturating partition merged,top_sat,signoff,,,-19.6,,,,,"make top-sat-final merge (168 cells equal to the revision's GDS) and sign-off top-sat-full: fails on the items of top-15 (hold, slew, port skew, one clock pin, IR 1.78% / 1.79%)"
 handoff-02,2026-12-26,dbb7c3e,both,handoff,,,,,,,,"hand-off folders of both revisions from top-15 and the partitions of partition-22 and partition-21, 15 of 15 files in each manifest; LEF, Liberty and SDC committed under views/ and [[rebuilt]] 6 of 6 at each top"
 checks-03,2026-12-26,b230638,both,checks,,,,,,,,"scan flush of all chains on the final databases of both revisions: 22 of 22 items each (partition chains 1,544 / 1,545 base and 1,572 / 1,552 saturating; top chains 1,925 to 1,928 and 1,934 to 1,955)"
+top-16a-route,2026-12-26,0dc6787 at 12 threads from the placed top of top-14,top,route,-205.9,,-24.6,0,0,,,"tree stage balanced to the latest leaf (clk 459 to 495 ps at SS on estimates), lone-flop clock buffer, tap inputs repaired 20 ps past their hold budget with HB1 to HB3 (2,635 hold buffers, setup -26.1 ps on estimates); a slew repair on global routes stopped at DPL-0036 and was taken out; global route 815,501 um, no overflow; detailed route clean (4,670 s); extracted at SS: setup -205.9 ps on 138 tap inputs whose HB3 cells drove the north-edge wires, hold -24.6 ps on 124 tap inputs; port registers +44.4 ps from the mean at SS, +62.3 ps at FF (own timing); routed clock step stopped before its route"
+top-16b-tree,2026-12-26,ed9f616 at 12 threads from the placed top of top-14,top,cts,14.8,0,2.0,,,,,"as top-16a, with the hold repair's delay cells on input wires moved beside the cells they serve (2,209 cells; 291 of 291 tap-input HB3 in the strip, against 3 of 291): setup +14.8 ps, TNS 0, no slew violation left on placement estimates"

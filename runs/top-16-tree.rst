@@ -1,0 +1,122 @@
+Run top-16: the top's tree balanced to its latest leaf, the tap inputs' hold repaired in the tree stage, and two routes
+=====================================================================================================================
+
+Commits 0dc6787 and ed9f616 (flow). Both routes start from the placed top of run ``top-14`` (placement unchanged;
+synthesis ran again on the changed ``flow.sdc`` and gave the same netlist) with the partition views of run
+``partition-22``, at 12 threads (``TOP_CORES``, now the default). Neither route went on to the routed repair, the final
+database or a sign-off run in this session: the top's last full sign-off is still that of run ``top-15``.
+
+Why
+---
+
+Run ``top-15`` failed sign-off on port skew (94.8 ps against 45.5 ps: the latest leaves of the first soft-bit stage, behind
+a long-wire repeater of the tree in the west bay, came out 95 ps after the mean), on one clock pin (149 ps at TT on the
+middle stage's ``out_valid``, alone on a 98 um tree net), on hold at tap inputs (the routed clock step had brought tap
+leaves up to 62 ps ahead of the mean for their input hold, which also broke the port skew, and still left seven short),
+on slew of the soft-bit bus and on IR drop. This run changes the tree stage (``cts_finish.tcl``):
+
+1. A flop that hangs over 40 um from the tree buffer driving it gets a clock buffer of its own beside it (one flop, the
+   middle stage's ``out_valid``).
+2. The leaves are balanced to the latest leaf's mean arrival at SS instead of the arrival that 95% of the registers meet.
+   The target is set once and the first round fills three quarters of each gap: taken anew each round, it climbed from
+   336 to 390 ps on ``ring_clk`` in the first try and left its registers 100 ps apart.
+3. The tap inputs are repaired to 20 ps past their hold budget (``TOP_TAP_HOLD_MARGIN`` in ``flow.sdc``, tree stage
+   only), with HB1 to HB3: with 25 ps and HB4 allowed (second try), one HB4 took 238 ps at SS and 170 tap inputs missed
+   setup by up to 62 ps on placement estimates.
+4. The routed clock step (``eco_clock.tcl``) leaves a tap leaf alone once it is 20 ps ahead of the mean
+   (``ECO_CLOCK_EARLIEST``), and routes only when a net changed.
+
+Tree stage, placement estimates, SS (``4_1_cts.log``)::
+
+    top-15:            clk registers 393.6 to 479.9 ps, mean 415.8 ps (86 ps apart); setup +14.0 ps (run top-14)
+    top-16 first try:  clk 456.2 to 492.6 ps; ring_clk 357.8 to 457.3 ps (target climbed)      stopped in global route
+    top-16 second try: clk 459.3 to 495.3 ps, mean 480.1 ps; ring_clk 327.6 to 424.0 ps, mean 349.3 ps
+                       setup -47.5 ps (TNS -3,287 ps), hold +6.5 ps, 2,417 hold buffers          stopped in global route
+    top-16a:           as the second try, with HB1 to HB3 and 20 ps: setup -26.1 ps (TNS -669 ps, 98 tap inputs),
+                       hold +9.2 ps, 2,635 hold buffers, 220 slew violations left
+    top-16b (ed9f616): setup +14.8 ps (TNS 0), hold +2.0 ps, 2,635 hold buffers, no slew violation left
+
+A slew repair on the global routes (the flow's repair on global-route parasitics, with each repeater it put over a
+partition moved beside it) was tried on top-16a: 641 slew and 3 capacitance violations, 1,426 buffers inserted and 442
+cells resized, 262 repeaters moved off the partitions, and then 37 long-wire repeaters that stood where no row lies
+within the legalizer's reach (DPL-0036). The step was taken back out, and the route ran without it.
+
+Route top-16a (0dc6787)
+-----------------------
+
+Global route: 815,501 um (769,160 in run ``top-15``), no overflow after 21 extra rounds; on global-route parasitics with
+the tree stage's constraints, setup -145.3 ps and hold -34.1 ps. Detailed route: 0 violations after 4,670 s.
+
+Extracted, SS, flow constraints without the tap margin (own timing session, ``routed_chk.tcl`` style, not sign-off)::
+
+    setup -205.9 ps: 138 tap inputs of the north row's tap registers (u_tap_y0 to y3), 6 paths in the fit engine
+    hold   -24.6 ps: 124 tap inputs, 107 of them of the south row's tap registers (u_tap_x0 to x2)
+
+The worst setup path is the cause::
+
+    455.0  948.6 ^ input external delay
+    125.0 1073.5 ^ tap_data[579] (in)                      45.2 fF
+    315.5 1389.1 ^ hold11581/Y (HB3xp67_ASAP7_75t_L)       28.9 fF, 550 ps slew
+     95.2 1484.3 ^ input1098/Y (BUFx2_ASAP7_75t_L)
+                -205.9 slack at u_tap_y2/sym_data[19]
+
+Hold repair puts its delay cell at the port end of the input's wire, and the legalizer found it a row half way down:
+288 of the 291 HB3 cells on tap inputs stood north of the strip, each driving part of the 130 um wire from the north
+edge. The fix (ed9f616) moves each input's delay cells and the buffers between them next to the cells they serve, after
+the hold repair, as the preparation already did for the port buffers: in top-16b all 291 stand in the strip, and the
+tree stage's setup goes from -26.1 to +14.8 ps.
+
+The routed clock step on top-16a (``eco/clock.log``, three corners in one session, flow constraints) read setup
+-205.9 / -34.9 / +46.5 ps and hold -24.6 / -22.3 / -26.2 ps at SS / TT / FF; 51 tap leaves were left alone in some
+round because they stood 20 ps or more ahead of the mean, 87 chain buffers came out, and 52 leaves stayed under the
+20 ps goal (hold -16.8 ps at SS and -26.2 ps at FF). It was stopped before routing the changed chain nets, once the
+cause above was found.
+
+Clock arrival at the port registers of routed top-16a (own timing session, extracted, the mean over all clk registers)::
+
+    SS, mean 463.6 ps: tap 440.1 to 505.4, first soft-bit stage 448.3 to 508.0, last stage 440.9 to 472.1 ps
+                       worst +44.4 ps from the mean (top-15: +94.8 ps), against 45.5 ps
+    FF, mean 299.8 ps: tap 290.0 to 335.4, first stage 300.5 to 362.1, last stage 292.4 to 321.6 ps
+                       worst +62.3 ps, against 45.5 ps
+
+So the balance to the latest leaf brings the port skew within the limit at SS, but not at FF: the first stage's late
+leaves sit behind a long wire, whose delay shrinks less from SS to FF than the cells of the other branches. The next
+step is to balance the leaves on SS and FF together (each leaf's chain long enough for both corners), or to give those
+west-bay leaves a branch of their own.
+
+Route top-16b (ed9f616)
+-----------------------
+
+The tree stage of top-16a with the delay cells moved (run from a worktree of ed9f616 with its own build folder, the same
+placed database and views): 2,209 delay cells and buffers on input wires moved beside the cells they serve, all 291
+tap-input HB3 cells now in the strip. Global route: 740,874 um, no overflow, 118 slew and 0 capacitance violations on
+global-route parasitics (641 in top-16a); setup -46.5 ps on one endpoint, the reset's path to the fit engine's clock
+gate enable, whose gate is clocked about 290 ps ahead of the registers it feeds; hold -28.5 ps with the tree stage's
+20 ps tap margin still in the constraints.
+
+Soft-bit bus: why its nets leave the partitions
+-----------------------------------------------
+
+The slew misses of run ``top-15`` sit on the bus nets between the stages, which run along the strip and down on M2 and
+M3 (a 99 um net of bit 396 routed over 441 um: 11 um M2, 64 um M3, 10 um M4, 47 um M5, 78 um M6, 232 um M7). Its global
+route guide already leaves the bit's row, climbs the channel on M5 to the die's north margin and comes back down, so the
+detour is global routing's. Read from global routing's own grid on the tree database of run ``top-15`` (0.57 um cells,
+9 M6 tracks each), with every signal net taken out first:
+
+- over a partition, 6 of the 9 M6 tracks of every cell count as used (9 of 9 in the rows of the top's M6 straps), against
+  1 of 9 in the strip and the channels; M5 is full there, as the partition's obstruction says;
+- the count stays 6 of 9 with the top's supply wires removed, so the straps do not cause it; with the partition's supply
+  pins and obstructions removed from the database's copy of its abstract, M5 stayed full and M6 at 6 of 9 too, so that
+  test did not reach what global routing reads, and the source of the count is not known;
+- with only the middle stage's nets routed, 175 bus nets cross the second partition column on M6 over the north row; in
+  the full design 78 do (run ``top-15``'s guides), and 83 with resistance-aware global routing, the rest along the
+  strip; a capacity cut of half on M2 and M4 in the strip left global routing still at extra round 24 of 30 when stopped.
+
+So global routing sees a third of the M6 tracks over the partitions, and the bus goes round. Not tried yet: guides or a
+pre-route of each bit's straight M6 segment over the partitions, which the detailed router would follow.
+
+Not run
+-------
+
+The routed repair, the final database and the sign-off of either route; the saturating revision's top; the hand-off
+views (``views/`` still hold run ``top-15``'s) and the own checks. The layout picture is unchanged from run ``top-15``.
