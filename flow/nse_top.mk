@@ -29,7 +29,7 @@ TOP_PLACE_INPUTS := build/nse_top/floorplan.hash $(addprefix flow/nse_top/, regi
 TOP_CTS_INPUTS := build/nse_top/place.hash constraints/nse_top.func.sdc constraints/nse_top.common.sdc \
   $(addprefix flow/nse_top/, flow.sdc cts_prepare.tcl scan_stitch.tcl cts_finish.tcl dead_cells.tcl) flow/scan_order.tcl \
   $(wildcard $(TOP_PARTITION_VIEWS)/nse_partition_SS.lib $(TOP_PARTITION_VIEWS)/nse_partition_FF.lib)
-TOP_ROUTE_INPUTS := build/nse_top/cts.hash $(addprefix flow/nse_top/, fastroute.tcl global_route_finish.tcl dead_cells.tcl)
+TOP_ROUTE_INPUTS := build/nse_top/cts.hash $(addprefix flow/nse_top/, fastroute.tcl global_route_start.tcl global_route_finish.tcl dead_cells.tcl)
 TOP_ECO_INPUTS := build/nse_top/route.hash constraints/nse_top.func.sdc constraints/nse_top.shift.sdc \
   constraints/nse_top.common.sdc flow/nse_partition/eco_vt_library.tcl \
   $(addprefix flow/nse_top/, flow.sdc fastroute.tcl dead_cells.tcl eco_extract.tcl eco_clock.tcl eco_vt.tcl) \

@@ -149,6 +149,7 @@ endif
 
 # global route
 export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route_start.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route_finish.tcl
 
 # Skip the repair after global routing. It strung long-wire repeaters along nets that cross a partition and left 22 of

@@ -19,3 +19,6 @@ report_check_types -max_slew -max_capacitance -digits 1
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+
+# Give the partitions their abstract back (global_route_start.tcl), so the database holds the abstract as written.
+top_grt_restore
