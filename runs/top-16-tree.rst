@@ -112,8 +112,34 @@ detour is global routing's. Read from global routing's own grid on the tree data
   the full design 78 do (run ``top-15``'s guides), and 83 with resistance-aware global routing, the rest along the
   strip; a capacity cut of half on M2 and M4 in the strip left global routing still at extra round 24 of 30 when stopped.
 
-So global routing sees a third of the M6 tracks over the partitions, and the bus goes round. Not tried yet: guides or a
-pre-route of each bit's straight M6 segment over the partitions, which the detailed router would follow.
+A small design of one partition and two buffers, routed by the same global router with the partition's abstract as
+written and with edited copies of it, finds the source (``/tmp`` test, not kept in the repository):
+
+- abstract as written: M5 12 of 12 and M6 5 of 9 tracks used over the partition, M7 0 of 9;
+- without the full-area M5 obstruction: M6 0 of 9 (M5 still full from the supply pins and the layer below);
+- without that obstruction and the supply pins: M5 6 of 12, M6 0 of 9.
+
+So global routing takes about half of the tracks of the layer just above a macro's obstruction, and the partition's
+abstract obstructs all of M5, on which the partition routes (its top routing layer is M5). The detailed router sees
+the real M6 tracks; the bus follows global routing's guides round the partitions.
+
+The fix (4a382ed, ``global_route_start.tcl``): for global routing alone, the partitions take a copy of their abstract
+without the M5 obstruction (and a copy of their views under the copy's name, because the timer checks that a swapped
+cell's timing matches), and a region adjustment of 100% closes M5 over each partition; the finish hook gives them their
+abstract back before the database is written. The same global routing on the tree database of top-16b, from a session
+that sources the two hooks as the flow does::
+
+                          top-16b as routed    with the copy
+    M6 resources              1,375,492          2,459,092
+    M5 resources                995,167          1,007,944
+    wire length (um)            740,874            685,869
+    M2 / M3 / M6 demand    205k / 205k / 295k  159k / 142k / 394k
+    extra rounds                     21                  2
+    slew violations                 118                 47
+    setup, hold (tree margin)  -46.5, -28.5      -30.2, -21.9 ps
+
+Route top-16c (4a382ed) is the top's route with all of this run's changes; it was started from top-16b's tree database
+(copied into the main build, whose stamp it matches) and is recorded below when done.
 
 Not run
 -------
