@@ -51,3 +51,5 @@ handoff-02,2026-12-26,dbb7c3e,both,handoff,,,,,,,,"hand-off folders of both revi
 checks-03,2026-12-26,b230638,both,checks,,,,,,,,"scan flush of all chains on the final databases of both revisions: 22 of 22 items each (partition chains 1,544 / 1,545 base and 1,572 / 1,552 saturating; top chains 1,925 to 1,928 and 1,934 to 1,955)"
 top-16a-route,2026-12-26,0dc6787 at 12 threads from the placed top of top-14,top,route,-205.9,,-24.6,0,0,,,"tree stage balanced to the latest leaf (clk 459 to 495 ps at SS on estimates), lone-flop clock buffer, tap inputs repaired 20 ps past their hold budget with HB1 to HB3 (2,635 hold buffers, setup -26.1 ps on estimates); a slew repair on global routes stopped at DPL-0036 and was taken out; global route 815,501 um, no overflow; detailed route clean (4,670 s); extracted at SS: setup -205.9 ps on 138 tap inputs whose HB3 cells drove the north-edge wires, hold -24.6 ps on 124 tap inputs; port registers +44.4 ps from the mean at SS, +62.3 ps at FF (own timing); routed clock step stopped before its route"
 top-16b-tree,2026-12-26,ed9f616 at 12 threads from the placed top of top-14,top,cts,14.8,0,2.0,,,,,"as top-16a, with the hold repair's delay cells on input wires moved beside the cells they serve (2,209 cells; 291 of 291 tap-input HB3 in the strip, against 3 of 291): setup +14.8 ps, TNS 0, no slew violation left on placement estimates"
+top-16b-route,2026-12-26,ed9f616 at 12 threads on the tree database of top-16b,top,grt,-46.5,-46.5,-28.5,0,,,,"global route 740,874 um, no overflow, 118 slew pins on global-route parasitics (641 in top-16a), one setup endpoint (reset to the fit engine's clock gate enable); detailed route stopped in its second pass when the global-route fix of 4a382ed was found"
+top-16c-route,2026-12-26,4a382ed at 12 threads on the tree database of top-16b,top,route,-46.7,,-23.0,0,0,,,"global routing through a copy of the partition abstract without its M5 obstruction (M5 closed by region adjustments): 687,613 um, no overflow, 35 slew pins on global-route parasitics; detailed route clean (3,539 s); bus nets into the middle and last stages routed at 1.00 of their span (median, max 1.12), none detoured, 6,839 um on M2 and M3 against 58,620 in top-15; extracted at SS (own timing): setup -46.7 ps on the clock gate enable alone, hold -23.0 ps on 77 tap inputs, 126 slew pins (3 on the bus), port registers within 31.5 ps of the mean at SS and 18.6 ps at FF; routed repair, final and sign-off not run"

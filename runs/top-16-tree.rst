@@ -138,11 +138,46 @@ that sources the two hooks as the flow does::
     slew violations                 118                 47
     setup, hold (tree margin)  -46.5, -28.5      -30.2, -21.9 ps
 
-Route top-16c (4a382ed) is the top's route with all of this run's changes; it was started from top-16b's tree database
-(copied into the main build, whose stamp it matches) and is recorded below when done.
+Route top-16c (4a382ed)
+-----------------------
+
+The top's route with all of this run's changes, from top-16b's tree database (copied into the main build, whose stamp it
+matches), ``make top-route TOP_CORES=12``: global route 687,613 um, no overflow, 35 slew violations on global-route
+parasitics; detailed route clean after 3,539 s. Layout picture: ``runs/img/top-16c-routed.png`` (cells; the bus wires are
+not drawn).
+
+Soft-bit bus nets into the middle and last stages, routed length against the span of their pins
+(``report_wire_length``)::
+
+                      nets   length / span (median, 90%, max)   detoured   M2 + M3     M6
+    top-15            1,000  1.33, 2.11 to 2.19, 4.45           299        58,620 um   49,717 um
+    top-16c           1,000  1.00, 1.01 to 1.02, 1.12             0         6,839 um   86,852 um
+
+Extracted, SS, flow constraints without the tap margin (own timing session, not sign-off)::
+
+    setup -46.7 ps on one endpoint: the reset to the fit engine's clock gate enable (the gate sits near the root)
+    hold  -23.0 ps on 77 tap inputs (u_tap_x2/sym_data[78]: its leaf came out 37 ps after the input's reference)
+
+Slew at SS against 320 ps, same session: 126 pins over (481 on run ``top-14``'s route before its repair, the database
+that ``top-15`` repaired), 3 of them on the soft-bit stages; the rest at the fit engine's and the ring registers' inputs
+(68), the partitions' ``drain_addr`` and other inputs (42) and the ``ring_out_data`` and ``scan_out`` ports (11), worst
+615 ps at ``scan_out[7]``. The middle stage's ``out_valid`` flop now has its own clock buffer, and its clock pin's slew
+is 10.5 ps at SS.
+
+Clock arrival at the port registers (own timing session, extracted, mean over all clk registers)::
+
+    SS, mean 451.8 ps: tap 427.9 to 471.3, first stage 420.3 to 454.5, last stage 428.8 to 452.6 ps   worst 31.5 ps
+    FF, mean 291.2 ps: tap 282.0 to 309.8, first stage 290.9 to 305.6, last stage 282.9 to 305.6 ps   worst 18.6 ps
+
+Both within the 45.5 ps limit before the routed repair; the first stage's late leaves of top-16a are gone with the bus
+off the strip. What is left for the routed repair: the tap inputs' hold, for which the clock step may bring a tap leaf
+up to 20 ps ahead of the mean, and the clock gate enable's setup. The routed repair, the final database and the sign-off
+of top-16c have not run.
 
 Not run
 -------
 
-The routed repair, the final database and the sign-off of either route; the saturating revision's top; the hand-off
-views (``views/`` still hold run ``top-15``'s) and the own checks. The layout picture is unchanged from run ``top-15``.
+The routed repair, the final database and the sign-off of any of the three routes; the saturating revision's top; the
+hand-off views (``views/`` still hold run ``top-15``'s) and the own checks. ``build/nse_top`` holds top-16c's routed
+database and top-15's repaired and final ones, whose stamps ``make`` finds stale, so ``make top-final`` goes on from
+top-16c's route.

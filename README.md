@@ -6,7 +6,7 @@ Tubesnout-NSE is the linear and nonlinear noise separator of one line port of an
 
 The picture is the final top of run `top-15`: the eight partitions in two rows of four (north row mirrored), and between them the 30 um strip with the soft-bit stages (green) at the west edge, in the middle channel and at the east edge, the tap registers (blue) along the partition edges, the drain combiner (orange), the fit engine (purple) and the ring and reset logic (cyan). Grey is filler. The soft-bit bus runs over the partitions on M6. The routed partition is in `runs/img/partition-18-routed.png`.
 
-**Both revisions of the partition are signed off; the top of neither revision is.** The full `signoff run` of `nse_partition` ends `SIGNOFF PASS` (run `partition-22`, 29 checks, setup +2.2 ps at SS, hold +2.0 ps at FF), and so does the saturating revision, an ECO of that partition with 216 cells added (run `partition-23`, 30 checks). The top reached its final database on the current floorplan (die 440.262 x 275.130 um, 121,124 um2 under the goal of 124,000) in run `top-15`, whose routed repair now converges, and its full sign-off fails on four things: hold at 5 to 8 tap inputs in `func` (-19.6 ps at SS) and up to 316 in `shift` (-39.6 ps at SS); slew on about 400 pins of the soft-bit bus, whose nets are drawn down into the 12 um middle channel and detour on M2 and M3; port skew (94.8 ps, the first soft-bit stage clocked late) and one clock pin at 149 ps against 60 ps; and IR drop of 1.78% against 1.4% under a partition. The saturating revision's top is the same layout with that revision's partition merged (run `top-sat-01`) and fails on the same items. Run `top-16` changed the top's tree stage (leaves balanced to the latest leaf, a clock buffer beside a lone flop, the tap inputs' hold repaired there with the delay cells beside the tap registers) and routed the top twice; neither route has reached the routed repair or a sign-off yet. Every miss stands in `signoff/pending` with its figure (see Status).
+**Both revisions of the partition are signed off; the top of neither revision is.** The full `signoff run` of `nse_partition` ends `SIGNOFF PASS` (run `partition-22`, 29 checks, setup +2.2 ps at SS, hold +2.0 ps at FF), and so does the saturating revision, an ECO of that partition with 216 cells added (run `partition-23`, 30 checks). The top reached its final database on the current floorplan (die 440.262 x 275.130 um, 121,124 um2 under the goal of 124,000) in run `top-15`, whose routed repair now converges, and its full sign-off fails on four things: hold at 5 to 8 tap inputs in `func` (-19.6 ps at SS) and up to 316 in `shift` (-39.6 ps at SS); slew on about 400 pins of the soft-bit bus, whose nets are drawn down into the 12 um middle channel and detour on M2 and M3; port skew (94.8 ps, the first soft-bit stage clocked late) and one clock pin at 149 ps against 60 ps; and IR drop of 1.78% against 1.4% under a partition. The saturating revision's top is the same layout with that revision's partition merged (run `top-sat-01`) and fails on the same items. Run `top-16` changed the top's tree stage (leaves balanced to the latest leaf, a clock buffer beside a lone flop, the tap inputs' hold repaired there with the delay cells beside the tap registers) and its global routing (the partitions seen without the abstract's M5 obstruction, which had cost half of the M6 tracks over them), and routed the top three times. On its last route (`top-16c`) the soft-bit bus runs straight on M6 over the partitions (no net detoured, against 299 in `top-15`), 126 pins miss slew at SS (3 on the bus) and the port registers lie within 31.5 ps of the mean at SS and 18.6 ps at FF in an own timing session; that route has not yet been through the routed repair or a sign-off. Every miss stands in `signoff/pending` with its figure (see Status).
 
 ## Targets and results
 
@@ -78,7 +78,7 @@ Closed:
 
 Open:
 
-- Top tree stage (run `top-16`, not yet signed off): the leaves are balanced to the latest leaf, which on the first route brought the port registers to +44.4 ps of the mean at SS (from +94.8 ps) but left +62.3 ps at FF, where the first soft-bit stage's long tree wire shrinks less than the cells; a lone flop gets its own clock buffer; the tap inputs are repaired to 20 ps past their hold budget. On that first route the hold repair's HB3 cells stood at the port end of the 130 um tap wires and drove them, and 144 tap inputs missed setup by up to 206 ps at SS; the stage now moves them beside the tap registers (setup +14.8 ps on placement estimates), and the second route was running when this was written. A slew repair on the global routes stopped at DPL-0036 and was taken out. Global routing counts two thirds of the M6 tracks over the partitions as used with no net on them, which is why the soft-bit bus runs along the strip (`runs/top-16-tree.rst`).
+- Top tree stage and global route (run `top-16`, not yet signed off, `runs/top-16-tree.rst`): the leaves are balanced to the latest leaf; a lone flop gets its own clock buffer (its clock pin now 10.5 ps at SS); the tap inputs are repaired to 20 ps past their hold budget, with the delay cells moved beside the tap registers, after the first route showed them driving the 130 um tap wires (144 tap inputs at up to -206 ps of setup). Global routing took half of the M6 tracks above the partition abstract's full-area M5 obstruction and sent the soft-bit bus along the strip; it now routes over a copy of the abstract without it, with M5 closed by region adjustments. On the last route (`top-16c`), before any repair: bus nets at 1.00 of their span, 126 slew pins at SS, setup -46.7 ps on one clock gate enable, hold -23.0 ps on 77 tap inputs, port registers within 31.5 ps (SS) and 18.6 ps (FF) of the mean. A slew repair on the global routes stopped at DPL-0036 and was taken out. Next: `make top-final` from that route, the hand-off views and both tops' sign-off.
 - Top sign-off (run `top-15`, both revisions): the routed repair now converges. It takes 177 delay buffers out of the tap leaves' clock chains and hangs 15 leaves one tree level up, which routes clean in four passes over the other wires, then swaps 58 cells to SLVT (setup -28.3 to +25 ps) and 153 to RVT, moving no wire. The full sign-off fails on:
   - hold at tap inputs: -19.6 ps in func and -39.6 ps in shift at SS, on the seven tap leaves that the clock step could not bring early (five kept their buffers for the SI hold of the next flop in their chain, two had no chain left). The cure is in the tree stage: tap leaves timed from the routed wire and chains that do not step from a tap leaf to another leaf, or an HB delay cell on each tap input.
   - slew on about 400 pins of the soft-bit bus (up to 740 ps at SS): all 513 middle-stage flops sit in one column of the 12 um middle channel, and the bus nets detour into it on M2 and M3 (a 99 um net routed over 440 um). SLVT drivers took 77 pins under the limit; the cure is a wider middle channel or the stage split over two channels, which the die's 2,876 um2 under its goal allows.
