@@ -48,13 +48,14 @@ level() {
 
 extract_level nse_partition "$partition_odb"
 level partition TARGETS_ODB="$partition_odb" TARGETS_SYNTH=build/nse_partition/synth.odb \
-  TARGETS_SDC=constraints/nse_partition.func.sdc TARGETS_SPEF="$extract/nse_partition.spef"
+  TARGETS_SDC=constraints/nse_partition.func.sdc TARGETS_SPEF="$extract/nse_partition.spef" \
+  TARGETS_POWER=signoff/nse_partition.toml
 
 if [ "$variant" != wide_channel ]; then
   extract_level nse_top "$top_odb"
 fi
 level top TARGETS_ODB="$top_odb" TARGETS_SDC=constraints/nse_top.func.sdc TARGETS_SPEF="$extract/nse_top.spef" \
-  TARGETS_PARTITION_LIB=build/nse_partition/views/nse_partition_TT.lib
+  TARGETS_PARTITION_LIB=build/nse_partition/views/nse_partition_TT.lib TARGETS_POWER=signoff/nse_top.toml
 
 # look up one figure of the level sessions
 figure() {
