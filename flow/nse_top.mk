@@ -168,6 +168,7 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash
 	  if [ "$(TOP_ECO_CLOCK)" = 1 ]; then \
 	  ECO_ODB=$(TOP_BUILD)/routed.odb ECO_SPEF=$(TOP_BUILD)/eco/routed.spef ECO_OUT=$(TOP_BUILD)/eco/clock.odb \
 	  ECO_SDC=flow/nse_top/flow.sdc ECO_CONGESTION=$(TOP_BUILD)/eco/congestion.rpt ECO_DRC=$(TOP_BUILD)/eco/drc.rpt \
+	  ECO_LOG=$(TOP_BUILD)/eco/clock.log \
 	  $(TOP_ECO_COMMON) env $(TOP_ECO_ENV) \
 	  openroad -no_init -no_splash -exit -threads $(TOP_CORES) flow/nse_top/eco_clock.tcl \
 	    > $(TOP_BUILD)/eco/clock.log 2>&1 && \

@@ -285,12 +285,44 @@ puts "eco clock: wires of $ripped of [llength $rip] changed nets taken out: [lma
 
 # The router sweeps the whole design even for a few nets, which took most of an hour in run top-15, so it runs only when a
 # net changed.
+# The router can stop at a pin without an access point (DRT-1231) on a net that kept its wires, as it did in run top-16.
+# Take out the wires of that pin's net, which the router's message names only in the log, and route again; if the same
+# pin stops it twice, take out the wires of every net on its cell.
+proc route_changed {route_args} {
+  set stopped {}
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} return
+    flush stdout
+    set pin ""
+    set log [open $::env(ECO_LOG)]
+    foreach line [split [read $log] "\n"] { regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin }
+    close $log
+    if {$pin eq "" || $attempt == 4} { error "eco clock: detailed route failed: $message" }
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} { set inst [$::block findInst [string map {\\ {}} $name]] }
+    if {$inst eq "NULL"} { error "eco clock: no cell $name for the pin $pin without access" }
+    set terminal [string range $pin [expr {[string last / $pin] + 1}] end]
+    set iterms [expr {$pin in $stopped ? [$inst getITerms] : [list [$inst findITerm $terminal]]}]
+    lappend stopped $pin
+    set nets {}
+    foreach iterm $iterms {
+      if {$iterm eq "NULL"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      lappend nets [$net getName]
+    }
+    puts "eco clock: route attempt $attempt stopped at $pin without access; wires of [join $nets {, }] taken out"
+  }
+}
+
 if {[llength $rip]} {
   set route_args [list -output_drc $::env(ECO_DRC) -save_guide_updates -verbose 1]
-  detailed_route {*}$route_args
+  route_changed $route_args
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
-    detailed_route {*}$route_args
+    route_changed $route_args
   }
 } else {
   puts "eco clock: no net changed, so nothing is routed again"
