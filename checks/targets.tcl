@@ -261,17 +261,26 @@ proc feed_rail {net_name points} {
   }
   if {$port eq ""} { set port [odb::dbBTerm_create $net ${net_name}_feed] }
 
-  # straps by layer
+  # straps by layer, and the centres of the vias that land on each layer, where the solver puts its nodes
   set straps {}
+  set vias {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia]} continue
-      dict lappend straps [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {![$box isVia]} {
+        dict lappend straps [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        continue
+      }
+      set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+      foreach layer [list [$via getTopLayer] [$via getBottomLayer]] {
+        dict lappend vias [$layer getName] [$box getViaXY]
+      }
     }
   }
 
+  # A source square that holds no node feeds nothing, so stretch it along its strap to the nearest via.
   set pin [odb::dbBPin_create $port]
   set placed 0
+  set stretched 0
   foreach point $points {
     lassign $point layer x y
     set px [expr {round($x * $::dbu)}]
@@ -280,14 +289,30 @@ proc feed_rail {net_name points} {
     foreach strap [dict get $straps $layer] {
       lassign $strap x0 y0 x1 y1
       if {$px < $x0 || $px > $x1 || $py < $y0 || $py > $y1} continue
+      set vertical [expr {$y1 - $y0 > $x1 - $x0}]
       set half [expr {min($x1 - $x0, $y1 - $y0) / 2}]
-      odb::dbBox_create $pin [$tech findLayer $layer] [expr {$px - $half}] [expr {$py - $half}] [expr {$px + $half}] [expr {$py + $half}]
+      set box [expr {$vertical ? [list $x0 [expr {$py - $half}] $x1 [expr {$py + $half}]] \
+                               : [list [expr {$px - $half}] $y0 [expr {$px + $half}] $y1]}]
+      set nearest ""
+      foreach centre [expr {[dict exists $vias $layer] ? [dict get $vias $layer] : {}}] {
+        lassign $centre vx vy
+        if {$vx < $x0 || $vx > $x1 || $vy < $y0 || $vy > $y1} continue
+        set distance [expr {$vertical ? abs($vy - $py) : abs($vx - $px)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $vx $vy] }
+      }
+      if {$nearest ne "" && [lindex $nearest 0] > $half} {
+        lassign $nearest - vx vy
+        lassign $box bx0 by0 bx1 by1
+        set box [list [expr {min($bx0, $vx)}] [expr {min($by0, $vy)}] [expr {max($bx1, $vx)}] [expr {max($by1, $vy)}]]
+        incr stretched
+      }
+      odb::dbBox_create $pin [$tech findLayer $layer] {*}$box
       incr placed
       break
     }
   }
   $pin setPlacementStatus FIRM
-  return $placed
+  return [list $placed $stretched]
 }
 
 # worst drop on one rail from psm's voltage file
@@ -332,9 +357,9 @@ proc macro_watts {basis} { expr {$basis eq "counted" ? $::macro_power : $::liber
 set feeds {}
 foreach net {VDD VSS} {
   set points [feed_points $net]
-  set placed [feed_rail $net $points]
+  lassign [feed_rail $net $points] placed stretched
   dict set feeds $net $placed
-  progress "$net fed at $placed of [llength $points] points from $::env(TARGETS_POWER)"
+  progress "$net fed at $placed of [llength $points] points from $::env(TARGETS_POWER), $stretched stretched along their strap to a via"
 }
 set feed_text [format "fed at %d and %d points of VDD and VSS as in the sign-off configuration" \
   [dict get $feeds VDD] [dict get $feeds VSS]]
