@@ -157,8 +157,9 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.hash
 # constraints for the input paths. A swap keeps outline and pins, so no wire moves.
 TOP_ECO_ENV = $$(sed -n 's/^export \(ECO_[A-Z_]*\|VT_[A-Z_]*\|M[A-Z_]*ROUTING_LAYER\) = \(.*\)/\1=\2/p' flow/nse_top/config.mk)
 TOP_ECO_COMMON = ECO_PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) TOP_SDC_DIR=constraints
-# TOP_ECO_CLOCK=0 on make's command line leaves the clock step out, for a trial of the swaps alone on the routed top.
-TOP_ECO_CLOCK ?= 1
+# The clock step is left out (TOP_ECO_CLOCK=1 puts it back). On route top-16c its incremental route stopped at DRT-1231 and,
+# routed again, kept 72 M1 spacing violations between tree buffers' wires and the supply rails through 43 passes.
+TOP_ECO_CLOCK ?= 0
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash
 	$(call top_stage,routed repair, \
 	  rm -rf $(TOP_BUILD)/eco && mkdir -p $(TOP_BUILD)/eco && cd $(TOP_ROOT) && \
