@@ -3,7 +3,7 @@ Tubesnout-NSE integration notes
 
 ``nse_top`` is delivered to the chip as one hard macro in ASAP7. It holds eight hardened copies of ``nse_partition`` in two rows of four and a strip of top logic between them, runs its core at 1.1 GHz on ``clk`` and its register ring at 200 MHz on ``ring_clk``, and carries the 512-bit soft-bit bus straight across from the west edge to the east edge. You place it as a block, feed its M7 supply straps from the chip's M8, and time it with its Liberty views or flat with its netlists and parasitics.
 
-The die is 440.262 x 275.130 um (121,124 um2), and the views of both revisions (run ``handoff-02``) are written from the final top of run ``top-15``, which does not yet sign off (see What was not checked). Take the outline, pins and timing from the abstract and views of the hand-off, never from this text.
+The die is 440.262 x 275.130 um (121,124 um2), and the views of both revisions (run ``handoff-03``) are written from the final top of run ``top-16``, which does not yet sign off (see What was not checked). Take the outline, pins and timing from the abstract and views of the hand-off, never from this text.
 
 Hand-off views
 --------------
@@ -154,7 +154,7 @@ The supply pins are the block's M7 straps, 0.544 um wide at a 5.4 um pitch, VDD 
 
 The block's IR analysis assumes that your M8 straps run east to west every 35 um, the first 17.5 um above the south edge of the die, and feed the M7 straps where they cross. On the die of run ``top-07`` that is eight rows (17.5 to 262.5 um) and 81 straps of each net, 648 feed points a net (the block's sign-off configuration). Place a VDD and a VSS strap at every row and join each to every M7 strap of its net that it crosses. The drop along an M7 strap grows with the square of the feed pitch, and the specification (Clock, power and scan) puts it at about 0.5% at 35 um for 710 mA at TT.
 
-The static drop is budgeted at 2% a rail, 1.4% in the top and 0.6% in a partition. The full sign-off of the top, fed only at those 648 points a net, reads 1.78% on VDD and 1.79% on VSS, worst over a partition (run ``top-15``), over the 1.4% of the top. The partition reads 0.44% on VDD and 0.43% on VSS in its own sign-off, fed at the 868 crossings a net of the top's M6 straps with its M5 straps at a 2.7 um pitch (run ``partition-22``); the project's own check of the partition, with 2 mW a register file, reads 0.875% and 1.297%.
+The static drop is budgeted at 2% a rail, 1.4% in the top and 0.6% in a partition. The full sign-off of the top, fed only at those 648 points a net, reads 1.78% on VDD and 1.79% on VSS, worst over a partition (runs ``top-15`` and ``top-16``), over the 1.4% of the top. That analysis draws each partition's whole current on the row through its centre; the project's own check, fed at the same points with each partition's current spread over its area where its cells and register files lie, reads 1.540% and 1.426% with vectorless activity, worst in the top's middle channel beside the strip (run ``checks-04``). The partition reads 0.44% on VDD and 0.43% on VSS in its own sign-off, fed at the 868 crossings a net of the top's M6 straps with its M5 straps at a 2.7 um pitch (run ``partition-22``); the project's own check of the partition, fed at the same crossings with 2 mW a register file and vectorless activity, reads 1.066% and 1.501%.
 
 Clocks
 ------
@@ -177,27 +177,27 @@ Clocks
 
 Both clocks enter on the south edge. Each partition has its own ``clk`` and ``ring_clk`` trees, and the top balances its registers against the partitions' clock pins plus their insertion delay. Nothing crosses between the two clocks except through toggle-qualified hold registers and two-stage synchronizers, so you can treat them as asynchronous.
 
-The insertion delay from the clock port to the block's own registers, in the views of run ``handoff-02`` (final top of run ``top-15``, the same in both revisions), is:
+The insertion delay from the clock port to the block's own registers, in the views of run ``handoff-03`` (final top of run ``top-16``, the same in both revisions), is:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``clk``, mean and range at the top's 3,894 registers
+     - ``clk``, mean and range at the top's 5,768 registers
      - ``ring_clk``, mean and range at the top's 348 registers
    * - SS
-     - 392.8 ps, 335.9 to 495.4 ps
-     - 304.9 ps, 278.1 to 335.4 ps
+     - 425.5 ps, 400.2 to 463.4 ps
+     - 307.8 ps, 281.2 to 354.0 ps
    * - TT
-     - 304.2 ps, 268.2 to 408.8 ps
-     - 240.6 ps, 219.8 to 263.6 ps
+     - 332.5 ps, 314.5 to 364.4 ps
+     - 242.0 ps, 223.4 to 276.5 ps
    * - FF
-     - 256.5 ps, 231.5 to 362.3 ps
-     - 204.9 ps, 187.3 to 223.6 ps
+     - 281.2 ps, 263.1 to 312.5 ps
+     - 205.5 ps, 190.1 to 233.2 ps
 
-The top's tree is balanced so that the partitions' registers sit at the same arrival (partition ``clk`` registers 230.7 ps mean at SS, 178.2 ps at TT and 149.7 ps at FF behind the partition's pins, in views written one corner a session). The routed repair clocks the tap registers earlier than the rest (run ``top-15``).
+The top's tree is balanced so that the partitions' registers sit at the same arrival (partition ``clk`` registers 230.7 ps mean at SS, 178.2 ps at TT and 149.7 ps at FF behind the partition's pins, in views written one corner a session).
 
-Balance your tree to the register arrivals above. The ``min_clock_tree_path`` and ``max_clock_tree_path`` that ``write_timing_model`` writes for ``clk`` (328.8 to 543.3 ps at SS in run ``handoff-02``) span the top's registers and the partitions' clock pins, so a tool that balances to those attributes alone does not see the mean above. The setup, hold and clock-to-output arcs of the views all count from the clock port and already hold the full insertion delay, so your timing of the block is right either way.
+Balance your tree to the register arrivals above. The ``min_clock_tree_path`` and ``max_clock_tree_path`` that ``write_timing_model`` writes for ``clk`` (169.1 to 200.8 ps at SS in run ``handoff-03``) lie near the arrival at the partitions' clock pins, without the partitions' own insertion delay, so a tool that balances to those attributes alone does not see the mean above. The setup, hold and clock-to-output arcs of the views all count from the clock port and already hold the full insertion delay, so your timing of the block is right either way.
 
 Resets
 ------
@@ -245,7 +245,7 @@ To shift, hold ``scan_en`` and ``test_mode`` at 1 and clock ``clk`` and ``ring_c
      - 1,925 flops (chains 0, 2, 4, 6) or 1,927 (8, 10, 12, 14), each inverted; 1,927 (1, 3, 5, 7) inverted or 1,928 (9, 11, 13, 15) not inverted
      - 1,953 flops (chains 0, 2, 4, 6) or 1,955 (8, 10, 12, 14), each inverted; 1,934 (1, 3, 5, 7) not inverted or 1,935 (9, 11, 13, 15) inverted
 
-The figures are from the scan flush on the netlists written from the final databases of both revisions (run ``checks-03``: every chain walked from ``scan_in`` to ``scan_out``, and a pattern shifted through each in simulation, whose length and polarity at ``scan_out`` equal the walk's). The top of both revisions is the layout of run ``top-15``. The saturating revision's 35 new flops join the existing chains on their clock leaves, 28 on chain 0 and 7 on chain 1, so chain 1 changes from inverting to not inverting: a pattern set for one revision does not serve the other.
+The figures are from the scan flush on the netlists written from the final databases of both revisions (run ``checks-03``: every chain walked from ``scan_in`` to ``scan_out``, and a pattern shifted through each in simulation, whose length and polarity at ``scan_out`` equal the walk's). The flush of the base revision ran again on the final top of run ``top-16`` (run ``checks-05``) and gives the same lengths and polarities; the saturating revision was flushed on the top of run ``top-15`` only, whose chains the top of run ``top-16`` repeats in the base revision. The saturating revision's 35 new flops join the existing chains on their clock leaves, 28 on chain 0 and 7 on chain 1, so chain 1 changes from inverting to not inverting: a pattern set for one revision does not serve the other.
 
 Soft-bit bus
 ------------
@@ -368,9 +368,9 @@ When you write 0 to ``PART_STATUS`` of any partition, the base revision returns 
 What was not checked
 --------------------
 
-* The block is not signed off. Both revisions of the partition sign off (runs ``partition-22`` and ``partition-23``), but the full sign-off of the top fails in both revisions (runs ``top-15`` and ``top-sat-01``): hold at tap inputs (-19.6 ps in ``func`` and -39.6 ps in ``shift`` at SS), slew on about 400 pins of the soft-bit bus (up to 740 ps at SS against 320 ps), port skew of 94.8 ps against 45.5 ps at the first soft-bit stage, one clock pin at 149 ps against 60 ps at TT, and static IR drop of 1.78% against 1.4%. The hand-off views of run ``handoff-02`` are written from those final databases and carry those misses.
-* The views of both revisions are committed under ``views/base`` and ``views/sat`` from run ``handoff-02``; the top's LEF is the same in both, and the sign-off's ``[[rebuilt]]`` comparison of them ran only as a separate check (see the run record).
-* The block was never timed in a chip context. Flat timing of the top with its eight partitions missed hold by 1.0 ps in ``func`` and 17.4 ps in ``shift`` at SS (run ``checks-02``).
-* The static IR drop with your M8 straps as the only feed, at the 648 points where they cross the top's M7 straps, is 1.78% on VDD and 1.79% on VSS on the routed top (run ``top-sat-01``), over the 1.4% of the specification; no dynamic drop was analysed. Current density was not checked, because the kit gives no limit.
+* The block is not signed off. Both revisions of the partition sign off (runs ``partition-22`` and ``partition-23``), but the full sign-off of the top fails in both revisions (run ``top-16``): hold at tap inputs (met in ``func`` at SS and TT, -1.9 ps at FF; -11.9 ps at SS to -21.9 ps at FF in ``shift``, where the inputs have no hold budget), slew on 42 to 60 pins (worst 387 ps against 320 ps, at the fit engine's inputs) and static IR drop of 1.78% against 1.4%. The hand-off views of run ``handoff-03`` are written from those final databases and carry those misses.
+* The views of both revisions are committed under ``views/base`` and ``views/sat`` from run ``handoff-03``; the top's LEF is the same in both, and the sign-off's ``[[rebuilt]]`` comparison of them passes 6 of 6 in the full runs of ``top-16``.
+* The block was never timed in a chip context. Flat timing of the top with its eight partitions (run ``checks-05``, final top of run ``top-16``) meets setup in both modes at SS and FF and misses hold by 1.3 ps in ``func`` at FF, inside a partition, and by 26.4 ps in ``shift`` at SS at the tap inputs.
+* The static IR drop with your M8 straps as the only feed, at the 648 points where they cross the top's M7 straps, is 1.78% on VDD and 1.79% on VSS on the routed top (run ``top-16``), over the 1.4% of the specification; no dynamic drop was analysed. Current density was not checked, because the kit gives no limit.
 * The kit has no antenna rules in the sign-off, so antennas at your wires into the block's pins are not checked here. LVS traces metal and vias to the cells' pins, since the kit has no device deck.
 * Scan was flushed in simulation only. No test patterns were generated, and the bench keeps ``scan_en`` and ``test_mode`` at 0.

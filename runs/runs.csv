@@ -53,3 +53,9 @@ top-16a-route,2026-12-26,0dc6787 at 12 threads from the placed top of top-14,top
 top-16b-tree,2026-12-26,ed9f616 at 12 threads from the placed top of top-14,top,cts,14.8,0,2.0,,,,,"as top-16a, with the hold repair's delay cells on input wires moved beside the cells they serve (2,209 cells; 291 of 291 tap-input HB3 in the strip, against 3 of 291): setup +14.8 ps, TNS 0, no slew violation left on placement estimates"
 top-16b-route,2026-12-26,ed9f616 at 12 threads on the tree database of top-16b,top,grt,-46.5,-46.5,-28.5,0,,,,"global route 740,874 um, no overflow, 118 slew pins on global-route parasitics (641 in top-16a), one setup endpoint (reset to the fit engine's clock gate enable); detailed route stopped in its second pass when the global-route fix of 4a382ed was found"
 top-16c-route,2026-12-26,4a382ed at 12 threads on the tree database of top-16b,top,route,-46.7,,-23.0,0,0,,,"global routing through a copy of the partition abstract without its M5 obstruction (M5 closed by region adjustments): 687,613 um, no overflow, 35 slew pins on global-route parasitics; detailed route clean (3,539 s); bus nets into the middle and last stages routed at 1.00 of their span (median, max 1.12), none detoured, 6,839 um on M2 and M3 against 58,620 in top-15; extracted at SS (own timing): setup -46.7 ps on the clock gate enable alone, hold -23.0 ps on 77 tap inputs, 126 slew pins (3 on the bus), port registers within 31.5 ps of the mean at SS and 18.6 ps at FF; routed repair, final and sign-off not run"
+checks-04,2026-12-26,373ff5b and 424bc80 at 2 threads on the final databases of partition-22 and top-15,both,checks,,,,,,,,"own IR check fed at the sign-off configuration's points (squares stretched to the nearest via): partition 1.066% VDD / 1.501% VSS (vectorless); top with each partition at one node 1.889% / 1.941%, with each partition's current over 31 by 28 tiles 1.540% / 1.426%, worst in the middle channel beside the strip"
+top-16-eco,2026-12-26,65382bd at 12 threads on route top-16c,top,eco,5.6,,-12.2,,0,,,"clock step tried first (4429560): DRT-1231 on an untouched SE pin, then 72 routing violations left beside the supply rails after 43 passes, so left out by default; swaps only: 5 slew drivers and 5 setup cells to SLVT, 228 cells to RVT; flow constraints at SS: setup +5.6 ps, hold -12.2 ps on 24 tap inputs; 63 slew pins; repair 249 s, finish 362 s"
+handoff-03,2026-12-26,65382bd at 6 threads,both,handoff,,,,,,,,"hand-off folders of both revisions from top-16 and the partitions of partition-22 and partition-21, 15 of 15 files in each manifest; the top's Liberty now has 2,645 timing groups at SS with clock-to-output arcs on all 543 clocked outputs (589 groups and none on the soft-bit outputs in handoff-02); LEF unchanged"
+checks-05,2026-12-26,65382bd at 3 threads on the final databases of partition-22 and top-16,both,checks,2.2,,-26.4,,,,,"flat timing: setup met in both modes at SS and FF, hold met in func at SS, -1.3 ps in func at FF inside u_part_x3, -26.4 / -18.8 ps in shift at SS / FF at tap inputs, boundary +1.9 ps; targets: port skew 68.5 / 33.2 ps, IR top 1.502% / 1.368% (spread), totals 2.568% / 2.869%, other targets met; scan flush 22 of 22 (base), lengths as in checks-03"
+top-16,2026-12-26,65382bd at 6 jobs on the final top of top-16-eco,top,signoff,5.6,,-21.9,,0,121130,,"full sign-off (build/signoff/top-full, 4,527 s): SIGNOFF FAIL; open: hold (func met at SS and TT, -1.9 ps at FF; shift -11.9 / -16.8 / -21.9 ps at tap inputs), slew 52 / 42 / 60 pins (worst 387 ps), IR 1.78% / 1.79%; failed: two pending rows with nothing left under them (port skew 31.5 ps and clock slew 25.1 ps now pass) and the record check (figures moved), renewed by --record runs of placement, slack and routing; DRC, LVS, routing, rebuilt 6 of 6 pass"
+top-sat-02,2026-12-26,65382bd at 6 jobs on the final top of top-16 with the saturating partition merged,top_sat,signoff,5.6,,-21.9,,0,121130,,"full sign-off (build/signoff/top-sat-full, 3,754 s of DRC): the same items and figures as top-16 (IR 1.78% / 1.79%)"

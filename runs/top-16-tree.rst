@@ -174,10 +174,109 @@ off the strip. What is left for the routed repair: the tap inputs' hold, for whi
 up to 20 ps ahead of the mean, and the clock gate enable's setup. The routed repair, the final database and the sign-off
 of top-16c have not run.
 
+Routed repair and final database
+--------------------------------
+
+``make top-final TOP_CORES=12`` from route top-16c. The clock step (``eco_clock.tcl``) brought 30 of the 85 tap leaves
+to their goal by taking buffers out of their chains (hold -23.0 ps on 7 endpoints at SS with the chain nets unrouted,
+against 77), but its route did not close. Its first detailed route stopped in the second pass with DRT-1231 on
+``u_fit_engine/u_divider/quotient_bits[19]``'s SE pin, a net that no change touched. The step now takes out the wires of
+such a pin's net and routes again (commit 4429560); the second route went through, but 72 violations stayed from the
+second pass to the last (48 on M2, 22 on M1, 2 on M4), all but one of them metal spacing and nearly all between a
+supply net and the wire of a clock tree net (``delaynet_3_clk`` into the root buffer,
+``clknet_0_ring_clk``, the drain clock's first levels and others). The clock step is therefore left out
+of the routed repair by default (commit 65382bd), and the repair swaps cells only, which moves no wire::
+
+    vt: 5 slew drivers and 5 setup path cells swapped to SLVT
+    vt: 228 data cells and 0 clock cells swapped to RVT
+    vt: swapped, 63 slew and 0 capacitance violations
+    vt: swapped, slow, setup 5.6 ps (0 endpoints under 0), hold -12.2 ps (24 endpoints under 0)
+    vt: swapped, typical, setup 148.2 ps (0 endpoints under 0), hold -13.0 ps (41 endpoints under 0)
+    vt: swapped, fast, setup 185.8 ps (0 endpoints under 0), hold -17.2 ps (107 endpoints under 0)
+    (shift constraints, second pass) swapped, slow, hold 3.1 ps; typical 4.6 ps; fast 2.2 ps
+
+These are the flow constraints with the tap inputs' 20 ps margin left out, as the repair reads them. The repair took
+249 s and the finish 362 s. Layout picture of the final top: ``runs/img/top-16-final.png``. The clock step's database
+and its router report were kept outside the build for study; they are not part of any result.
+
+Hand-off views (run ``handoff-03``)
+-----------------------------------
+
+``make handoff`` at six threads wrote both revisions' folders from this final top; the manifest check reads 15 of 15
+files at each, the merged GDS holds 158 (base) or 168 (saturating) partition cells equal to the partition's GDS, and the
+abstract's 413 pin shapes equal those the top was built with. The committed LEF is unchanged. The top's Liberty now
+carries 2,645 timing groups at SS, with a clock-to-output arc on each of the 543 clocked outputs; the views of run
+``top-15`` carried 589 and had none on the soft-bit outputs. Why the earlier views lacked them was not examined.
+
+Sign-off
+--------
+
+``make top-signoff TOP_SIGNOFF_JOBS=6`` and ``make top-sat-signoff TOP_SIGNOFF_JOBS=6`` side by side, on the final top
+with each revision's partition merged and timed by that revision's views. Both give the same figures. Against run
+``top-15``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - top-15
+     - top-16
+   * - hold, func, SS / TT / FF
+     - -19.6 / -10.0 / -14.5 ps
+     - met / met / -1.9 ps (2 endpoints)
+   * - hold, shift, SS / TT / FF
+     - -39.6 / -30.0 / -34.5 ps
+     - -11.9 / -16.8 / -21.9 ps (21 / 60 / 224 endpoints)
+   * - slew over 320 ps, SS / TT / FF
+     - 402 / 276 / 231 pins, worst 740 ps
+     - 52 / 42 / 60 pins, worst 387 ps
+   * - setup, worst (func, SS)
+     - +25.2 ps
+     - +5.6 ps
+   * - port-register skew
+     - 94.8 ps against 45.5 ps
+     - 31.5 ps
+   * - clock pin slew, worst
+     - 149 ps at TT against 60 ps
+     - 25.1 ps
+   * - IR drop, VDD / VSS
+     - 1.78% / 1.79%
+     - 1.78% / 1.79%
+
+Every other check passes as it did, DRC on its 252 windows (75 minutes) and the ``[[rebuilt]]`` comparison with the
+committed views (6 of 6) included. Both runs end ``SIGNOFF FAIL``: besides the open items above, the pending rows of
+port skew and clock slew had nothing left under them (now removed), and the record check found cell area, setup slack
+and wire length moved from ``runs/signoff.csv``, which ``--record`` runs of the placement, slack and routing checks then
+renewed.
+
+The worst hold path in shift starts at ``tap_data[278]`` and ends at ``u_tap_x2/sym_data[78]``, whose leaf
+``clkbuf_leaf_223_clk_regs`` sits behind eight balancing buffers and is clocked at 500.5 ps, 76 ps after the register
+that the port budget is referred to::
+
+    424.0  u_tap_y1/sym_data[12]/CLK, the reference of the input delay
+    453.9  tap_data[278] (in), 0 ns of hold budget in shift
+    500.5  u_tap_x2/sym_data[78]/D, through one BUFx10 wire repeater
+    512.4  required: clock at 500.5 + 8.0 uncertainty + 3.8 library hold
+
+The tree stage balances every leaf to the latest leaf, tap leaves included, so the tap leaves that the clock step
+cannot reach keep their delay. The remaining slew pins are the fit engine's inputs and a placement repeater
+(``place6492/A``), whose drivers the repair could not swap under the limit. The repair's own estimate of shift-mode hold
+(+3.1 ps at SS) disagrees with sign-off's on the same inputs; that was not reconciled in this run.
+
+Own checks (run ``checks-05``)
+------------------------------
+
+``make check-flat-timing`` and ``make check-targets`` on the final databases of runs ``partition-22`` and ``top-16``,
+three threads. Flat timing: setup met in both modes at SS and FF (+2.2 ps func at SS); hold met in func at SS, -1.3 ps
+in func at FF inside ``u_part_x3`` (2.0 ps alone); -26.4 ps and -18.8 ps in shift at SS and FF at the tap inputs; the
+tap-to-partition boundary holds (+1.9 ps at FF, against -5.3 ps in run ``checks-03``). Targets: soft-bit latency 3 cycles
+for 513 of 513 bits, aspect 1.600, channels 11.99 um, SLVT 4.2% overall and 14.8% in the top, partition insertion
+262.5 ps; port skew 68.5 ps at SS and 33.2 ps at FF against 30 ps (at ``u_part_x0/cross_rst``, 62.6 ps without the
+resets); IR at the top 1.502% VDD and 1.368% VSS with the partitions' current spread (1.891% and 1.940% with one node a
+partition), totals 2.568% and 2.869% against 2%.
+
 Not run
 -------
 
-The routed repair, the final database and the sign-off of any of the three routes; the saturating revision's top; the
-hand-off views (``views/`` still hold run ``top-15``'s) and the own checks. ``build/nse_top`` holds top-16c's routed
-database and top-15's repaired and final ones, whose stamps ``make`` finds stale, so ``make top-final`` goes on from
-top-16c's route.
+A study of why the clock step's route keeps violations beside the rails, any routed change for the last hold and
+slew misses, and a grid change for the IR drop. ``views/`` now hold run ``handoff-03``'s views.

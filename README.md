@@ -2,31 +2,31 @@
 
 Tubesnout-NSE is the linear and nonlinear noise separator of one line port of an 800G coherent DSP. Every window it taps 32 soft 16QAM symbols a cycle from carrier recovery and reports the white ASE floor, the amplitude and phase NLI, and the total amplitude and phase error power. It also carries the 512-bit soft-bit bus from carrier recovery to the FEC decoder across the block in exactly three cycles. It is built in ASAP7 at 1.1 GHz as eight hardened copies of `nse_partition` under `nse_top`, with 64 two-port register files, and its configuration and results travel on a register ring on a 200 MHz clock of their own.
 
-![Routed nse_top (run top-15)](runs/img/top-15-routed.png)
+![Routed nse_top (run top-16)](runs/img/top-16-final.png)
 
-The picture is the final top of run `top-15`: the eight partitions in two rows of four (north row mirrored), and between them the 30 um strip with the soft-bit stages (green) at the west edge, in the middle channel and at the east edge, the tap registers (blue) along the partition edges, the drain combiner (orange), the fit engine (purple) and the ring and reset logic (cyan). Grey is filler. The soft-bit bus runs over the partitions on M6. The routed partition is in `runs/img/partition-18-routed.png`.
+The picture is the final top of run `top-16`: the eight partitions in two rows of four (north row mirrored), and between them the 30 um strip with the soft-bit stages (green) at the west edge, in the middle channel and at the east edge, the tap registers (blue) along the partition edges, the drain combiner (orange), the fit engine (purple) and the ring and reset logic (cyan). Grey is filler. The soft-bit bus runs straight over the partitions on M6 (its wires are not drawn). The routed partition is in `runs/img/partition-18-routed.png`.
 
-**Both revisions of the partition are signed off; the top of neither revision is.** The full `signoff run` of `nse_partition` ends `SIGNOFF PASS` (run `partition-22`, 29 checks, setup +2.2 ps at SS, hold +2.0 ps at FF), and so does the saturating revision, an ECO of that partition with 216 cells added (run `partition-23`, 30 checks). The top reached its final database on the current floorplan (die 440.262 x 275.130 um, 121,124 um2 under the goal of 124,000) in run `top-15`, whose routed repair now converges, and its full sign-off fails on four things: hold at 5 to 8 tap inputs in `func` (-19.6 ps at SS) and up to 316 in `shift` (-39.6 ps at SS); slew on about 400 pins of the soft-bit bus, whose nets are drawn down into the 12 um middle channel and detour on M2 and M3; port skew (94.8 ps, the first soft-bit stage clocked late) and one clock pin at 149 ps against 60 ps; and IR drop of 1.78% against 1.4% under a partition. The saturating revision's top is the same layout with that revision's partition merged (run `top-sat-01`) and fails on the same items. Run `top-16` changed the top's tree stage (leaves balanced to the latest leaf, a clock buffer beside a lone flop, the tap inputs' hold repaired there with the delay cells beside the tap registers) and its global routing (the partitions seen without the abstract's M5 obstruction, which had cost half of the M6 tracks over them), and routed the top three times. On its last route (`top-16c`) the soft-bit bus runs straight on M6 over the partitions (no net detoured, against 299 in `top-15`), 126 pins miss slew at SS (3 on the bus) and the port registers lie within 31.5 ps of the mean at SS and 18.6 ps at FF in an own timing session; that route has not yet been through the routed repair or a sign-off. Every miss stands in `signoff/pending` with its figure (see Status).
+**Both revisions of the partition are signed off; the top of neither revision is.** The full `signoff run` of `nse_partition` ends `SIGNOFF PASS` (run `partition-22`, 29 checks, setup +2.2 ps at SS, hold +2.0 ps at FF), and so does the saturating revision, an ECO of that partition with 216 cells added (run `partition-23`, 30 checks). The top (die 440.262 x 275.130 um, 121,124 um2 under the goal of 124,000) was routed again in run `top-16`, with the soft-bit bus now straight on M6 over the partitions, and its full sign-off in both revisions now passes setup, port skew, clock slew, DRC, LVS and routing. It fails on three items: hold at tap inputs (met in func at SS and TT, -1.9 ps at FF, and -11.9 to -21.9 ps in shift, where the inputs have no hold budget), slew on 42 to 60 pins (worst 387 ps against 320 ps, at the fit engine's inputs), and IR drop of 1.78% against 1.4%, which the analysis takes with each partition's current on one row. Every miss stands in `signoff/pending` with its figure (see Status).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 909 ps | partition: setup +2.2 ps at SS, met at every corner in both modes; top: setup met at every corner in both modes (+25 ps at SS in the repair's estimate) | `partition-22` (e4dcd2e), `top-15` (dbb7c3e) |
-| Hold at SS, TT and FF | met | partition: +13.4, +11.8 and +2.0 ps at SS, TT and FF; top: -19.6, -10.0 and -14.5 ps in func on 5 to 8 tap inputs, -39.6, -30.0 and -34.5 ps in shift on 83 to 316 | `partition-22` (e4dcd2e), `top-15` (dbb7c3e) |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 909 ps | partition: setup +2.2 ps at SS, met at every corner in both modes; top: setup +5.6 ps at SS, met at every corner in both modes | `partition-22` (e4dcd2e), `top-16` (65382bd) |
+| Hold at SS, TT and FF | met | partition: +13.4, +11.8 and +2.0 ps at SS, TT and FF; top: met in func at SS and TT, -1.9 ps at FF on 2 tap inputs; -11.9, -16.8 and -21.9 ps in shift on 21 to 224 tap inputs, which have no hold budget in shift | `partition-22` (e4dcd2e), `top-16` (65382bd) |
 | Throughput | 32 symbols a cycle, no stall | 32.000 (bench figure `symbols_per_cycle`) | `partition-09` bench, 635a1c7 |
 | Fit inside the shortest window | at most 4,096 cycles | 1,024 cycles (bench figure `fit_cycles`) | `partition-09` bench, 635a1c7 |
-| Soft-bit bus latency | at most 3 cycles | 3 cycles, 513 of 513 bits (own check on the final top) | `checks-03`, b230638 |
+| Soft-bit bus latency | at most 3 cycles | 3 cycles, 513 of 513 bits (own check on the final top) | `checks-05`, 65382bd |
 | Partition size (estimate) | 25,000 placed cells | 36,404 placed cells at `LAGS = 2` | `partition-09`, 9e9c382 |
 | Top size (estimate) | 15,000 cells | 37,832 placed cells, 5,771 of them hold buffers (run `top-05`); the current top's tree stage adds 1,766 hold buffers | `top-05`, 6cfb850; `top-14` |
-| SLVT share | at most 35% of cells | 3.4% (10,847 of 322,685 cells over eight partitions and the top; 8.4% in the top, 2.7% in the partition) | `checks-03`, b230638 |
+| SLVT share | at most 35% of cells | 4.2% (13,659 of 326,385 cells over eight partitions and the top; 14.8% in the top, 2.7% in the partition) | `checks-05`, 65382bd |
 | Partition starting utilization | 52% | 51.2% | `checks-03`, b230638 |
-| Top aspect, channels | 1.6, at most 12 um | 1.600 (440.262 x 275.130 um, 121,124 um2 under the goal of 124,000), six channels of 11.99 um | `top-15`, `checks-03` |
-| Partition clock insertion at SS | about 250 ps | 262.5 ps mean over 3,021 registers (216.2 to 348.4 ps) in the own check | `checks-03`, b230638 |
-| Port skew at partition ports | 30 ps | 67.7 ps at SS and 54.4 ps at FF (own check, at a tap-driven `sym_data` port); sign-off's port-register skew 94.8 ps against 45.5 ps | `checks-03`, `top-15` |
-| Static IR drop | 0.6% a partition, 1.4% in the top, 2% a rail in all | sign-off: partition 0.44% VDD and 0.43% VSS fed at the 868 crossings of the top's M6 straps, top 1.78% VDD and 1.79% VSS fed at the 648 crossings of the chip's M8 rows; own check (2 mW a register file): partition 0.875% and 1.297%, top 1.324% and 1.268%, totals 2.199% and 2.565% | `partition-22`, `top-15`, `checks-03` |
-| DRC, LVS, routing, equivalence, gate simulation | no violation | pass at both levels (LVS traces metal to pins, as the kit has no device deck) | `partition-22`, `top-15` |
-| Slew | 320 ps | partition: no pin over at SS, TT or FF; top: 402 pins over at SS, worst 740 ps, on the soft-bit bus between its stages | `partition-22`, `top-15` |
+| Top aspect, channels | 1.6, at most 12 um | 1.600 (440.262 x 275.130 um, 121,124 um2 under the goal of 124,000), six channels of 11.99 um | `top-16`, `checks-05` |
+| Partition clock insertion at SS | about 250 ps | 262.5 ps mean over 3,021 registers (216.2 to 348.4 ps) in the own check | `checks-05`, 65382bd |
+| Port skew at partition ports | 30 ps | 68.5 ps at SS and 33.2 ps at FF (own check, at `u_part_x0/cross_rst`; 62.6 ps without the resets); sign-off's port-register skew against the mean passes at every corner | `checks-05`, `top-16` |
+| Static IR drop | 0.6% a partition, 1.4% in the top, 2% a rail in all | sign-off: partition 0.44% VDD and 0.43% VSS fed at the 868 crossings of the top's M6 straps, top 1.78% VDD and 1.79% VSS fed at the 648 crossings of the chip's M8 rows, with each partition's current on one row; own check (2 mW a register file, vectorless, same feeds): partition 1.066% and 1.501%, top 1.502% and 1.368% with each partition's current spread over its area, totals 2.568% and 2.869% | `partition-22`, `top-16`, `checks-05` |
+| DRC, LVS, routing, equivalence, gate simulation | no violation | pass at both levels and in both revisions of the top (LVS traces metal to pins, as the kit has no device deck) | `partition-22`, `top-16` |
+| Slew | 320 ps | partition: no pin over at SS, TT or FF; top: 52 pins over at SS (42 at TT, 60 at FF), worst 387 ps, at the fit engine's inputs and one placement repeater | `partition-22`, `top-16` |
 
 ## Using the repository
 
@@ -74,17 +74,15 @@ Closed:
 
 - Partition (runs `partition-11` to `partition-22`): signed off. The grid at a 2.7 um strap pitch meets the drop limit, and the gathered clock gates, SLVT tree and chain order bring the insertion to 225 ps and the tree stage's hold buffers to 298. The routed repair (`make partition-eco`) repairs the extracted routed partition at SS, TT and FF and routes it again; the touch-up (`make partition-touchup`) repairs once more on the extracted wires and routes the changed nets and the signal nets beside them over the other wires (run `partition-16`). That left hold at the register files' write inputs, which need 50 ps of library hold: -21.4 ps at FF. Every attempt to mend it with new cells needed a route that moved other paths (run `partition-17`), so the hold stage (`make partition-hold`) swaps 156 cells on the failing paths to their RVT twins, which keep outline and pins, and no wire moves (run `partition-18`). `make` rebuilt that stage in this session with the same 156 swaps, and the full sign-off of the result passes (run `partition-22`, 29 checks).
 - Saturating revision of the partition (runs `function-03`, `function-04`, `partition-20` to `partition-23`): a change set of two modules in `rtl/sat/` with its own design file, bench cases and mutants, built as an ECO of the signed-off base partition (`make partition-eco-sat`) that keeps pins, placement and clock tree: 216 cells added (at most 300) and 34 swapped in place, setup +2.3 ps and hold +1.2 ps. Its patch is checked endpoint by endpoint on an unrouted copy of the base before routing, since a first patch had put five ring node registers right only in random simulation (run `partition-20`). Its full sign-off passes (run `partition-23`, 30 checks), and its views (`make handoff-sat-views`) give the base's abstract, line for line apart from the header comment.
-- Hand-off (run `handoff-02`): `make handoff` writes both revisions' folders from the final databases, with a manifest each, and their LEF, Liberty and SDC are committed under `views/` and compared by sign-off (`[[rebuilt]]`, 6 of 6 at each top). The scan flush passes on all 16 chains of both revisions (run `checks-03`), whose lengths `doc/integration.rst` gives.
+- Hand-off (run `handoff-03`): `make handoff` writes both revisions' folders from the final databases of run `top-16`, with a manifest each, and their LEF, Liberty and SDC are committed under `views/` and compared by sign-off (`[[rebuilt]]`, 6 of 6 at each top). The scan flush passes on all 16 chains of the base revision's final top (run `checks-05`) and of both revisions' earlier top (run `checks-03`), with the lengths that `doc/integration.rst` gives.
 
 Open:
 
-- Top tree stage and global route (run `top-16`, not yet signed off, `runs/top-16-tree.rst`): the leaves are balanced to the latest leaf; a lone flop gets its own clock buffer (its clock pin now 10.5 ps at SS); the tap inputs are repaired to 20 ps past their hold budget, with the delay cells moved beside the tap registers, after the first route showed them driving the 130 um tap wires (144 tap inputs at up to -206 ps of setup). Global routing took half of the M6 tracks above the partition abstract's full-area M5 obstruction and sent the soft-bit bus along the strip; it now routes over a copy of the abstract without it, with M5 closed by region adjustments. On the last route (`top-16c`), before any repair: bus nets at 1.00 of their span, 126 slew pins at SS, setup -46.7 ps on one clock gate enable, hold -23.0 ps on 77 tap inputs, port registers within 31.5 ps (SS) and 18.6 ps (FF) of the mean. A slew repair on the global routes stopped at DPL-0036 and was taken out. Next: `make top-final` from that route, the hand-off views and both tops' sign-off.
-- Top sign-off (run `top-15`, both revisions): the routed repair now converges. It takes 177 delay buffers out of the tap leaves' clock chains and hangs 15 leaves one tree level up, which routes clean in four passes over the other wires, then swaps 58 cells to SLVT (setup -28.3 to +25 ps) and 153 to RVT, moving no wire. The full sign-off fails on:
-  - hold at tap inputs: -19.6 ps in func and -39.6 ps in shift at SS, on the seven tap leaves that the clock step could not bring early (five kept their buffers for the SI hold of the next flop in their chain, two had no chain left). The cure is in the tree stage: tap leaves timed from the routed wire and chains that do not step from a tap leaf to another leaf, or an HB delay cell on each tap input.
-  - slew on about 400 pins of the soft-bit bus (up to 740 ps at SS): all 513 middle-stage flops sit in one column of the 12 um middle channel, and the bus nets detour into it on M2 and M3 (a 99 um net routed over 440 um). SLVT drivers took 77 pins under the limit; the cure is a wider middle channel or the stage split over two channels, which the die's 2,876 um2 under its goal allows.
-  - port skew 94.8 ps against 45.5 ps, with the first soft-bit stage clocked up to 95 ps after the mean (as in run `top-14`), and one clock pin at 149 ps against 60 ps at TT (`u_softbit_middle/out_valid`, alone at the die's south edge on a 98 um tree net).
-  - static IR drop 1.78% VDD and 1.79% VSS against 1.4%, worst over a partition, with the grid fed only from the chip's M8 rows (7.54% in run `top-06`, before the grid was revised). The analysis draws each partition's whole current on the row through its centre, and the top's own cells see at most 1.30%; M7 is at the kit's widest strap (0.544 um), and a third of its resistance would still leave 1.44% on VSS (run `top-16`).
-- Own checks on the final databases (run `checks-03`): the scan flush passes on every chain of both revisions, and the soft-bit latency, SLVT share, channels, aspect and partition insertion meet the plan. Misses: flat hold at the tap inputs (-12.1 ps func and -39.7 ps shift at SS); a tap-to-partition boundary path at -5.3 ps at FF, which the earlier tap clock of the routed repair causes and the top's sign-off on partition views does not see; hold inside a partition at -1.6 ps flat at FF (2.0 ps alone, so the partition's margin is under the 4 to 6 ps that flat timing takes); port skew 67.7 ps against 30 ps at a tap-driven port; IR totals 2.199% and 2.565% against 2% (the top alone meets 1.4%, the partition's grid reads 0.875% and 1.297% against 0.6%); and seven placement repeaters of the base partition that drive nothing and carry no wire (the saturating ECO removes them).
+- Top sign-off (run `top-16`, both revisions, `runs/top-16-tree.rst`): the tree stage balances the leaves to the latest leaf, gives a lone flop its own clock buffer and repairs the tap inputs' hold with the delay cells beside the tap registers; global routing sees the partitions through a copy of their abstract without its full-area M5 obstruction, which had cost half of the M6 tracks over them, so the soft-bit bus now runs straight on M6 over the partitions. The routed repair swaps cells only: its clock step, which takes buffers out of late tap leaves, left 72 routing violations beside the supply rails and is out of the default flow. Port skew and clock slew now pass. The full sign-off fails, in both revisions, on:
+  - hold at tap inputs: met in func at SS and TT, -1.9 ps at FF on 2 endpoints; in shift, where every input has 0 ns of hold budget, -11.9, -16.8 and -21.9 ps at SS, TT and FF (top-15: -19.6 and -39.6 ps at SS). The worst tap leaf has eight balancing buffers and is clocked 76 ps after the mean; the tree stage should not delay tap leaves past the mean.
+  - slew on 52 pins at SS (42 at TT, 60 at FF), worst 387 ps, at the fit engine's inputs and a placement repeater (top-15: 402 pins, 740 ps, on the soft-bit bus). They need larger drivers or repeaters, which move wires.
+  - static IR drop 1.78% VDD and 1.79% VSS against 1.4%, worst over a partition, with the grid fed only from the chip's M8 rows. The analysis draws each partition's whole current on the row through its centre. The own check, fed at the same points, reads the same with one node a partition (1.889% and 1.941%, at 7% more partition power) and 1.540% and 1.426% with each partition's current spread over its area (run `checks-04`, vectorless), worst among the top's own cells in the middle channel beside the strip; that is where the grid needs strengthening next.
+- Own checks on the final databases (run `checks-05` on top-16, `checks-04` for IR): flat setup meets timing in both modes at SS and FF; the tap-to-partition boundary now holds (+1.9 ps at FF). Misses: flat hold in shift at the tap inputs (-26.4 ps at SS, -18.8 ps at FF); hold inside a partition at -1.3 ps flat at FF (2.0 ps alone, so the partition's margin is under the 4 to 6 ps that flat timing takes); IR totals 2.606% and 2.927% against 2% (vectorless: partition 1.066% and 1.501%, against sign-off's 0.44%, and top 1.540% and 1.426%); and seven placement repeaters of the base partition that drive nothing and carry no wire (the saturating ECO removes them).
 - Release 1.0: not made. A clean-checkout `make signoff` of both revisions needs about ten hours (partition 4 to 5 h, top 4 to 5 h), more than a session; the `--release` runs and the tag `v1.0` wait for a top that signs off.
 - Both levels are larger than the estimate: the partition by nearly half at `LAGS = 2`, the top by a factor of 2.5 (most of the top's adders sit in the drain combiner and fit engine, which the flow maps with Kogge-Stone trees and the ABC speed script, and hold repair adds buffers). Run `synthesis-02` gives a smaller setting for the top, which the flow now uses.
 
