@@ -158,7 +158,7 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.hash
 TOP_ECO_ENV = $$(sed -n 's/^export \(ECO_[A-Z_]*\|VT_[A-Z_]*\|M[A-Z_]*ROUTING_LAYER\) = \(.*\)/\1=\2/p' flow/nse_top/config.mk)
 TOP_ECO_COMMON = ECO_PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) TOP_SDC_DIR=constraints
 # The clock step is left out (TOP_ECO_CLOCK=1 puts it back). On route top-16c its incremental route stopped at DRT-1231 and,
-# routed again, kept 72 M1 spacing violations between tree buffers' wires and the supply rails through 43 passes.
+# routed again, kept 72 violations (spacing on M1, M2 and M4) between clock tree wires and the supply nets through 43 passes.
 TOP_ECO_CLOCK ?= 0
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash
 	$(call top_stage,routed repair, \

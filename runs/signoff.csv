@@ -32,30 +32,30 @@ nse_partition_sat,timed_endpoints,13952
 nse_partition_sat,wire_length_um,204090
 nse_top,bench_fit_cycles,1024
 nse_top,bench_symbols_per_cycle,32
-nse_top,cell_area_um2,5071.22
+nse_top,cell_area_um2,5328.01
 nse_top,core_area_um2,118057
 nse_top,die_area_um2,121129
 nse_top,excepted_endpoints,1116
 nse_top,exceptions,12
-nse_top,hold_slack_ns,-0.039645
+nse_top,hold_slack_ns,-0.021879
 nse_top,max_delays_ns,0.9
 nse_top,period_ns,0.909
 nse_top,power_mw,496.949
-nse_top,setup_slack_ns,0.025222
+nse_top,setup_slack_ns,0.005599
 nse_top,synth_cells,26448
 nse_top,timed_endpoints,27869
-nse_top,wire_length_um,698396
+nse_top,wire_length_um,627275
 nse_top_sat,bench_fit_cycles,1024
 nse_top_sat,bench_symbols_per_cycle,32
-nse_top_sat,cell_area_um2,5071.22
+nse_top_sat,cell_area_um2,5328.01
 nse_top_sat,core_area_um2,118057
 nse_top_sat,die_area_um2,121129
 nse_top_sat,excepted_endpoints,1116
 nse_top_sat,exceptions,12
-nse_top_sat,hold_slack_ns,-0.039645
+nse_top_sat,hold_slack_ns,-0.021879
 nse_top_sat,max_delays_ns,0.9
 nse_top_sat,period_ns,0.909
 nse_top_sat,power_mw,507.269
-nse_top_sat,setup_slack_ns,0.025222
+nse_top_sat,setup_slack_ns,0.005599
 nse_top_sat,synth_cells,26448
-nse_top_sat,wire_length_um,698396
+nse_top_sat,wire_length_um,627275

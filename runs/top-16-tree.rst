@@ -261,7 +261,11 @@ that the port budget is referred to::
 The tree stage balances every leaf to the latest leaf, tap leaves included, so the tap leaves that the clock step
 cannot reach keep their delay. The remaining slew pins are the fit engine's inputs and a placement repeater
 (``place6492/A``), whose drivers the repair could not swap under the limit. The repair's own estimate of shift-mode hold
-(+3.1 ps at SS) disagrees with sign-off's on the same inputs; that was not reconciled in this run.
+(+3.1 ps at SS) disagreed with sign-off's on the same inputs. The repair reads its SDC before the SPEF, so
+``at_mean_arrival`` picks its reference register on unannotated clock arrivals. A copy of ``eco_vt.tcl`` that reads the
+SPEF first, run on this final top outside the build in shift mode, reads -14.2 ps at SS (34 endpoints), -12.5 ps at TT
+and -14.9 ps at FF, close to sign-off, and finds no cell to swap: the paths hold only the input's wire repeater. The
+next repair should read the SPEF first, and these inputs need delay or an earlier tap leaf, both of which move wires.
 
 Own checks (run ``checks-05``)
 ------------------------------
