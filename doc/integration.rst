@@ -154,7 +154,7 @@ The supply pins are the block's M7 straps, 0.544 um wide at a 5.4 um pitch, VDD 
 
 The block's IR analysis assumes that your M8 straps run east to west every 35 um, the first 17.5 um above the south edge of the die, and feed the M7 straps where they cross. On the die of run ``top-07`` that is eight rows (17.5 to 262.5 um) and 81 straps of each net, 648 feed points a net (the block's sign-off configuration). Place a VDD and a VSS strap at every row and join each to every M7 strap of its net that it crosses. The drop along an M7 strap grows with the square of the feed pitch, and the specification (Clock, power and scan) puts it at about 0.5% at 35 um for 710 mA at TT.
 
-The static drop is budgeted at 2% a rail, 1.4% in the top and 0.6% in a partition. The full sign-off of the top, fed only at those 648 points a net, reads 1.78% on VDD and 1.79% on VSS, worst over a partition (runs ``top-15`` and ``top-16``), over the 1.4% of the top. That analysis draws each partition's whole current on the row through its centre; the project's own check, fed at the same points with each partition's current spread over its area where its cells and register files lie, reads 1.540% and 1.426% with vectorless activity, worst in the top's middle channel beside the strip (run ``checks-04``). The partition reads 0.44% on VDD and 0.43% on VSS in its own sign-off, fed at the 868 crossings a net of the top's M6 straps with its M5 straps at a 2.7 um pitch (run ``partition-22``); the project's own check of the partition, fed at the same crossings with 2 mW a register file and vectorless activity, reads 1.066% and 1.501%.
+The static drop is budgeted at 2% a rail, 1.4% in the top and 0.6% in a partition. The full sign-off of the top, fed only at those 648 points a net, reads 1.78% on VDD and 1.79% on VSS, worst over a partition (runs ``top-15`` and ``top-16``), over the 1.4% of the top. That analysis draws each partition's whole current on the row through its centre; the project's own check, fed at the same points with each partition's current spread over its area where its cells and register files lie, reads 1.502% and 1.368% with vectorless activity, worst among the top's own cells in the strip and the middle channel beside it (run ``checks-05``). The partition reads 0.44% on VDD and 0.43% on VSS in its own sign-off, fed at the 868 crossings a net of the top's M6 straps with its M5 straps at a 2.7 um pitch (run ``partition-22``); the project's own check of the partition, fed at the same crossings with 2 mW a register file and vectorless activity, reads 1.066% and 1.501%.
 
 Clocks
 ------
