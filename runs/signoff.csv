@@ -58,4 +58,5 @@ nse_top_sat,period_ns,0.909
 nse_top_sat,power_mw,507.269
 nse_top_sat,setup_slack_ns,0.005599
 nse_top_sat,synth_cells,26448
+nse_top_sat,timed_endpoints,27868
 nse_top_sat,wire_length_um,627275
