@@ -184,7 +184,10 @@ against 77), but its route did not close. Its first detailed route stopped in th
 such a pin's net and routes again (commit 4429560); the second route went through, but 72 violations stayed from the
 second pass to the last (48 on M2, 22 on M1, 2 on M4), all but one of them metal spacing and nearly all between a
 supply net and the wire of a clock tree net (``delaynet_3_clk`` into the root buffer,
-``clknet_0_ring_clk``, the drain clock's first levels and others). The clock step is therefore left out
+``clknet_0_ring_clk``, the drain clock's first levels and others).
+Only one of the nets in those violations (``clk_leaf_delay_4154_net``) is among the 69 that the step changed; the
+others were routed clean on route top-16c, and why the router's passes around the changed nets leave them in violation
+was not examined. The clock step is therefore left out
 of the routed repair by default (commit 65382bd), and the repair swaps cells only, which moves no wire::
 
     vt: 5 slew drivers and 5 setup path cells swapped to SLVT
