@@ -32,7 +32,8 @@ TOP_CTS_INPUTS := build/nse_top/place.hash constraints/nse_top.func.sdc constrai
 TOP_ROUTE_INPUTS := build/nse_top/cts.hash $(addprefix flow/nse_top/, fastroute.tcl global_route_start.tcl global_route_finish.tcl dead_cells.tcl)
 TOP_ECO_INPUTS := build/nse_top/route.hash constraints/nse_top.func.sdc constraints/nse_top.shift.sdc \
   constraints/nse_top.common.sdc flow/nse_partition/eco_vt_library.tcl \
-  $(addprefix flow/nse_top/, flow.sdc fastroute.tcl dead_cells.tcl eco_extract.tcl eco_clock.tcl eco_vt.tcl) \
+  $(addprefix flow/nse_top/, flow.sdc fastroute.tcl dead_cells.tcl eco_extract.tcl eco_route.tcl eco_clock.tcl eco_vt.tcl \
+    eco_hold.tcl) \
   $(wildcard $(addprefix $(TOP_PARTITION_VIEWS)/nse_partition_, SS.lib TT.lib FF.lib))
 TOP_FINAL_INPUTS := build/nse_top/eco.hash $(wildcard $(TOP_ROOT)/build/nse_partition/final.gds)
 
@@ -154,7 +155,10 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.hash
 # the chains of the tap leaves whose input hold fails and route those short chain nets again over the other wires, then
 # on the new extraction swap the drivers of nets over the slew limit and the cells of paths under the setup floor to their
 # SLVT twins, and the cells of short paths to their RVT twins, first on the flow constraints and then on the shift
-# constraints for the input paths. A swap keeps outline and pins, so no wire moves.
+# constraints for the input paths. A swap keeps outline and pins, so no wire moves. Last (eco_hold.tcl), hold buffers
+# in front of the registers of the input paths still under the hold target, a buffer for the far half of the loads of
+# each large net over the slew limit and a larger driver for each small one, legalized beside the cells that stay, and
+# only the changed nets routed again.
 TOP_ECO_ENV = $$(sed -n 's/^export \(ECO_[A-Z_]*\|VT_[A-Z_]*\|M[A-Z_]*ROUTING_LAYER\) = \(.*\)/\1=\2/p' flow/nse_top/config.mk)
 TOP_ECO_COMMON = ECO_PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) TOP_SDC_DIR=constraints
 # The clock step is left out (TOP_ECO_CLOCK=1 puts it back). On route top-16c its incremental route stopped at DRT-1231 and,
@@ -190,7 +194,13 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash
 	  $(TOP_ECO_COMMON) env $(TOP_ECO_ENV) \
 	  openroad -no_init -no_splash -exit -threads $(TOP_CORES) flow/nse_top/eco_vt.tcl > $(TOP_BUILD)/eco/shift.log 2>&1 && \
 	  grep -E '^vt:|\[ERROR' $(TOP_BUILD)/eco/shift.log && \
-	  cp $(TOP_BUILD)/routed.sdc $(TOP_BUILD)/eco.sdc && cp $(TOP_BUILD)/eco/swapped.odb $@)
+	  ECO_ODB=$(TOP_BUILD)/eco/swapped.odb ECO_SPEF=$(TOP_BUILD)/eco/clock.spef ECO_OUT=$(TOP_BUILD)/eco/hold.odb \
+	  ECO_SDC=flow/nse_top/flow.sdc ECO_CONGESTION=$(TOP_BUILD)/eco/hold_congestion.rpt ECO_DRC=$(TOP_BUILD)/eco/hold_drc.rpt \
+	  ECO_LOG=$(TOP_BUILD)/eco/hold.log \
+	  $(TOP_ECO_COMMON) env $(TOP_ECO_ENV) \
+	  openroad -no_init -no_splash -exit -threads $(TOP_CORES) flow/nse_top/eco_hold.tcl > $(TOP_BUILD)/eco/hold.log 2>&1 && \
+	  grep -E '^eco hold:|\[ERROR' $(TOP_BUILD)/eco/hold.log && \
+	  cp $(TOP_BUILD)/routed.sdc $(TOP_BUILD)/eco.sdc && cp $(TOP_BUILD)/eco/hold.odb $@)
 
 # final report, netlist and GDS
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.hash

@@ -173,6 +173,12 @@ export ECO_CLOCK_EARLIEST = 20
 export VT_HOLD_TARGET = 2
 export VT_SETUP_FLOOR = 2
 
+# Then hold buffers on the input paths still under ECO_HOLD_TARGET ps on the flow constraints, where the tap inputs'
+# budget is shift mode's 0 ps (eco_hold.tcl). This session times three corners from one reference register, and sign-off
+# one corner a session from its own, which read the tap inputs 2.4 ps worse at FF and 2.6 ps better at SS on the final top
+# of run top-16 (-21.9 against -19.5, -11.9 against -14.5 ps). The target holds 5 ps above 0.
+export ECO_HOLD_TARGET = 5
+
 # finish
 export SKIP_REPORT_METRICS = 1
 # The routed repair's RVT cells: their LEF for the GDS writer, their layouts for the merge, their views for the finish's

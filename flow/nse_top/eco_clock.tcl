@@ -29,9 +29,9 @@ set block [ord::get_db_block]
 
 # The flow constraints repair every input to its shift-mode hold budget of 0 ps, the smaller of the two modes'.
 set ::clock_tree_built 1
+dict for {corner tag} $corners { read_spef -corner $corner $::env(ECO_SPEF) }
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
-dict for {corner tag} $corners { read_spef -corner $corner $::env(ECO_SPEF) }
 
 set goal $::env(ECO_CLOCK_HOLD_GOAL)
 proc worst {kind} { return [expr {[sta::worst_slack_cmd $kind] * 1e12}] }
@@ -158,15 +158,8 @@ foreach inst [$block getInsts] {
   if {[regexp {^(FILLER|DECAP)} $name] && [lsearch -exact $fill_masters $name] < 0} { lappend fill_masters $name }
 }
 remove_fillers
-proc net_pins {net} {
-  set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
-  lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
-  return [lsort $pins]
-}
-set routed_pins {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} { dict set routed_pins [$net getName] [net_pins $net] }
-}
+source [file join [file dirname [info script]] eco_route.tcl]
+eco_route_note
 source [file join [file dirname [info script]] fastroute.tcl]
 global_route -start_incremental
 
@@ -267,67 +260,7 @@ puts "eco clock: $left tap leaves left under the goal"
 clock_report "bypassed, chain nets without wires"
 
 # Route the changed nets again: the nets whose pins changed lose their wires, everything else keeps its own.
-global_route -end_incremental -congestion_report_file $::env(ECO_CONGESTION)
-set rip {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne [net_pins $net]} { lappend rip $net }
-}
-set ripped 0
-foreach net $rip {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr ripped
-  }
-}
-puts "eco clock: wires of $ripped of [llength $rip] changed nets taken out: [lmap net $rip { $net getName }]"
-
-# The router sweeps the whole design even for a few nets, which took most of an hour in run top-15, so it runs only when a
-# net changed.
-# The router can stop at a pin without an access point (DRT-1231) on a net that kept its wires, as it did in run top-16.
-# Take out the wires of that pin's net, which the router's message names only in the log, and route again; if the same
-# pin stops it twice, take out the wires of every net on its cell.
-proc route_changed {route_args} {
-  set stopped {}
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    if {![catch {detailed_route {*}$route_args} message]} return
-    flush stdout
-    set pin ""
-    set log [open $::env(ECO_LOG)]
-    foreach line [split [read $log] "\n"] { regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin }
-    close $log
-    if {$pin eq "" || $attempt == 4} { error "eco clock: detailed route failed: $message" }
-    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL"} { set inst [$::block findInst [string map {\\ {}} $name]] }
-    if {$inst eq "NULL"} { error "eco clock: no cell $name for the pin $pin without access" }
-    set terminal [string range $pin [expr {[string last / $pin] + 1}] end]
-    set iterms [expr {$pin in $stopped ? [$inst getITerms] : [list [$inst findITerm $terminal]]}]
-    lappend stopped $pin
-    set nets {}
-    foreach iterm $iterms {
-      if {$iterm eq "NULL"} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      lappend nets [$net getName]
-    }
-    puts "eco clock: route attempt $attempt stopped at $pin without access; wires of [join $nets {, }] taken out"
-  }
-}
-
-if {[llength $rip]} {
-  set route_args [list -output_drc $::env(ECO_DRC) -save_guide_updates -verbose 1]
-  route_changed $route_args
-  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    route_changed $route_args
-  }
-} else {
-  puts "eco clock: no net changed, so nothing is routed again"
-  close [open $::env(ECO_DRC) w]
-}
+eco_route_changed "eco clock"
 
 filler_placement $fill_masters
 global_connect
