@@ -79,7 +79,7 @@ $(TOP_BUILD)/route.hash: $(TOP_BUILD)/cts.odb FORCE
 	$(call top_stamp,$@,$(TOP_ROUTE_INPUTS),$(TOP_DONT_USE),routed repair)
 
 $(TOP_BUILD)/eco.hash: $(TOP_BUILD)/routed.odb FORCE
-	$(call top_stamp,$@,$(TOP_ECO_INPUTS),$(TOP_DONT_USE)$(if $(filter 0,$(TOP_ECO_CLOCK)), without the clock step),finish)
+	$(call top_stamp,$@,$(TOP_ECO_INPUTS),$(TOP_DONT_USE)$(if $(filter 0,$(TOP_ECO_CLOCK)), without the clock step)$(if $(filter 0,$(TOP_ECO_HOLD)), without the hold step),finish)
 
 $(TOP_BUILD)/final.hash: $(TOP_BUILD)/eco.odb FORCE
 	$(call top_stamp,$@,$(TOP_FINAL_INPUTS),$(TOP_DONT_USE),end of settings)
@@ -164,6 +164,8 @@ TOP_ECO_COMMON = ECO_PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) TOP_SDC_DIR=constrai
 # The clock step is left out (TOP_ECO_CLOCK=1 puts it back). On route top-16c its incremental route stopped at DRT-1231 and,
 # routed again, kept 72 violations (spacing on M1, M2 and M4) between clock tree wires and the supply nets through 43 passes.
 TOP_ECO_CLOCK ?= 0
+# The hold and slew step (eco_hold.tcl) is in by default; TOP_ECO_HOLD=0 ends the repair after the swaps.
+TOP_ECO_HOLD ?= 1
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash
 	$(call top_stage,routed repair, \
 	  rm -rf $(TOP_BUILD)/eco && mkdir -p $(TOP_BUILD)/eco && cd $(TOP_ROOT) && \
@@ -194,12 +196,13 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash
 	  $(TOP_ECO_COMMON) env $(TOP_ECO_ENV) \
 	  openroad -no_init -no_splash -exit -threads $(TOP_CORES) flow/nse_top/eco_vt.tcl > $(TOP_BUILD)/eco/shift.log 2>&1 && \
 	  grep -E '^vt:|\[ERROR' $(TOP_BUILD)/eco/shift.log && \
+	  if [ "$(TOP_ECO_HOLD)" = 0 ]; then cp $(TOP_BUILD)/eco/swapped.odb $(TOP_BUILD)/eco/hold.odb; else \
 	  ECO_ODB=$(TOP_BUILD)/eco/swapped.odb ECO_SPEF=$(TOP_BUILD)/eco/clock.spef ECO_OUT=$(TOP_BUILD)/eco/hold.odb \
 	  ECO_SDC=flow/nse_top/flow.sdc ECO_CONGESTION=$(TOP_BUILD)/eco/hold_congestion.rpt ECO_DRC=$(TOP_BUILD)/eco/hold_drc.rpt \
 	  ECO_LOG=$(TOP_BUILD)/eco/hold.log \
 	  $(TOP_ECO_COMMON) env $(TOP_ECO_ENV) \
 	  openroad -no_init -no_splash -exit -threads $(TOP_CORES) flow/nse_top/eco_hold.tcl > $(TOP_BUILD)/eco/hold.log 2>&1 && \
-	  grep -E '^eco hold:|\[ERROR' $(TOP_BUILD)/eco/hold.log && \
+	  grep -E '^eco hold:|\[ERROR' $(TOP_BUILD)/eco/hold.log; fi && \
 	  cp $(TOP_BUILD)/routed.sdc $(TOP_BUILD)/eco.sdc && cp $(TOP_BUILD)/eco/hold.odb $@)
 
 # final report, netlist and GDS
