@@ -164,8 +164,11 @@ TOP_ECO_COMMON = ECO_PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) TOP_SDC_DIR=constrai
 # The clock step is left out (TOP_ECO_CLOCK=1 puts it back). On route top-16c its incremental route stopped at DRT-1231 and,
 # routed again, kept 72 violations (spacing on M1, M2 and M4) between clock tree wires and the supply nets through 43 passes.
 TOP_ECO_CLOCK ?= 0
-# The hold and slew step (eco_hold.tcl) is in by default; TOP_ECO_HOLD=0 ends the repair after the swaps.
-TOP_ECO_HOLD ?= 1
+# The hold and slew step (eco_hold.tcl) is left out too (TOP_ECO_HOLD=1 puts it in). On route top-16c it added 269 hold
+# buffers and five slew fixes; its route stopped once at DRT-1231 on an SE pin that no change touched, and routed again,
+# kept 114 violations through 64 passes, nearly all spacing and shorts between the supply rails and clock tree nets that
+# no change touched, as the clock step's route did; its refill then stopped for want of RVT filler (run top-17).
+TOP_ECO_HOLD ?= 0
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash
 	$(call top_stage,routed repair, \
 	  rm -rf $(TOP_BUILD)/eco && mkdir -p $(TOP_BUILD)/eco && cd $(TOP_ROOT) && \

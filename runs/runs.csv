@@ -59,3 +59,4 @@ handoff-03,2026-12-26,65382bd at 6 threads,both,handoff,,,,,,,,"hand-off folders
 checks-05,2026-12-26,65382bd at 3 threads on the final databases of partition-22 and top-16,both,checks,2.2,,-26.4,,,,,"flat timing: setup met in both modes at SS and FF, hold met in func at SS, -1.3 ps in func at FF inside u_part_x3, -26.4 / -18.8 ps in shift at SS / FF at tap inputs, boundary +1.9 ps; targets: port skew 68.5 / 33.2 ps, IR top 1.502% / 1.368% (spread), totals 2.568% / 2.869%, other targets met; scan flush 22 of 22 (base), lengths as in checks-03"
 top-16,2026-12-26,65382bd at 6 jobs on the final top of top-16-eco,top,signoff,5.6,,-21.9,,0,121130,,"full sign-off (build/signoff/top-full, 4,527 s): SIGNOFF FAIL; open: hold (func met at SS and TT, -1.9 ps at FF; shift -11.9 / -16.8 / -21.9 ps at tap inputs), slew 52 / 42 / 60 pins (worst 387 ps), IR 1.78% / 1.79%; failed: two pending rows with nothing left under them (port skew 31.5 ps and clock slew 25.1 ps now pass) and the record check (figures moved), renewed by --record runs of placement, slack and routing; DRC, LVS, routing, rebuilt 6 of 6 pass"
 top-sat-02,2026-12-26,65382bd at 6 jobs on the final top of top-16 with the saturating partition merged,top_sat,signoff,5.6,,-21.9,,0,121130,,"full sign-off (build/signoff/top-sat-full, 3,754 s of DRC): the same items and figures as top-16 (IR 1.78% / 1.79%)"
+top-17-eco,2026-12-27,592d6da at 7 threads on route top-16c,top,eco,5.6,,-19.5,,114,,,"routed repair with a new step (eco_hold.tcl) after the swaps: 269 HB1-HB3 hold buffers on the tap inputs and five slew fixes (two nets split, three INVx2 drivers resized), estimated hold +3.9/+7.3/+2.0 ps at SS/TT/FF with setup unchanged at +5.6 ps and no slew pin left; its incremental route stopped once at DRT-1231 on an untouched SE pin and then kept 114 violations through 64 passes, nearly all between the supply rails and clock tree nets that no change touched (as the clock step of top-16), and the refill stopped at DPL-0050 (no RVT filler); no database; the step is out of the default flow (runs/top-17-hold.rst)"

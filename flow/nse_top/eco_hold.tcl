@@ -63,10 +63,14 @@ proc hold_report {label} {
 hold_report "routed"
 
 # Take out filler so that the new cells find free rows, and note every net's pins before anything changes.
+# The refill takes the filler and decap cells of every threshold voltage in the database, since the hold buffers are
+# RVT and the placed filler of the routed top is LVT and SLVT only (run top-17: DPL-0050, no fillers for RVTN).
 set fill_masters {}
-foreach inst [$block getInsts] {
-  set name [[$inst getMaster] getName]
-  if {[regexp {^(FILLER|DECAP)} $name] && [lsearch -exact $fill_masters $name] < 0} { lappend fill_masters $name }
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {[regexp {^(FILLER|DECAP)} $name] && [lsearch -exact $fill_masters $name] < 0} { lappend fill_masters $name }
+  }
 }
 remove_fillers
 source [file join [file dirname [info script]] eco_route.tcl]

@@ -29,13 +29,10 @@ source $platform/setRC.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Read the parasitics before the constraints, so that the input budgets' reference register (at_mean_arrival) is
-# picked on extracted clock arrivals: read the other way round, the shift pass of run top-16 estimated the tap inputs'
-# hold at +3.1 ps at SS where sign-off read -11.9 ps.
 set ::clock_tree_built 1
-dict for {corner tag} $corners { read_spef -corner $corner $::env(ECO_SPEF) }
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+dict for {corner tag} $corners { read_spef -corner $corner $::env(ECO_SPEF) }
 
 set target $::env(VT_HOLD_TARGET)
 set floor $::env(VT_SETUP_FLOOR)
