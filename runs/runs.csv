@@ -60,3 +60,5 @@ checks-05,2026-12-26,65382bd at 3 threads on the final databases of partition-22
 top-16,2026-12-26,65382bd at 6 jobs on the final top of top-16-eco,top,signoff,5.6,,-21.9,,0,121130,,"full sign-off (build/signoff/top-full, 4,527 s): SIGNOFF FAIL; open: hold (func met at SS and TT, -1.9 ps at FF; shift -11.9 / -16.8 / -21.9 ps at tap inputs), slew 52 / 42 / 60 pins (worst 387 ps), IR 1.78% / 1.79%; failed: two pending rows with nothing left under them (port skew 31.5 ps and clock slew 25.1 ps now pass) and the record check (figures moved), renewed by --record runs of placement, slack and routing; DRC, LVS, routing, rebuilt 6 of 6 pass"
 top-sat-02,2026-12-26,65382bd at 6 jobs on the final top of top-16 with the saturating partition merged,top_sat,signoff,5.6,,-21.9,,0,121130,,"full sign-off (build/signoff/top-sat-full, 3,754 s of DRC): the same items and figures as top-16 (IR 1.78% / 1.79%)"
 top-17-eco,2026-12-27,592d6da at 7 threads on route top-16c,top,eco,5.6,,-19.5,,114,,,"routed repair with a new step (eco_hold.tcl) after the swaps: 269 HB1-HB3 hold buffers on the tap inputs and five slew fixes (two nets split, three INVx2 drivers resized), estimated hold +3.9/+7.3/+2.0 ps at SS/TT/FF with setup unchanged at +5.6 ps and no slew pin left; its incremental route stopped once at DRT-1231 on an untouched SE pin and then kept 114 violations through 64 passes, nearly all between the supply rails and clock tree nets that no change touched (as the clock step of top-16), and the refill stopped at DPL-0050 (no RVT filler); no database; the step is out of the default flow (runs/top-17-hold.rst)"
+top-17-feed,2026-12-27,f34fcbd with an uncommitted power_sources.tcl (taken back) on the final top of top-16,top,ir,,,,,,,,"trial: the chip M8 rows at the same 35 um pitch with one along the strip centre line (7 rows, 567 points a net, against 8 rows and 648): sign-off ir 2.11% VDD / 2.11% VSS at u_part_y1 (1.78% / 1.79% before), saturating revision 2.12% VSS; own check 1.542% / 1.482%, worst at the die south edge 30 um from a row (1.502% / 1.368% before); taken back (runs/top-17-feed.rst)"
+checks-06,2026-12-27,f34fcbd with the trial feed of top-17-feed at 3 threads on the final databases of partition-22 and top-16 (rebuilt by top-17),both,checks,,,,,,,,"make check-targets only (check-flat-timing not run, so port skew and insertion read no figure): partition IR 1.066% / 1.501% as before; top IR with the trial feed 1.542% / 1.482%; utilization, SLVT, aspect, channels and soft-bit latency pass as in checks-05"
