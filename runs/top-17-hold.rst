@@ -124,6 +124,18 @@ What follows
   then redid the routed repair (379 s: 5 + 5 SLVT and 228 RVT swaps, hold -12.2 ps at SS and -17.2 ps at FF on the flow
   constraints, +3.1 ps and +2.2 ps in its shift pass, as in run ``top-16``) and the finish (398 s); the final netlist
   ``final.v`` is byte for byte that of run ``top-16``, so the sign-off, views and own checks of run ``top-16`` stand.
-- Before that cycle, find why an incremental route of this top leaves violations on clock nets beside the rails that
-  no change touched. A study that takes out the wires of one two-pin data net of the fit engine and routes the top
-  incrementally for one pass was started on route top-16c.
+- A study on route top-16c (own script outside the build, 8 threads): with the filler taken out and the wires of one
+  two-pin data net of the fit engine (``u_fit_engine/_0000_``) taken out, the incremental global route and two passes of
+  the detailed router (``-droute_end_iter 1``) reported::
+
+      pass 0: 71 violations; pass 1: 70
+      70 Metal Spacing (M1 22, M2 48), each between VDD (34) or VSS (28) and a clock tree net: clknet_2_2_1_clk_regs 6,
+      clknet_1_0_0_u_drain_combiner/drain_clk 6, clknet_2_0_1_clk_regs 4, clknet_1_1_1_clk_regs 4, clknet_0_ring_clk 4,
+      delaynet_0_clk, delaynet_2_clk, delaynet_3_clk, u_fit_engine/fit_clk 3 each, ...; none on the net taken out
+
+  So about 70 of the violations that the clock step (72) and this step (114) kept belong to reading this routed top
+  back into the router, not to the changes; the rest of this step's (24 shorts, 15 end-of-line and 2 cut spacing) were
+  not split out before the log was lost. Sign-off's DRC passed the same clock wires on the final top of run ``top-16``,
+  which suggests that the router flags wires that it did not draw in this session; that was not examined further. Next:
+  run the step with the refill mended, compare its router report with this baseline, and let sign-off's DRC and routing
+  checks judge the result.
