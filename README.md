@@ -79,7 +79,7 @@ Closed:
 Open:
 
 - Top sign-off (run `top-16`, both revisions, `runs/top-16-tree.rst`): the tree stage balances the leaves to the latest leaf, gives a lone flop its own clock buffer and repairs the tap inputs' hold with the delay cells beside the tap registers; global routing sees the partitions through a copy of their abstract without its full-area M5 obstruction, which had cost half of the M6 tracks over them, so the soft-bit bus now runs straight on M6 over the partitions. The routed repair swaps cells only: its clock step, which takes buffers out of late tap leaves, left 72 routing violations beside the supply rails and is out of the default flow. Port skew and clock slew now pass. The full sign-off fails, in both revisions, on:
-  - hold at tap inputs: met in func at SS and TT, -1.9 ps at FF on 2 endpoints; in shift, where every input has 0 ns of hold budget, -11.9, -16.8 and -21.9 ps at SS, TT and FF (top-15: -19.6 and -39.6 ps at SS). The worst tap leaf has eight balancing buffers and is clocked 76 ps after the mean; the tree stage should not delay tap leaves past the mean. A routed step that puts hold buffers on these inputs and mends the slew nets (run `top-17`, `runs/top-17-hold.rst`: 269 buffers, hold +2.0 ps or more estimated at every corner, setup unchanged) did not route clean: the incremental route kept 114 violations between the supply rails and clock tree nets that it had not changed, as the clock step's route had, so the step is out of the default flow until that is understood.
+  - hold at tap inputs: met in func at SS and TT, -1.9 ps at FF on 2 endpoints; in shift, where every input has 0 ns of hold budget, -11.9, -16.8 and -21.9 ps at SS, TT and FF (top-15: -19.6 and -39.6 ps at SS). The worst tap leaf has eight balancing buffers and is clocked 76 ps after the mean; the tree stage should not delay tap leaves past the mean. A routed step that puts hold buffers on these inputs and mends the slew nets (run `top-17`, `runs/top-17-hold.rst`: 269 buffers, hold +2.0 ps or more estimated at every corner, setup unchanged) did not route clean: the incremental route kept 114 violations, most between the supply rails and clock tree nets that it had not changed, as the clock step's route had; routed again with no change, the same top shows 70 of them, so they come from reading the routed top back into the router. The step is out of the default flow until sign-off judges a run of it.
   - slew on 52 pins at SS (42 at TT, 60 at FF), worst 387 ps, at the fit engine's inputs and a placement repeater (top-15: 402 pins, 740 ps, on the soft-bit bus). They lie on five nets: two buffers with 72 and 65 loads in the strip and three INVx2 drivers of soft-bit nets in the west bay; the step of run `top-17` split the first two and resized the others, which cleared every pin in its estimate, but its route did not close.
   - static IR drop 1.78% VDD and 1.79% VSS against 1.4%, worst over a partition, with the grid fed only from the chip's M8 rows. The analysis draws each partition's whole current on the row through its centre. The own check, fed at the same points, reads about the same with one node a partition (1.891% and 1.940%, at 7% more partition power) and 1.502% and 1.368% with each partition's current spread over its area (run `checks-05`, vectorless), worst among the top's own cells in the strip and the middle channel beside it; that is where the grid needs strengthening next (`runs/checks-04-ir.rst`). Moving the chip's M8 rows so that one runs along the strip's centre line read worse at sign-off (2.11%) and moved the own check's worst to the die's south edge (1.542%; run `top-17-feed`), so the rows stay where they were.
 - Own checks on the final databases (run `checks-05`, final top of run `top-16`): flat setup meets timing in both modes at SS and FF, and the tap-to-partition boundary now holds (+1.9 ps at FF); the soft-bit latency, SLVT share, channels, aspect and partition insertion meet the plan, and the scan flush passes on every chain. Misses: flat hold in shift at the tap inputs (-26.4 ps at SS, -18.8 ps at FF); hold inside a partition at -1.3 ps flat at FF (2.0 ps alone, so the partition's margin is under the 4 to 6 ps that flat timing takes); port skew 68.5 ps at SS and 33.2 ps at FF against 30 ps, at `u_part_x0/cross_rst`; IR at the top 1.502% on VDD against 1.4%, and totals 2.568% and 2.869% against 2% (vectorless: the partition reads 1.066% and 1.501% against sign-off's 0.44%); and seven placement repeaters of the base partition that drive nothing and carry no wire (the saturating ECO removes them).
