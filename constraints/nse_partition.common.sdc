@@ -39,11 +39,3 @@ set_input_delay {*}$outside -max $ring_budget $ring_inputs
 set_input_delay {*}$outside -min 20 $ring_inputs
 set_output_delay {*}$outside -max $ring_budget $ring_outputs
 set_output_delay {*}$outside -min 0 $ring_outputs
-
-# crossings between clk and ring_clk
-
-# Bound the status crossing from clk to ring_clk to 900 ps instead of cutting it. It is a toggle-qualified hold register behind a two-stage synchronizer, so the length of the wire is all that needs a limit. Nothing in the partition crosses from ring_clk to clk.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-
-# Drop hold on that crossing because the phase between the clocks is arbitrary and the synchronizer absorbs it.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

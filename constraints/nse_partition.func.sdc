@@ -14,6 +14,16 @@ set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] nse_partition.common.sdc]
 
+# crossings between clk and ring_clk
+
+# Bound the crossings between the two clocks to 900 ps instead of cutting them. Each is a toggle-qualified hold register behind a two-stage synchronizer, with the receiver's last-seen toggle returned through another, so the length of the wire is all that needs a limit. Shift mode has none of this, because the tester runs both clocks in phase and the only paths between them are the scan chains' lockup latches.
+set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 900 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Drop hold on the crossings because the phase between the clocks is arbitrary and the synchronizers absorb it.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
 # scan ports
 set_input_delay {*}[at_mean_arrival clk] -max $clk_budget [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival clk] -min 20 [get_ports {scan_in[*]}]

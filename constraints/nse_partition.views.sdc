@@ -4,6 +4,8 @@
 create_clock -name clk -period 909 [get_ports clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 
-# Bound the status crossing as in the func constraints, so the model keeps no path from clk to ring_clk registers as a false arc.
+# Bound the crossings as in the func constraints, so the model keeps no path between clk and ring_clk registers as a false arc.
 set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 900 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

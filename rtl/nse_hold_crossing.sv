@@ -1,7 +1,8 @@
 // Hold register crossing
 
 module nse_hold_crossing #(
-  parameter int WIDTH = 32
+  parameter int WIDTH = 32,
+  parameter bit GATHER = 1'b0
 ) (
   input  logic             src_clk,
   input  logic             src_rst,
@@ -13,32 +14,63 @@ module nse_hold_crossing #(
   output logic [WIDTH-1:0] held_data
 );
 
-  logic             send_pending;
-  logic             send;
+  logic             pending;
   logic             toggle;
+  logic             toggle_returned;
+  logic             idle;
+  logic             send;
+  logic [WIDTH-1:0] send_data;
   logic [WIDTH-1:0] hold;
   logic             toggle_synced;
   logic             toggle_seen;
 
-  // send once after reset, then on request
-  assign send = src_send | send_pending;
+  // The returned toggle has no reset, so that a sender leaving reset sees
+  // what the receiver has really taken and never flips again before it.
+  nse_sync2 u_seen_sync (
+    .clk (src_clk),
+    .rst (1'b0),
+    .d   (toggle_seen),
+    .q   (toggle_returned)
+  );
+
+  // send once after reset and on request, one flip in flight at a time
+  assign idle = toggle == toggle_returned;
+  assign send = (src_send | pending) & idle & ~src_rst;
 
   always_ff @(posedge src_clk) begin
     if (src_rst) begin
-      send_pending <= 1'b1;
+      pending <= 1'b1;
       toggle <= 1'b0;
     end else begin
-      send_pending <= 1'b0;
+      pending <= (pending | src_send) & ~idle;
       if (send)
         toggle <= ~toggle;
     end
   end
 
-  // The hold register must not move while the source is in reset, because
-  // the destination can still load it when the cleared toggle arrives.
+  // A request whose data is valid only in its own cycle keeps its bits
+  // while it waits, with those of later requests added.
+  if (GATHER) begin : g_gather
+    logic [WIDTH-1:0] gathered;
+    logic [WIDTH-1:0] request_data;
+
+    assign request_data = src_send ? src_data : '0;
+    assign send_data = gathered | request_data;
+
+    always_ff @(posedge src_clk) begin
+      if (src_rst || send)
+        gathered <= '0;
+      else
+        gathered <= send_data;
+    end
+  end else begin : g_latest
+    assign send_data = src_data;
+  end
+
+  // the hold register moves only while no flip is in flight
   always_ff @(posedge src_clk) begin
-    if (send && !src_rst)
-      hold <= src_data;
+    if (send)
+      hold <= send_data;
   end
 
   assign held_data = hold;

@@ -339,12 +339,13 @@ module nse_partition
 
   // cross flag clears from the ring
   nse_hold_crossing #(
-    .WIDTH (LANES)
+    .WIDTH  (LANES),
+    .GATHER (1'b1)
   ) u_clear_crossing (
     .src_clk   (ring_clk),
     .src_rst   (ring_cross_rst),
     .src_send  (ring_write),
-    .src_data  (ring_write ? ring_write_data[7:4] : '0),
+    .src_data  (ring_write_data[7:4]),
     .dst_clk   (clk),
     .dst_rst   (cross_rst),
     .dst_load  (clear_load),
