@@ -19,16 +19,6 @@ foreach macro {fakeregfile_64x64 nse_partition} {
   }
 }
 
-# crossings between clk and ring_clk
-
-# Bound every path between the two clocks to 900 ps instead of cutting it. The only such paths are toggle-qualified hold registers and their two-stage synchronizers, so only the wire length needs a limit.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 900 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-
-# Drop hold between the two clocks because their phase is arbitrary and the synchronizers absorb it.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-
 # asynchronous resets
 
 # Bound rst_n and ring_rst_n to 900 ps instead of giving them a budget. Both are asynchronous and enter two-stage synchronizers in both clocks (or the test_mode bypass), so only the wire length needs a limit.
