@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below gives the failing case they worked through, its severity, the fix that is now in the specification, and the test or run that covers it. Bench runs are named as in the verification plan (``doc/verification.rst``), and flow runs as in ``runs/``. No requirement was eased.
+The architecture plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below gives the failing case they worked through, its severity, the fix that is now in the specification, and the test or run that covers it. Bench runs are named as in the verification plan, and flow runs as in the run table. No requirement was eased.
 
 .. list-table::
    :header-rows: 1

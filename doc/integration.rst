@@ -42,7 +42,7 @@ You check a folder against its manifest with ``make handoff-check``. It fails on
 
 Each Liberty view is written from constraints that hold only the two clocks and the bounds of the crossings and resets (900 ps, no hold). They carry no uncertainty, derate, port delay or driving cell, so you apply your own. A driving cell on ``clk`` would be counted into every arc of the model, and a session with several corners loaded gives the fast view the slow clock-to-output, which hides hold at the chip. Every arc counts from the ``clk`` or ``ring_clk`` port and includes the block's own clock insertion delay.
 
-The partition's netlist holds RVT cells beside the LVT and SLVT ones, because its last hold misses were mended by swapping cells to their RVT twins (run ``partition-18``). Read the RVT Liberty of each corner too when you time the block flat, and merge the kit's RVT layouts if you stream it from its DEF. The ASAP7 kit has one set of extraction rules, so the three SPEF files of a level carry the same parasitics. For flat timing you link ``nse_top.v`` with ``nse_partition.v``, read the top's SPEF and read the partition's SPEF once for each copy with ``-path`` (``u_part_x0`` to ``u_part_x3`` and ``u_part_y0`` to ``u_part_y3``). The SDC files are in ps and fF, and they name registers inside the block as the reference pins of the port budgets.
+The netlists of both levels hold RVT cells beside the LVT and SLVT ones, because the last hold misses of each were mended by swapping cells to their RVT twins (runs ``partition-18`` and ``top-16``). Read the RVT Liberty of each corner too when you time the block flat, and merge the kit's RVT layouts if you stream it from its DEF. The ASAP7 kit has one set of extraction rules, so the three SPEF files of a level carry the same parasitics. For flat timing you link ``nse_top.v`` with ``nse_partition.v``, read the top's SPEF and read the partition's SPEF once for each copy with ``-path`` (``u_part_x0`` to ``u_part_x3`` and ``u_part_y0`` to ``u_part_y3``). The SDC files are in ps and fF, and they name registers inside the block as the reference pins of the port budgets.
 
 Ports
 -----
@@ -269,7 +269,7 @@ You configure the block and read its results over the ring on ``ring_clk``. A fr
    * - 2 to 5
      - data, least significant byte first
 
-The top is hop 0 and the partitions follow as hops 1 to 8 (``u_part_x0`` to ``u_part_x3``, then ``u_part_y3`` to ``u_part_y0``). A node that is not addressed decrements ``hop`` and passes the frame on. The addressed node sets ``ack``, and sets ``error`` for an unused address or a write to a read-only register. Every node delays the ring by two cycles, so a byte leaves 18 ``ring_clk`` cycles after it entered. A frame with ``hop`` of 9 or more leaves with ``hop`` reduced by 9 and ``ack`` 0. The full rules, the cut frame and the cases where requests meet are in the interface specification (Register ring, Where requests meet).
+The top is hop 0 and the partitions follow as hops 1 to 8 (``u_part_x0`` to ``u_part_x3``, then ``u_part_y3`` to ``u_part_y0``). A node that is not addressed decrements ``hop`` and passes the frame on. The addressed node sets ``ack``, and sets ``error`` for an unused address or a write to a read-only register. Every node delays the ring by two cycles, so a byte leaves 18 ``ring_clk`` cycles after it entered. A frame with ``hop`` of 9 or more leaves with ``hop`` reduced by 9 and ``ack`` and ``error`` as they came in. The full rules, the cut frame and the cases where requests meet are in the interface specification (Register ring, Where requests meet).
 
 .. list-table:: Top registers (hop 0)
    :header-rows: 1
@@ -334,7 +334,7 @@ The top is hop 0 and the partitions follow as hops 1 to 8 (``u_part_x0`` to ``u_
      - base: RO, read as 0; saturating: RW1C
      - saturating revision only: sticky overflow flag of each of the partition's lanes 0 to 3, set when a lane's count would pass 65,535 in a window and cleared by a write of 1 or a core reset
 
-``window_done`` pulses for one ``clk`` cycle exactly 1,024 cycles after the last cycle of each window, and the window's results reach the ring at most 4 ``ring_clk`` and 4 ``clk`` cycles later. Read ``WINDOW_COUNT`` before and after the results to see that they belong to one window.
+``window_done`` pulses for one ``clk`` cycle exactly 1,024 cycles after the last cycle of each window, and the window's results reach the ring at most 4 ``ring_clk`` and 4 ``clk`` cycles later, except shortly after a reset (interface specification, Where requests meet). Read ``WINDOW_COUNT`` before and after the results to see that they belong to one window.
 
 Revisions
 ---------

@@ -115,7 +115,7 @@ Every input is sampled on the rising edge of its clock. Functional timing budget
 Tap
 ---
 
-A tap word carries, for each polarization, ``HISTORY`` earlier symbols and 16 current symbols in time order. Symbol ``m`` (0 to ``16 + HISTORY - 1``) of polarization ``pol`` (0 for X, 1 for Y) is ``tap_data[(pol (16 + HISTORY) + m) 20 +: 20]``. Symbols 0 to ``HISTORY - 1`` are the history, oldest first, and symbol ``HISTORY + n`` is current symbol ``n``. In normal use the history holds the last ``HISTORY`` symbols of the previous word, but the block uses it as given. The symbol format is in the specification (``doc/plan.rst``, Number formats).
+A tap word carries, for each polarization, ``HISTORY`` earlier symbols and 16 current symbols in time order. Symbol ``m`` (0 to ``16 + HISTORY - 1``) of polarization ``pol`` (0 for X, 1 for Y) is ``tap_data[(pol (16 + HISTORY) + m) 20 +: 20]``. Symbols 0 to ``HISTORY - 1`` are the history, oldest first, and symbol ``HISTORY + n`` is current symbol ``n``. In normal use the history holds the last ``HISTORY`` symbols of the previous word, but the block uses it as given. The symbol format is in the specification, Number formats.
 
 When ``tap_valid`` is high, all 32 current symbols are taken into the window that contains the cycle. When it is low, the word is ignored and the cycle still counts towards the window length. There is no back-pressure: the block takes a word in every cycle, with back-to-back hits on one bin included.
 
@@ -124,17 +124,17 @@ Tap words are ignored while the core is in reset, during the 64-cycle bank clear
 Soft-bit bus
 ------------
 
-``softbit_out_valid`` and ``softbit_out_data`` in cycle ``c + 3`` equal ``softbit_in_valid`` and ``softbit_in_data`` in cycle ``c``. Only the valid bits are reset. While the core is in reset, ``softbit_out_valid`` is 0 and words at the input are dropped. The core leaves reset between 3 and 6 ``clk`` cycles after ``rst_n`` rises, and every word from the sixth cycle on is delivered.
+``softbit_out_valid`` and ``softbit_out_data`` in cycle ``c + 3`` equal ``softbit_in_valid`` and ``softbit_in_data`` in cycle ``c``. Only the valid bits are reset. While the core is in reset, ``softbit_out_valid`` is 0 and words at the input are dropped. The core leaves reset between 3 and 6 ``clk`` cycles after ``rst_n`` rises and enters it as many cycles after ``rst_n`` falls. Every word from the sixth cycle after the rise on is delivered.
 
 Window done
 -----------
 
-``window_done`` pulses high for one ``clk`` cycle exactly 1,024 cycles after the last cycle of each window at the tap port, when that window's results have been written. The results reach the ring registers at most 4 ``ring_clk`` cycles and 4 ``clk`` cycles later.
+``window_done`` pulses high for one ``clk`` cycle exactly 1,024 cycles after the last cycle of each window at the tap port, when that window's results have been written. The results reach the ring registers at most 4 ``ring_clk`` cycles and 4 ``clk`` cycles later, except shortly after a reset (`Where requests meet`_). A window whose ``window_done`` has not pulsed when the core reset acts is not reported.
 
 Windows
 -------
 
-While ``CONTROL.enable`` is 1, windows of ``WINDOW_LENGTH`` cycles follow each other with no gap. The first window starts in the first cycle in which the core holds enable 1 and the bank clear has finished. The enable and length are read at the start of each window: a write in mid-window applies from the next window, and the current window runs to its end. When enable is written 0, the current window completes and is reported, and its bins are drained and cleared as usual, so nothing of it reaches a later window. If enable is written 1 again before that window ends, the windows simply go on. While no window runs, a new length applies to the next window that starts. A ring reset alone loads enable 0 into the core in the same way, so the current window completes and no new one starts. Because the configuration crosses from ``ring_clk`` to ``clk``, the cycle in which a write takes effect is not defined to the cycle. You can find the window boundaries from ``window_done``: window ``k`` ends 1,024 cycles before its pulse and the next window starts in the cycle after.
+While ``CONTROL.enable`` is 1, windows of ``WINDOW_LENGTH`` cycles follow each other with no gap. The first window starts in the first cycle in which the core holds enable 1 and the bank clear has finished. The enable and length are read at the start of each window: a write in mid-window applies from the next window, and the current window runs to its end. When enable is written 0, the current window completes and is reported, and its bins are drained and cleared as usual, so nothing of it reaches a later window. If enable is written 1 again before that window ends, the windows simply go on. While no window runs, a new length applies to the next window that starts. A ring reset alone loads enable 0 into the core in the same way, so the current window completes and no new one starts. A ``CONTROL`` or ``WINDOW_LENGTH`` write takes effect at most 2 ``ring_clk`` cycles and 6 ``clk`` cycles after its last byte is sampled at ``ring_in_data``. You can find the window boundaries from ``window_done``: window ``k`` ends 1,024 cycles before its pulse and the next window starts in the cycle after.
 
 Register ring
 -------------
@@ -181,9 +181,9 @@ The top node is hop 0, and the partitions follow in ring order (hop 1 to 8, see 
 * ``hop`` 0 and ``ack`` 0: the node takes the frame, sets ``ack`` and sets ``error`` where the address is unused or the register is read-only. A read replaces the four data bytes with the register's value in the cycle in which the node received the address byte, or with zero for an unused address. A write is applied when the last data byte arrives and passes the data bytes on unchanged. A write to a read-only or unused address changes nothing.
 * ``hop`` 0 and ``ack`` 1: the node passes the frame on unchanged.
 
-Every node delays the ring by exactly two ``ring_clk`` cycles, so a byte leaves ``ring_out_*`` 18 cycles after it entered. A frame whose ``hop`` is 9 or more is taken by no node and leaves with ``hop`` reduced by 9 and ``ack`` 0. Frames are handled in order and one at a time, so a read that follows a write to the same register returns the written value.
+No node clears ``ack`` or ``error``. Every node delays the ring by exactly two ``ring_clk`` cycles, so a byte leaves ``ring_out_*`` 18 cycles after it entered. A frame whose ``hop`` is 9 or more is taken by no node and leaves with ``hop`` reduced by 9 and ``ack`` and ``error`` as they came in. Frames are handled in order and one at a time, so a read that follows a write to the same register returns the written value.
 
-A frame that is cut by an idle cycle is malformed: its bytes are passed on, a write in it is not applied, and a read in it may have some data bytes replaced. After a ring reset each node drops all bytes until it has seen one idle cycle, so a frame in progress when the reset ends is dropped whole. While the ring is in reset no byte is forwarded and ``ring_out_valid`` is 0. The ring leaves reset between 3 and 5 ``ring_clk`` cycles after ``ring_rst_n`` rises.
+A frame that is cut by an idle cycle is malformed: its bytes are passed on, a write in it is not applied, and a read in it may have some data bytes replaced. Its header is marked as a whole frame's would be if its address byte arrived, so ``ack`` does not show that a write in it was applied. After a ring reset each node drops all bytes until it has seen one idle cycle, so a frame in progress when the reset ends is dropped whole. While the ring is in reset no byte is forwarded and ``ring_out_valid`` is 0. The ring leaves reset between 3 and 5 ``ring_clk`` cycles after ``ring_rst_n`` rises and enters it as many cycles after it falls.
 
 Ring order
 ----------
@@ -229,7 +229,7 @@ Top registers
      - ``WINDOW_LENGTH``
      - RW
      - 4,096
-     - bits 18:0, the window length in cycles; a write below 4,096 stores 4,096 and one above 262,144 stores 262,144
+     - bits 18:0, the window length in cycles; a written value below 4,096 stores 4,096 and one above 262,144 stores 262,144, comparing all 32 bits
    * - 0x03
      - ``STATUS``
      - RO
@@ -311,9 +311,9 @@ In the saturating revision bits 7:4 are the overflow flags of the partition's la
      - 0 (core reset only)
      - the lane's count would have passed 65,535 in a window since the flag was last cleared
 
-Every other address of a partition is unused, as for the top. ``PART_STATUS`` is copied from the core when the bank clear ends, at each window end and once after either reset ends. In the saturating revision the window-end copy is taken 8 ``clk`` cycles later than in the base revision, once the window's last symbol has been written to its bank, so it holds every overflow of that window.
+Every other address of a partition is unused, as for the top. ``PART_STATUS`` is copied from the core when the bank clear ends, at each window end and once after either reset ends. The window-end copy is sent on the second ``clk`` edge after the tap port samples the window's last word, and in the saturating revision on the tenth, once the window's last symbol has been written to its bank, so it holds every overflow of that window.
 
-``PART_STATUS`` takes a copy on the third ``ring_clk`` edge after the ``clk`` edge that sends it, and not before the crossing's ``ring_clk`` side has left reset. The toggle passes the two synchronizer stages on the first two edges, and the register loads on the third. A read returns the value that the register holds before the edge on which its address byte arrives, so a read whose address byte arrives on the third edge returns the previous copy and one whose address byte arrives on the fourth edge returns the new one. In silicon a toggle that changes inside a synchronizer flop's resolution window can take one edge more, which stays within the receiver's four cycles (specification, Register ring). At the partition ports the bank clear takes the 64 ``clk`` cycles that start with the first edge that samples ``rst`` low, and its status is sent on the edge after the last of them, so ``init_done`` reads 1 from the fourth ``ring_clk`` edge after that.
+``PART_STATUS`` takes a copy on the third ``ring_clk`` edge after the ``clk`` edge that sends it, and not before the crossing's ``ring_clk`` side has left reset. The toggle passes the two synchronizer stages on the first two edges, and the register loads on the third. A read returns the value that the register holds before the edge on which its address byte arrives, so a read whose address byte arrives on the third edge returns the previous copy and one whose address byte arrives on the fourth edge returns the new one. In silicon a toggle that changes inside a synchronizer flop's resolution window can take one edge more, which stays within the receiver's four cycles (specification, Register ring). At the partition ports the bank clear takes the 64 ``clk`` cycles that start with the first edge that samples ``rst`` low, and its status is sent on the edge after the last of them, so ``init_done`` reads 1 from the fourth ``ring_clk`` edge after that. Shortly after a reset a send can come later than these figures (`Where requests meet`_).
 
 Where requests meet
 -------------------
@@ -337,6 +337,8 @@ Where requests meet
      - dropped; a frame cut by the end of the reset is dropped whole
    * - Ring frame during a core reset
      - handled; results read the last copy until the core's reset values are copied once after the reset
+   * - Results, status, configuration or flag clear due within about 10 ``ring_clk`` cycles after both reset pins are high again
+     - waits until the crossing's own send after the reset has been taken, then carries the latest value (specification, Register ring)
    * - Tap word during core reset or the bank clear that follows
      - ignored
    * - Tap word in the first cycle after the bank clear

@@ -3,7 +3,7 @@ Tubesnout-NSE specification
 
 Tubesnout-NSE separates the noise on one line port of the 800G coherent DSP into white ASE and correlated nonlinear interference (NLI). Once per window it reports the ASE floor, the amplitude and phase NLI, and the total amplitude and phase error power. It taps 32 soft symbols a core cycle (16 for each polarization) from carrier recovery and it carries the 512-bit soft-bit bus from carrier recovery to the FEC decoder across the block.
 
-The block is built in ASAP7 as eight hardened copies of ``nse_partition`` under ``nse_top``. Each partition handles four consecutive symbols of one polarization. The top registers the tap, hands each partition its symbols, runs the windows, drains and combines the partitions' results, and fits them. Configuration and results travel on a register ring that runs on its own clock. The ports and registers are given in the interface specification (``doc/interface.rst``). This document gives the function, the pipelines, the floorplan and the clocking.
+The block is built in ASAP7 as eight hardened copies of ``nse_partition`` under ``nse_top``. Each partition handles four consecutive symbols of one polarization. The top registers the tap, hands each partition its symbols, runs the windows, drains and combines the partitions' results, and fits them. Configuration and results travel on a register ring that runs on its own clock. The ports and registers are given in the interface specification. This document gives the function, the pipelines, the floorplan and the clocking.
 
 Clocks, modes and corners
 -------------------------
@@ -252,20 +252,23 @@ Register ring
 
 Configuration and results travel on ``ring_clk`` over an 8-bit ring with a valid bit. The frame format and registers are in the interface specification. The ring enters the top node and passes the partitions in floorplan order (south row west to east, then north row east to west), then leaves at ``ring_out_*``. Each node has a fixed latency of two ``ring_clk`` cycles, so a frame leaves 18 cycles after it enters.
 
-Values cross between ``clk`` and ``ring_clk`` only as held data qualified by a toggle. The sender loads a hold register and flips its toggle; the receiver passes the toggle through a two-stage synchronizer, compares it with its last-seen flop and loads the held data when they differ. Three crossings exist:
+Values cross between ``clk`` and ``ring_clk`` only as held data qualified by a toggle. To send, the sender loads its hold register with the data as it stands and flips its toggle. The receiver passes the toggle through a two-stage synchronizer, compares it with its last-seen flop and loads the held data when they differ. The last-seen flop returns to the sender through a second two-stage synchronizer, and the sender flips again only when this returned toggle equals its own. At most one flip is then in flight, and the hold register never changes while the receiver may load it. The crossings are:
 
 * configuration (``CONTROL`` and ``WINDOW_LENGTH``), ring to core, sent at each write of either register
 * results (the five results, ``SYMBOL_COUNT``, ``WINDOW_COUNT`` and the no-fit bit), core to ring, sent at each results write
 * partition status, core to ring in each partition, sent when the bank clear ends and at each window end
+* in the saturating revision, the flag clear, ring to core in each partition, sent at each write of ``PART_STATUS``
 
-A sender sends at most once every 30 ns (a ring frame) or 4,096 cycles (a window), while the receiver needs at most four cycles of its own clock, so the held data is stable whenever it is loaded.
+A request that arrives while a flip is in flight is kept pending and sent as soon as the returned toggle matches, with the data as it stands then, and the latest value always arrives. The flag clear's bits are valid only in the cycle of its ring write. A clear that waits therefore keeps its bits, the bits of later clears are ORed into them, and all are sent together.
+
+The receiver loads a send on the third edge of its own clock after the flip, or on the fourth when the toggle changes inside a synchronizer flop's resolution window, and needs at most four cycles. The round trip, after which the sender may flip again, is about 3 receiver cycles and 3 sender cycles. Sends of one crossing lie at least a ring frame (30 ns) or a window apart, well beyond the round trip, and in normal operation no request waits. Only a request that falls shortly after a reset, while the sender's first send after the reset is still in flight, is delayed until that send has returned (`Reset`_).
 
 Reset
 -----
 
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are asynchronous active-low inputs. Every flop has a synchronous reset or none, because ASAP7 has no scan flop with an asynchronous reset. Each reset passes a two-stage synchronizer into each of the two clock domains. The core reset in ``clk`` passes two pipeline registers on its way to the top's core logic. A partition takes it after the first of them and registers it at its own port as the second, so that all eight partitions and the top leave reset in the same cycle and no partition port reaches a clock gate without a register. In ``test_mode`` the synchronizers are bypassed and the resets follow the ports.
 
-Every crossing's toggle, synchronizer and last-seen flops are reset by either reset, each in its own domain. When either reset ends, the ring sends its configuration to the core once and the core sends its results and status to the ring once, so that a reset of one domain alone never leaves the two sides apart.
+Both sides of every crossing are held in reset while either reset pin is low. The ``clk`` side's crossing reset ends about 4 ``clk`` edges after the later pin rises, and the ``ring_clk`` side's about 4 ``ring_clk`` edges after it. The reset clears each toggle, the toggle's synchronizer and the last-seen flop. The synchronizer that returns the last-seen flop to the sender has no reset, so that a sender leaving reset sees what the receiver has really taken. Each sender sends once when its crossing reset ends, with its data as it stands (the flag clear without the bits of any clear before the reset), and the receiver takes that send once its own side has left reset. After any order and spacing of the two resets the core holds the ring's latest configuration and the ring the core's latest results and status, and a reset of one domain alone never leaves the two sides apart.
 
 Minimum length: hold each reset low for at least 4 ``ring_clk`` cycles and 16 ``clk`` cycles (20 ns with the functional clocks). This covers the synchronizer in the slower domain, the reset pipeline and the crossings' handshakes.
 
@@ -305,7 +308,7 @@ Each partition builds its own ``clk`` tree (insertion delay about 250 ps at SS, 
 
 Partitions have M1 and M2 rails and M5 straps at a 2.7 um pitch, which also reach the macros' M4 supply pins, and their supply pins are those M5 straps. The top adds M6 and M7 straps over the whole die, and its supply pins are its M7 straps, which the chip's M8 straps feed every 35 um. The top's M6 straps (0.288 um, 4.32 um pitch) land on every partition M5 strap, and those crossings are the feed points of the partition's own analysis. The top's M7 straps are 0.544 um wide at a 5.4 um pitch: about 710 mA at TT spread over the die gives each VDD strap about 9 mA, and a distributed load of i per micron on a strap of r per micron, fed every 35 um (L), then drops about i r L^2 / 8, some 3.5 mV or 0.5%. The first feed row lies 17.5 um from the south edge, and the integration notes give both figures as conditions of the hand-off. The top's M5 straps (5.4 um pitch) reach every rail of the strip, channels and bays, the outermost ones 1 um from a partition included, through M2 to M5 via stacks. The static IR-drop limit of 2% a rail is shared: 0.6% inside a partition and 1.4% in the top, counting 2 mW for each macro. The macro's Liberty gives 1.345 pJ a clock edge, about 6 mW with both clocks free-running, and the runs record that figure too.
 
-Cells are LVT, with SLVT only where timing needs it (at most 35% of all cells). The last hold misses of the routed partition are mended by swapping cells on those paths to their RVT twins, which have the same outline and pins, so that no wire moves. Clock buffers are SLVT at both levels, because the OCV derate of 5% a side acts on the whole insertion delay, and a shorter tree leaves more of the hold budget of every port input and every path across a partition port. Hold repair at the top may use the HB delay cells, so that an input with a 0 ps hold budget gets one or two delay cells instead of a string of buffers. Clock gates are ASAP7 ICG cells behind a wrapper, with the test enable on ``scan_en``. Each partition has two scan chains and the top has sixteen, each a partition chain followed by a share of the top's flops. The ``ring_clk`` flops sit on their own chain segments behind lockup latches, and no chain ends on a synchronizer's first stage.
+Cells are LVT, with SLVT only where timing needs it (at most 35% of all cells). The last hold misses of the routed partition and of the routed top are mended by swapping cells on those paths to their RVT twins, which have the same outline and pins, so that no wire moves. Clock buffers are SLVT at both levels, because the OCV derate of 5% a side acts on the whole insertion delay, and a shorter tree leaves more of the hold budget of every port input and every path across a partition port. Hold repair at the top may use the HB delay cells, so that an input with a 0 ps hold budget gets one or two delay cells instead of a string of buffers. Clock gates are ASAP7 ICG cells behind a wrapper, with the test enable on ``scan_en``. Each partition has two scan chains and the top has sixteen, each a partition chain followed by a share of the top's flops. The ``ring_clk`` flops sit on their own chain segments behind lockup latches, and no chain ends on a synchronizer's first stage.
 
 Partition power grid
 --------------------
