@@ -1,4 +1,4 @@
-# nse_top derates and crossings
+# nse_top derates and resets
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -23,7 +23,7 @@ HANDOFF_SAT_PARTITION_COMMIT ?=
 
 handoff_env = cd $(HANDOFF_ROOT) && HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_RUN=$(HANDOFF_RUN)
 
-.PHONY: handoff handoff-base handoff-sat handoff-sat-views handoff-check handoff-check-bad
+.PHONY: handoff handoff-base handoff-sat handoff-sat-views handoff-check handoff-check-committed handoff-check-bad
 
 # both revisions, base first
 handoff: handoff-base handoff-sat
@@ -60,6 +60,10 @@ handoff-check:
 	@status=0; for revision in base sat; do \
 	  $(or $(PYTHON_EXE),python3) $(HANDOFF_ROOT)/scripts/handoff_manifest.py check $(HANDOFF_OUT)/$$revision || status=1; \
 	done; exit $$status
+
+# view checks on the committed views alone, without a build
+handoff-check-committed:
+	cd $(HANDOFF_ROOT) && $(or $(PYTHON_EXE),python3) scripts/handoff_views.py views/base views/sat
 
 # the checks on broken copies, each of which must fail
 handoff-check-bad:

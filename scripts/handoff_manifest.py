@@ -9,6 +9,8 @@ import os
 import re
 import sys
 
+import handoff_views
+
 MANIFEST = "manifest.json"
 
 # files of every hand-off folder
@@ -121,6 +123,9 @@ def check(folder):
         else:
             print("handoff check: clock-to-output at most "
                   + ", ".join(f"{delay:.1f} ps at {corner}" for corner, delay in delays.items()))
+
+    # arcs of every view against its clocks, and the crossing exceptions of each mode
+    misses += handoff_views.check_folder(folder)
 
     for miss in misses:
         print(f"handoff check: FAIL {miss}")

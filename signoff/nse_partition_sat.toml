@@ -77,6 +77,11 @@ from = ["u_clear_crossing.toggle"]
 reason = "toggle of the overflow flag clear, ring_clk to clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_status_crossing.toggle_seen", "u_clear_crossing.toggle_seen"]
+reason = "receiver's last-seen toggle returned to the sender, status (ring_clk to clk) and flag clear (clk to ring_clk)"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_clear_crossing.held_data"]
 reason = "flag clear mask held in ring_clk and loaded in clk when the synchronized toggle changes"

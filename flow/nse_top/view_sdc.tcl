@@ -3,17 +3,33 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set library $platform/lib/NLDM
 
-# Load every corner, so that the port budgets pick a reference register near the mean at all three.
+# Load every corner, so that the port budgets pick a reference register near the mean at all three. RVT is read as in
+# the views, so that no clock or data cell of the routed repair is left without a model.
 define_corners SS TT FF
 foreach corner {SS TT FF} {
-  foreach pattern [list *_LVT_${corner}_nldm_* *_SLVT_${corner}_nldm_*] {
-    foreach path [lsort [glob $library/$pattern]] { read_liberty -corner $corner $path }
+  foreach pattern [list *_LVT_${corner}_nldm_* *_SLVT_${corner}_nldm_* *_RVT_${corner}_nldm_*] {
+    foreach path [lsort [glob $library/$pattern]] {
+      if {![string match *_250407.* $path]} { read_liberty -corner $corner $path }
+    }
   }
   read_liberty -corner $corner $library/fakeregfile_64x64.lib
   read_liberty -corner $corner [string map [list @ $corner] $::env(VIEW_PARTITION_LIB)]
 }
 
 read_db $::env(VIEW_ODB)
+
+# Stop on a cell without a Liberty view, because the paths through it would be cut and the port budgets would pick
+# their reference register on what is left.
+set db [ord::get_db]
+set unmodelled {}
+foreach name [lsort -unique [lmap inst [[ord::get_db_block] getInsts] { [$inst getMaster] getName }]] {
+  set signal_pins [lmap mterm [[$db findMaster $name] getMTerms] { expr {[$mterm getSigType] in {SIGNAL CLOCK}} }]
+  if {1 in $signal_pins && [get_lib_cells -quiet */$name] eq ""} { lappend unmodelled $name }
+}
+if {[llength $unmodelled]} {
+  utl::error FLW 998 "views: [llength $unmodelled] cells have no Liberty view: [join [lrange $unmodelled 0 9] {, }]"
+}
+
 foreach corner {SS TT FF} {
   read_spef -corner $corner [string map [list @ $corner] $::env(VIEW_SPEF)]
 }

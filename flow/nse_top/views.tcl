@@ -4,14 +4,28 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set library $platform/lib/NLDM
 set corner $::env(VIEW_CORNER)
 
-# read this corner's views only
-foreach pattern [list *_LVT_${corner}_nldm_* *_SLVT_${corner}_nldm_*] {
-  foreach path [lsort [glob $library/$pattern]] { read_liberty $path }
+# Read this corner's views only, RVT included, because the routed repair swaps cells to their RVT twins and a cell
+# without a view cuts every path through it out of the model. Of the kit's two RVT SIMPLE FF views the 211120 file is
+# read, as by the flow and sign-off.
+foreach pattern [list *_LVT_${corner}_nldm_* *_SLVT_${corner}_nldm_* *_RVT_${corner}_nldm_*] {
+  foreach path [lsort [glob $library/$pattern]] { if {![string match *_250407.* $path]} { read_liberty $path } }
 }
 read_liberty $library/fakeregfile_64x64.lib
 read_liberty $::env(VIEW_PARTITION_LIB)
 
 read_db $::env(VIEW_ODB)
+
+# Stop on a cell without a Liberty view, because write_timing_model cuts every path through it without a word.
+set db [ord::get_db]
+set unmodelled {}
+foreach name [lsort -unique [lmap inst [[ord::get_db_block] getInsts] { [$inst getMaster] getName }]] {
+  set signal_pins [lmap mterm [[$db findMaster $name] getMTerms] { expr {[$mterm getSigType] in {SIGNAL CLOCK}} }]
+  if {1 in $signal_pins && [get_lib_cells -quiet */$name] eq ""} { lappend unmodelled $name }
+}
+if {[llength $unmodelled]} {
+  utl::error FLW 997 "views: [llength $unmodelled] cells have no Liberty view: [join [lrange $unmodelled 0 9] {, }]"
+}
+
 source $platform/setRC.tcl
 
 # extract the routed top

@@ -78,6 +78,27 @@ PYTHON
 expect_fail mixed_corner "clock-to-output does not fall from SS to FF" \
   "$python" scripts/handoff_manifest.py check "$folder"
 
+# the SS view with the timing groups of one tap input taken out, as a cell without a Liberty view cuts them
+folder=$(linked cut_input)
+rm "$folder/nse_top_SS.lib"
+"$python" - "$good/nse_top_SS.lib" "$folder/nse_top_SS.lib" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+pin = re.search(r'    pin\("tap_data\[278\]"\) \{\n.*?\n    \}\n', text, re.S)
+body = re.sub(r"      timing\(\) \{\n.*?\n      \}\n", "", pin.group(0), flags=re.S)
+open(sys.argv[2], "w").write(text[:pin.start()] + body + text[pin.end():])
+PYTHON
+expect_fail cut_input "nse_top_SS.lib: 1 signal inputs lack setup or hold (tap_data 1 of 720" \
+  "$python" scripts/handoff_views.py "$folder"
+
+# shift constraints that cut hold between the two clocks
+folder=$(linked shift_cut)
+rm "$folder/nse_top.shift.sdc"
+{ cat "$good/nse_top.shift.sdc"; echo "set_false_path -hold -from [get_clocks {clk}] -to [get_clocks {ring_clk}]"; } \
+  > "$folder/nse_top.shift.sdc"
+expect_fail shift_cut "nse_top.shift.sdc carries hold cut from clk to ring_clk" \
+  "$python" scripts/handoff_views.py "$folder"
+
 # folder of the database that the good run read, by the end of its path
 input_folder() {
   "$python" -c "import json, os, sys; paths = [entry['path'] for entry in json.load(open(sys.argv[1]))['inputs']]; \
