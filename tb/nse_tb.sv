@@ -522,6 +522,12 @@ module nse_tb;
   // workload figures
   bit report_figures = 1'b0;
 
+  // windows found from window_done alone, in runs that drive random tap words
+  bit free_windows = 1'b0;
+  int free_threshold = 0;
+  int free_base = 0;
+  longint free_done [$];
+
   function automatic int valid_between(longint first, longint last);
     return valid_prefix[last % LOG_SIZE] - valid_prefix[(first - 1) % LOG_SIZE];
   endfunction
@@ -665,6 +671,8 @@ module nse_tb;
 
     // window_done
     check_done(cycle, sampled_done);
+    if (free_windows && sampled_done === 1'b1)
+      free_done.push_back(cycle);
 
     // phase start requested by a write or a reset
     if (anchor_request) begin
@@ -698,7 +706,7 @@ module nse_tb;
       default: begin
         for (int b = 0; b < TAP_BITS; b += 32)
           word[b +: 32] = junk();
-        valid = engine_mode == ENGINE_JUNK;
+        valid = engine_mode == ENGINE_JUNK || (free_threshold > 0 && (junk() & 32'd255) < free_threshold);
       end
     endcase
     if (tap_hold_low)
@@ -1476,6 +1484,19 @@ module nse_tb;
       last_results[r] = 0;
     tap_hold_low = 1'b0;
     ring_need_idle = 1'b1;
+    free_windows = 1'b0;
+    free_threshold = 0;
+    free_base = 0;
+    free_done.delete();
+  endfunction
+
+  // the sweeps also run alone, on the cases of the run that they extend
+  function automatic string cases_run(string name);
+    if (name == "ring_reset_sweep")
+      return "ring_reset";
+    if (name == "reset_pair_sweep")
+      return "reset_min";
+    return name;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -1498,7 +1519,7 @@ module nse_tb;
       test_name = "workload";
     saturating = $test$plusargs("revision=saturating");
     if (!$value$plusargs("cases=%s", case_path))
-      case_path = {"tests/cases/", test_name, ".txt"};
+      case_path = {"tests/cases/", cases_run(test_name), ".txt"};
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.909;
     clear_bench_state();
@@ -1511,8 +1532,22 @@ module nse_tb;
       "gaps": run_windows(12);
       "forward": run_windows(9);
       "core_reset": run_core_reset();
-      "ring_reset": run_ring_reset();
-      "reset_min": run_reset_min();
+      "ring_reset": begin
+        run_ring_reset();
+        ring_reset_sweep();
+      end
+      "reset_min": begin
+        run_reset_min();
+        reset_pair_sweep();
+      end
+      "ring_reset_sweep": begin
+        power_on(50.0);
+        ring_reset_sweep();
+      end
+      "reset_pair_sweep": begin
+        power_on(50.0);
+        reset_pair_sweep();
+      end
       "long": run_long();
       "empty": run_windows(11);
       "fullscale": run_windows(5);

@@ -999,3 +999,295 @@
     end
     check_flags(flags, "after core resets in the clear transfers");
   endtask
+
+  // ---------------------------------------------------------------------------
+  // reset sweeps
+
+  localparam int SWEEP_READS = 11;
+  localparam int SWEEP_READ_AT = 300;
+
+  // hold ring_rst_n low for exactly its minimum, so that clk edge rise_edge is the first to sample it high
+  task automatic ring_pulse(longint rise_edge);
+    longint low_cycles;
+    low_cycles = longint'($ceil(reset_min_ns / clk_step));
+    if (cycle >= rise_edge - low_cycles - 1)
+      fail($sformatf("bench: the ring reset released at clk edge %0d starts too late", rise_edge));
+    wait_until_cycle(rise_edge - low_cycles - 1);
+    #(real'(low_cycles) * clk_step - reset_min_ns);
+    ring_rst_n = 1'b0;
+    on_ring_fall();
+    wait_until_cycle(rise_edge - 1);
+    ring_rst_n = 1'b1;
+    on_ring_rise();
+  endtask
+
+  // write CONTROL 1 as soon as the ring takes frames; landed is the clk cycle of its last byte
+  task automatic enable_after_ring_reset(output longint landed);
+    int id;
+    bit returned;
+    logic [31:0] value;
+    wait_ring_ready();
+    ring_lock();
+    ring_send({4'b0001, 4'd0}, REG_CONTROL, 32'h1, 6, 1, 1'b0, id);
+    ring_wait(id, returned);
+    ring_unlock();
+    ring_check(id, value);
+    ring_enable = 1'b1;
+    cfg_enable = 1'b1;
+    landed = frame_last_clk[id];
+  endtask
+
+  function automatic string cycles_from(int offset, string event_name);
+    string count;
+    if (offset == 0)
+      return {"at ", event_name};
+    count = $sformatf("%0d cycles", offset < 0 ? -offset : offset);
+    if (offset == 1 || offset == -1)
+      count = "1 cycle";
+    if (offset < 0)
+      return {count, " before ", event_name};
+    return {count, " after ", event_name};
+  endfunction
+
+  function automatic string sweep_name(int index);
+    case (index)
+      0: return "WINDOW_COUNT";
+      1: return "STATUS";
+      2: return "SYMBOL_COUNT";
+      default: return $sformatf("PART_STATUS at hop %0d", index - 2);
+    endcase
+  endfunction
+
+  // read WINDOW_COUNT, STATUS, SYMBOL_COUNT and every PART_STATUS in back-to-back frames
+  task automatic sweep_read(string when, logic [31:0] expected [SWEEP_READS]);
+    int ids [SWEEP_READS];
+    int hops [SWEEP_READS];
+    int addresses [SWEEP_READS];
+    logic [31:0] value;
+    bit returned;
+    string wrong;
+    hops = '{0, 0, 0, 1, 2, 3, 4, 5, 6, 7, 8};
+    addresses = '{REG_WINDOW_COUNT, REG_STATUS, REG_SYMBOL_COUNT, 0, 0, 0, 0, 0, 0, 0, 0};
+    ring_lock();
+    foreach (ids[i])
+      ring_send({4'b0000, 4'(hops[i])}, 8'(addresses[i]), 32'h0, 6, i == SWEEP_READS - 1 ? 1 : 0, 1'b0, ids[i]);
+    foreach (ids[i])
+      ring_wait(ids[i], returned);
+    ring_unlock();
+
+    // every read that differs, in one line
+    wrong = "";
+    foreach (ids[i]) begin
+      ring_check(ids[i], value);
+      if (value !== expected[i])
+        wrong = {wrong, $sformatf(", %s %0d (expected %0d)", sweep_name(i), value, expected[i])};
+    end
+    if (wrong != "")
+      fail({when, ":", wrong.substr(1, wrong.len() - 1)});
+    else
+      note({when, ": counts and status as expected"});
+  endtask
+
+  // what the ring holds after the last window_done: that window's counts, and init_done
+  task automatic sweep_read_results(string when);
+    logic [31:0] expected [SWEEP_READS];
+    longint last;
+    if (free_done.size() == 0) begin
+      fail("bench: no window has been reported before a sweep read");
+      return;
+    end
+    // let a results copy that is still crossing land
+    while (free_done[$] + 40 > cycle)
+      @(negedge clk);
+    last = free_done[$] - FIT_LATENCY;
+    expected[0] = 32'(free_base + free_done.size());
+    expected[2] = 32'(32 * valid_between(last - WINDOW_MIN + 1, last));
+    expected[1] = expected[2] == 0 ? 3 : 2;
+    for (int i = 3; i < SWEEP_READS; i++)
+      expected[i] = 32'h1;
+    sweep_read(when, expected);
+  endtask
+
+  // one ring reset and the read that follows it
+  task automatic sweep_trial(input longint rise_edge, input longint read_at, input string when, output longint landed);
+    ring_lock();
+    ring_pulse(rise_edge);
+    ring_unlock();
+    enable_after_ring_reset(landed);
+    wait_until_cycle(read_at);
+    sweep_read_results(when);
+  endtask
+
+  function automatic longint done_after(longint after);
+    foreach (free_done[i])
+      if (free_done[i] > after)
+        return free_done[i];
+    return NEVER;
+  endfunction
+
+  // Ring reset at its minimum length, released at each clk cycle from 40
+  // before to 24 after a window's last cycle and from 40 before to 12 after
+  // its window_done, with CONTROL written 1 again at once and the registers
+  // read 300 cycles later. Each window takes one release of each kind.
+  //
+  // A release shortly before a window's last cycle can load enable 0 in time
+  // to stop the windows until the write of 1 lands, which moves the next
+  // window by an amount that the ports do not show before its window_done.
+  // So after such a release the next window takes no release, until a window
+  // is seen not to move, and a window that moves unforeseen takes its
+  // releases again in a later window.
+  task automatic ring_reset_sweep();
+    int last_offset;
+    int done_offset;
+    int moved;
+    bit trial_last;
+    bit trial_done;
+    bit cautious;
+    bit unsure;
+    longint last_done;
+    longint end_cycle;
+    longint done_cycle;
+    longint found;
+    longint start;
+    longint landed;
+    longint restart_by;
+    longint restart_by_next;
+    longint margin;
+
+    // A run that has already failed skips the sweep, to keep failing runs short.
+    if (errors != 0) begin
+      note("ring reset sweep left out after earlier errors");
+      return;
+    end
+    cycle_limit = cycle + 110 * WINDOW_MIN;
+    margin = longint'($ceil(6.0 * ring_period_ns / clk_step)) + 6;
+
+    // random words, windows found from window_done
+    drain_checks();
+    free_base = core_window_count;
+    check_reg(0, REG_WINDOW_COUNT, free_base);
+    free_done.delete();
+    free_windows = 1'b1;
+    free_threshold = 179;
+    done_free_until = NEVER;
+    note("ring reset sweep on random tap words, tap_valid high in 70% of cycles");
+    reg_write(0, REG_WINDOW_LENGTH, WINDOW_MIN);
+    reg_write(0, REG_CONTROL, 1);
+    while (free_done.size() == 0 && cycle < cycle_limit - 10)
+      @(negedge clk);
+    if (free_done.size() == 0) begin
+      fail("no window_done after CONTROL was written 1");
+      return;
+    end
+    last_done = free_done[0];
+
+    last_offset = -40;
+    done_offset = -40;
+    moved = 0;
+    restart_by = -1;
+    cautious = 1'b1;
+    unsure = 1'b0;
+    while (last_offset <= 24 || done_offset <= 12) begin
+      end_cycle = last_done + WINDOW_MIN - FIT_LATENCY;
+      done_cycle = end_cycle + FIT_LATENCY;
+      trial_last = !unsure && last_offset <= 24;
+      trial_done = !unsure && done_offset <= 12;
+      if (unsure)
+        note("no release in this window, whose start is not known yet");
+
+      // release around the last cycle
+      restart_by_next = -1;
+      if (trial_last) begin
+        sweep_trial(end_cycle + last_offset, end_cycle + SWEEP_READ_AT,
+                    {"ring reset released ", cycles_from(last_offset, "a window's last cycle")}, landed);
+        restart_by_next = landed + margin;
+      end
+
+      // release around window_done
+      if (trial_done)
+        sweep_trial(done_cycle + done_offset, done_cycle + SWEEP_READ_AT,
+                    {"ring reset released ", cycles_from(done_offset, "window_done")}, landed);
+
+      // the window's own window_done
+      while (done_after(last_done) == NEVER && cycle < done_cycle + 2 * WINDOW_MIN)
+        @(negedge clk);
+      found = done_after(last_done);
+      if (found == NEVER) begin
+        fail($sformatf("window_done missing after the one in cycle %0d", last_done));
+        return;
+      end
+      start = found - FIT_LATENCY - WINDOW_MIN + 1;
+      if (found == done_cycle) begin
+        if (trial_last)
+          last_offset++;
+        if (trial_done)
+          done_offset++;
+        if (unsure)
+          cautious = 1'b0;
+      end else if (found < done_cycle) begin
+        fail($sformatf("window_done in cycle %0d, %0d cycles after the one before", found, found - last_done));
+      end else if (restart_by < 0 || start > restart_by) begin
+        fail($sformatf("a window starts in cycle %0d, %0d cycles after the one before ended", start,
+                       start - (last_done - FIT_LATENCY)));
+      end else begin
+        note($sformatf("window moved by %0d cycles after a release before the last cycle", found - done_cycle));
+        if (trial_last || trial_done)
+          note("its releases are made again");
+        cautious = 1'b1;
+        moved++;
+        if (moved > 40) begin
+          fail("bench: more than 40 windows moved by the sweep");
+          return;
+        end
+      end
+      last_done = found;
+      restart_by = restart_by_next;
+      unsure = trial_last && cautious;
+    end
+    note($sformatf("ring reset sweep done, %0d windows moved", moved));
+  endtask
+
+  // Both resets fall together, and ring_rst_n is released at every third clk
+  // cycle from 20 before to 100 after rst_n, with windows disabled.
+  task automatic reset_pair_sweep();
+    longint low_cycles;
+    longint core_at;
+    longint ring_at;
+    logic [31:0] expected [SWEEP_READS];
+    if (errors != 0) begin
+      note("reset pair sweep left out after earlier errors");
+      return;
+    end
+    cycle_limit = cycle + 41 * 1500;
+    low_cycles = longint'($ceil(reset_min_ns / clk_step)) + 20;
+    for (int i = 0; i < SWEEP_READS; i++)
+      expected[i] = i < 3 ? 32'h0 : 32'h1;
+    for (int offset = -20; offset <= 100; offset += 3) begin
+      ring_lock();
+      @(negedge clk);
+      rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      on_core_fall();
+      on_ring_fall();
+      core_at = cycle + 1 + low_cycles;
+      ring_at = core_at + offset;
+
+      // release each at the negative edge before the clk edge that samples it
+      while (!(rst_n && ring_rst_n)) begin
+        @(negedge clk);
+        if (cycle + 1 == core_at) begin
+          rst_n = 1'b1;
+          core_rise = core_at;
+          core_rise_time = $realtime;
+        end
+        if (cycle + 1 == ring_at) begin
+          ring_rst_n = 1'b1;
+          on_ring_rise();
+        end
+      end
+      ring_unlock();
+      wait_ring_ready();
+      wait_until_cycle((ring_at > core_at ? ring_at : core_at) + 400);
+      sweep_read({"both resets, ring_rst_n released ", cycles_from(offset, "rst_n")}, expected);
+    end
+  endtask
