@@ -106,6 +106,7 @@ module nse_tb;
   longint ring_cycle = 0;
   realtime clk_edge_time = 0.0;
   realtime clk_step = 0.909;
+  realtime ring_edge_time = 0.0;
 
   // reporting
 
@@ -765,6 +766,7 @@ module nse_tb;
     int id;
     int entry;
     ring_cycle = ring_cycle + 1;
+    ring_edge_time = $realtime;
 
     // the byte the ring samples at this edge
     slot = int'(ring_cycle % RING_LOG);

@@ -508,6 +508,7 @@
     check_partitions(1);
     expect_quiet(WINDOW_MIN + FIT_LATENCY);
     enable_in_window();
+    config_latency();
   endtask
 
   // enable cleared and set again in one window, a new length in the next,
@@ -567,6 +568,224 @@
     wait_window(2, 1);
     drain_checks();
     check_reg(0, REG_WINDOW_LENGTH, leadin_length[2]);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // configuration latency
+
+  localparam int LATENCY_TRIALS = 6;
+
+  realtime latency_bound;
+
+  function automatic realtime clk_time(longint edge_number);
+    return clk_edge_time + real'(edge_number - cycle) * clk_step;
+  endfunction
+
+  function automatic realtime ring_time(longint edge_number);
+    return ring_edge_time + real'(edge_number - ring_cycle) * ring_period_ns;
+  endfunction
+
+  // time from the last clk edge up to a given time
+  function automatic realtime clk_phase(realtime at);
+    realtime offset;
+    offset = at - clk_edge_time;
+    return offset - $floor(offset / clk_step) * clk_step;
+  endfunction
+
+  function automatic bit phase_near(realtime at, realtime target);
+    realtime distance;
+    distance = clk_phase(at) - target;
+    distance = distance - $floor(distance / clk_step + 0.5) * clk_step;
+    return distance >= -clk_step / (2.0 * LATENCY_TRIALS) && distance < clk_step / (2.0 * LATENCY_TRIALS);
+  endfunction
+
+  // latest ring edge whose last byte must reach the core before cycle start opens
+  function automatic longint latest_edge(longint start);
+    realtime deadline;
+    deadline = clk_time(start - 1) - latency_bound;
+    return ring_cycle + longint'($floor((deadline - ring_edge_time) / ring_period_ns));
+  endfunction
+
+  // write a top register with its last byte sampled at ring edge last
+  task automatic timed_write(input int address, input logic [31:0] value, input longint last, output int id);
+    bit returned;
+    logic [31:0] data;
+    ring_lock();
+    if (ring_cycle >= last - 7)
+      fail($sformatf("bench: a write aimed at ring edge %0d starts too late", last));
+    while (ring_cycle < last - 7)
+      @(negedge ring_clk);
+    if (send_queue.size() != 0)
+      fail("bench: the ring is busy at a timed write");
+    ring_send({4'b0001, 4'd0}, 8'(address), value, 6, 1, 1'b0, id);
+    ring_wait(id, returned);
+    ring_unlock();
+    ring_check(id, data);
+    if (frame_last[id] != last)
+      fail($sformatf("bench: a timed write reached the top at ring edge %0d, aimed at %0d", frame_last[id], last));
+    if (address == REG_CONTROL)
+      ring_enable = value[0];
+    else
+      ring_length = clamp_length(value);
+    cfg_enable = ring_enable;
+    cfg_length = ring_length;
+  endtask
+
+  // The core holds a written value from the clk edge that opens the first
+  // cycle it affects, and that edge must lie within the bound.
+  function automatic void check_effect(string what, realtime sampled, longint start);
+    realtime effect;
+    effect = clk_time(start - 1) - sampled;
+    if (effect > latency_bound)
+      fail($sformatf("%s: the first window starts in cycle %0d, which opens %0.3f ns after the last byte, %s %0.3f ns",
+                     what, start, effect, "over the bound of", latency_bound));
+    else if (effect <= 0.0)
+      fail($sformatf("%s: the first window starts in cycle %0d, which opens %0.3f ns before the last byte", what, start,
+                     -effect));
+    else
+      note($sformatf("%s: the first window opens %0.3f ns after the last byte", what, effect));
+  endfunction
+
+  // CONTROL written 1 while no window runs, at a chosen phase of its last
+  // byte; unless keep_running, 0 is written in the first window
+  task automatic enable_at_phase(input realtime target, input bit keep_running, output longint start,
+                                 output longint done);
+    longint last;
+    longint landed;
+    realtime sampled;
+    int id;
+    last = -1;
+    for (int tries = 0; tries < 400 && last < 0; tries++) begin
+      @(negedge ring_clk);
+      if (phase_near(ring_time(ring_cycle + 8), target))
+        last = ring_cycle + 8;
+    end
+    if (last < 0) begin
+      fail("bench: no ring edge at the phase aimed at");
+      last = ring_cycle + 8;
+    end
+    timed_write(REG_CONTROL, 1, last, id);
+    landed = frame_last_clk[id];
+    sampled = frame_last_time[id];
+    if (!keep_running) begin
+      wait_until_cycle(landed + 1700);
+      reg_write(0, REG_CONTROL, 0);
+    end
+
+    // the first window_done after the write
+    while (done_after(landed) == NEVER && cycle < landed + cfg_length + FIT_LATENCY + 400)
+      @(negedge clk);
+    done = done_after(landed);
+    if (done == NEVER) begin
+      fail("no window_done after CONTROL was written 1");
+      start = NEVER;
+      return;
+    end
+    start = done - FIT_LATENCY - ring_length + 1;
+    check_effect($sformatf("CONTROL write with its last byte %0.3f ns after a clk edge", clk_phase(sampled)), sampled,
+                 start);
+  endtask
+
+  // length of the window that starts in cycle start, other than previous, so
+  // that the next timed write falls at the target phase
+  function automatic int pick_length(longint start, int previous, realtime target);
+    for (int length = WINDOW_MIN; length <= WINDOW_MIN + 1200; length++)
+      if (length != previous && phase_near(ring_time(latest_edge(start + length)), target))
+        return length;
+    fail("bench: no window length places the next write at the phase aimed at");
+    return previous == WINDOW_MIN ? WINDOW_MIN + 1 : WINDOW_MIN;
+  endfunction
+
+  // window k must end with the length written before it started
+  task automatic check_window_length(int k, longint start, int length, string cause, inout longint previous_done,
+                                     output bit ok);
+    longint expected;
+    longint found;
+    expected = start + length - 1 + FIT_LATENCY;
+    while (done_after(previous_done) == NEVER && cycle < expected + 200)
+      @(negedge clk);
+    found = done_after(previous_done);
+    ok = found == expected;
+    if (found == NEVER)
+      fail($sformatf("window_done missing for window %0d, due in cycle %0d", k, expected));
+    else if (!ok)
+      fail($sformatf("window %0d is %0d cycles long, expected %0d%s (window_done in cycle %0d, not %0d)", k,
+                     found - FIT_LATENCY - start + 1, length, cause, found, expected));
+    else
+      previous_done = found;
+  endtask
+
+  // Enable writes start a window from idle at six phases of ring_clk against
+  // clk. Each length write lands on the last ring edge that meets the bound
+  // before a window start, so that window must take it, and its value places
+  // the next window start so that the next write falls at another phase.
+  task automatic config_latency();
+    longint start [LATENCY_TRIALS + 3];
+    int length [LATENCY_TRIALS + 3];
+    string cause [LATENCY_TRIALS + 3];
+    string placed;
+    longint done;
+    longint last;
+    realtime first_phase;
+    realtime slack;
+    int id;
+    int k;
+    bit ok;
+    drain_checks();
+    cycle_limit = cycle + 100000;
+    latency_bound = 2.0 * ring_period_ns + 6.0 * clk_step;
+    note($sformatf("configuration latency, bound %0.3f ns with clk at %0.3f ns", latency_bound, clk_step));
+    free_done.delete();
+    free_windows = 1'b1;
+    done_free_until = NEVER;
+    reg_write(0, REG_WINDOW_LENGTH, WINDOW_MIN);
+
+    // enable from idle, one window each
+    for (int trial = 0; trial < LATENCY_TRIALS - 1; trial++)
+      enable_at_phase((real'(trial) + 0.5) * clk_step / LATENCY_TRIALS, 1'b0, start[0], done);
+
+    // the last enable keeps the windows running for the length writes
+    enable_at_phase((real'(LATENCY_TRIALS) - 0.5) * clk_step / LATENCY_TRIALS, 1'b1, start[0], done);
+    if (start[0] == NEVER)
+      return;
+    length[0] = WINDOW_MIN;
+    length[1] = WINDOW_MIN;
+    start[1] = start[0] + length[0];
+    start[2] = start[1] + length[1];
+    cause[1] = "";
+    for (int trial = 0; trial < LATENCY_TRIALS; trial++) begin
+      k = 2 + trial;
+      last = latest_edge(start[k]);
+      if (trial == 0)
+        first_phase = clk_phase(ring_time(last));
+      slack = clk_time(start[k] - 1) - ring_time(last);
+      if (slack < latency_bound || slack >= latency_bound + ring_period_ns)
+        fail($sformatf("bench: the length write before window %0d leaves %0.3f ns", k, slack));
+      length[k] = pick_length(start[k], length[k - 1],
+                              first_phase + real'(trial + 1) * clk_step / LATENCY_TRIALS);
+      start[k + 1] = start[k] + length[k];
+      timed_write(REG_WINDOW_LENGTH, length[k], last, id);
+      placed = $sformatf("last byte %0.3f ns after a clk edge and %0.3f ns before", clk_phase(frame_last_time[id]),
+                         clk_time(start[k] - 1) - frame_last_time[id]);
+      cause[k] = {" from a write with its ", placed, " the window opened"};
+      note($sformatf("WINDOW_LENGTH %0d written for window %0d, %s it opens", length[k], k, placed));
+
+      // the window before it keeps the length it started with
+      check_window_length(k - 1, start[k - 1], length[k - 1], cause[k - 1], done, ok);
+      if (!ok) begin
+        reg_write(0, REG_CONTROL, 0);
+        return;
+      end
+    end
+
+    // stop after the last written window
+    k = LATENCY_TRIALS + 1;
+    wait_until_cycle(start[k] + 1700);
+    reg_write(0, REG_CONTROL, 0);
+    check_window_length(k, start[k], length[k], cause[k], done, ok);
+    free_windows = 1'b0;
+    done_free_until = -1;
+    note("configuration latency done");
   endtask
 
   // ring reads while a window's results are written
