@@ -79,4 +79,31 @@ Sign-off function checks
                    the same two as in the base partition)
 
 Survivor 10 re-sends the configuration without end, so a new write waits for the flip in flight and takes effect
-later than the interface specification (Windows) allows; the bench did not check that bound exactly.
+later than the interface specification (Windows) allows; the bench did not check that bound exactly. The ``ring`` run
+now ends with six ``CONTROL`` writes of enable 1 while no window runs and six ``WINDOW_LENGTH`` writes aimed at the
+last ring edge that meets the bound before a window starts, each at another phase of ``ring_clk`` against ``clk``, and
+holds each to 2 ``ring_clk`` and 6 ``clk`` cycles (15.46 ns) after its last byte (commit a49d9cb). On the RTL the
+enable writes take effect 12.7 to 13.5 ns after the last byte; on the mutant five of six are late (up to 23.2 ns) and
+one length write lands a window late. The same sign-off run again (folder ``fn-top2``)::
+
+    PASS  bench        16 of 16 items passed, 499 s
+    PASS  coverage     3 of 3 items passed, 526 s
+    PASS  mutants      2 of 2 items passed, 1132 s      (no survivor in the top's sample)
+
+The length check is pass or fail only, it does not measure the exact latency, and after the first late length write
+the bench stops aiming further writes.
+
+Negative cases
+--------------
+
+``tb/negative.sh`` has two new cases, run with the cases that touch the crossing (``JOBS=3 bash tb/negative.sh
+crossing_unacknowledged config_resend status_toggle status_seen status_late saturate_send saturate_clear_reset``)::
+
+    negative: ring_reset fails as it must: BENCH FAIL ... ring reset released 25 cycles before window_done: WINDOW_COUNT 0 (expected 40), STATUS 0 (expected 2), SYMBOL_COUNT 0 (expected 90560)
+    negative: ring fails as it must: BENCH FAIL ... CONTROL write with its last byte 0.136 ns after a clk edge: the first window starts in cycle 82130, which opens 18.064 ns after the last byte, over the bound of 15.460 ns
+    negative: cut fails as it must: BENCH FAIL [223871 ring cycle 44] ring_out_data is 0x00, expected 0x01      (status_toggle, status_seen)
+    negative: cut fails as it must: BENCH FAIL [2208871 ring cycle 441] ring_out_data is 0x00, expected 0x01     (status_late)
+    negative: saturate fails as it must: BENCH FAIL ... PART_STATUS at hop 4 reads 0x000000c1 right after a clear, expected 0x000000f1 until the next copy      (saturate_send)
+    negative: saturate fails as it must: BENCH FAIL ... PART_STATUS at hop 3 reads 0x00000001 after ring resets 2 ring cycles apart, expected 0x000000f1      (saturate_clear_reset)
+
+All seven end as they must (exit 0). The other negative cases touch no crossing and were not run again.

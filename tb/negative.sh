@@ -9,7 +9,7 @@ root=build/bench/negative
 cases=("$@")
 [ ${#cases[@]} -gt 0 ] || cases=(ring_idle accumulate_reset window_abort symbol_count partition_ring_idle status_toggle
   status_seen saturate_wrap bank_clock bank_read quotient_bit status_late saturate_send saturate_clear_reset
-  saturate_clear_wins saturate_last_cycle forward_sum_bit radial_square_bit)
+  saturate_clear_wins saturate_last_cycle forward_sum_bit radial_square_bit crossing_unacknowledged config_resend)
 
 base_files=$(python3 -c "import json; print(' '.join(json.load(open('designs/nse_top.json'))['files']))")
 sat_files=$(python3 -c "import json; d = json.load(open('designs/nse_partition_sat.json')); print(' '.join(d['files'] + d['bench']['files'][:-1]))")
@@ -142,6 +142,16 @@ EOF
       test=cut
       bench=partition
       ;;
+    crossing_unacknowledged)
+      # every crossing flips its toggle again without waiting for the receiver's returned toggle
+      mutate "$dir/rtl/nse_hold_crossing.sv" "assign idle = toggle == toggle_returned;" "assign idle = 1'b1;"
+      test=ring_reset
+      ;;
+    config_resend)
+      # every crossing sends again and again, so a configuration write waits for the flip in flight
+      mutate "$dir/rtl/nse_hold_crossing.sv" "pending <= (pending | src_send) & ~idle;" "pending <= 1'b1;"
+      test=ring
+      ;;
     bank_clock)
       # the idle banks are clocked in every cycle
       mutate "$dir/rtl/nse_bin_engine.sv" \
@@ -202,9 +212,11 @@ EOF
         -e 's/nse_sync2 u_toggle_sync/nse_sync2_set u_toggle_sync/' \
         rtl/nse_hold_crossing.sv >> "$dir/rtl/nse_hold_crossing.sv"
       mutate "$dir/rtl/sat/nse_partition.sv" "nse_hold_crossing #(
-    .WIDTH (LANES)
+    .WIDTH  (LANES),
+    .GATHER (1'b1)
   ) u_clear_crossing" "nse_hold_crossing_set #(
-    .WIDTH (LANES)
+    .WIDTH  (LANES),
+    .GATHER (1'b1)
   ) u_clear_crossing"
       rtl_files=$sat_files
       test=saturate
