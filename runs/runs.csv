@@ -62,3 +62,5 @@ top-sat-02,2026-12-26,65382bd at 6 jobs on the final top of top-16 with the satu
 top-17-eco,2026-12-27,592d6da at 7 threads on route top-16c,top,eco,5.6,,-19.5,,114,,,"routed repair with a new step (eco_hold.tcl) after the swaps: 269 HB1-HB3 hold buffers on the tap inputs and five slew fixes (two nets split, three INVx2 drivers resized), estimated hold +3.9/+7.3/+2.0 ps at SS/TT/FF with setup unchanged at +5.6 ps and no slew pin left; its incremental route stopped once at DRT-1231 on an untouched SE pin and then kept 114 violations through 64 passes, nearly all between the supply rails and clock tree nets that no change touched (as the clock step of top-16), and the refill stopped at DPL-0050 (no RVT filler); no database; the step is out of the default flow (runs/top-17-hold.rst)"
 top-17-feed,2026-12-27,f34fcbd with an uncommitted power_sources.tcl (taken back) on the final top of top-16,top,ir,,,,,,,,"trial: the chip M8 rows at the same 35 um pitch with one along the strip centre line (7 rows, 567 points a net, against 8 rows and 648): sign-off ir 2.11% VDD / 2.11% VSS at u_part_y1 (1.78% / 1.79% before), saturating revision 2.12% VSS; own check 1.542% / 1.482%, worst at the die south edge 30 um from a row (1.502% / 1.368% before); taken back (runs/top-17-feed.rst)"
 checks-06,2026-12-27,f34fcbd with the trial feed of top-17-feed at 3 threads on the final databases of partition-22 and top-16 (rebuilt by top-17),both,checks,,,,,,,,"make check-targets only (check-flat-timing not run, so port skew and insertion read no figure): partition IR 1.066% / 1.501% as before; top IR with the trial feed 1.542% / 1.482%; utilization, SLVT, aspect, channels and soft-bit latency pass as in checks-05"
+function-05,2026-12-27,197aa90 to a49514c,both,function,,,,,,,,"crossing with the returned toggle: lock, design, bench, mutants and coverage pass at nse_top, nse_partition and nse_partition_sat; new ring reset and reset pair sweeps fail on the crossing of 0536ed8 (base L-22 and L-20 to L-3, P-25 to P-5, pair +46 to +61) and pass on the new; top mutant 10 (endless configuration re-send) killed by a configuration latency check in the ring run"
+partition-24,2026-12-27,197aa90 at 8 threads from an empty build folder,partition,eco,,,,0,,,34189,"synthesis 273 s, floorplan 65 s, placement 484 s, clock tree 455 s (after repair setup +5.23 ps, hold +9.94 ps on estimates), route 6229 s to 0 violations; routed repair: 414 cells added, extracted setup -22.97 ps and hold -15.48 ps at SS before it, +10.47 and +20.89 ps after (before its route); its route at 3 to 4 M4 shorts after many passes when the session ended; no touch-up, final, views or sign-off"

@@ -1,0 +1,57 @@
+Run partition-24: the partition laid out again with the new crossing
+=====================================================================
+
+Commit 197aa90 (RTL, crossing exceptions in func mode in both directions, the flow's ``scan_out`` against
+``ring_clk``), ``make partition-final PARTITION_CORES=8`` from an empty build folder, started at the beginning of the
+session. The machine's build folder was empty, so every stage ran from synthesis. The run was still in its routed
+touch-up when this record was written, so it has no final database, no views and no sign-off. The figures below are
+the stage logs' own.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis
+     - 273 s
+     - 34,189 cells, 6,102.5 um2
+   * - floorplan
+     - 65 s
+     - outline 84.996 x 118.260 um at 52.2% starting utilization (the die of the earlier runs)
+   * - placement
+     - 484 s
+     - 64% utilization after placement
+   * - clock tree
+     - 455 s
+     - flow constraints before repair: setup -46.18 ps (TNS -168.7 ps), hold -8.61 ps; after repair +5.23 and +9.94 ps
+   * - routing
+     - 6,229 s
+     - detailed route 11,261 / 1,792 / 1,385 / 84 / 31 / 31 / 31 / 0 violations; stuck at 31 for three passes
+   * - routed repair
+     - running
+     - see below
+
+The routed repair read the extracted route and found, at SS, TT and FF (worst setup and hold on ``clk``, ps)::
+
+    eco: routed, slow       setup -22.97   hold -15.48
+    eco: routed, typical    setup 235.52   hold -22.11
+    eco: routed, fast       setup 279.68   hold -26.96
+    eco: repaired, before placement, slow     setup 10.47   hold 20.89
+    eco: repaired, before placement, typical  setup 236.40  hold 14.71
+    eco: repaired, before placement, fast     setup 280.11  hold 10.18
+    eco: 414 cells added, 36 resized or moved (10 moved), 0 removed
+
+Its route of the repaired partition went 12,819 / 2,150 / 1,941 / ... / 16 / 6, then held at 4 shorts on M4 for more
+than twenty short passes and came down to 3; each of the first three passes took about 20 minutes at 8 threads, three
+times as long as the partition's earlier routed repairs.
+
+Not done
+--------
+
+The touch-up, the hold stage, the finish, the views, the full sign-off and the saturating revision's ECO on this base
+did not run in the session. The partition's last sign-off (runs ``partition-22`` and ``partition-23``) is of the RTL
+before commit 197aa90.

@@ -6,9 +6,11 @@ Tubesnout-NSE is the linear and nonlinear noise separator of one line port of an
 
 The picture is the final top of run `top-16`: the eight partitions in two rows of four (north row mirrored), and between them the 30 um strip with the soft-bit stages (green) at the west edge, in the middle channel and at the east edge, the tap registers (blue) along the partition edges, the drain combiner (orange), the fit engine (purple) and the ring and reset logic (cyan). Grey is filler. The soft-bit bus runs straight over the partitions on M6 (its wires are not drawn). The routed partition is in `runs/img/partition-18-routed.png`.
 
-**Both revisions of the partition are signed off; the top of neither revision is.** The full `signoff run` of `nse_partition` ends `SIGNOFF PASS` (run `partition-22`, 29 checks, setup +2.2 ps at SS, hold +2.0 ps at FF), and so does the saturating revision, an ECO of that partition with 216 cells added (run `partition-23`, 30 checks). The top (die 440.262 x 275.130 um, 121,124 um2 under the goal of 124,000) was routed again in run `top-16`, with the soft-bit bus now straight on M6 over the partitions, and its full sign-off in both revisions now passes setup, port skew, clock slew, DRC, LVS and routing. It fails on three items: hold at tap inputs (met in func at SS and TT, -1.9 ps at FF, and -11.9 to -21.9 ps in shift, where the inputs have no hold budget), slew on 42 to 60 pins (worst 387 ps against 320 ps, at the fit engine's inputs), and IR drop of 1.78% against 1.4%, which the analysis takes with each partition's current on one row. Every miss stands in `signoff/pending` with its figure (see Status).
+**Neither level is signed off on the current RTL.** Commit `197aa90` changed every hold-register crossing between `clk` and `ring_clk`, because a transfer from the core to the ring could be lost after a reset of either domain (run `function-05`). The function checks pass on the new RTL at both levels and in both revisions, with new bench sweeps that fail on the old crossing. The partition is being laid out again (run `partition-24`: routed and repaired, not yet finished, signed off or given views), and the top has not been laid out with the change. The sign-offs below are of the RTL before it: the full `signoff run` of `nse_partition` ended `SIGNOFF PASS` (run `partition-22`, 29 checks, setup +2.2 ps at SS, hold +2.0 ps at FF), and so did the saturating revision, an ECO of that partition with 216 cells added (run `partition-23`, 30 checks). The top (die 440.262 x 275.130 um, 121,124 um2 under the goal of 124,000) was routed in run `top-16`, with the soft-bit bus straight on M6 over the partitions, and its full sign-off in both revisions passed setup, port skew, clock slew, DRC, LVS and routing. It failed on three items: hold at tap inputs (met in func at SS and TT, -1.9 ps at FF, and -11.9 to -21.9 ps in shift, where the inputs have no hold budget), slew on 42 to 60 pins (worst 387 ps against 320 ps, at the fit engine's inputs), and IR drop of 1.78% against 1.4%, which the analysis takes with each partition's current on one row. Every miss stands in `signoff/pending` with its figure (see Status). That sign-off also read shift mode with the clock-crossing exceptions of func mode, which hid the scan chains' lockup-latch hand-offs from hold, and it timed from hand-off views without arcs on 214 tap inputs; both are mended in the constraints and view scripts and take effect with the next layout.
 
 ## Targets and results
+
+The figures are of the RTL before commit `197aa90` (the crossing change), except the function rows, which hold on the current RTL (run `function-05`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -68,15 +70,17 @@ Make `build/` a link to a folder under `/var/cache` before a long run. A stage i
 
 ## Status
 
-The RTL is frozen at commit `635a1c7` (`doc/plan.rst`, RTL freeze). Landed: the specification with the cases of a second review, the RTL of both levels at full size with `LAGS = 2`, the reference model and the twelve-run testbench with its directed cases (coverage 100% in the partition, 99.7% lines and 97.6% branches in the top), both levels routed to GDS with a full `signoff run` each, a setup ECO stage on the routed top, and the project's own checks.
+The RTL was frozen at commit `635a1c7` (specification, RTL freeze); commit `197aa90` changed the hold-register crossing and the saturating revision's clear crossing after it, to mend the transfers lost after a reset (run `function-05`). Landed: the specification with the cases of a second review, the RTL of both levels at full size with `LAGS = 2`, the reference model and the twelve-run testbench with its directed cases (coverage 100% in the partition, 99.7% lines and 97.6% branches in the top), both levels routed to GDS with a full `signoff run` each, a setup ECO stage on the routed top, and the project's own checks.
 
-Closed:
+Closed on the RTL before commit `197aa90`:
 
 - Partition (runs `partition-11` to `partition-22`): signed off. The grid at a 2.7 um strap pitch meets the drop limit, and the gathered clock gates, SLVT tree and chain order bring the insertion to 225 ps and the tree stage's hold buffers to 298. The routed repair (`make partition-eco`) repairs the extracted routed partition at SS, TT and FF and routes it again; the touch-up (`make partition-touchup`) repairs once more on the extracted wires and routes the changed nets and the signal nets beside them over the other wires (run `partition-16`). That left hold at the register files' write inputs, which need 50 ps of library hold: -21.4 ps at FF. Every attempt to mend it with new cells needed a route that moved other paths (run `partition-17`), so the hold stage (`make partition-hold`) swaps 156 cells on the failing paths to their RVT twins, which keep outline and pins, and no wire moves (run `partition-18`). `make` rebuilt that stage in this session with the same 156 swaps, and the full sign-off of the result passes (run `partition-22`, 29 checks).
 - Saturating revision of the partition (runs `function-03`, `function-04`, `partition-20` to `partition-23`): a change set of two modules in `rtl/sat/` with its own design file, bench cases and mutants, built as an ECO of the signed-off base partition (`make partition-eco-sat`) that keeps pins, placement and clock tree: 216 cells added (at most 300) and 34 swapped in place, setup +2.3 ps and hold +1.2 ps. Its patch is checked endpoint by endpoint on an unrouted copy of the base before routing, since a first patch had put five ring node registers right only in random simulation (run `partition-20`). Its full sign-off passes (run `partition-23`, 30 checks), and its views (`make handoff-sat-views`) give the base's abstract, line for line apart from the header comment.
 - Hand-off (run `handoff-03`): `make handoff` writes both revisions' folders from the final databases of run `top-16`, with a manifest each, and their LEF, Liberty and SDC are committed under `views/` and compared by sign-off (`[[rebuilt]]`, 6 of 6 at each top). The scan flush passes on all 16 chains of the base revision's final top (run `checks-05`) and of both revisions' earlier top (run `checks-03`), with the lengths that `doc/integration.rst` gives.
 
 Open:
+
+- Layout of both levels with the new crossing. Run `partition-24` (`runs/partition-24.rst`) laid the partition out again from synthesis and had reached the routed repair's route when the session ended; its touch-up, hold stage, finish, views and sign-off, the saturating revision's ECO on that base (whose `[frozen]` list names cells of the old base and must be written again from the new patch), the top in both revisions, and the hand-off views follow. The committed views under `views/` are those of run `handoff-03`: `make handoff-check-committed` fails on them, as it must, with 214 `tap_data` inputs per view without setup or hold (written before the view scripts read the RVT Liberty) and the four clock-crossing exceptions in the shift-mode SDC. A clean-checkout rebuild of the partition took about three hours to the routed repair's route at 8 threads in this session.
 
 - Top sign-off (run `top-16`, both revisions, `runs/top-16-tree.rst`): the tree stage balances the leaves to the latest leaf, gives a lone flop its own clock buffer and repairs the tap inputs' hold with the delay cells beside the tap registers; global routing sees the partitions through a copy of their abstract without its full-area M5 obstruction, which had cost half of the M6 tracks over them, so the soft-bit bus now runs straight on M6 over the partitions. The routed repair swaps cells only: its clock step, which takes buffers out of late tap leaves, left 72 routing violations beside the supply rails and is out of the default flow. Port skew and clock slew now pass. The full sign-off fails, in both revisions, on:
   - hold at tap inputs: met in func at SS and TT, -1.9 ps at FF on 2 endpoints; in shift, where every input has 0 ns of hold budget, -11.9, -16.8 and -21.9 ps at SS, TT and FF (top-15: -19.6 and -39.6 ps at SS). The worst tap leaf has eight balancing buffers and is clocked 76 ps after the mean; the tree stage should not delay tap leaves past the mean. A routed step that puts hold buffers on these inputs and mends the slew nets (run `top-17`, `runs/top-17-hold.rst`: 269 buffers, hold +2.0 ps or more estimated at every corner, setup unchanged) did not route clean: the incremental route kept 114 violations, most between the supply rails and clock tree nets that it had not changed, as the clock step's route had; routed again with no change, the same top shows 70 of them, so they come from reading the routed top back into the router. The step is out of the default flow until sign-off judges a run of it.
