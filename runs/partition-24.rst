@@ -45,9 +45,27 @@ The routed repair read the extracted route and found, at SS, TT and FF (worst se
     eco: repaired, before placement, fast     setup 280.11  hold 10.18
     eco: 414 cells added, 36 resized or moved (10 moved), 0 removed
 
-Its route of the repaired partition went 12,819 / 2,150 / 1,941 / ... / 16 / 6, then held at 4 shorts on M4 for more
-than twenty short passes and came down to 3; each of the first three passes took about 20 minutes at 8 threads, three
-times as long as the partition's earlier routed repairs.
+Its route of the repaired partition went 12,819 / 2,150 / 1,941 / ... / 16 / 6, then held at 2 to 4 shorts on M4
+until the router's last pass, and the stage ended after 8,024 s with 2 shorts left for the touch-up. Each of the first
+three passes took about 20 minutes at 8 threads, three times as long as the partition's earlier routed repairs.
+
+The touch-up repaired on the extracted wires (2 nets over the slew limit split by 3 buffers; 55 cells added, 9 resized)
+and took out the wires of 1,301 of 1,436 nets at or beside its 850 changed cells. Its route went 4,382 / 599 / 436 /
+36 / 7 / 7 / 2 at about 10 minutes a pass for the first ones, and then held at the same 2 shorts.
+
+The two shorts are those that the routed repair's route left, where kept wires of two nets touch a register file's M4
+obstruction at its east edge (the route stage's report)::
+
+    violation type: Short
+        srcs: inst:g_lane\[2\].u_bin_engine/u_bank_b/u_macro net:g_lane\[2\].u_bin_engine/read_data\[90\]
+        bbox = (60.9970, 14.3520) - (61.0760, 14.3760) on Layer M4
+    violation type: Short
+        srcs: net:lane_entry_d2\[139\] inst:g_lane\[2\].u_bin_engine/u_bank_b/u_macro
+        bbox = (61.0450, 28.0800) - (61.0760, 28.1040) on Layer M4
+
+Neither net lies beside a change of the touch-up, so it kept their wires, and its router cannot move them. The next
+run should take out the wires of the nets that the stage's input database reports in violation as well; that is not
+written or tried yet.
 
 Not done
 --------

@@ -63,4 +63,4 @@ top-17-eco,2026-12-27,592d6da at 7 threads on route top-16c,top,eco,5.6,,-19.5,,
 top-17-feed,2026-12-27,f34fcbd with an uncommitted power_sources.tcl (taken back) on the final top of top-16,top,ir,,,,,,,,"trial: the chip M8 rows at the same 35 um pitch with one along the strip centre line (7 rows, 567 points a net, against 8 rows and 648): sign-off ir 2.11% VDD / 2.11% VSS at u_part_y1 (1.78% / 1.79% before), saturating revision 2.12% VSS; own check 1.542% / 1.482%, worst at the die south edge 30 um from a row (1.502% / 1.368% before); taken back (runs/top-17-feed.rst)"
 checks-06,2026-12-27,f34fcbd with the trial feed of top-17-feed at 3 threads on the final databases of partition-22 and top-16 (rebuilt by top-17),both,checks,,,,,,,,"make check-targets only (check-flat-timing not run, so port skew and insertion read no figure): partition IR 1.066% / 1.501% as before; top IR with the trial feed 1.542% / 1.482%; utilization, SLVT, aspect, channels and soft-bit latency pass as in checks-05"
 function-05,2026-12-27,197aa90 to a49514c,both,function,,,,,,,,"crossing with the returned toggle: lock, design, bench, mutants and coverage pass at nse_top, nse_partition and nse_partition_sat; new ring reset and reset pair sweeps fail on the crossing of 0536ed8 (base L-22 and L-20 to L-3, P-25 to P-5, pair +46 to +61) and pass on the new; top mutant 10 (endless configuration re-send) killed by a configuration latency check in the ring run"
-partition-24,2026-12-27,197aa90 at 8 threads from an empty build folder,partition,eco,,,,0,,,34189,"synthesis 273 s, floorplan 65 s, placement 484 s, clock tree 455 s (after repair setup +5.23 ps, hold +9.94 ps on estimates), route 6229 s to 0 violations; routed repair: 414 cells added, extracted setup -22.97 ps and hold -15.48 ps at SS before it, +10.47 and +20.89 ps after (before its route); its route at 3 to 4 M4 shorts after many passes when the session ended; no touch-up, final, views or sign-off"
+partition-24,2026-12-27,197aa90 at 8 threads from an empty build folder,partition,touchup,,,,0,2,,34189,"synthesis 273 s, floorplan 65 s, placement 484 s, clock tree 455 s (after repair setup +5.23 ps, hold +9.94 ps on estimates), route 6229 s to 0 violations; routed repair 8024 s: 414 cells added, extracted setup -22.97 ps and hold -15.48 ps at SS before it, +10.47 and +20.89 ps after, its route left 2 M4 shorts of kept wires at the east edge of lane 2's bank b register file; touch-up: 55 cells added, 1301 nets rerouted (4382 / 599 / 436 / 36 / 7 / 2), the 2 shorts kept; no final, views or sign-off in the session"

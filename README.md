@@ -6,7 +6,7 @@ Tubesnout-NSE is the linear and nonlinear noise separator of one line port of an
 
 The picture is the final top of run `top-16`: the eight partitions in two rows of four (north row mirrored), and between them the 30 um strip with the soft-bit stages (green) at the west edge, in the middle channel and at the east edge, the tap registers (blue) along the partition edges, the drain combiner (orange), the fit engine (purple) and the ring and reset logic (cyan). Grey is filler. The soft-bit bus runs straight over the partitions on M6 (its wires are not drawn). The routed partition is in `runs/img/partition-18-routed.png`.
 
-**Neither level is signed off on the current RTL.** Commit `197aa90` changed every hold-register crossing between `clk` and `ring_clk`, because a transfer from the core to the ring could be lost after a reset of either domain (run `function-05`). The function checks pass on the new RTL at both levels and in both revisions, with new bench sweeps that fail on the old crossing. The partition is being laid out again (run `partition-24`: routed and repaired, not yet finished, signed off or given views), and the top has not been laid out with the change. The sign-offs below are of the RTL before it: the full `signoff run` of `nse_partition` ended `SIGNOFF PASS` (run `partition-22`, 29 checks, setup +2.2 ps at SS, hold +2.0 ps at FF), and so did the saturating revision, an ECO of that partition with 216 cells added (run `partition-23`, 30 checks). The top (die 440.262 x 275.130 um, 121,124 um2 under the goal of 124,000) was routed in run `top-16`, with the soft-bit bus straight on M6 over the partitions, and its full sign-off in both revisions passed setup, port skew, clock slew, DRC, LVS and routing. It failed on three items: hold at tap inputs (met in func at SS and TT, -1.9 ps at FF, and -11.9 to -21.9 ps in shift, where the inputs have no hold budget), slew on 42 to 60 pins (worst 387 ps against 320 ps, at the fit engine's inputs), and IR drop of 1.78% against 1.4%, which the analysis takes with each partition's current on one row. Every miss stands in `signoff/pending` with its figure (see Status). That sign-off also read shift mode with the clock-crossing exceptions of func mode, which hid the scan chains' lockup-latch hand-offs from hold, and it timed from hand-off views without arcs on 214 tap inputs; both are mended in the constraints and view scripts and take effect with the next layout.
+**Neither level is signed off on the current RTL.** Commit `197aa90` changed every hold-register crossing between `clk` and `ring_clk`, because a transfer from the core to the ring could be lost after a reset of either domain (run `function-05`). The function checks pass on the new RTL at both levels and in both revisions, with new bench sweeps that fail on the old crossing. The partition was laid out again through its routed touch-up (run `partition-24`, two M4 shorts left at a register file, no final database, views or sign-off yet), and the top has not been laid out with the change. The sign-offs below are of the RTL before it: the full `signoff run` of `nse_partition` ended `SIGNOFF PASS` (run `partition-22`, 29 checks, setup +2.2 ps at SS, hold +2.0 ps at FF), and so did the saturating revision, an ECO of that partition with 216 cells added (run `partition-23`, 30 checks). The top (die 440.262 x 275.130 um, 121,124 um2 under the goal of 124,000) was routed in run `top-16`, with the soft-bit bus straight on M6 over the partitions, and its full sign-off in both revisions passed setup, port skew, clock slew, DRC, LVS and routing. It failed on three items: hold at tap inputs (met in func at SS and TT, -1.9 ps at FF, and -11.9 to -21.9 ps in shift, where the inputs have no hold budget), slew on 42 to 60 pins (worst 387 ps against 320 ps, at the fit engine's inputs), and IR drop of 1.78% against 1.4%, which the analysis takes with each partition's current on one row. Every miss stands in `signoff/pending` with its figure (see Status). That sign-off also read shift mode with the clock-crossing exceptions of func mode, which hid the scan chains' lockup-latch hand-offs from hold, and it timed from hand-off views without arcs on 214 tap inputs; both are mended in the constraints and view scripts and take effect with the next layout.
 
 ## Targets and results
 
@@ -80,7 +80,7 @@ Closed on the RTL before commit `197aa90`:
 
 Open:
 
-- Layout of both levels with the new crossing. Run `partition-24` (`runs/partition-24.rst`) laid the partition out again from synthesis and had reached the routed repair's route when the session ended; its touch-up, hold stage, finish, views and sign-off, the saturating revision's ECO on that base (whose `[frozen]` list names cells of the old base and must be written again from the new patch), the top in both revisions, and the hand-off views follow. The committed views under `views/` are those of run `handoff-03`: `make handoff-check-committed` fails on them, as it must, with 214 `tap_data` inputs per view without setup or hold (written before the view scripts read the RVT Liberty) and the four clock-crossing exceptions in the shift-mode SDC. A clean-checkout rebuild of the partition took about three hours to the routed repair's route at 8 threads in this session.
+- Layout of both levels with the new crossing. Run `partition-24` (`runs/partition-24.rst`) laid the partition out again from synthesis: clean route, routed repair and touch-up, with two M4 shorts left where kept wires of two nets touch a register file's east edge (the touch-up reroutes only nets beside its changes, so it kept them). Its hold stage, finish, views and sign-off, the saturating revision's ECO on that base (whose `[frozen]` list names cells of the old base and must be written again from the new patch), the top in both revisions, and the hand-off views follow. The committed views under `views/` are those of run `handoff-03`: `make handoff-check-committed` fails on them, as it must, with 214 `tap_data` inputs per view without setup or hold (written before the view scripts read the RVT Liberty) and the four clock-crossing exceptions in the shift-mode SDC. A clean-checkout rebuild of the partition took about five hours to the touch-up at 8 threads in this session, so a rebuild of the partition followed by the top does not fit in one session.
 
 - Top sign-off (run `top-16`, both revisions, `runs/top-16-tree.rst`): the tree stage balances the leaves to the latest leaf, gives a lone flop its own clock buffer and repairs the tap inputs' hold with the delay cells beside the tap registers; global routing sees the partitions through a copy of their abstract without its full-area M5 obstruction, which had cost half of the M6 tracks over them, so the soft-bit bus now runs straight on M6 over the partitions. The routed repair swaps cells only: its clock step, which takes buffers out of late tap leaves, left 72 routing violations beside the supply rails and is out of the default flow. Port skew and clock slew now pass. The full sign-off fails, in both revisions, on:
   - hold at tap inputs: met in func at SS and TT, -1.9 ps at FF on 2 endpoints; in shift, where every input has 0 ns of hold budget, -11.9, -16.8 and -21.9 ps at SS, TT and FF (top-15: -19.6 and -39.6 ps at SS). The worst tap leaf has eight balancing buffers and is clocked 76 ps after the mean; the tree stage should not delay tap leaves past the mean. A routed step that puts hold buffers on these inputs and mends the slew nets (run `top-17`, `runs/top-17-hold.rst`: 269 buffers, hold +2.0 ps or more estimated at every corner, setup unchanged) did not route clean: the incremental route kept 114 violations, most between the supply rails and clock tree nets that it had not changed, as the clock step's route had; routed again with no change, the same top shows 70 of them, so they come from reading the routed top back into the router. The step is out of the default flow until sign-off judges a run of it.
