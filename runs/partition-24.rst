@@ -3,8 +3,9 @@ Run partition-24: the partition laid out again with the new crossing
 
 Commit 197aa90 (RTL, crossing exceptions in func mode in both directions, the flow's ``scan_out`` against
 ``ring_clk``), ``make partition-final PARTITION_CORES=8`` from an empty build folder, started at the beginning of the
-session. The machine's build folder was empty, so every stage ran from synthesis. The run was still in its routed
-touch-up when this record was written, so it has no final database, no views and no sign-off. The figures below are
+session. The machine's build folder was empty, so every stage ran from synthesis. The run had finished its routed
+touch-up and started its hold stage when this record was written, so it has no final database, no views and no
+sign-off. The figures below are
 the stage logs' own.
 
 Stages
@@ -63,13 +64,21 @@ obstruction at its east edge (the route stage's report)::
         srcs: net:lane_entry_d2\[139\] inst:g_lane\[2\].u_bin_engine/u_bank_b/u_macro
         bbox = (61.0450, 28.0800) - (61.0760, 28.1040) on Layer M4
 
-Neither net lies beside a change of the touch-up, so it kept their wires, and its router cannot move them. The next
+The touch-up's own report on the extracted result (flow constraints, worst slack on ``clk`` in ps) shows no pin over
+the slew limit and::
+
+    touchup: touched up, slow       setup 9.53     hold 19.41
+    touchup: touched up, typical    setup 236.90   hold 15.26
+    touchup: touched up, fast       setup 273.17   hold 5.51
+    touchup: in all, 55 cells added, 9 resized, 0 moved, 0 removed
+
+The hold stage had started when this record was written. Neither net of the two shorts lies beside a change of the touch-up, so it kept their wires, and its router cannot move them. The next
 run should take out the wires of the nets that the stage's input database reports in violation as well; that is not
 written or tried yet.
 
 Not done
 --------
 
-The touch-up, the hold stage, the finish, the views, the full sign-off and the saturating revision's ECO on this base
-did not run in the session. The partition's last sign-off (runs ``partition-22`` and ``partition-23``) is of the RTL
+The finish, the views, the full sign-off and the saturating revision's ECO on this base did not run in the session,
+and the hold stage's result was not read. The partition's last sign-off (runs ``partition-22`` and ``partition-23``) is of the RTL
 before commit 197aa90.
