@@ -33,8 +33,11 @@ Stages
      - 6,229 s
      - detailed route 11,261 / 1,792 / 1,385 / 84 / 31 / 31 / 31 / 0 violations; stuck at 31 for three passes
    * - routed repair
-     - running
-     - see below
+     - 8,024 s
+     - 414 cells added; its route left 2 M4 shorts (below)
+   * - routed touch-up
+     - about 4,200 s
+     - 55 cells added, 1,301 nets routed again; the 2 shorts kept
 
 The routed repair read the extracted route and found, at SS, TT and FF (worst setup and hold on ``clk``, ps)::
 
