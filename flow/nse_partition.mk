@@ -34,7 +34,8 @@ PARTITION_TOUCHUP_INPUTS := build/nse_partition/eco.hash constraints/nse_partiti
   flow/nse_partition/flow.sdc flow/nse_partition/eco_extract.tcl flow/nse_partition/eco_touchup.tcl
 PARTITION_TOUCHUP2_INPUTS := build/nse_partition/touchup.hash constraints/nse_partition.common.sdc \
   flow/nse_partition/flow.sdc flow/nse_partition/eco_extract.tcl flow/nse_partition/eco_touchup.tcl
-PARTITION_HOLD_INPUTS := build/nse_partition/touchup.hash constraints/nse_partition.common.sdc \
+PARTITION_DRC_INPUTS := build/nse_partition/touchup.hash flow/nse_partition/eco_drc.tcl
+PARTITION_HOLD_INPUTS := build/nse_partition/drc.hash constraints/nse_partition.common.sdc \
   flow/nse_partition/flow.sdc flow/nse_partition/eco_extract.tcl flow/nse_partition/eco_vt_library.tcl \
   flow/nse_partition/eco_vt.tcl flow/nse_partition/eco_hold.sh
 PARTITION_FINAL_INPUTS := build/nse_partition/hold.hash
@@ -61,7 +62,7 @@ define partition_stage
 endef
 
 .PHONY: partition-synth partition-floorplan partition-place partition-check partition-report partition-clean FORCE
-.PHONY: partition-cts partition-route partition-eco partition-touchup partition-touchup2 partition-hold partition-final partition-timing partition-views partition-picture partition-signoff
+.PHONY: partition-cts partition-route partition-eco partition-touchup partition-touchup2 partition-drc partition-hold partition-final partition-timing partition-views partition-picture partition-signoff
 
 partition-synth: $(PARTITION_BUILD)/synth.v
 partition-floorplan: $(PARTITION_BUILD)/floorplan.odb
@@ -71,6 +72,7 @@ partition-route: $(PARTITION_BUILD)/routed.odb
 partition-eco: $(PARTITION_BUILD)/eco.odb
 partition-touchup: $(PARTITION_BUILD)/touchup.odb
 partition-touchup2: $(PARTITION_BUILD)/touchup2.odb
+partition-drc: $(PARTITION_BUILD)/drc.odb
 partition-hold: $(PARTITION_BUILD)/hold.odb
 partition-final: $(PARTITION_BUILD)/final.odb
 
@@ -98,7 +100,10 @@ $(PARTITION_BUILD)/touchup.hash: $(PARTITION_BUILD)/eco.odb FORCE
 $(PARTITION_BUILD)/touchup2.hash: $(PARTITION_BUILD)/touchup.odb FORCE
 	$(call partition_stamp,$@,$(PARTITION_TOUCHUP2_INPUTS),$(PARTITION_DONT_USE),hold round)
 
-$(PARTITION_BUILD)/hold.hash: $(PARTITION_BUILD)/touchup.odb FORCE
+$(PARTITION_BUILD)/drc.hash: $(PARTITION_BUILD)/touchup.odb FORCE
+	$(call partition_stamp,$@,$(PARTITION_DRC_INPUTS),$(PARTITION_DONT_USE),hold round)
+
+$(PARTITION_BUILD)/hold.hash: $(PARTITION_BUILD)/drc.odb FORCE
 	$(call partition_stamp,$@,$(PARTITION_HOLD_INPUTS),$(PARTITION_DONT_USE),finish)
 
 $(PARTITION_BUILD)/final.hash: $(PARTITION_BUILD)/hold.odb FORCE
@@ -208,12 +213,22 @@ $(PARTITION_BUILD)/touchup2.odb: $(PARTITION_BUILD)/touchup2.hash
 	  grep -E '^touchup:|VIOLATED|^clk |^ring_clk ' $(PARTITION_BUILD)/touchup2/touchup.log && \
 	  cp $(PARTITION_BUILD)/touchup.sdc $(PARTITION_BUILD)/touchup2.sdc && mv $@.tmp $@)
 
+# Route again the nets that the touch-up's detailed route left in violation, with their neighbours (eco_drc.tcl)
+$(PARTITION_BUILD)/drc.odb: $(PARTITION_BUILD)/drc.hash
+	$(call partition_stage,$<,routed DRC repair, \
+	  rm -rf $(PARTITION_BUILD)/drc && mkdir -p $(PARTITION_BUILD)/drc && cd $(PARTITION_ROOT) && \
+	  DRC_ODB=$(PARTITION_BUILD)/touchup.odb DRC_REPORT_IN=$(PARTITION_BUILD)/touchup/drc.rpt \
+	  DRC_REPORT_OUT=$(PARTITION_BUILD)/drc/drc.rpt DRC_OUT=$@.tmp \
+	  env $$(sed -n 's/^export \(DRC_[A-Z_]*\|M[A-Z_]*ROUTING_LAYER\) = \(.*\)/\1=\2/p' flow/nse_partition/config.mk) openroad -no_init -no_splash -exit -threads $(PARTITION_CORES) flow/nse_partition/eco_drc.tcl \
+	    > $(PARTITION_BUILD)/drc/drc.log 2>&1 && \
+	  grep -E '^drc:' $(PARTITION_BUILD)/drc/drc.log && mv $@.tmp $@)
+
 # Hold on the touched-up database by threshold-voltage swaps, which keep every wire (eco_hold.sh, eco_vt.tcl)
 $(PARTITION_BUILD)/hold.odb: $(PARTITION_BUILD)/hold.hash
 	$(call partition_stage,$<,hold by threshold-voltage swaps, \
 	  rm -rf $(PARTITION_BUILD)/hold && mkdir -p $(PARTITION_BUILD)/hold && cd $(PARTITION_ROOT) && \
 	  ECO_SDC=flow/nse_partition/flow.sdc PARTITION_SDC_DIR=constraints PARTITION_CORES=$(PARTITION_CORES) \
-	  env $(PARTITION_TOUCHUP_ENV) flow/nse_partition/eco_hold.sh $(PARTITION_BUILD)/touchup.odb $@.tmp $(PARTITION_BUILD)/hold && \
+	  env $(PARTITION_TOUCHUP_ENV) flow/nse_partition/eco_hold.sh $(PARTITION_BUILD)/drc.odb $@.tmp $(PARTITION_BUILD)/hold && \
 	  cp $(PARTITION_BUILD)/touchup.sdc $(PARTITION_BUILD)/hold.sdc && mv $@.tmp $@)
 
 # final report, netlist and GDS
@@ -276,6 +291,18 @@ partition-views: $(PARTITION_BUILD)/final.odb
 	cd $(PARTITION_ROOT) && VIEW_ODB=$(PARTITION_BUILD)/final.odb VIEW_LEF=$(PARTITION_VIEWS)/nse_partition.lef \
 	  openroad -no_init -no_splash -exit flow/nse_partition/abstract.tcl > $(PARTITION_VIEWS)/abstract.txt 2>&1
 	grep -E '^views:' $(PARTITION_VIEWS)/abstract.txt
+
+# Commit the views that the top's flow and sign-off read: copy them under views/partition. The partition's sign-off
+# requires the committed views equal to those of a new build ([[rebuilt]] in its configuration).
+PARTITION_RELEASE := $(PARTITION_ROOT)/views/partition
+.PHONY: partition-views-release
+partition-views-release:
+	@for file in nse_partition.lef nse_partition_SS.lib nse_partition_TT.lib nse_partition_FF.lib; do \
+	  test -s $(PARTITION_VIEWS)/$$file || { echo "partition: no view $(PARTITION_VIEWS)/$$file (make partition-views)"; exit 1; }; \
+	done
+	mkdir -p $(PARTITION_RELEASE)
+	cp $(addprefix $(PARTITION_VIEWS)/,nse_partition.lef nse_partition_SS.lib nse_partition_TT.lib nse_partition_FF.lib) \
+	  $(PARTITION_RELEASE)/
 
 # picture of the routed partition's wires on M2 to M5
 partition-picture: $(PARTITION_BUILD)/final.odb

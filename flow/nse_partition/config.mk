@@ -116,6 +116,15 @@ export TOUCHUP_HOLD_MARGIN = 6
 # left its detailed route at 1,467 violations after six passes (run partition-16). The settings are those of the
 # routed touch-up.
 
+# routed DRC repair
+# Route again the nets that the touch-up's detailed route reports in violation, the signal nets of the cells within
+# DRC_REACH um of each violation and the nets whose guides reach that far (eco_drc.tcl). Run partition-24's routed
+# repair left two M4 shorts where wires reach a register file's east-edge pins, and the touch-up reroutes only nets
+# beside its own changes. The nets in violation are routed on guides widened to the box of their pins, DRC_GUIDE_MARGIN
+# um larger, because routed on their own guides the two shorts came back (run partition-24).
+export DRC_REACH = 1.0
+export DRC_GUIDE_MARGIN = 2.0
+
 # hold round
 # Hold by threshold-voltage swap on the touched-up database (eco_hold.sh, eco_vt.tcl): cells on the paths that miss
 # the target take their RVT twins, which have the same outline and pins, so no wire moves and the extraction stays
