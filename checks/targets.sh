@@ -55,7 +55,7 @@ if [ "$variant" != wide_channel ]; then
   extract_level nse_top "$top_odb"
 fi
 level top TARGETS_ODB="$top_odb" TARGETS_SDC=constraints/nse_top.func.sdc TARGETS_SPEF="$extract/nse_top.spef" \
-  TARGETS_PARTITION_LIB=build/nse_partition/views/nse_partition_TT.lib TARGETS_POWER=signoff/nse_top.toml
+  TARGETS_PARTITION_LIB=views/partition/nse_partition_TT.lib TARGETS_POWER=signoff/nse_top.toml
 
 # look up one figure of the level sessions
 figure() {

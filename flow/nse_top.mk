@@ -11,8 +11,10 @@ TOP_CORES ?= 12
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 TOP_SYNTH_DONT_USE := $(TOP_DONT_USE) *_ASAP7_75t_SL
 
-# The partition abstract comes from its own flow. Point this at another LEF to try the floorplan before that exists.
-TOP_PARTITION_VIEWS := $(TOP_ROOT)/build/nse_partition/views
+# The partition's abstract and timing views, written by its own flow (make partition-views) and committed under
+# views/partition by make partition-views-release; the partition's sign-off requires them equal to a new build.
+# Point TOP_PARTITION_LEF at another LEF to try the floorplan before that exists.
+TOP_PARTITION_VIEWS := $(TOP_ROOT)/views/partition
 TOP_PARTITION_LEF ?= $(TOP_PARTITION_VIEWS)/nse_partition.lef
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_BUILD) -f $(FLOW_HOME)/Makefile \
@@ -23,9 +25,12 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_BUILD) -f $(FLOW_HOME)/Makefile
 TOP_SYNTH_INPUTS := $(patsubst $(TOP_ROOT)/%,%,$(sort $(wildcard $(TOP_ROOT)/rtl/*.sv))) macros/fakeregfile_64x64.sv \
   flow/cells/nse_clock_gate.sv flow/nse_top/flow.sdc \
   constraints/nse_top.func.sdc constraints/nse_top.common.sdc
+# The floorplan's setup repair and timing-driven placement read the partition's SS view when it exists (config.mk).
 TOP_FLOORPLAN_INPUTS := build/nse_top/synth.v $(TOP_PARTITION_LEF) \
-  $(addprefix flow/nse_top/, floorplan.tcl pins.tcl partitions.tcl pdn.tcl floorplan_finish.tcl scan_swap.tcl)
-TOP_PLACE_INPUTS := build/nse_top/floorplan.hash $(addprefix flow/nse_top/, regions.tcl softbit_place.tcl softbit_fix.tcl)
+  $(addprefix flow/nse_top/, floorplan.tcl pins.tcl partitions.tcl pdn.tcl floorplan_finish.tcl scan_swap.tcl) \
+  $(wildcard $(TOP_PARTITION_VIEWS)/nse_partition_SS.lib)
+TOP_PLACE_INPUTS := build/nse_top/floorplan.hash $(addprefix flow/nse_top/, regions.tcl softbit_place.tcl softbit_fix.tcl) \
+  $(wildcard $(TOP_PARTITION_VIEWS)/nse_partition_SS.lib)
 TOP_CTS_INPUTS := build/nse_top/place.hash constraints/nse_top.func.sdc constraints/nse_top.common.sdc \
   $(addprefix flow/nse_top/, flow.sdc cts_prepare.tcl scan_stitch.tcl cts_finish.tcl dead_cells.tcl) flow/scan_order.tcl \
   $(wildcard $(TOP_PARTITION_VIEWS)/nse_partition_SS.lib $(TOP_PARTITION_VIEWS)/nse_partition_FF.lib)

@@ -32,7 +32,7 @@ top_pitch = 4.32
 top_edges = {"VDD": 1.504, "VSS": 1.888}
 
 # Check the die against the abstract when one is built, because the outline follows the synthesized area.
-abstract = root / "build/nse_partition/views/nse_partition.lef"
+abstract = root / "views/partition/nse_partition.lef"
 if abstract.exists():
     size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", abstract.read_text())
     if size and (abs(float(size.group(1)) - die_width) > 1e-3 or abs(float(size.group(2)) - die_height) > 1e-3):

@@ -58,12 +58,12 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # floorplan
-TOP_PARTITION_VIEWS = $(PROJECT_ROOT)/build/nse_partition/views
+# the partition's committed abstract and timing views (make partition-views-release)
+TOP_PARTITION_VIEWS = $(PROJECT_ROOT)/views/partition
 export TOP_PARTITION_LEF ?= $(TOP_PARTITION_VIEWS)/nse_partition.lef
 export ADDITIONAL_LEFS = $(TOP_PARTITION_LEF)
 
-# The trial abstract has no Liberty or GDS, so the partition is timed and merged only with its own views. Synthesis alone
-# runs before the views exist (in CI), and the flow would then ask for the missing Liberty.
+# The trial abstract has no Liberty or GDS, so the partition is timed and merged only with its own views.
 ifeq ($(TOP_PARTITION_LEF)$(wildcard $(TOP_PARTITION_VIEWS)/nse_partition_SS.lib),$(TOP_PARTITION_VIEWS)/nse_partition.lef$(TOP_PARTITION_VIEWS)/nse_partition_SS.lib)
 export TOP_PARTITION_SLOW = $(TOP_PARTITION_VIEWS)/nse_partition_SS.lib
 export TOP_PARTITION_FAST = $(TOP_PARTITION_VIEWS)/nse_partition_FF.lib
