@@ -16,7 +16,7 @@ source [file join [file dirname [info script]] nse_partition.common.sdc]
 
 # crossings between clk and ring_clk
 
-# Bound the crossings between the two clocks to 900 ps instead of cutting them. Each is a toggle-qualified hold register behind a two-stage synchronizer, with the receiver's last-seen toggle returned through another, so the length of the wire is all that needs a limit. Shift mode has none of this, because the tester runs both clocks in phase and the only paths between them are the scan chains' lockup latches.
+# Bound the crossings between the two clocks to 900 ps instead of cutting them. Each is a toggle-qualified hold register behind a two-stage synchronizer, with the receiver's last-seen toggle returned through another, so the length of the wire is all that needs a limit. Shift mode keeps setup and hold between the clocks, because the tester runs both clocks in phase and the scan chains hand over through lockup latches; it cuts only the hold of the crossings' own ring_clk-to-clk paths (nse_partition.shift.sdc).
 set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay 900 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 

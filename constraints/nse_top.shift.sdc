@@ -19,6 +19,15 @@ set_case_analysis 1 [get_ports test_mode]
 source [file join [file dirname [info script]] nse_top.common.sdc]
 source /opt/signoff/sdc.tcl
 
+# The hold-register crossings in shift mode. With scan_en high every flop takes SI, so no crossing register uses its D
+# pin, but the paths from a crossing's ring_clk registers into clk registers are still timed, with both clocks in
+# phase: the configuration's toggle, pending flag and held bits into the clk side, and the results' returned toggle
+# into its synchronizer. Cut hold on those paths only, named by their ring_clk launch registers. The top's scan chains
+# hand over from ring_clk to clk through their lockup latches, and those hand-offs keep their setup and hold checks.
+set ring_crossing_registers [get_cells {u_top_regs/u_config_crossing/toggle$* u_top_regs/u_config_crossing/pending$*
+  u_top_regs/u_config_crossing/held_data* u_top_regs/u_results_crossing/toggle_seen$*}]
+set_false_path -hold -from $ring_crossing_registers -to [get_clocks clk]
+
 # The tester drives and strobes every port at 100 MHz, so every port gets 4.0 ns on each side.
 
 # clk: scan ports

@@ -62,18 +62,50 @@ $(SAT_BUILD)/eco.odb: $(SAT_BUILD)/patch.txt $(addprefix $(PARTITION_ROOT)/flow/
 	mv $@.tmp.slack $@.slack
 	mv $@.tmp $@
 
-# The base flow's hold round on the patch round's result: threshold-voltage swaps that move no wire, for slew over the
-# limit (drivers to SLVT) and hold under 2 ps (cells to RVT). The clock cells keep their masters, because the revision
+# Setup on the patch round's result by SLVT swaps of data cells, which move no wire (eco_sat_setup.tcl), to
+# SAT_SETUP_TARGET ps at SS, TT and FF on the extracted route. The base flow has no such step: its touch-up leaves
+# setup positive (+9.5 ps in run partition-24).
+SAT_SETUP_TARGET := 2
+$(SAT_BUILD)/setup.odb: $(SAT_BUILD)/eco.odb $(addprefix $(PARTITION_ROOT)/flow/nse_partition/,eco_extract.tcl eco_sat_setup.tcl)
+	rm -rf $(SAT_BUILD)/setup && mkdir -p $(SAT_BUILD)/setup
+	cd $(PARTITION_ROOT) && ECO_ODB=$< ECO_SPEF=$(SAT_BUILD)/setup/routed.spef \
+	  $(SAT_OPENROAD) -threads $(SAT_CORES) flow/nse_partition/eco_extract.tcl > $(SAT_BUILD)/setup/extract.log 2>&1
+	cd $(PARTITION_ROOT) && ECO_ODB=$< ECO_SPEF=$(SAT_BUILD)/setup/routed.spef ECO_SDC=flow/nse_partition/flow.sdc \
+	  PARTITION_SDC_DIR=constraints ECO_OUT=$@.tmp ECO_SWAPS=$(SAT_BUILD)/setup/swaps.txt \
+	  env $(PARTITION_TOUCHUP_ENV) VT_SETUP_TARGET=$(SAT_SETUP_TARGET) \
+	  $(SAT_OPENROAD) -threads $(SAT_CORES) flow/nse_partition/eco_sat_setup.tcl > $(SAT_BUILD)/setup/setup.log 2>&1
+	grep -E '^setup:' $(SAT_BUILD)/setup/setup.log
+	mv $@.tmp $@
+
+# The base flow's hold round on the result: threshold-voltage swaps that move no wire, for slew over the limit
+# (drivers to SLVT) and hold under 2 ps (cells to RVT). The clock cells keep their masters, because the revision
 # keeps the base's clock tree (a clock gate swapped in run partition-21 failed the frozen clock tree).
-$(SAT_BUILD)/eco2.odb: $(SAT_BUILD)/eco.odb $(addprefix $(PARTITION_ROOT)/flow/nse_partition/,eco_extract.tcl eco_vt_library.tcl eco_vt.tcl eco_hold.sh)
+$(SAT_BUILD)/eco2.odb: $(SAT_BUILD)/setup.odb $(addprefix $(PARTITION_ROOT)/flow/nse_partition/,eco_extract.tcl eco_vt_library.tcl eco_vt.tcl eco_hold.sh)
 	rm -rf $(SAT_BUILD)/hold
 	cd $(PARTITION_ROOT) && ECO_SDC=flow/nse_partition/flow.sdc PARTITION_SDC_DIR=constraints \
 	  PARTITION_CORES=$(SAT_CORES) env $(PARTITION_TOUCHUP_ENV) VT_CLOCK_SWAPS=0 \
 	  flow/nse_partition/eco_hold.sh $< $@.tmp $(SAT_BUILD)/hold
 	mv $@.tmp $@
 
+# Hold at the revision's new registers that the hold round cannot reach, by an RVT swap of the capturing register
+# itself (eco_sat_capture.tcl), with setup left free, and then the setup step once more (eco_sat_setup.tcl), which
+# keeps hold where it is, on the hold round's extraction: the swaps move no wire.
+$(SAT_BUILD)/eco3.odb: $(SAT_BUILD)/eco2.odb $(addprefix $(PARTITION_ROOT)/flow/nse_partition/,eco_sat_capture.tcl eco_sat_setup.tcl)
+	rm -rf $(SAT_BUILD)/capture && mkdir -p $(SAT_BUILD)/capture
+	cd $(PARTITION_ROOT) && ECO_ODB=$< ECO_SPEF=$(SAT_BUILD)/hold/routed.spef ECO_SDC=flow/nse_partition/flow.sdc \
+	  PARTITION_SDC_DIR=constraints ECO_NEW_CELLS=$(SAT_BUILD)/patch.txt ECO_OUT=$(SAT_BUILD)/capture/capture.odb \
+	  ECO_SWAPS=$(SAT_BUILD)/capture/swaps.txt env $(PARTITION_TOUCHUP_ENV) VT_SETUP_FLOOR=-1000 \
+	  $(SAT_OPENROAD) -threads $(SAT_CORES) flow/nse_partition/eco_sat_capture.tcl > $(SAT_BUILD)/capture/capture.log 2>&1
+	grep -E '^capture:' $(SAT_BUILD)/capture/capture.log
+	cd $(PARTITION_ROOT) && ECO_ODB=$(SAT_BUILD)/capture/capture.odb ECO_SPEF=$(SAT_BUILD)/hold/routed.spef \
+	  ECO_SDC=flow/nse_partition/flow.sdc PARTITION_SDC_DIR=constraints ECO_OUT=$@.tmp \
+	  ECO_SWAPS=$(SAT_BUILD)/capture/setup_swaps.txt env $(PARTITION_TOUCHUP_ENV) VT_SETUP_TARGET=$(SAT_SETUP_TARGET) \
+	  $(SAT_OPENROAD) -threads $(SAT_CORES) flow/nse_partition/eco_sat_setup.tcl > $(SAT_BUILD)/capture/setup.log 2>&1
+	grep -E '^setup:' $(SAT_BUILD)/capture/setup.log
+	mv $@.tmp $@
+
 # final report, netlist and merged GDS as the base flow's finish
-$(SAT_BUILD)/final.odb: $(SAT_BUILD)/eco2.odb
+$(SAT_BUILD)/final.odb: $(SAT_BUILD)/eco3.odb
 	mkdir -p $(SAT_RESULTS)
 	cp $< $(SAT_RESULTS)/5_route.odb
 	cp $(SAT_BUILD)/start.sdc $(SAT_RESULTS)/5_route.sdc

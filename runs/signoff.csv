@@ -1,19 +1,19 @@
 name,figure,value
 nse_partition,bench_fit_cycles,1024
 nse_partition,bench_symbols_per_cycle,32
-nse_partition,cell_area_um2,4718.6
+nse_partition,cell_area_um2,4659.01
 nse_partition,core_area_um2,10051.6
 nse_partition,die_area_um2,10272.3
-nse_partition,excepted_endpoints,18
-nse_partition,exceptions,5
-nse_partition,hold_slack_ns,0.002029
+nse_partition,excepted_endpoints,13
+nse_partition,exceptions,8
+nse_partition,hold_slack_ns,0.005469
 nse_partition,max_delays_ns,0.9
 nse_partition,period_ns,0.909
-nse_partition,power_mw,59.9674
-nse_partition,setup_slack_ns,0.002164
-nse_partition,synth_cells,33487
-nse_partition,timed_endpoints,13812
-nse_partition,wire_length_um,201460
+nse_partition,power_mw,59.8863
+nse_partition,setup_slack_ns,0.009513
+nse_partition,synth_cells,34181
+nse_partition,timed_endpoints,13820
+nse_partition,wire_length_um,199790
 nse_partition_sat,bench_fit_cycles,1024
 nse_partition_sat,bench_symbols_per_cycle,32
 nse_partition_sat,cell_area_um2,4744.55
