@@ -240,7 +240,8 @@ TOP_SAT_LEF ?= $(TOP_SAT_PARTITION)/views/nse_partition.lef
 # The abstract covers every layer that the partition occupies, so its threshold-voltage implant layers (LVTN to SLVTP)
 # say only which cell flavours it holds: the saturating revision's RVT swaps add RVTN and RVTP where a base without
 # RVT cells has none (run partition-24). The top neither places nor routes on them, so those obstructions are left out
-# of the comparison; pins, size and every metal layer must match.
+# of the comparison; pins, size and every metal layer must match. Sign-off's macros check compares every layer and
+# fails the saturating top on these two (signoff/pending); the mend is an abstract with metal obstructions alone.
 TOP_ABSTRACT_COMPARED = grep -v '^\#' $(1) | awk '/^    LAYER (LVT|RVT|SLVT)[NP] ;$$/ { skip = 1; next } skip && /^ +RECT / { next } { skip = 0; print }'
 top-sat-abstract-check:
 	@cmp -s <($(call TOP_ABSTRACT_COMPARED,$(TOP_PARTITION_LEF))) <($(call TOP_ABSTRACT_COMPARED,$(TOP_SAT_LEF))) || \

@@ -63,4 +63,8 @@ top-17-eco,2026-12-27,592d6da at 7 threads on route top-16c,top,eco,5.6,,-19.5,,
 top-17-feed,2026-12-27,f34fcbd with an uncommitted power_sources.tcl (taken back) on the final top of top-16,top,ir,,,,,,,,"trial: the chip M8 rows at the same 35 um pitch with one along the strip centre line (7 rows, 567 points a net, against 8 rows and 648): sign-off ir 2.11% VDD / 2.11% VSS at u_part_y1 (1.78% / 1.79% before), saturating revision 2.12% VSS; own check 1.542% / 1.482%, worst at the die south edge 30 um from a row (1.502% / 1.368% before); taken back (runs/top-17-feed.rst)"
 checks-06,2026-12-27,f34fcbd with the trial feed of top-17-feed at 3 threads on the final databases of partition-22 and top-16 (rebuilt by top-17),both,checks,,,,,,,,"make check-targets only (check-flat-timing not run, so port skew and insertion read no figure): partition IR 1.066% / 1.501% as before; top IR with the trial feed 1.542% / 1.482%; utilization, SLVT, aspect, channels and soft-bit latency pass as in checks-05"
 function-05,2026-12-27,197aa90 to a49514c,both,function,,,,,,,,"crossing with the returned toggle: lock, design, bench, mutants and coverage pass at nse_top, nse_partition and nse_partition_sat; new ring reset and reset pair sweeps fail on the crossing of 0536ed8 (base L-22 and L-20 to L-3, P-25 to P-5, pair +46 to +61) and pass on the new; top mutant 10 (endless configuration re-send) killed by a configuration latency check in the ring run"
-partition-24,2026-12-27,197aa90 at 8 threads from an empty build folder,partition,touchup,,,,0,2,,34189,"synthesis 273 s, floorplan 65 s, placement 484 s, clock tree 455 s (after repair setup +5.23 ps, hold +9.94 ps on estimates), route 6229 s to 0 violations; routed repair 8024 s: 414 cells added, extracted setup -22.97 ps and hold -15.48 ps at SS before it, +10.47 and +20.89 ps after, its route left 2 M4 shorts of kept wires at the east edge of lane 2's bank b register file; touch-up: 55 cells added, 1301 nets rerouted (4382 / 599 / 436 / 36 / 7 / 2), the 2 shorts kept; no final, views or sign-off in the session"
+partition-24,2026-12-27,"197aa90 (RTL) and 83cab36 (DRC repair stage) at 8 threads from an empty build folder, over two sessions",partition,signoff,9.5,,5.5,0,0,4659.0,35514,"synthesis 273 s, floorplan 65 s, placement 484 s, clock tree 455 s, route 6229 s to 0 violations, routed repair 8024 s (414 cells, 2 M4 shorts left), touch-up about 4200 s (55 cells), routed DRC repair 1247 s (70 nets on widened guides: 282 / 111 / 111 / 9 / 4 / 0), hold stage 119 s with no swap, finish 164 s; first sign-off FAIL on hold in shift at the returned toggle's synchronizer (-103.5 ps at SS); with the shift constraints' crossing cut, full sign-off with --record: SIGNOFF PASS, 29 checks, setup +9.5 ps SS, hold +23.1 / +15.8 / +5.5 ps, IR 0.437%"
+partition-25-sat,2026-12-27,0b22e32 at 6 threads on the final database of partition-24,partition_sat,signoff,10.57,,2.01,,0,4687.7,,"patch 192 cells (41 flops), 21 removed, plan proved 4,225 of 4,225 in round 4; patch round 223 cells added, route 7,714 / 921 / 635 / 88 / 30 / 29 / 29 / 0; setup -4.00 ps and hold -10.77 ps after it, then SLVT setup swaps (3), base hold round (4 RVT) and an RVT swap of the new register overflow_b2 (scan input path with no cell): setup +10.57 ps SS, hold +2.01 ps FF; endpoint check 4,741 of 4,741 proved; sign-off: frozen passes; electrical fails on slew at one scan-enable net (47 pins, 348.7 ps), which the flow's timing missed for want of parasitics on the patch's new instances"
+top-18,2026-12-27,0b22e32 at 8 threads on the views of partition-24 (views/partition),top,signoff,31.1,,-18.7,0,0,5219.0,37243,"floorplan of top-16; tree stage 337 s (setup +4.79, hold +2.24 ps on estimates, 2,251 hold buffers), route 4,798 s (global 686,794 um, detailed 9,426 / 961 / 678 / 3 / 0), routed repair 252 s (swaps only), finish 326 s; full sign-off 4,418 s: SIGNOFF FAIL, 26 pass (DRC, LVS, equiv, gatesim, setup +31.1 ps), open: hold in shift -10.1 / -13.6 / -18.7 ps at tap inputs (func met), slew 87 / 57 / 62 pins (446.3 ps), IR 1.775% / 1.783%; failed: port skew at FF 47.2 ps against 45.45 ps, record"
+handoff-04,2026-12-27,0b22e32 at 2 threads,both,handoff,,,,,,,,"hand-off folders of both revisions from top-18 and the partitions of partition-24 and partition-25-sat, 15 of 15 files in each manifest; every one of the 1,802 signal pins of each Liberty view has its arcs; committed under views/base and views/sat, make handoff-check-committed passes"
+checks-07,2026-12-27,14ad9e8 at 3 threads on the final databases of partition-24 and top-18,both,checks,9.5,,-51.9,,,,,"scan flush 22 of 22 (base revision); flat setup met in both modes at SS and FF; flat hold: func +6.7 ps SS, -5.2 ps FF at a tap-to-partition path; shift -35.9 / -51.9 ps inside u_part_y1 on the returned toggle's synchronizer, which the top's shift constraints do not cut for the partition copies; soft-bit latency 3 cycles, SLVT 3.4%, insertion 264.0 ps; misses: port skew 49.7 / 48.2 ps, partition starting utilization 52.18%, IR partition 1.180% / 1.138%, top 1.488% / 1.415%"
