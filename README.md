@@ -81,7 +81,7 @@ Closed on the current RTL:
 
 Open:
 
-- Saturating revision of the partition (run `partition-25-sat`, `runs/partition-25-sat.rst`): the ECO of run `partition-24`'s partition adds 223 cells (at most 300) and swaps 8 in place; setup +10.6 ps and hold +2.0 ps in the flow, its endpoint check proves all 4,741 endpoints, `frozen` passes with the except list written again from the new patch. Its sign-off fails on slew: 47 pins over 320 ps at SS on one scan-enable net, worst 348.7 ps. The flow's timing read 249 ps there, because it finds no parasitics for pins of the instances that the patch creates outside the database's module hierarchy; a trial with those module instances added read 345.3 ps. The patch should create them, and the revision be built again.
+- Saturating revision of the partition (run `partition-25-sat`, `runs/partition-25-sat.rst`): the ECO of run `partition-24`'s partition adds 223 cells (at most 300) and swaps 8 in place; setup +10.6 ps and hold +2.0 ps in the flow, its endpoint check proves all 4,741 endpoints, `frozen` passes with the except list written again from the new patch. Its full sign-off ends `SIGNOFF OPEN` (28 checks passed, the run recorded): the one miss is slew, 47 pins over 320 ps at SS on one scan-enable net, worst 348.7 ps. The flow's timing read 249 ps there, because it finds no parasitics for pins of the instances that the patch creates outside the database's module hierarchy; a trial with those module instances added read 345.3 ps. The patch should create them, and the revision be built again.
 - Saturating top (run `top-18`, `make top-sat-signoff`): the base top's layout with the revision's partition merged into the GDS. Its full sign-off ends `SIGNOFF FAIL` with 23 checks passed, DRC and LVS among them; hold in shift, slew and port skew miss as in the base revision, and `macros` fails because the revision's partition abstract has RVTN and RVTP obstructions that the base's, with which the top was laid out, lacks (the mend is an abstract with metal obstructions alone, which needs the top laid out again). Its `ir`, `power` and `levels` checks stopped with an error: a second run of the saturating partition's sign-off, started into the same folder while this run was under way, emptied the partition report that they read. Those three were not judged, and the run must be repeated.
 - Top sign-off (run `top-18`, `runs/top-18.rst`): `SIGNOFF FAIL`, 26 checks pass, DRC and LVS among them, and setup is met (+31.1 ps at SS). Open in `signoff/pending`:
   - hold in shift at tap inputs: -10.1, -13.6 and -18.7 ps at SS, TT and FF, where the inputs have 0 ns of hold budget; func hold is met at every corner. The routed repair's RVT swaps leave them, and its hold-buffer step (`eco_hold.tcl`, `TOP_ECO_HOLD=1`) is out of the default flow, since its route kept 114 violations in run `top-17`.
