@@ -26,6 +26,11 @@ source /opt/signoff/sdc.tcl
 # hand over from ring_clk to clk through their lockup latches, and those hand-offs keep their setup and hold checks.
 set ring_crossing_registers [get_cells {u_top_regs/u_config_crossing/toggle$* u_top_regs/u_config_crossing/pending$*
   u_top_regs/u_config_crossing/held_data* u_top_regs/u_results_crossing/toggle_seen$*}]
+# The same cut for the partitions' own crossings, as the partition's shift constraints state it: the status crossing's
+# returned toggle and, in the saturating revision, the flag clear's toggle, pending flag, gathered and held bits. They
+# match only where the partitions are read as netlists (flat timing); a partition's timing view holds no register.
+lappend ring_crossing_registers {*}[get_cells -quiet {u_part_*/u_status_crossing/toggle_seen$* u_part_*/u_clear_crossing/toggle$*
+  u_part_*/u_clear_crossing/pending$* u_part_*/u_clear_crossing/g_gather.gathered* u_part_*/u_clear_crossing/held_data*}]
 set_false_path -hold -from $ring_crossing_registers -to [get_clocks clk]
 
 # The tester drives and strobes every port at 100 MHz, so every port gets 4.0 ns on each side.

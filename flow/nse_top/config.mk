@@ -135,8 +135,10 @@ export POST_CTS_TCL = $(TOP_DIR)/cts_finish.tcl
 export TOP_FLOW_SDC = $(TOP_DIR)/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
-# Repair the tap inputs' hold in the tree stage to 20 ps below their budget (flow.sdc).
-export TOP_TAP_HOLD_MARGIN = 20
+# Repair the tap inputs' hold in the tree stage to 45 ps below their budget (flow.sdc). With 20 ps, the routed top's
+# sign-off read shift-mode hold at the tap inputs down to -18.7 ps at FF after the routed repair (run top-18), since the
+# routed tap leaves are clocked later than the tree stage estimates; 25 ps more covers that with about 5 ps to spare.
+export TOP_TAP_HOLD_MARGIN = 45
 
 # Repair at SS and FF from the tree on. The earlier stages see none of this, because the make stages give TOP_LATE only from the tree on.
 ifeq ($(TOP_LATE),1)

@@ -16,3 +16,9 @@ set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {softbit_in_valid sof
 set tap_margin [expr {[info exists ::env(TOP_TAP_HOLD_MARGIN)] ? $::env(TOP_TAP_HOLD_MARGIN) : 0}]
 set_input_delay {*}[at_mean_arrival clk] -min [expr {-$tap_margin}] [get_ports {tap_valid tap_data[*]}]
 set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
+
+# Cap every net at 32 loads in the flow, so that the repair splits high-fanout nets into smaller ones. It sizes their
+# buffers on estimated wires, and nets of 65 and 72 loads that it left on one buffer came out at up to 380 ps of slew
+# once routed (run top-17), the fit engine divider's scan-enable pins at 446 ps (run top-18), against the 320 ps limit.
+# The sign-off constraints set no fanout limit.
+set_max_fanout 32 [current_design]
