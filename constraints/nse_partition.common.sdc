@@ -1,4 +1,4 @@
-# nse_partition ports, derates and port budgets (each mode states its own crossing exceptions)
+# nse_partition ports, derates and crossings
 
 set clk_period [get_property [get_clocks clk] period]
 set ring_period [get_property [get_clocks ring_clk] period]

@@ -1,6 +1,31 @@
 # Saturating revision patch
 
 set db [ord::get_db]
+
+# The base database keeps the synthesized module hierarchy, and a cell whose name runs through a module instance that
+# the base lacks (u_clear_crossing and its synchronizers) is found by no timing session: the parasitics of its pins are
+# not read (STA-1648, STA-1650), so the flow's slew and timing passes miss them. Create the missing module instances,
+# each with an empty module of its own, along the cell's path.
+set ::eco_sat_modinsts 0
+proc eco_sat_hierarchy {block name} {
+  set slash [string last / $name]
+  if {$slash < 0} return
+  set parent [$block getTopModule]
+  set path ""
+  foreach part [split [string range $name 0 [expr {$slash - 1}]] /] {
+    set path [expr {$path eq "" ? $part : "$path/$part"}]
+    set modinst [$block findModInst $path]
+    if {$modinst eq "NULL"} {
+      set module_name "eco_sat\$[string map {/ .} $path]"
+      set module [$block findModule $module_name]
+      if {$module eq "NULL"} { set module [odb::dbModule_create $block $module_name] }
+      set modinst [odb::dbModInst_create $parent $module $part]
+      if {$modinst eq "NULL"} { utl::error FLW 974 "eco-sat: cannot create the module instance $path" }
+      incr ::eco_sat_modinsts
+    }
+    set parent [$modinst getMaster]
+  }
+}
 set patch [open $::env(ECO_PATCH)]
 while {[gets $patch line] >= 0} {
   set fields [split $line " "]
@@ -14,6 +39,7 @@ while {[gets $patch line] >= 0} {
       if {$inst eq "NULL"} { utl::error FLW 971 "eco-sat: cannot create $name ($master)" }
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
+      eco_sat_hierarchy $block $name
     }
     connect {
       lassign [lrange $fields 1 end] name pin net_name
@@ -51,4 +77,4 @@ foreach name [dict keys $::eco_touched] {
     dict unset ::eco_touched $name
   }
 }
-puts "eco-sat: patch applied, [dict size $::eco_touched] nets touched"
+puts "eco-sat: patch applied, [dict size $::eco_touched] nets touched, $::eco_sat_modinsts module instances created"
