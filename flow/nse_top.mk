@@ -237,16 +237,13 @@ TOP_SAT_PARTITION := $(TOP_ROOT)/build/nse_partition_sat
 .PHONY: top-sat-final top-sat-signoff top-sat-abstract-check top-sat-abstract-check-bad
 top-sat-final: $(TOP_SAT_BUILD)/final.gds
 TOP_SAT_LEF ?= $(TOP_SAT_PARTITION)/views/nse_partition.lef
-# The abstract covers every layer that the partition occupies, so its threshold-voltage implant layers (LVTN to SLVTP)
-# say only which cell flavours it holds: the saturating revision's RVT swaps add RVTN and RVTP where a base without
-# RVT cells has none (run partition-24). The top neither places nor routes on them, so those obstructions are left out
-# of the comparison; pins, size and every metal layer must match. Sign-off's macros check compares every layer and
-# fails the saturating top on these two (signoff/pending); the mend is an abstract with metal obstructions alone.
-TOP_ABSTRACT_COMPARED = grep -v '^\#' $(1) | awk '/^    LAYER (LVT|RVT|SLVT)[NP] ;$$/ { skip = 1; next } skip && /^ +RECT / { next } { skip = 0; print }'
+# Both abstracts keep obstructions on routing and cut layers only (flow/nse_partition/abstract.tcl), so pins, size and
+# every obstruction must match; header comments aside.
+TOP_ABSTRACT_COMPARED = grep -v '^\#' $(1)
 top-sat-abstract-check:
 	@cmp -s <($(call TOP_ABSTRACT_COMPARED,$(TOP_PARTITION_LEF))) <($(call TOP_ABSTRACT_COMPARED,$(TOP_SAT_LEF))) || \
 	  { echo "top: the saturating partition's abstract $(TOP_SAT_LEF) differs from the base's, so the base top's layout does not serve it"; exit 1; }
-	@echo "top: the saturating partition's abstract equals the base's, header comments and implant layers aside"
+	@echo "top: the saturating partition's abstract equals the base's, header comments aside"
 
 # The same check on a copy of the revision's abstract with one pin's first rectangle moved by one track, which must fail.
 top-sat-abstract-check-bad:
