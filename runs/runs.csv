@@ -68,3 +68,8 @@ partition-25-sat,2026-12-27,0b22e32 at 6 threads on the final database of partit
 top-18,2026-12-27,0b22e32 at 8 threads on the views of partition-24 (views/partition),top,signoff,31.1,,-18.7,0,0,5219.0,37243,"floorplan of top-16; tree stage 337 s (setup +4.79, hold +2.24 ps on estimates, 2,251 hold buffers), route 4,798 s (global 686,794 um, detailed 9,426 / 961 / 678 / 3 / 0), routed repair 252 s (swaps only), finish 326 s; full sign-off 4,418 s: SIGNOFF FAIL, 26 pass (DRC, LVS, equiv, gatesim, setup +31.1 ps), open: hold in shift -10.1 / -13.6 / -18.7 ps at tap inputs (func met), slew 87 / 57 / 62 pins (446.3 ps), IR 1.775% / 1.783%; failed: port skew at FF 47.2 ps against 45.45 ps, record"
 handoff-04,2026-12-27,0b22e32 at 2 threads,both,handoff,,,,,,,,"hand-off folders of both revisions from top-18 and the partitions of partition-24 and partition-25-sat, 15 of 15 files in each manifest; every one of the 1,802 signal pins of each Liberty view has its arcs; committed under views/base and views/sat, make handoff-check-committed passes"
 checks-07,2026-12-27,14ad9e8 at 3 threads on the final databases of partition-24 and top-18,both,checks,9.5,,-51.9,,,,,"scan flush 22 of 22 (base revision); flat setup met in both modes at SS and FF; flat hold: func +6.7 ps SS, -5.2 ps FF at a tap-to-partition path; shift -35.9 / -51.9 ps inside u_part_y1 on the returned toggle's synchronizer, which the top's shift constraints do not cut for the partition copies; soft-bit latency 3 cycles, SLVT 3.4%, insertion 264.0 ps; misses: port skew 49.7 / 48.2 ps, partition starting utilization 52.18%, IR partition 1.180% / 1.138%, top 1.488% / 1.415%"
+partition-26,2026-12-28,"ce55014 on the final database of partition-24, sign-off at 2 jobs",partition,signoff,9.5,,5.5,,0,4659.0,35514,"abstract with routing and cut layer obstructions only (LVTN, LVTP, SLVTN, SLVTP left out), views released again (TT view: scan_en's two timing groups in the other order, same figures); full sign-off with --record: SIGNOFF PASS, 29 checks, the figures of partition-24"
+partition-27-sat,2026-12-28,"5e75f39 at 6 threads on the final database of partition-24, sign-off at 4 jobs",partition_sat,signoff,10.28,,1.89,,0,4687.7,,"patch creates 3 module instances for its new cells (u_clear_crossing and its synchronizers); plan proved 4,225 of 4,225 in round 4; 222 cells added, route 7,510 / 886 / 633 / 71 / 34 / 35 / 20 / 20 / 0; hold round's slew pass read 59 pins over and swapped place3166 to SLVT; setup +10.28 ps SS, hold +1.89 ps FF; endpoint check 4,741 of 4,741 proved; full sign-off with --record: SIGNOFF OPEN, 28 passed, open: slew on 2 pins at SS (320.7 and 320.1 ps)"
+top-19,2026-12-28,"2d81bfc (flow) at 7 threads on the views of partition-24 (ce55014), sign-off at 6 jobs",top,signoff,6.9,,-11.0,0,0,5356.3,39007,"flow caps nets at 32 loads, tap hold margin 45 ps in the tree stage, shift constraints cut the partitions' crossing registers; tree stage 334 s (3,255 hold buffers), route 4,791 s (8,981 / 1,103 / 584 / 2 / 0), routed repair 253 s (swaps only), finish 344 s; full sign-off with --record: SIGNOFF FAIL, 26 pass (DRC, LVS, setup +6.9 ps, func hold +2.4 ps at FF, port skew); open: shift hold at inputs -1.4 ps TT / -11.0 ps FF (54 endpoints), slew 4 pins at SS (394.5 ps, soft-bit west repeaters), IR 1.775% / 1.783%; failed on pending rows of top-18 with nothing under them (electrical, slack, clocks, record)"
+handoff-05,2026-12-28,0439fc8 and 4688397 at 2 threads,both,handoff,,,,,,,,"hand-off folders of both revisions from top-19 and the partitions of partition-24 and partition-27-sat, 15 of 15 files in each manifest; every one of the 1,802 signal pins of each Liberty view has its arcs; committed under views/base and views/sat, make handoff-check-committed passes"
+checks-08,2026-12-28,ce55014 at 3 threads on the final databases of partition-24 and top-19,both,checks,6.9,,-3.8,,,,,"scan flush 22 of 22; flat setup met in both modes at SS and FF; flat hold inside the partition copies met in both modes (shift +38.0 ps SS, +12.9 ps FF); misses: tap-to-partition hold -3.8 ps at FF in both modes, port skew 51.3 / 51.2 ps, partition starting utilization 52.18%, IR partition 1.180% / 1.138%, top 1.488% / 1.415%, totals 2.668% / 2.553%; SLVT 3.5%, insertion 264.0 ps, soft-bit latency 3 cycles"

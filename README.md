@@ -2,33 +2,33 @@
 
 Tubesnout-NSE is the linear and nonlinear noise separator of one line port of an 800G coherent DSP. Every window it taps 32 soft 16QAM symbols a cycle from carrier recovery and reports the white ASE floor, the amplitude and phase NLI, and the total amplitude and phase error power. It also carries the 512-bit soft-bit bus from carrier recovery to the FEC decoder across the block in exactly three cycles. It is built in ASAP7 at 1.1 GHz as eight hardened copies of `nse_partition` under `nse_top`, with 64 two-port register files, and its configuration and results travel on a register ring on a 200 MHz clock of their own.
 
-![Routed nse_top (run top-18)](runs/img/top-18-final.png)
+![Routed nse_top (run top-19)](runs/img/top-19-final.png)
 
-The picture is the final top of run `top-18`: the eight partitions in two rows of four (north row mirrored), and between them the 30 um strip with the soft-bit stages (green) at the west edge, in the middle channel and at the east edge, the tap registers (blue) along the partition edges, the drain combiner (orange), the fit engine (purple) and the ring and reset logic (cyan). Grey is filler. The soft-bit bus runs straight over the partitions on M6 (its wires are not drawn). The routed partition is in `runs/img/partition-24-routed.png`.
+The picture is the final top of run `top-19`: the eight partitions in two rows of four (north row mirrored), and between them the 30 um strip with the soft-bit stages (green) at the west edge, in the middle channel and at the east edge, the tap registers (blue) along the partition edges, the drain combiner (orange), the fit engine (purple) and the ring and reset logic (cyan). Grey is filler. The soft-bit bus runs straight over the partitions on M6 (its wires are not drawn). The routed partition is in `runs/img/partition-24-routed.png`.
 
-**The partition is signed off on the current RTL; the saturating revision and the top are not.** Commit `197aa90` changed every hold-register crossing between `clk` and `ring_clk`, because a transfer from the core to the ring could be lost after a reset of either domain (run `function-05`), and both levels were laid out again with it. The full `signoff run` of `nse_partition` ends `SIGNOFF PASS` (run `partition-24`, 29 checks: setup +9.5 ps at SS, hold +5.5 ps at FF, in both modes). The saturating revision, an ECO of that partition with 223 cells added (run `partition-25-sat`), fails one check: slew on one scan-enable net that its patch lengthens (47 pins, worst 348.7 ps against 320 ps), which the flow's timing did not see. The top (run `top-18`, the floorplan of run `top-16`: die 440.262 x 275.130 um) routes clean, and its full sign-off in the base revision ends `SIGNOFF FAIL` with 26 checks passed, DRC, LVS and setup (+31.1 ps at SS) among them: it misses hold in shift at tap inputs (-10.1 to -18.7 ps, where the inputs have no hold budget), slew on 87 pins (worst 446.3 ps, at the fit engine's divider), static IR drop (1.78% against 1.4%) and port skew at FF (47.2 ps against 45.45 ps), and the run's figures were not recorded. Every miss stands in `signoff/pending` with its figure (see Status). The hand-off views of both revisions are written again from these databases (run `handoff-04`) and pass the hand-off check, with setup and hold arcs on every signal input.
+**The partition is signed off on the current RTL; the saturating revision and the top are not.** Commit `197aa90` changed every hold-register crossing between `clk` and `ring_clk`, because a transfer from the core to the ring could be lost after a reset of either domain (run `function-05`), and both levels were laid out again with it. The full `signoff run` of `nse_partition` ends `SIGNOFF PASS` (layout of run `partition-24`, signed off again with its new abstract in run `partition-26`: 29 checks, setup +9.5 ps at SS, hold +5.5 ps at FF, in both modes). The saturating revision, an ECO of that partition with 222 cells added (run `partition-27-sat`), ends `SIGNOFF OPEN` on one check: slew on two pins of one scan-enable net, 320.7 and 320.1 ps against 320 ps. The top (run `top-19`, the floorplan of run `top-16`: die 440.262 x 275.130 um) routes clean, and its full sign-off ends `SIGNOFF FAIL` with 26 checks passed, DRC, LVS, setup (+6.9 ps at SS), func hold and port skew among them. It misses hold in shift at input ports at TT and FF (-1.4 and -11.0 ps, where those inputs have no hold budget), slew on 4 pins at the soft-bit bus's west repeaters (worst 394.5 ps) and static IR drop (1.78% against 1.4%); the four failed checks failed on pending rows of the run before, and with the rows brought to this run the same checks read open. Every miss stands in `signoff/pending` with its figure (see Status). The hand-off views of both revisions are written again from these databases (run `handoff-05`) and pass the hand-off check.
 
 ## Targets and results
 
-The figures are of the current RTL (commit `197aa90`): the partition of run `partition-24`, its saturating revision of run `partition-25-sat`, the top of run `top-18` and the own checks of run `checks-07` on those final databases.
+The figures are of the current RTL (commit `197aa90`): the partition of runs `partition-24` and `partition-26`, its saturating revision of run `partition-27-sat`, the top of run `top-19` and the own checks of run `checks-08` on those final databases.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 909 ps | partition: setup +9.5 ps at SS, met at every corner in both modes; saturating revision +10.6 ps; top: setup +31.1 ps at SS, met at every corner in both modes | `partition-24` (83cab36), `partition-25-sat` (0b22e32), `top-18` (0b22e32) |
-| Hold at SS, TT and FF | met | partition: +23.1, +15.8 and +5.5 ps at SS, TT and FF in both modes; top: func +6.7, +6.4 and +1.3 ps; shift -10.1, -13.6 and -18.7 ps at tap inputs (17 to 175 endpoints), which have no hold budget in shift | `partition-24`, `top-18` |
-| Throughput | 32 symbols a cycle, no stall | 32.000 (bench figure `symbols_per_cycle`) | `partition-24` sign-off bench, 197aa90 |
-| Fit inside the shortest window | at most 4,096 cycles | 1,024 cycles (bench figure `fit_cycles`) | `partition-24` sign-off bench, 197aa90 |
-| Soft-bit bus latency | at most 3 cycles | 3 cycles, 513 of 513 bits (own check on the final top) | `checks-07` |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 909 ps | partition: setup +9.5 ps at SS, met at every corner in both modes; saturating revision +10.3 ps; top: setup +6.9 ps at SS, met at every corner in both modes | `partition-26` (ce55014), `partition-27-sat` (5e75f39), `top-19` (2d81bfc) |
+| Hold at SS, TT and FF | met | partition: +23.1, +15.8 and +5.5 ps at SS, TT and FF in both modes; saturating revision +1.9 ps at FF; top: func +11.5, +5.2 and +2.4 ps; shift met at SS, -1.4 ps at TT (2 endpoints) and -11.0 ps at FF (54 endpoints), the ten worst listed all at ring, tap and soft-bit inputs, which have no hold budget in shift | `partition-26`, `partition-27-sat`, `top-19` |
+| Throughput | 32 symbols a cycle, no stall | 32.000 (bench figure `symbols_per_cycle`) | `partition-26` sign-off bench, 197aa90 |
+| Fit inside the shortest window | at most 4,096 cycles | 1,024 cycles (bench figure `fit_cycles`) | `partition-26` sign-off bench, 197aa90 |
+| Soft-bit bus latency | at most 3 cycles | 3 cycles, 513 of 513 bits (own check on the final top) | `checks-08` |
 | Partition size (estimate) | 25,000 placed cells | 35,514 placed cells at `LAGS = 2` | `partition-24` |
-| Top size (estimate) | 15,000 cells | 37,243 placed cells, 2,251 of them hold buffers from the tree stage | `top-18` |
-| SLVT share | at most 35% of cells | 3.4% (10,662 of 316,830 cells over eight partitions and the top; 12.1% in the top, 2.2% in the partition) | `checks-07` |
-| Partition starting utilization | 52% | 52.18%, over the plan's 52% (own check) | `checks-07` |
-| Top aspect, channels | 1.6, at most 12 um | 1.600 (440.262 x 275.130 um, 121,129 um2 under the goal of 124,000), six channels of 11.99 um | `top-18`, `checks-07` |
-| Partition clock insertion at SS | about 250 ps | 264.0 ps mean over 3,023 registers (238.8 to 299.2 ps) in the own check; 246.5 ps in the partition's sign-off | `checks-07`, `partition-24` |
-| Port skew at partition ports | 30 ps | 49.7 ps at SS and 48.2 ps at FF (own check, at `u_part_y1/drain_sum[11]`); sign-off's port-register skew against the mean passes at SS and TT and fails at FF by 1.7 ps (47.2 ps against 45.45 ps) | `checks-07`, `top-18` |
-| Static IR drop | 0.6% a partition, 1.4% in the top, 2% a rail in all | sign-off: partition 0.437% fed at the 868 crossings of the top's M6 straps, top 1.775% VDD and 1.783% VSS fed at the 648 crossings of the chip's M8 rows, with each partition's current on one row; own check (2 mW a register file, vectorless, same feeds): partition 1.180% and 1.138%, top 1.488% and 1.415% with each partition's current spread over its area, totals 2.668% and 2.553% | `partition-24`, `top-18`, `checks-07` |
-| DRC, LVS, routing, equivalence, gate simulation | no violation | pass at both levels (LVS traces metal to pins, as the kit has no device deck) | `partition-24`, `top-18` |
-| Slew | 320 ps | partition: no pin over at SS, TT or FF; saturating revision: 47 pins over at SS on one scan-enable net, worst 348.7 ps; top: 87 pins over at SS (57 at TT, 62 at FF), worst 446.3 ps, at scan-enable pins of the fit engine's divider | `partition-24`, `partition-25-sat`, `top-18` |
+| Top size (estimate) | 15,000 cells | 39,007 placed cells, 3,255 of them hold buffers from the tree stage | `top-19` |
+| SLVT share | at most 35% of cells | 3.5% (11,248 of 318,594 cells over eight partitions and the top; 13.1% in the top, 2.2% in the partition) | `checks-08` |
+| Partition starting utilization | 52% | 52.18%, over the plan's 52% (own check) | `checks-08` |
+| Top aspect, channels | 1.6, at most 12 um | 1.600 (440.262 x 275.130 um, 121,129 um2 under the goal of 124,000), six channels of 11.99 um | `top-19`, `checks-08` |
+| Partition clock insertion at SS | about 250 ps | 264.0 ps mean over 3,023 registers (238.8 to 299.2 ps) in the own check; 246.5 ps in the partition's sign-off | `checks-08`, `partition-24` |
+| Port skew at partition ports | 30 ps | 51.3 ps at SS and 51.2 ps at FF (own check, at `u_part_y1/drain_sum[39]`); sign-off's port-register skew against the mean passes at every corner | `checks-08`, `top-19` |
+| Static IR drop | 0.6% a partition, 1.4% in the top, 2% a rail in all | sign-off: partition 0.437% fed at the 868 crossings of the top's M6 straps, top 1.775% VDD and 1.783% VSS fed at the 648 crossings of the chip's M8 rows, with each partition's current on one row; own check (2 mW a register file, vectorless, same feeds): partition 1.180% and 1.138%, top 1.488% and 1.415% with each partition's current spread over its area, totals 2.668% and 2.553% | `partition-26`, `top-19`, `checks-08` |
+| DRC, LVS, routing, equivalence, gate simulation | no violation | pass at both levels in both revisions (LVS traces metal to pins, as the kit has no device deck) | `partition-26`, `partition-27-sat`, `top-19` |
+| Slew | 320 ps | partition: no pin over at SS, TT or FF; saturating revision: 2 pins over at SS on one scan-enable net, worst 320.7 ps; top: 4 pins over at SS (2 at TT, none at FF), worst 394.5 ps, at wire repeaters of the soft-bit bus's west stage | `partition-26`, `partition-27-sat`, `top-19` |
 
 ## Using the repository
 
@@ -74,23 +74,23 @@ The RTL was frozen at commit `635a1c7` (specification, RTL freeze); commit `197a
 
 Closed on the current RTL:
 
-- Partition (run `partition-24`, `runs/partition-24.rst`): signed off, `SIGNOFF PASS` with 29 checks. Laid out from synthesis; the routed DRC repair (`make partition-drc`) took the two M4 shorts that the routed repair's route left at a register file's east edge to 0, by routing the two nets on guides widened to their pins' box with 68 neighbours; the hold stage needed no swap. Its views are committed under `views/partition`, from where the top's flow reads them, and the sign-off holds them equal to a new build (`[[rebuilt]]`).
-- Shift-mode constraints at both levels: the clock-to-clock exceptions are in func mode only. Shift mode cuts hold only on the hold-register crossings' own paths from their `ring_clk` registers into `clk` registers, named by those registers (with `scan_en` high no flop uses its D pin), so the scan chains' lockup-latch hand-offs keep setup and hold. The partition's first sign-off without that cut failed on the returned toggle's synchronizer at -103.5 ps in shift at SS (run `partition-24`).
-- Hand-off (run `handoff-04`): `make handoff` writes both revisions' folders from the final databases of runs `top-18`, `partition-24` and `partition-25-sat`, 15 of 15 files in each manifest; every one of the 1,802 signal pins in each Liberty view has its arcs, and `make handoff-check-committed` passes on the committed views (it failed on those of run `handoff-03`). The top's sign-off compares them (`[[rebuilt]]`, 6 of 6).
-- Scan flush of the base revision's final partition and top (run `checks-07`): all 2 partition chains and 16 top chains pass, with the lengths that `doc/integration.rst` gives.
+- Partition (run `partition-24`, `runs/partition-24.rst`; signed off again in run `partition-26`, `runs/partition-26.rst`): `SIGNOFF PASS` with 29 checks. Its abstract keeps obstructions on routing and cut layers only, so that both revisions' abstracts agree whatever threshold-voltage flavours their repairs use. Its views are committed under `views/partition`, from where the top's flow reads them, and the sign-off holds them equal to a new build (`[[rebuilt]]`).
+- Shift-mode constraints at both levels: the clock-to-clock exceptions are in func mode only. Shift mode cuts hold only on the hold-register crossings' own paths from their `ring_clk` registers into `clk` registers, named by those registers (with `scan_en` high no flop uses its D pin), at the top for the partitions' copies too, so the scan chains' lockup-latch hand-offs keep setup and hold. Flat hold inside the partition copies in shift mode passes (run `checks-08`).
+- Hand-off (run `handoff-05`): `make handoff` writes both revisions' folders from the final databases of runs `top-19`, `partition-24` and `partition-27-sat`, 15 of 15 files in each manifest; every one of the 1,802 signal pins in each Liberty view has its arcs, and `make handoff-check-committed` passes on the committed views. The top's sign-off compares them (`[[rebuilt]]`, 6 of 6 in each revision).
+- Scan flush of the base revision's final partition and top (run `checks-08`): all 2 partition chains and 16 top chains pass, with the lengths that `doc/integration.rst` gives.
 
 Open:
 
-- Saturating revision of the partition (run `partition-25-sat`, `runs/partition-25-sat.rst`): the ECO of run `partition-24`'s partition adds 223 cells (at most 300) and swaps 8 in place; setup +10.6 ps and hold +2.0 ps in the flow, its endpoint check proves all 4,741 endpoints, `frozen` passes with the except list written again from the new patch. Its full sign-off ends `SIGNOFF OPEN` (28 checks passed, the run recorded): the one miss is slew, 47 pins over 320 ps at SS on one scan-enable net, worst 348.7 ps. The flow's timing read 249 ps there, because it finds no parasitics for pins of the instances that the patch creates outside the database's module hierarchy; a trial with those module instances added read 345.3 ps. The patch should create them, and the revision be built again.
-- Saturating top (run `top-18`, `make top-sat-signoff`): the base top's layout with the revision's partition merged into the GDS. Its full sign-off ends `SIGNOFF FAIL` with 23 checks passed, DRC and LVS among them; hold in shift, slew and port skew miss as in the base revision, and `macros` fails because the revision's partition abstract has RVTN and RVTP obstructions that the base's, with which the top was laid out, lacks (the mend is an abstract with metal obstructions alone, which needs the top laid out again). Its `ir`, `power` and `levels` checks stopped with an error: a second run of the saturating partition's sign-off, started into the same folder while this run was under way, emptied the partition report that they read. Those three were not judged, and the run must be repeated.
-- Top sign-off (run `top-18`, `runs/top-18.rst`): `SIGNOFF FAIL`, 26 checks pass, DRC and LVS among them, and setup is met (+31.1 ps at SS). Open in `signoff/pending`:
-  - hold in shift at tap inputs: -10.1, -13.6 and -18.7 ps at SS, TT and FF, where the inputs have 0 ns of hold budget; func hold is met at every corner. The routed repair's RVT swaps leave them, and its hold-buffer step (`eco_hold.tcl`, `TOP_ECO_HOLD=1`) is out of the default flow, since its route kept 114 violations in run `top-17`.
-  - slew on 87 pins at SS (57 at TT, 62 at FF), worst 446.3 ps, at scan-enable pins of the fit engine's divider; the routed repair's SLVT driver swaps do not clear them.
-  - static IR drop 1.775% VDD and 1.783% VSS against 1.4%, worst over a partition, with the grid fed only from the chip's M8 rows (the same as in run `top-16`); the own check reads 1.488% and 1.415% with each partition's current spread over its area.
-  - failed and listed: port skew at FF in func, 47.2 ps against 45.45 ps on 39 of 1,756 port registers at the west soft-bit output stage (it passed in run `top-16`); and `record`, since the run was made without `--record` and its figures differ from those of run `top-16` in `runs/signoff.csv`.
-- Own checks on the final databases (run `checks-07`): flat setup is met in both modes at SS and FF. Misses: flat hold in shift inside the partition copies, -35.9 ps at SS and -51.9 ps at FF, on the returned toggle's synchronizer, because the top's shift constraints, which the flat check reads, do not name the partition copies' crossing registers (the partition's own constraints do; changing the top's would redo its routed repair); flat hold at FF at one tap-to-partition boundary path, -5.2 ps; port skew 49.7 ps at SS and 48.2 ps at FF against 30 ps; the partition's starting utilization 52.18% over the plan's 52%; IR 1.180% and 1.138% in the partition, 1.488% and 1.415% in the top, totals 2.668% and 2.553% (vectorless, against sign-off's 0.437% in the partition).
-- Comments that are inputs of stages that the last runs did not redo, and so stand as they are: the title of `constraints/nse_partition.common.sdc` still lists crossings, the shift setup cut from `scan_in` in `flow/nse_partition/flow.sdc` says "as in func mode" where func mode disables those paths by case analysis, and the crossing comment of `constraints/nse_top.func.sdc` says shift mode has no paths between the clocks but the lockup latches. Changing them redoes the partition from synthesis or the top from its synthesis.
-- Release 1.0: not made. A clean-checkout `make signoff` of both revisions needs about ten hours (partition about 6 h at 8 threads in run `partition-24`, top about 2 h at 8 threads in run `top-18`, the sign-offs about 2.5 h), more than a session; the `--release` runs and the tag `v1.0` wait for a top that signs off.
-- Both levels are larger than the estimate: the partition by about 40% at `LAGS = 2`, the top by a factor of 2.5 (most of the top's adders sit in the drain combiner and fit engine, which the flow maps with Kogge-Stone trees and the ABC speed script, and hold repair adds buffers).
+- Saturating revision of the partition (run `partition-27-sat`, `runs/partition-27-sat.rst`): the ECO of run `partition-24`'s partition adds 222 cells (at most 300) and swaps 10 in place; its patch now creates the module instances that its new cells' names run through, so the flow's timing reads their parasitics. Its full sign-off ends `SIGNOFF OPEN` (28 checks passed, the run recorded): slew on 2 pins of one scan-enable net at SS, 320.7 and 320.1 ps against 320 ps, after the hold round swapped the net's driver to SLVT (47 pins and 348.7 ps in run `partition-25-sat`). A larger driver or a split net needs a routed change that the revision's flow does not make.
+- Top (run `top-19`, `runs/top-19.rst`): `SIGNOFF FAIL`, 26 checks pass, DRC, LVS, setup (+6.9 ps at SS), func hold and port skew among them, and the figures are recorded. Open in `signoff/pending`:
+  - hold in shift at input ports: met at SS, -1.4 ps at TT (2 endpoints) and -11.0 ps at FF (54 endpoints, worst `ring_in_data[1]`), where those inputs have 0 ns of hold budget. The routed repair's RVT swaps leave them, and its hold-buffer step (`eco_hold.tcl`, `TOP_ECO_HOLD=1`) is out of the default flow; a trial of that step on this top is in `runs/top-19.rst`.
+  - slew on 4 pins at SS (2 at TT), worst 394.5 ps, at wire repeaters of the soft-bit bus that INVx2 drivers of the west stage reach over about 90 um; no SLVT swap clears them, and the driver resizes of the hold-buffer step are out of the default flow.
+  - static IR drop 1.775% VDD and 1.783% VSS against 1.4%, worst over a partition, with the grid fed only from the chip's M8 rows (the grid of runs `top-16` to `top-19`); the own check reads 1.488% and 1.415% with each partition's current spread over its area.
+  - The run failed `electrical`, `slack`, `clocks` and `record` on pending rows that nothing failed under any longer (rows of run `top-18`); with the rows brought to this run, `signoff run --only electrical,slack,clocks` reads the first two open and `clocks` passing (`build/signoff/top-pending`).
+- Saturating top (run `top-19`): the base top's layout with the revision's partition merged into the GDS. SAT_STATUS
+- Own checks on the final databases (run `checks-08`): flat setup is met in both modes at SS and FF, and flat hold inside the partition copies is met in both modes. Misses: flat hold at FF at one tap-to-partition path, -3.8 ps in both modes, which the top's sign-off on the partition views reads as met; port skew 51.3 ps at SS and 51.2 ps at FF against 30 ps; the partition's starting utilization 52.18% over the plan's 52%; IR 1.180% and 1.138% in the partition, 1.488% and 1.415% in the top, totals 2.668% and 2.553% (vectorless, against sign-off's 0.437% in the partition).
+- Comments that are inputs of partition stages that the last runs did not redo, and so stand as they are: the title of `constraints/nse_partition.common.sdc` still lists crossings, and the shift setup cut from `scan_in` in `flow/nse_partition/flow.sdc` says "as in func mode" where func mode times those paths. Changing them redoes the partition from synthesis.
+- Release 1.0: not made. A clean-checkout `make signoff` of both revisions needs about ten hours (partition about 6 h at 8 threads in run `partition-24`, top about 1.7 h at 7 threads in run `top-19`, the sign-offs about 3 h), more than a session; the `--release` runs and the tag `v1.0` wait for a top that signs off.
+- Both levels are larger than the estimate: the partition by about 40% at `LAGS = 2`, the top by a factor of 2.6 (most of the top's adders sit in the drain combiner and fit engine, which the flow maps with Kogge-Stone trees and the ABC speed script, and hold repair adds buffers).
 
-Scripts of earlier ECO attempts that the default flow leaves out stay in the tree, outside the build and CI: the top's clock step (`TOP_ECO_CLOCK=1`, last run at commit `4429560`, run `top-16-eco`), its hold-buffer step (`TOP_ECO_HOLD=1`, last run at commit `592d6da`, run `top-17-eco`) and the partition's second touch-up (`make partition-touchup2`, last run at commit `e543eba`, run `partition-16`); none of them was run at the current commit. Every open item stands in `signoff/pending` with its figure. The sign-off command is required; the project writes no copy of its checks.
+Scripts of earlier ECO attempts that the default flow leaves out stay in the tree, outside the build and CI: the top's clock step (`TOP_ECO_CLOCK=1`, last run at commit `4429560`, run `top-16-eco`), its hold-buffer step (`TOP_ECO_HOLD=1`, last run in the build at commit `592d6da`, run `top-17-eco`, and as a trial outside the build at commit 2d81bfc, run `top-19`) and the partition's second touch-up (`make partition-touchup2`, last run at commit `e543eba`, run `partition-16`). Every open item stands in `signoff/pending` with its figure. The sign-off command is required; the project writes no copy of its checks.
