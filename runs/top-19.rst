@@ -65,7 +65,7 @@ Passed among others: ``rebuilt`` (6 of 6 against the views of run ``handoff-05``
 gate simulation, crossings, macros and setup. The four failed checks failed on pending rows of run ``top-18`` under
 which nothing fails now (hold in shift at SS, slew at FF, port skew at FF, and the record row); with the rows brought
 to this run, ``signoff run --only electrical,slack,clocks --out build/signoff/top-pending`` reads ``electrical`` and
-``slack`` open and ``clocks`` CLOCKS_RESULT. The misses:
+``slack`` open and ``clocks`` passing (16 of 16). The misses:
 
 .. list-table::
    :header-rows: 1
