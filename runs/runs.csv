@@ -73,3 +73,4 @@ partition-27-sat,2026-12-28,"5e75f39 at 6 threads on the final database of parti
 top-19,2026-12-28,"2d81bfc (flow) at 7 threads on the views of partition-24 (ce55014), sign-off at 6 jobs",top,signoff,6.9,,-11.0,0,0,5356.3,39007,"flow caps nets at 32 loads, tap hold margin 45 ps in the tree stage, shift constraints cut the partitions' crossing registers; tree stage 334 s (3,255 hold buffers), route 4,791 s (8,981 / 1,103 / 584 / 2 / 0), routed repair 253 s (swaps only), finish 344 s; full sign-off with --record: SIGNOFF FAIL, 26 pass (DRC, LVS, setup +6.9 ps, func hold +2.4 ps at FF, port skew); open: shift hold at inputs -1.4 ps TT / -11.0 ps FF (54 endpoints), slew 4 pins at SS (394.5 ps, soft-bit west repeaters), IR 1.775% / 1.783%; failed on pending rows of top-18 with nothing under them (electrical, slack, clocks, record)"
 handoff-05,2026-12-28,0439fc8 and 4688397 at 2 threads,both,handoff,,,,,,,,"hand-off folders of both revisions from top-19 and the partitions of partition-24 and partition-27-sat, 15 of 15 files in each manifest; every one of the 1,802 signal pins of each Liberty view has its arcs; committed under views/base and views/sat, make handoff-check-committed passes"
 checks-08,2026-12-28,ce55014 at 3 threads on the final databases of partition-24 and top-19,both,checks,6.9,,-3.8,,,,,"scan flush 22 of 22; flat setup met in both modes at SS and FF; flat hold inside the partition copies met in both modes (shift +38.0 ps SS, +12.9 ps FF); misses: tap-to-partition hold -3.8 ps at FF in both modes, port skew 51.3 / 51.2 ps, partition starting utilization 52.18%, IR partition 1.180% / 1.138%, top 1.488% / 1.415%, totals 2.668% / 2.553%; SLVT 3.5%, insertion 264.0 ps, soft-bit latency 3 cycles"
+top-sat-03,2026-12-28,3224f52 (pending rows as committed in dd60172) at 6 jobs on the final top of top-19 with the saturating partition of partition-27-sat merged,top_sat,signoff,6.9,,-11.0,0,0,5356.3,39007,"full sign-off with --record (build/signoff/top-sat-full, about 3,300 s): SIGNOFF OPEN, 26 passed incl. DRC, LVS, macros (the abstracts agree) and power; open: ir 1.777% / 1.785%, shift hold and slew as the base revision, levels (the revision's partition is open)"

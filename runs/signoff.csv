@@ -47,16 +47,16 @@ nse_top,timed_endpoints,27884
 nse_top,wire_length_um,630655
 nse_top_sat,bench_fit_cycles,1024
 nse_top_sat,bench_symbols_per_cycle,32
-nse_top_sat,cell_area_um2,5328.01
+nse_top_sat,cell_area_um2,5356.25
 nse_top_sat,core_area_um2,118057
 nse_top_sat,die_area_um2,121129
-nse_top_sat,excepted_endpoints,1116
-nse_top_sat,exceptions,12
-nse_top_sat,hold_slack_ns,-0.021879
+nse_top_sat,excepted_endpoints,614
+nse_top_sat,exceptions,13
+nse_top_sat,hold_slack_ns,-0.011028
 nse_top_sat,max_delays_ns,0.9
 nse_top_sat,period_ns,0.909
-nse_top_sat,power_mw,507.269
-nse_top_sat,setup_slack_ns,0.005599
-nse_top_sat,synth_cells,26448
-nse_top_sat,timed_endpoints,27868
-nse_top_sat,wire_length_um,627275
+nse_top_sat,power_mw,506.466
+nse_top_sat,setup_slack_ns,0.006872
+nse_top_sat,synth_cells,26527
+nse_top_sat,timed_endpoints,27884
+nse_top_sat,wire_length_um,630655

@@ -106,7 +106,17 @@ of wire, power 506.0 mW, 27,884 timed endpoints with 13 exceptions over 614 endp
 Saturating revision
 -------------------
 
-SIGNOFF_SAT
+``make top-sat-final`` merged the saturating partition of run ``partition-27-sat`` into the base top's GDS, after
+``top-sat-abstract-check`` found the two abstracts equal (both keep routing and cut layer obstructions only).
+``signoff run signoff/nse_top_sat.toml -j 6 --record --out build/signoff/top-sat-full`` (about 3,300 s) ended::
+
+    SIGNOFF OPEN nse_top_sat (not signed off): 26 passed; open: ir, slack, electrical, levels;
+    not applicable: frozen, antenna, faults, record
+
+``macros``, which failed in run ``top-18`` on the RVTN and RVTP obstructions of the revision's abstract, passes, and
+so do ``power`` and DRC. Hold in shift and slew read the base revision's figures; IR drop reads 1.777% on VDD and
+1.785% on VSS (the base: 1.775% and 1.783%); ``levels`` is open because the revision's partition is
+(``SIGNOFF OPEN``, run ``partition-27-sat``). Power 506.5 mW.
 
 Own checks (run checks-08)
 --------------------------

@@ -87,7 +87,7 @@ Open:
   - slew on 4 pins at SS (2 at TT), worst 394.5 ps, at wire repeaters of the soft-bit bus that INVx2 drivers of the west stage reach over about 90 um; no SLVT swap clears them, and the driver resizes of the hold-buffer step are out of the default flow.
   - static IR drop 1.775% VDD and 1.783% VSS against 1.4%, worst over a partition, with the grid fed only from the chip's M8 rows (the grid of runs `top-16` to `top-19`); the own check reads 1.488% and 1.415% with each partition's current spread over its area.
   - The run failed `electrical`, `slack`, `clocks` and `record` on pending rows that nothing failed under any longer (rows of run `top-18`); with the rows brought to this run, `signoff run --only electrical,slack,clocks` reads the first two open and `clocks` passing (`build/signoff/top-pending`).
-- Saturating top (run `top-19`): the base top's layout with the revision's partition merged into the GDS. SAT_STATUS
+- Saturating top (run `top-19`): the base top's layout with the revision's partition merged into the GDS. Its full sign-off ends `SIGNOFF OPEN` with 26 checks passed, DRC, LVS and `macros` among them (both partition abstracts now agree), and its figures are recorded. Open: hold in shift and slew with the base revision's figures, IR drop 1.777% VDD and 1.785% VSS, and `levels`, since the revision's partition is open.
 - Own checks on the final databases (run `checks-08`): flat setup is met in both modes at SS and FF, and flat hold inside the partition copies is met in both modes. Misses: flat hold at FF at one tap-to-partition path, -3.8 ps in both modes, which the top's sign-off on the partition views reads as met; port skew 51.3 ps at SS and 51.2 ps at FF against 30 ps; the partition's starting utilization 52.18% over the plan's 52%; IR 1.180% and 1.138% in the partition, 1.488% and 1.415% in the top, totals 2.668% and 2.553% (vectorless, against sign-off's 0.437% in the partition).
 - Comments that are inputs of partition stages that the last runs did not redo, and so stand as they are: the title of `constraints/nse_partition.common.sdc` still lists crossings, and the shift setup cut from `scan_in` in `flow/nse_partition/flow.sdc` says "as in func mode" where func mode times those paths. Changing them redoes the partition from synthesis.
 - Release 1.0: not made. A clean-checkout `make signoff` of both revisions needs about ten hours (partition about 6 h at 8 threads in run `partition-24`, top about 1.7 h at 7 threads in run `top-19`, the sign-offs about 3 h), more than a session; the `--release` runs and the tag `v1.0` wait for a top that signs off.
