@@ -130,6 +130,17 @@ met. Targets: 7 pass; the misses are the partition's starting utilization (52.18
 ``u_part_y1/drain_sum[39]`` against 30 ps), and IR (partition 1.180% / 1.138%, top 1.488% / 1.415%, totals 2.668% /
 2.553%).
 
+Feed pitch, trial
+-----------------
+
+To see how much of the IR miss the chip's feed sets, the sign-off's ``ir`` check alone ran on this top with the M8
+rows at a 25 um pitch in place of 35 um (11 rows, 891 points a net, written by ``flow/nse_top/power_sources.tcl``
+with ``TOP_FEED_PITCH=25`` into a copy of the configuration outside the repository): 1.494% on VDD and 1.482% on VSS,
+worst again over ``u_part_y1`` and ``u_part_y0`` at y = 213.3 um, against 1.775% and 1.783% at 35 um. One of those
+rows runs at y = 212.5 um, about through the north partitions' centre row, where the analysis draws their current,
+so the figure flatters the denser feed; even so it stays over 1.4%, so the lever is the top's own grid over the
+partitions, not the feed alone. The configuration was not changed.
+
 Hold-buffer step, trial
 -----------------------
 
