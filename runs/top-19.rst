@@ -13,9 +13,9 @@ Causes and changes
 Run ``top-18`` missed hold in shift at the tap inputs (-10.1 / -13.6 / -18.7 ps at SS / TT / FF) and slew on 87 pins
 at SS (446.3 ps, scan-enable pins of the fit engine's divider). Three changes went in:
 
-- The flow's constraints cap every net at 32 loads (``set_max_fanout``, flow only). The slew misses of runs ``top-17``
-  and ``top-18`` sat on high-fanout nets of 65 and 72 loads that repair had left on one buffer, sized on estimated
-  wires.
+- The flow's constraints cap every net at 32 loads (``set_max_fanout``, flow only). The slew misses of run ``top-17``
+  sat on nets of 65 and 72 loads that repair had left on one buffer, sized on estimated wires, and those of run
+  ``top-18`` on the scan-enable pins of the fit engine's divider.
 - The tree stage repairs the tap inputs' hold to 45 ps below their budget (``TOP_TAP_HOLD_MARGIN``, 20 before), since
   the routed tap leaves are clocked later than the tree stage estimates and 20 ps left -18.7 ps at FF.
 - The shift constraints cut hold from the partitions' own crossing registers into ``clk`` as well, as the partition's
@@ -144,4 +144,17 @@ partitions, not the feed alone. The configuration was not changed.
 Hold-buffer step, trial
 -----------------------
 
-TRIAL_HOLD
+The routed repair's last step (``eco_hold.tcl``, out of the default flow since run ``top-17``) was tried on this top's
+swapped database, reading the stage's inputs from the build and writing outside it (3 threads, commit 2d81bfc). Its own
+session, on the flow constraints with the inputs at shift mode's 0 ps budget, read::
+
+    eco hold: routed, fast, setup 189.4 ps (0 endpoints under 0), hold -13.9 ps (39 endpoints under 0)
+    eco hold: 0 nets split and 4 drivers resized for slew, 0 pins over the limit left
+    eco hold: 126 hold buffers inserted: 121 HB1xp67_ASAP7_75t_R, 5 HB2xp67_ASAP7_75t_R
+    eco hold: inserted, new nets without wires, fast, setup 189.4 ps (0 endpoints under 0), hold 2.4 ps (0 endpoints under 0)
+
+The four resized drivers are the INVx2 cells of the four slew pins above (to INVx3 to INVx5), and setup stayed at
++6.9 ps at SS. The route of the 260 changed nets went 445 and 88 violations in its first two passes and then stopped
+at DRT-1231 on ``u_drain_combiner/count_sum[16]$_DFFE_PP_/SI``, a pin of a net that the step did not change, as in run
+``top-17``; the step took out that net's wires and began the route again, which had not ended when this record was
+written, so the trial gave no database and its last violations were not read. The default flow keeps the step out.
