@@ -173,7 +173,8 @@ TOP_ECO_CLOCK ?= 0
 # buffers and five slew fixes; its route stopped once at DRT-1231 on an SE pin that no change touched, and routed again,
 # kept 114 violations through 64 passes, nearly all spacing and shorts between the supply rails and clock tree nets that
 # no change touched, as the clock step's route did; its refill then stopped for want of RVT filler (run top-17). An
-# incremental route of this routed top with one data net taken out reports 70 such violations too.
+# incremental route of this routed top with one data net taken out reports 70 such violations too. On the top of run
+# top-19 it added 126 hold buffers and four driver resizes, and its route stopped again at DRT-1231 on an untouched pin.
 TOP_ECO_HOLD ?= 0
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash
 	$(call top_stage,routed repair, \
