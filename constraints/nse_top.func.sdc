@@ -20,7 +20,7 @@ source [file join [file dirname [info script]] nse_top.common.sdc]
 
 # crossings between clk and ring_clk
 
-# Bound every path between the two clocks to 900 ps instead of cutting it. The only such paths are toggle-qualified hold registers, their two-stage synchronizers and the synchronizers that return each receiver's last-seen toggle, so only the wire length needs a limit. Shift mode keeps setup and hold between the clocks, because the tester runs both clocks in phase and the scan chains hand over through lockup latches; it cuts only the hold of the crossings' own ring_clk-to-clk paths (nse_top.shift.sdc).
+# Bound every path between the two clocks to 900 ps instead of cutting it. The only such paths are toggle-qualified hold registers, their two-stage synchronizers, the synchronizers that return each receiver's last-seen toggle and the synchronizer that brings the ring side's crossing reset into clk, so only the wire length needs a limit. Shift mode keeps setup and hold between the clocks, because the tester runs both clocks in phase and the scan chains hand over through lockup latches; it cuts only the hold of the crossings' own ring_clk-to-clk paths (nse_top.shift.sdc).
 set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay 900 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 

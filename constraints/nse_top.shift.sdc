@@ -21,11 +21,12 @@ source /opt/signoff/sdc.tcl
 
 # The hold-register crossings in shift mode. With scan_en high every flop takes SI, so no crossing register uses its D
 # pin, but the paths from a crossing's ring_clk registers into clk registers are still timed, with both clocks in
-# phase: the configuration's toggle, pending flag and held bits into the clk side, and the results' returned toggle
-# into its synchronizer. Cut hold on those paths only, named by their ring_clk launch registers. The top's scan chains
+# phase: the configuration's toggle, pending flag and held bits into the clk side, the results' returned toggle into
+# its synchronizer, and the ring side's crossing reset request into the synchronizer that brings it into clk. Cut hold
+# on those paths only, named by their ring_clk launch registers. The top's scan chains
 # hand over from ring_clk to clk through their lockup latches, and those hand-offs keep their setup and hold checks.
 set ring_crossing_registers [get_cells {u_top_regs/u_config_crossing/toggle$* u_top_regs/u_config_crossing/pending$*
-  u_top_regs/u_config_crossing/held_data* u_top_regs/u_results_crossing/toggle_seen$*}]
+  u_top_regs/u_config_crossing/held_data* u_top_regs/u_results_crossing/toggle_seen$* u_reset_ctrl/ring_cross_pipe$*}]
 # The same cut for the partitions' own crossings, as the partition's shift constraints state it: the status crossing's
 # returned toggle and, in the saturating revision, the flag clear's toggle, pending flag, gathered and held bits. They
 # match only where the partitions are read as netlists (flat timing); a partition's timing view holds no register.

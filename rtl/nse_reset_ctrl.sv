@@ -14,12 +14,10 @@ module nse_reset_ctrl (
 );
 
   logic core_reset_in_core;
-  logic ring_reset_in_core;
   logic core_reset_in_ring;
   logic ring_reset_in_ring;
 
   logic core_reset;
-  logic ring_reset_core;
   logic core_reset_ring;
   logic ring_reset;
 
@@ -28,19 +26,15 @@ module nse_reset_ctrl (
   logic ring_pipe;
   logic ring_cross_pipe;
 
-  // synchronize both resets into both clocks
+  logic ring_cross_in_core;
+  logic cross_reset;
+
+  // synchronize the core reset into both clocks and the ring reset into ring_clk
   nse_sync2 u_core_reset_sync_clk (
     .clk (clk),
     .rst (1'b0),
     .d   (~rst_n),
     .q   (core_reset_in_core)
-  );
-
-  nse_sync2 u_ring_reset_sync_clk (
-    .clk (clk),
-    .rst (1'b0),
-    .d   (~ring_rst_n),
-    .q   (ring_reset_in_core)
   );
 
   nse_sync2 u_core_reset_sync_ring (
@@ -59,16 +53,30 @@ module nse_reset_ctrl (
 
   // bypass the synchronizers in test mode
   assign core_reset = test_mode ? ~rst_n : core_reset_in_core;
-  assign ring_reset_core = test_mode ? ~ring_rst_n : ring_reset_in_core;
   assign core_reset_ring = test_mode ? ~rst_n : core_reset_in_ring;
   assign ring_reset = test_mode ? ~ring_rst_n : ring_reset_in_ring;
+
+  // The clk side's crossing reset follows the ring_clk side's: the ring side's
+  // crossing reset request passes a two-stage synchronizer into clk. So the
+  // clk side enters its crossing reset after the ring side has entered its
+  // own, and leaves it after the ring side's request has ended. Both sides
+  // are in reset when either clears its toggles, and no receiver takes a
+  // toggle that its sender clears.
+  nse_sync2 u_ring_cross_sync_clk (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (ring_cross_pipe),
+    .q   (ring_cross_in_core)
+  );
+
+  assign cross_reset = test_mode ? ~rst_n | ~ring_rst_n : ring_cross_in_core;
 
   // The partitions take their reset from the first stage and register it
   // themselves as their second, so the top logic and every partition leave
   // reset on the same clock edge.
   always_ff @(posedge clk) begin
     core_pipe <= core_reset;
-    cross_pipe <= core_reset | ring_reset_core;
+    cross_pipe <= cross_reset;
     rst <= core_pipe;
     cross_rst <= cross_pipe;
   end

@@ -135,10 +135,13 @@ export POST_CTS_TCL = $(TOP_DIR)/cts_finish.tcl
 export TOP_FLOW_SDC = $(TOP_DIR)/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
-# Repair the tap inputs' hold in the tree stage to 45 ps below their budget (flow.sdc). With 20 ps, the routed top's
+# Repair the tap inputs' hold in the tree stage to 55 ps below their budget (flow.sdc). With 20 ps, the routed top's
 # sign-off read shift-mode hold at the tap inputs down to -18.7 ps at FF after the routed repair (run top-18), since the
-# routed tap leaves are clocked later than the tree stage estimates; 25 ps more covers that with about 5 ps to spare.
-export TOP_TAP_HOLD_MARGIN = 45
+# routed tap leaves are clocked later than the tree stage estimates, and with 45 ps down to -5.8 ps (run top-19); 10 ps
+# more covers that, against 62 ps of setup slack at the tap inputs at SS.
+export TOP_TAP_HOLD_MARGIN = 55
+# Repair the other inputs' hold to 25 ps below their budget: ring inputs missed by up to 11.0 ps at FF with none (run top-19).
+export TOP_INPUT_HOLD_MARGIN = 25
 
 # Repair at SS and FF from the tree on. The earlier stages see none of this, because the make stages give TOP_LATE only from the tree on.
 ifeq ($(TOP_LATE),1)

@@ -438,6 +438,38 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "cts finish: $moved delay cells and buffers on input wires moved next to the cells they serve"
+
+# Give every inverter or buffer of drive 2 or less whose net spans over 80 um (half perimeter) the drive-4 cell of its
+# flavour. Repair sizes drivers on estimated wires, and four INVx2 cells of the soft-bit bus's west stage, each driving one
+# repeater 90 um east and 45 um north, came out at up to 394 ps of slew once routed against 320 ps (run top-19).
+set dbu [$block getDbUnitsPerMicron]
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driver ""
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend xs $x
+    lappend ys $y
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || [llength $xs] < 2} continue
+  set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  if {$span <= 80.0} continue
+  set master [[$driver getMaster] getName]
+  if {![regexp {^(INV|BUF)x(1|2|p33|p67|1p5)_ASAP7_75t_(\w+)$} $master -> kind drive flavour]} continue
+  set bigger [[ord::get_db] findMaster ${kind}x4_ASAP7_75t_$flavour]
+  if {$bigger eq "NULL"} continue
+  $driver swapMaster $bigger
+  incr upsized
+}
+puts "cts finish: $upsized weak inverters and buffers on nets over 80 um given drive 4"
 detailed_placement
 check_placement -verbose
 
