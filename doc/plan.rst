@@ -268,7 +268,7 @@ Reset
 
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are asynchronous active-low inputs. Every flop has a synchronous reset or none, because ASAP7 has no scan flop with an asynchronous reset. Each reset passes a two-stage synchronizer into each of the two clock domains. The core reset in ``clk`` passes two pipeline registers on its way to the top's core logic. A partition takes it after the first of them and registers it at its own port as the second, so that all eight partitions and the top leave reset in the same cycle and no partition port reaches a clock gate without a register. In ``test_mode`` the synchronizers are bypassed and the resets follow the ports.
 
-Both sides of every crossing are in reset together. The ``ring_clk`` side's crossing reset is requested from about the third ``ring_clk`` edge after either pin falls to about the third after the later pin rises, and follows its request one edge behind. The ``clk`` side's crossing reset follows that request, not the pins: the request passes a two-stage synchronizer into ``clk`` and two registers, so the ``clk`` side enters its crossing reset at most 4 ``clk`` edges after the request starts and leaves it at most 4 ``clk`` edges after the request ends. So each side is held in reset before a toggle that the other side clears can pass its synchronizer, and until that toggle has settled, and no receiver takes, after a reset, a send made before it; a reset of the minimum length below does this at any phase of either clock. The reset clears each toggle, the toggle's synchronizer and the last-seen flop. The synchronizer that returns the last-seen flop to the sender has no reset, so that a sender leaving reset sees what the receiver has really taken. Each sender sends once when its crossing reset ends, with its data as it stands (the flag clear without the bits of any clear before the reset), and the receiver takes that send once its own side has left reset. After any order and spacing of the two resets the core holds the ring's latest configuration and the ring the core's latest results and status, and a reset of one domain alone never leaves the two sides apart.
+Both sides of every crossing are in reset together. The ``clk`` side's crossing reset starts about 4 ``clk`` edges after either pin falls. The ``ring_clk`` side requests its own from about the third ``ring_clk`` edge after either pin falls to about the third after the later pin rises, and it acts one edge behind that request. The ``clk`` side holds its crossing reset until the request, passed through a two-stage synchronizer into ``clk``, has ended, about 4 ``clk`` edges later. So the ``clk`` side is in reset before the ``ring_clk`` side clears its toggles and stays in reset until after, for a reset of the minimum length below at any phase of either clock, and no ``clk`` receiver takes, after a reset, a send made before it. A ``ring_clk`` receiver can see the ``clk`` side's toggles cleared before its own reset starts, and then loads once more the data that it holds already, or the send in flight. The reset clears each toggle, the toggle's synchronizer and the last-seen flop. The synchronizer that returns the last-seen flop to the sender has no reset, so that a sender leaving reset sees what the receiver has really taken. Each sender sends once when its crossing reset ends, with its data as it stands (the flag clear without the bits of any clear before the reset), and the receiver takes that send once its own side has left reset. After any order and spacing of the two resets the core holds the ring's latest configuration and the ring the core's latest results and status, and a reset of one domain alone never leaves the two sides apart.
 
 Minimum length: hold each reset low for at least 4 ``ring_clk`` cycles and 16 ``clk`` cycles (20 ns with the functional clocks). This covers the synchronizer in the slower domain, the reset pipeline and the crossings' handshakes.
 

@@ -14,10 +14,12 @@ module nse_reset_ctrl (
 );
 
   logic core_reset_in_core;
+  logic ring_reset_in_core;
   logic core_reset_in_ring;
   logic ring_reset_in_ring;
 
   logic core_reset;
+  logic ring_reset_core;
   logic core_reset_ring;
   logic ring_reset;
 
@@ -29,12 +31,19 @@ module nse_reset_ctrl (
   logic ring_cross_in_core;
   logic cross_reset;
 
-  // synchronize the core reset into both clocks and the ring reset into ring_clk
+  // synchronize both resets into both clocks
   nse_sync2 u_core_reset_sync_clk (
     .clk (clk),
     .rst (1'b0),
     .d   (~rst_n),
     .q   (core_reset_in_core)
+  );
+
+  nse_sync2 u_ring_reset_sync_clk (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (~ring_rst_n),
+    .q   (ring_reset_in_core)
   );
 
   nse_sync2 u_core_reset_sync_ring (
@@ -53,15 +62,14 @@ module nse_reset_ctrl (
 
   // bypass the synchronizers in test mode
   assign core_reset = test_mode ? ~rst_n : core_reset_in_core;
+  assign ring_reset_core = test_mode ? ~ring_rst_n : ring_reset_in_core;
   assign core_reset_ring = test_mode ? ~rst_n : core_reset_in_ring;
   assign ring_reset = test_mode ? ~ring_rst_n : ring_reset_in_ring;
 
-  // The clk side's crossing reset follows the ring_clk side's: the ring side's
-  // crossing reset request passes a two-stage synchronizer into clk. So the
-  // clk side enters its crossing reset after the ring side has entered its
-  // own, and leaves it after the ring side's request has ended. Both sides
-  // are in reset when either clears its toggles, and no receiver takes a
-  // toggle that its sender clears.
+  // Hold the clk side's crossing reset until the ring_clk side's request has
+  // ended, as seen through a two-stage synchronizer. The ring side clears its
+  // toggles up to 25 ns after a pin falls, and a clk side that had already
+  // left reset took that clear as a send of the data held before the reset.
   nse_sync2 u_ring_cross_sync_clk (
     .clk (clk),
     .rst (1'b0),
@@ -69,7 +77,7 @@ module nse_reset_ctrl (
     .q   (ring_cross_in_core)
   );
 
-  assign cross_reset = test_mode ? ~rst_n | ~ring_rst_n : ring_cross_in_core;
+  assign cross_reset = core_reset | ring_reset_core | (ring_cross_in_core & ~test_mode);
 
   // The partitions take their reset from the first stage and register it
   // themselves as their second, so the top logic and every partition leave
