@@ -71,7 +71,8 @@
       "+test=softbit +revision=saturating",
       "+test=ring +revision=saturating",
       "+test=collide +revision=saturating",
-      "+test=saturate +revision=saturating"
+      "+test=saturate +revision=saturating",
+      "+test=flag_reset +revision=saturating"
     ]
   },
   "spec": "doc/plan.rst",

@@ -38,7 +38,7 @@ Hand-off views
      - every file with its size, SHA-256 and the run and commit that made it, and the databases that the run read
      - ``make handoff``
 
-You check a folder against its manifest with ``make handoff-check``. It fails on a changed, missing or unlisted file and on a Liberty view that is not at its own corner (0.63 V and 100 C at SS, 0.7 V and 25 C at TT, 0.77 V and 0 C at FF) or whose clock-to-output does not fall from SS to FF. It also fails on a signal input of a view without setup and hold against its clock, on a signal output without a clock-to-output arc, and on shift-mode constraints that cut or bound the paths between ``clk`` and ``ring_clk`` clock to clock, because in shift mode the scan chains hand over between them through lockup latches. The only exception between the two clocks in shift mode is a hold cut on the hold-register crossings' own paths from their ``ring_clk`` registers into ``clk`` registers, named by those registers: with ``scan_en`` high no flop uses its D pin, and the hand-offs keep their checks.
+You check a folder against its manifest with ``make handoff-check``. It fails on a changed, missing or unlisted file and on a Liberty view that is not at its own corner (0.63 V and 100 C at SS, 0.7 V and 25 C at TT, 0.77 V and 0 C at FF) or whose clock-to-output does not fall from SS to FF. It also fails on a signal input of a view without setup and hold against its clock, on a signal output without a clock-to-output arc, and on shift-mode constraints that cut or bound the paths between ``clk`` and ``ring_clk`` clock to clock, because in shift mode the scan chains hand over between them through lockup latches. The only exception between the two clocks in shift mode is a hold cut on the paths from the hold-register crossings' ``ring_clk`` registers, and from the register of the ``ring_clk`` side's crossing reset request, into ``clk`` registers, named by those registers: with ``scan_en`` high no flop uses its D pin, and the hand-offs keep their checks.
 
 Each Liberty view is written from constraints that hold only the two clocks and the bounds of the crossings and resets (900 ps, no hold). They carry no uncertainty, derate, port delay or driving cell, so you apply your own. A driving cell on ``clk`` would be counted into every arc of the model, and a session with several corners loaded gives the fast view the slow clock-to-output, which hides hold at the chip. Every arc counts from the ``clk`` or ``ring_clk`` port and includes the block's own clock insertion delay.
 

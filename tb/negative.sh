@@ -9,7 +9,8 @@ root=build/bench/negative
 cases=("$@")
 [ ${#cases[@]} -gt 0 ] || cases=(ring_idle accumulate_reset window_abort symbol_count partition_ring_idle status_toggle
   status_seen saturate_wrap bank_clock bank_read quotient_bit status_late saturate_send saturate_clear_reset
-  saturate_clear_wins saturate_last_cycle forward_sum_bit radial_square_bit crossing_unacknowledged config_resend)
+  saturate_clear_wins saturate_last_cycle forward_sum_bit radial_square_bit crossing_unacknowledged config_resend
+  crossing_reset_apart)
 
 base_files=$(python3 -c "import json; print(' '.join(json.load(open('designs/nse_top.json'))['files']))")
 sat_files=$(python3 -c "import json; d = json.load(open('designs/nse_partition_sat.json')); print(' '.join(d['files'] + d['bench']['files'][:-1]))")
@@ -246,6 +247,18 @@ EOF
       hold_off <= 1'b0;"
       rtl_files=$sat_files
       test=saturate
+      level=-O1
+      extra=(+revision=saturating)
+      ;;
+    crossing_reset_apart)
+      # The clk side's crossing reset follows the pins alone and leaves reset
+      # before the ring_clk side's request ends, so a minimum ring reset can
+      # clear the flag clear's toggle while its receiver is out of reset.
+      mutate "$dir/rtl/nse_reset_ctrl.sv" \
+        "assign cross_reset = core_reset | ring_reset_core | (ring_cross_in_core & ~test_mode);" \
+        "assign cross_reset = core_reset | ring_reset_core;"
+      rtl_files=$sat_files
+      test=flag_reset
       level=-O1
       extra=(+revision=saturating)
       ;;

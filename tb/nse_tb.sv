@@ -1492,12 +1492,14 @@ module nse_tb;
     free_done.delete();
   endfunction
 
-  // the sweeps also run alone, on the cases of the run that they extend
+  // the sweeps also run alone, on the cases of the run that they extend, and flag_reset drives saturate's ramp
   function automatic string cases_run(string name);
     if (name == "ring_reset_sweep")
       return "ring_reset";
     if (name == "reset_pair_sweep")
       return "reset_min";
+    if (name == "flag_reset")
+      return "saturate";
     return name;
   endfunction
 
@@ -1557,6 +1559,7 @@ module nse_tb;
       "ring": run_ring();
       "collide": run_collide();
       "saturate": run_saturate();
+      "flag_reset": run_flag_reset();
       default: fail({"unknown test ", test_name});
     endcase
     drain_checks();

@@ -1220,6 +1220,186 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // ring reset against a repeated flag clear
+
+  localparam int FLAG_RESET_TRIALS = 7;
+  localparam int FLAG_RESET_LENGTH = 66136;
+  localparam int FLAG_RESET_CLEAR_AT = 1100;
+
+  // PART_STATUS of every partition, in back-to-back frames
+  task automatic read_part_status(output logic [31:0] values [8]);
+    int ids [8];
+    bit returned;
+    ring_lock();
+    foreach (ids[i])
+      ring_send({4'b0000, 4'(i + 1)}, 8'h00, 32'h0, 6, i == 7 ? 1 : 0, 1'b0, ids[i]);
+    foreach (ids[i])
+      ring_wait(ids[i], returned);
+    ring_unlock();
+    foreach (ids[i])
+      ring_check(ids[i], values[i]);
+  endtask
+
+  // the window_done due in cycle due must be the last one seen
+  task automatic expect_done_at(longint due, string what);
+    if (cycle > due)
+      fail($sformatf("bench: the window_done of %s in cycle %0d has passed", what, due));
+    wait_until_cycle(due);
+    if (free_done.size() == 0 || free_done[$] != due)
+      fail($sformatf("window_done of %s missing in cycle %0d, the last came in cycle %0d", what, due,
+                     free_done.size() == 0 ? -1 : free_done[$]));
+  endtask
+
+  // tap words of the saturate cases' ramp stream from cycle start on
+  task automatic ramp_from(longint start);
+    if (cycle > start - 2)
+      fail($sformatf("bench: the ramp stream for cycle %0d starts too late", start));
+    wait_until_cycle(start - 2);
+    gen_start(window_stream[1][2]);
+    engine_mode = ENGINE_ALIGNED;
+  endtask
+
+  // ring_rst_n low for exactly its minimum, falling a set delay after a ring_clk rising edge
+  task automatic ring_reset_after_edge(input realtime delay, output realtime from_clk);
+    ring_lock();
+    @(posedge ring_clk);
+    #(delay);
+    from_clk = clk_phase($realtime);
+    ring_rst_n = 1'b0;
+    on_ring_fall();
+    #(reset_min_ns);
+    ring_rst_n = 1'b1;
+    on_ring_rise();
+    ring_unlock();
+  endtask
+
+  // Each trial clears one lane's flag twice early in a long window, where
+  // the ramp stream makes the lane overflow late, and then applies a minimum
+  // ring reset in the next window, falling at its own delay after a ring_clk
+  // edge. The two window-end copies that follow must still show every flag.
+  //
+  // The long windows run back to back with two short ones between them, and
+  // the ramp of the next long window starts before the second short
+  // window's window_done, so its two clears follow that read.
+  task automatic run_flag_reset();
+    realtime delays [FLAG_RESET_TRIALS];
+    realtime from_clk;
+    logic [31:0] expected [8];
+    logic [31:0] seen [2][8];
+    logic [31:0] mask;
+    longint start;
+    longint last;
+    longint landed;
+    int lane;
+    int hop;
+    int overflow_at;
+    bit lost;
+    string when;
+    string wrong;
+    delays = '{0.03, 0.2, 0.45, 0.7, 1.0, 1.5, 2.0};
+    cycle_limit = 5 * WINDOW_MIN + FLAG_RESET_TRIALS * (FLAG_RESET_LENGTH + 2 * WINDOW_MIN);
+    power_on(50.0);
+    if (!saturating)
+      fail("the flag_reset run needs +revision=saturating");
+
+    // first lane of the ramp window that overflows
+    lane = -1;
+    for (int l = 31; l >= 0; l--)
+      if (window_overflow[1][2][l])
+        lane = l;
+    if (lane < 0) begin
+      fail("bench: the ramp window of the saturate cases overflows no lane");
+      return;
+    end
+    overflow_at = window_overflow_cycle[1][2][lane];
+    if (overflow_at < 4 * FLAG_RESET_CLEAR_AT || overflow_at + BANK_WRITE_DELAY + 100 > FLAG_RESET_LENGTH)
+      fail($sformatf("bench: lane %0d overflows in cycle %0d of the ramp, outside the long window's end", lane,
+                     overflow_at));
+    hop = hop_of_lane(lane);
+    mask = 32'(1) << (4 + lane % 4);
+    note($sformatf("lane %0d at hop %0d overflows in cycle %0d of each %0d-cycle window", lane, hop, overflow_at,
+                   FLAG_RESET_LENGTH));
+
+    // free-running windows of 4,096 cycles
+    free_done.delete();
+    free_windows = 1'b1;
+    free_threshold = 179;
+    done_free_until = NEVER;
+    reg_write(0, REG_CONTROL, 1);
+    while (free_done.size() == 0 && cycle < cycle_limit - 10)
+      @(negedge clk);
+    if (free_done.size() == 0) begin
+      fail("no window_done after CONTROL was written 1");
+      return;
+    end
+
+    // the first window_done falls in the second window, so the length applies to the third
+    start = free_done[0] - FIT_LATENCY + 1 + WINDOW_MIN;
+    reg_write(0, REG_WINDOW_LENGTH, FLAG_RESET_LENGTH);
+    ramp_from(start);
+    expect_done_at(start - 1 + FIT_LATENCY, "the window before the first long window");
+
+    for (int trial = 0; trial < FLAG_RESET_TRIALS; trial++) begin
+      when = $sformatf("ring reset falling %0.3f ns after a ring_clk edge", delays[trial]);
+      last = start + FLAG_RESET_LENGTH - 1;
+
+      // two clears in separate frames, well before the overflow
+      wait_until_cycle(start + FLAG_RESET_CLEAR_AT);
+      note($sformatf("long window from cycle %0d: two writes of 1 to lane %0d's flag, %0d cycles in", start, lane,
+                     cycle - start));
+      reg_write(hop, 0, mask);
+      reg_write(hop, 0, mask);
+      reg_write(0, REG_WINDOW_LENGTH, WINDOW_MIN);
+
+      // the overflow sets the flag again, and the window-end copy shows it
+      wait_until_cycle(last - 1);
+      engine_mode = ENGINE_IDLE;
+      expect_done_at(last + FIT_LATENCY, "the long window");
+      wait_cycles(100);
+      read_part_status(expected);
+      if ((expected[hop - 1] & (mask | 32'h1)) !== (mask | 32'h1))
+        fail($sformatf("PART_STATUS at hop %0d reads 0x%08h after the long window, without lane %0d's flag", hop,
+                       expected[hop - 1], lane));
+
+      // minimum ring reset in the next window, then enable again
+      ring_reset_after_edge(delays[trial], from_clk);
+      note($sformatf("%s and %0.3f ns after a clk edge", when, from_clk));
+      enable_after_ring_reset(landed);
+
+      // first copy after the reset
+      expect_done_at(last + WINDOW_MIN + FIT_LATENCY, "the window of the ring reset");
+      wait_cycles(100);
+      read_part_status(seen[0]);
+
+      // the next long window's ramp starts before the second copy is read
+      if (trial < FLAG_RESET_TRIALS - 1) begin
+        reg_write(0, REG_WINDOW_LENGTH, FLAG_RESET_LENGTH);
+        start = last + 2 * WINDOW_MIN + 1;
+        ramp_from(start);
+      end
+      expect_done_at(last + 2 * WINDOW_MIN + FIT_LATENCY, "the window after the ring reset");
+      wait_cycles(100);
+      read_part_status(seen[1]);
+
+      // one line for the trial
+      wrong = "";
+      lost = 1'b0;
+      for (int copy = 0; copy < 2; copy++)
+        for (int h = 1; h <= 8; h++)
+          if (seen[copy][h - 1] !== expected[h - 1]) begin
+            wrong = {wrong, $sformatf(", hop %0d reads 0x%08h after window_done %0d (expected 0x%08h)", h,
+                                      seen[copy][h - 1], copy + 1, expected[h - 1])};
+            if (h == hop && (seen[copy][h - 1] & mask) == 0)
+              lost = 1'b1;
+          end
+      if (wrong != "")
+        fail($sformatf("%s: %s%s", when, lost ? $sformatf("lane %0d's flag lost", lane) : "flags changed", wrong));
+      else
+        note($sformatf("%s: flags kept, hop %0d reads 0x%08h", when, hop, expected[hop - 1]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // reset sweeps
 
   localparam int SWEEP_READS = 11;
