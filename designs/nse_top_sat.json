@@ -71,8 +71,7 @@
       "+test=softbit +revision=saturating",
       "+test=ring +revision=saturating",
       "+test=collide +revision=saturating",
-      "+test=saturate +revision=saturating",
-      "+test=flag_reset +revision=saturating"
+      "+test=saturate +revision=saturating"
     ]
   },
   "spec": "doc/plan.rst",

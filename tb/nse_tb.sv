@@ -1492,7 +1492,7 @@ module nse_tb;
     free_done.delete();
   endfunction
 
-  // the sweeps also run alone, on the cases of the run that they extend, and flag_reset drives saturate's ramp
+  // the sweeps and flag_reset also run alone, on the cases of the run that they extend
   function automatic string cases_run(string name);
     if (name == "ring_reset_sweep")
       return "ring_reset";
@@ -1558,7 +1558,10 @@ module nse_tb;
       "softbit": run_softbit();
       "ring": run_ring();
       "collide": run_collide();
-      "saturate": run_saturate();
+      "saturate": begin
+        run_saturate();
+        flag_reset_after_saturate();
+      end
       "flag_reset": run_flag_reset();
       default: fail({"unknown test ", test_name});
     endcase

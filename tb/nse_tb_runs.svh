@@ -1281,7 +1281,19 @@
   // The long windows run back to back with two short ones between them, and
   // the ramp of the next long window starts before the second short
   // window's window_done, so its two clears follow that read.
-  task automatic run_flag_reset();
+  // The saturate run ends with flag_reset, as the sign-off bench has twelve runs at most. A run that has already
+  // failed leaves it out, to keep failing runs short.
+  task automatic flag_reset_after_saturate();
+    if (errors != 0) begin
+      note("flag_reset left out after earlier errors");
+      return;
+    end
+    note("flag_reset after the saturate run");
+    run_flag_reset(1'b1);
+  endtask
+
+  // after_run: both resets as in the middle of a run, in place of the power-on of a run of its own
+  task automatic run_flag_reset(input bit after_run = 1'b0);
     realtime delays [FLAG_RESET_TRIALS];
     realtime from_clk;
     logic [31:0] expected [8];
@@ -1297,8 +1309,12 @@
     string when;
     string wrong;
     delays = '{0.03, 0.2, 0.45, 0.7, 1.0, 1.5, 2.0};
-    cycle_limit = 5 * WINDOW_MIN + FLAG_RESET_TRIALS * (FLAG_RESET_LENGTH + 2 * WINDOW_MIN);
-    power_on(50.0);
+    cycle_limit = cycle + 5 * WINDOW_MIN + FLAG_RESET_TRIALS * (FLAG_RESET_LENGTH + 2 * WINDOW_MIN);
+    if (after_run) begin
+      both_reset(50.0);
+      wait_ring_ready();
+    end else
+      power_on(50.0);
     if (!saturating)
       fail("the flag_reset run needs +revision=saturating");
 
