@@ -1037,12 +1037,62 @@
     end
   endtask
 
+  // A write of 1 to the last flag set at every hop but hop 4, which takes
+  // the clear of lanes 12 and 13 next. Clears near a reset may be lost, so
+  // these are what show each partition's clear landing.
+  task automatic clear_last_flags(input logic [31:0] flags, output logic [31:0] cleared);
+    int hops [$];
+    int lanes [$];
+    int ids [$];
+    int id;
+    int lane;
+    bit returned;
+    logic [31:0] value;
+    string listed;
+    cleared = 0;
+
+    // pick a flagged lane at each hop
+    for (int hop = 1; hop <= 8; hop++) begin
+      if (hop == 4)
+        continue;
+      lane = -1;
+      for (int l = 0; l < 4; l++)
+        if (flags[first_lane_of_hop(hop) + l])
+          lane = first_lane_of_hop(hop) + l;
+      if (lane < 0) begin
+        fail($sformatf("bench: no flag set at hop %0d to clear", hop));
+        continue;
+      end
+      hops.push_back(hop);
+      lanes.push_back(lane);
+    end
+    listed = "";
+    foreach (hops[i])
+      listed = {listed, $sformatf(" %0d (hop %0d)", lanes[i], hops[i])};
+    note({"write of 1 to the flags of lanes", listed});
+
+    // send the writes back to back
+    ring_lock();
+    foreach (hops[i]) begin
+      ring_send({4'b0001, 4'(hops[i])}, 8'h00, 32'(1) << (4 + lanes[i] % 4), 6, i == hops.size() - 1 ? 1 : 0,
+                1'b0, id);
+      ids.push_back(id);
+      cleared[lanes[i]] = 1'b1;
+    end
+    foreach (ids[i])
+      ring_wait(ids[i], returned);
+    ring_unlock();
+    foreach (ids[i])
+      ring_check(ids[i], value);
+  endtask
+
   // Lanes overflow on consecutive clk edges at the end of a long window, two
   // of them on its last cycle. A clear is aimed at one overflow, another is
   // written before the overflows of its partition, and one is read back at
   // once in the next window.
   task automatic run_saturate_ramp();
     logic [31:0] flags;
+    logic [31:0] cleared;
     logic [31:0] value;
     int hops [2];
     int length;
@@ -1068,6 +1118,8 @@
     clear_on_overflow(1, 2, hops, flags);
     wait_window(1, 2);
 
+    clear_last_flags(flags, cleared);
+
     // a read right after a clear returns the flags of the last copy
     note("write of 1 to lanes 12 and 13, read at once");
     reg_write(4, 0, 32'h0000_0030);
@@ -1080,6 +1132,7 @@
         check_hop_flags(hop, flags, "after the ramp window");
     note($sformatf("overflow flags 0x%08h after the ramp window", flags));
     flags[13:12] = 2'b00;
+    flags &= ~cleared;
     stop_after(1, 4);
     wait_window(1, 3);
     check_flags(flags, "after the copy that follows the clear");
