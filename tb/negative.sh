@@ -5,12 +5,12 @@ cd "$(dirname "$0")/.."
 
 jobs=${JOBS:-2}
 
-root=build/bench/negative
+root=${NEGATIVE_ROOT:-build/bench/negative}
 cases=("$@")
 [ ${#cases[@]} -gt 0 ] || cases=(ring_idle accumulate_reset window_abort symbol_count partition_ring_idle status_toggle
   status_seen saturate_wrap bank_clock bank_read quotient_bit status_late saturate_send saturate_clear_reset
   saturate_clear_wins saturate_last_cycle forward_sum_bit radial_square_bit crossing_unacknowledged config_resend
-  crossing_reset_apart)
+  crossing_reset_apart first_node_write first_clear_seen last_clear_return)
 
 base_files=$(python3 -c "import json; print(' '.join(json.load(open('designs/nse_top.json'))['files']))")
 sat_files=$(python3 -c "import json; d = json.load(open('designs/nse_partition_sat.json')); print(' '.join(d['files'] + d['bench']['files'][:-1]))")
@@ -28,6 +28,19 @@ if os.environ["OLD"] not in text:
     sys.exit(1)
 open(sys.argv[1], "w").write(text.replace(os.environ["OLD"], os.environ["NEW"], 1))
 EOF
+}
+
+# copy a module under a new name into $dir, for the case to break and append
+rename_module() {
+  local source=$1 module=$2 name=$3
+  sed -e "s/^module $module\( \|\$\)/module $name\1/" "$source" > "$dir/$name.sv"
+  grep -q "^module $name" "$dir/$name.sv" || { echo "negative: module $module not found in $source"; exit 1; }
+}
+
+# give one partition of the top its own copy of the saturating partition
+own_partition() {
+  local instance=$1 name=$2
+  mutate "$dir/rtl/nse_top.sv" "nse_partition $instance (" "$name $instance ("
 }
 
 # build the bench on the copy
@@ -265,6 +278,70 @@ EOF
     saturate_wrap)
       # the saturating revision's lanes keep writing after an overflow, so the counts wrap
       mutate "$dir/rtl/sat/nse_bin_engine.sv" "bank_b2 == 1'(bank) && !overflow_b2 && !hold_off;" "bank_b2 == 1'(bank);"
+      rtl_files=$sat_files
+      test=saturate
+      level=-O1
+      extra=(+revision=saturating)
+      ;;
+    first_node_write)
+      # the ring node of partition x0 (hop 1) never takes a write, so its flag clears are dropped
+      rename_module rtl/nse_ring_node.sv nse_ring_node nse_ring_node_unwritable
+      mutate "$dir/nse_ring_node_unwritable.sv" "write_allowed <= frame_write && reg_known && reg_writable;" \
+        "write_allowed <= 1'b0;"
+      rename_module rtl/sat/nse_partition.sv nse_partition nse_partition_x0
+      mutate "$dir/nse_partition_x0.sv" "nse_ring_node u_ring_node" "nse_ring_node_unwritable u_ring_node"
+      cat "$dir/nse_ring_node_unwritable.sv" >> "$dir/rtl/nse_ring_node.sv"
+      cat "$dir/nse_partition_x0.sv" >> "$dir/rtl/sat/nse_partition.sv"
+      own_partition u_part_x0 nse_partition_x0
+      rtl_files=$sat_files
+      test=saturate
+      level=-O1
+      extra=(+revision=saturating)
+      ;;
+    first_clear_seen)
+      # The flag clear receiver of partition x0 clears its last-seen toggle
+      # out of reset rather than in it, so it loads while the toggle is high
+      # and never returns a flip: the crossing takes no clear after a reset.
+      rename_module rtl/nse_hold_crossing.sv nse_hold_crossing nse_hold_crossing_unseen
+      mutate "$dir/nse_hold_crossing_unseen.sv" "    if (dst_rst)
+      toggle_seen <= 1'b0;" "    if (!dst_rst)
+      toggle_seen <= 1'b0;"
+      rename_module rtl/sat/nse_partition.sv nse_partition nse_partition_x0
+      mutate "$dir/nse_partition_x0.sv" "nse_hold_crossing #(
+    .WIDTH  (LANES),
+    .GATHER (1'b1)
+  ) u_clear_crossing" "nse_hold_crossing_unseen #(
+    .WIDTH  (LANES),
+    .GATHER (1'b1)
+  ) u_clear_crossing"
+      cat "$dir/nse_hold_crossing_unseen.sv" >> "$dir/rtl/nse_hold_crossing.sv"
+      cat "$dir/nse_partition_x0.sv" >> "$dir/rtl/sat/nse_partition.sv"
+      own_partition u_part_x0 nse_partition_x0
+      rtl_files=$sat_files
+      test=saturate
+      level=-O1
+      extra=(+revision=saturating)
+      ;;
+    last_clear_return)
+      # The returned toggle of partition y3's (hop 5) flag clear crossing has
+      # its first stage stuck at 0, so after the send that follows a reset
+      # the sender never sees the crossing idle again.
+      rename_module rtl/nse_sync2.sv nse_sync2 nse_sync2_low
+      mutate "$dir/nse_sync2_low.sv" "stage1 <= d;" "stage1 <= 1'b0;"
+      rename_module rtl/nse_hold_crossing.sv nse_hold_crossing nse_hold_crossing_unreturned
+      mutate "$dir/nse_hold_crossing_unreturned.sv" "nse_sync2 u_seen_sync" "nse_sync2_low u_seen_sync"
+      rename_module rtl/sat/nse_partition.sv nse_partition nse_partition_y3
+      mutate "$dir/nse_partition_y3.sv" "nse_hold_crossing #(
+    .WIDTH  (LANES),
+    .GATHER (1'b1)
+  ) u_clear_crossing" "nse_hold_crossing_unreturned #(
+    .WIDTH  (LANES),
+    .GATHER (1'b1)
+  ) u_clear_crossing"
+      cat "$dir/nse_sync2_low.sv" >> "$dir/rtl/nse_sync2.sv"
+      cat "$dir/nse_hold_crossing_unreturned.sv" >> "$dir/rtl/nse_hold_crossing.sv"
+      cat "$dir/nse_partition_y3.sv" >> "$dir/rtl/sat/nse_partition.sv"
+      own_partition u_part_y3 nse_partition_y3
       rtl_files=$sat_files
       test=saturate
       level=-O1
