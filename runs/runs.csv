@@ -74,3 +74,7 @@ top-19,2026-12-28,"2d81bfc (flow) at 7 threads on the views of partition-24 (ce5
 handoff-05,2026-12-28,0439fc8 and 4688397 at 2 threads,both,handoff,,,,,,,,"hand-off folders of both revisions from top-19 and the partitions of partition-24 and partition-27-sat, 15 of 15 files in each manifest; every one of the 1,802 signal pins of each Liberty view has its arcs; committed under views/base and views/sat, make handoff-check-committed passes"
 checks-08,2026-12-28,ce55014 at 3 threads on the final databases of partition-24 and top-19,both,checks,6.9,,-3.8,,,,,"scan flush 22 of 22; flat setup met in both modes at SS and FF; flat hold inside the partition copies met in both modes (shift +38.0 ps SS, +12.9 ps FF); misses: tap-to-partition hold -3.8 ps at FF in both modes, port skew 51.3 / 51.2 ps, partition starting utilization 52.18%, IR partition 1.180% / 1.138%, top 1.488% / 1.415%, totals 2.668% / 2.553%; SLVT 3.5%, insertion 264.0 ps, soft-bit latency 3 cycles"
 top-sat-03,2026-12-28,3224f52 (pending rows as committed in dd60172) at 6 jobs on the final top of top-19 with the saturating partition of partition-27-sat merged,top_sat,signoff,6.9,,-11.0,0,0,5356.3,39007,"full sign-off with --record (build/signoff/top-sat-full, about 3,300 s): SIGNOFF OPEN, 26 passed incl. DRC, LVS, macros (the abstracts agree) and power; open: ir 1.777% / 1.785%, shift hold and slew as the base revision, levels (the revision's partition is open)"
+function-06,2026-12-28,4915b7a and 336c689,both,function,,,,,,,,"flag_reset (seven minimum ring resets 0.03 to 2.0 ns after a ring_clk edge) fails at 0.03 to 0.7 ns on the reset control of 73c636a and passes on 4915b7a; the saturate run ends with it (twelve runs a configuration) and fails at 0.03 to 0.45 ns on the old control; negative case crossing_reset_apart fails as it must"
+partition-30,2026-12-28,"336c689 (partition flow of 83cab36) at 8 threads, sign-off at 3 jobs",partition,signoff,9.5,,5.5,,0,4659.0,35514,"rebuilt from synthesis on an empty machine in 12,227 s; every stage figure and the four views equal to partition-24 and the committed ones; full sign-off with --record: SIGNOFF PASS, 29 checks; mutant survivor 100 (control)"
+top-20,2026-12-28,"4915b7a (RTL) and bc1ec96 (flow) at 7 threads on the committed partition views, sign-off at 6 jobs at 6ef9cad",top,signoff,28.2,,0.5,0,0,5397.2,,"tree-stage hold margins 25 ps (ring, soft-bit, scan) and 55 ps (tap), 771 drive-4 upsizes; 3,762 hold buffers; route 9,154 / 1,021 / 537 / 22 / 0; full sign-off: SIGNOFF FAIL, 24 passed, shift hold met (+0.5 ps FF); open: slew 1 pin 342.3 ps at a ring input buffer; failed: crossings (new synchronizer unlisted, entry added after), clocks (port skew 47.9 ps at FF), power, ir and levels errored (partition report not yet written)"
+handoff-06,2026-12-28,6ef9cad at 3 threads,base,handoff,,,,,,,,"base hand-off folder from top-20 and partition-30, 15 of 15 files in the manifest; views/base written again (LEF unchanged); the saturating revision not written"

@@ -32,19 +32,18 @@ nse_partition_sat,timed_endpoints,13984
 nse_partition_sat,wire_length_um,202250
 nse_top,bench_fit_cycles,1024
 nse_top,bench_symbols_per_cycle,32
-nse_top,cell_area_um2,5356.25
+nse_top,cell_area_um2,5397.24
 nse_top,core_area_um2,118057
 nse_top,die_area_um2,121129
-nse_top,excepted_endpoints,614
+nse_top,excepted_endpoints,617
 nse_top,exceptions,13
-nse_top,hold_slack_ns,-0.011028
+nse_top,hold_slack_ns,0.000492
 nse_top,max_delays_ns,0.9
 nse_top,period_ns,0.909
-nse_top,power_mw,505.957
-nse_top,setup_slack_ns,0.006872
-nse_top,synth_cells,26527
-nse_top,timed_endpoints,27884
-nse_top,wire_length_um,630655
+nse_top,setup_slack_ns,0.028157
+nse_top,synth_cells,26588
+nse_top,timed_endpoints,27892
+nse_top,wire_length_um,638330
 nse_top_sat,bench_fit_cycles,1024
 nse_top_sat,bench_symbols_per_cycle,32
 nse_top_sat,cell_area_um2,5356.25
