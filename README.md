@@ -2,20 +2,20 @@
 
 Tubesnout-NSE is the linear and nonlinear noise separator of one line port of an 800G coherent DSP. Every window it taps 32 soft 16QAM symbols a cycle from carrier recovery and reports the white ASE floor, the amplitude and phase NLI, and the total amplitude and phase error power. It also carries the 512-bit soft-bit bus from carrier recovery to the FEC decoder across the block in exactly three cycles. It is built in ASAP7 at 1.1 GHz as eight hardened copies of `nse_partition` under `nse_top`, with 64 two-port register files, and its configuration and results travel on a register ring on a 200 MHz clock of their own.
 
-![Routed nse_top (run top-19)](runs/img/top-19-final.png)
+![Routed nse_top (run top-20)](runs/img/top-20-final.png)
 
-The picture is the final top of run `top-19`: the eight partitions in two rows of four (north row mirrored), and between them the 30 um strip with the soft-bit stages (green) at the west edge, in the middle channel and at the east edge, the tap registers (blue) along the partition edges, the drain combiner (orange), the fit engine (purple) and the ring and reset logic (cyan). Grey is filler. The soft-bit bus runs straight over the partitions on M6 (its wires are not drawn). The routed partition is in `runs/img/partition-24-routed.png`.
+The picture is the final top of run `top-20`: the eight partitions in two rows of four (north row mirrored), and between them the 30 um strip with the soft-bit stages (green) at the west edge, in the middle channel and at the east edge, the tap registers (blue) along the partition edges, the drain combiner (orange), the fit engine (purple) and the ring and reset logic (cyan). Grey is filler. The soft-bit bus runs straight over the partitions on M6 (its wires are not drawn). The routed partition is in `runs/img/partition-24-routed.png`.
 
-**The partition is signed off on the current RTL; the saturating revision and the top are not.** Commit `197aa90` changed every hold-register crossing between `clk` and `ring_clk`, because a transfer from the core to the ring could be lost after a reset of either domain (run `function-05`), and both levels were laid out again with it. The full `signoff run` of `nse_partition` ends `SIGNOFF PASS` (layout of run `partition-24`, signed off again with its new abstract in run `partition-26`: 29 checks, setup +9.5 ps at SS, hold +5.5 ps at FF, in both modes). The saturating revision, an ECO of that partition with 222 cells added (run `partition-27-sat`), ends `SIGNOFF OPEN` on one check: slew on two pins of one scan-enable net, 320.7 and 320.1 ps against 320 ps. The top (run `top-19`, the floorplan of run `top-16`: die 440.262 x 275.130 um) routes clean, and its full sign-off ends `SIGNOFF FAIL` with 26 checks passed, DRC, LVS, setup (+6.9 ps at SS), func hold and port skew among them. It misses hold in shift at input ports at TT and FF (-1.4 and -11.0 ps, where those inputs have no hold budget), slew on 4 pins at the soft-bit bus's west repeaters (worst 394.5 ps) and static IR drop (1.78% against 1.4%); the four failed checks failed on pending rows of the run before, and with the rows brought to this run the same checks read open. Every miss stands in `signoff/pending` with its figure (see Status). The hand-off views of both revisions are written again from these databases (run `handoff-05`) and pass the hand-off check.
+**The partition is signed off on the current RTL; the saturating revision and the top are not.** Commit `4915b7a` holds the `clk` side of every crossing in reset until the `ring_clk` side's reset request has ended, so that a minimum ring reset never applies the last flag clear again (run `function-06`). The partition, whose RTL that change leaves alone, was built again from synthesis on an empty machine (run `partition-30`): every stage figure and its four views equal run `partition-24`'s, and its full sign-off ends `SIGNOFF PASS` with 29 checks (setup +9.5 ps at SS, hold +5.5 ps at FF). The top was laid out again with the new reset control (run `top-20`, the floorplan of run `top-16`: die 440.262 x 275.130 um). Its full sign-off ends `SIGNOFF FAIL` with 24 checks passed: setup (+28.2 ps at SS) and hold in both modes at every corner are met, DRC and LVS pass. Open or failed: slew on one pin at a ring input buffer (342.3 ps against 320 ps), port-register skew at FF (47.9 ps against 45.45 ps), `crossings` (the new synchronizer had no entry, added after the run and not run again), and `power`, `ir` and `levels`, which ended in an error because the partition's report did not yet exist when they started. The saturating revision was not built again on this machine: its partition sign-off (run `partition-27-sat`), its top sign-off and the hand-off views under `views/sat` (run `handoff-05`) are of the RTL before commit `4915b7a`. The base views under `views/base` are of run `top-20` (run `handoff-06`). Every miss stands in `signoff/pending` with its figure (see Status).
 
 ## Targets and results
 
-The figures are of the current RTL (commit `197aa90`): the partition of runs `partition-24` and `partition-26`, its saturating revision of run `partition-27-sat`, the top of run `top-19` and the own checks of run `checks-08` on those final databases.
+The top's setup, hold, slew and port-skew figures are of run `top-20` (RTL of commit `4915b7a`), and the partition's of runs `partition-24` and `partition-30`. The saturating revision's (run `partition-27-sat`), the top's IR figures (run `top-19`) and the own checks (run `checks-08`) are of the RTL before commit `4915b7a` and the layout of run `top-19`; the own checks were not run on the layout of run `top-20`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 909 ps | partition: setup +9.5 ps at SS, met at every corner in both modes; saturating revision +10.3 ps; top: setup +6.9 ps at SS, met at every corner in both modes | `partition-26` (ce55014), `partition-27-sat` (5e75f39), `top-19` (2d81bfc) |
-| Hold at SS, TT and FF | met | partition: +23.1, +15.8 and +5.5 ps at SS, TT and FF in both modes; saturating revision +1.9 ps at FF; top: func +11.5, +5.2 and +2.4 ps; shift met at SS, -1.4 ps at TT (2 endpoints) and -11.0 ps at FF (54 endpoints), the ten worst listed all at ring, tap and soft-bit inputs, which have no hold budget in shift | `partition-26`, `partition-27-sat`, `top-19` |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 909 ps | partition: setup +9.5 ps at SS, met at every corner in both modes; saturating revision +10.3 ps; top: setup +28.2 ps at SS, met at every corner in both modes | `partition-30` (336c689), `partition-27-sat` (5e75f39), `top-20` (6ef9cad) |
+| Hold at SS, TT and FF | met | partition: +23.1, +15.8 and +5.5 ps at SS, TT and FF in both modes; saturating revision +1.9 ps at FF; top: func +17.0, +10.4 and +2.5 ps, shift +17.0, +10.4 and +0.5 ps (worst at `softbit_in_data[391]`) | `partition-30`, `partition-27-sat`, `top-20` |
 | Throughput | 32 symbols a cycle, no stall | 32.000 (bench figure `symbols_per_cycle`) | `partition-26` sign-off bench, 197aa90 |
 | Fit inside the shortest window | at most 4,096 cycles | 1,024 cycles (bench figure `fit_cycles`) | `partition-26` sign-off bench, 197aa90 |
 | Soft-bit bus latency | at most 3 cycles | 3 cycles, 513 of 513 bits (own check on the final top) | `checks-08` |
@@ -25,10 +25,10 @@ The figures are of the current RTL (commit `197aa90`): the partition of runs `pa
 | Partition starting utilization | 52% | 52.18%, over the plan's 52% (own check) | `checks-08` |
 | Top aspect, channels | 1.6, at most 12 um | 1.600 (440.262 x 275.130 um, 121,129 um2 under the goal of 124,000), six channels of 11.99 um | `top-19`, `checks-08` |
 | Partition clock insertion at SS | about 250 ps | 264.0 ps mean over 3,023 registers (238.8 to 299.2 ps) in the own check; 246.5 ps in the partition's sign-off | `checks-08`, `partition-24` |
-| Port skew at partition ports | 30 ps | 51.3 ps at SS and 51.2 ps at FF (own check, at `u_part_y1/drain_sum[39]`); sign-off's port-register skew against the mean passes at every corner | `checks-08`, `top-19` |
+| Port skew at partition ports | 30 ps | 51.3 ps at SS and 51.2 ps at FF (own check, at `u_part_y1/drain_sum[39]`); sign-off's port-register skew against the mean passes at SS and TT and fails at FF in run `top-20` (47.9 ps against 45.45 ps) | `checks-08`, `top-20` |
 | Static IR drop | 0.6% a partition, 1.4% in the top, 2% a rail in all | sign-off: partition 0.437% fed at the 868 crossings of the top's M6 straps, top 1.775% VDD and 1.783% VSS fed at the 648 crossings of the chip's M8 rows, with each partition's current on one row; own check (2 mW a register file, vectorless, same feeds): partition 1.180% and 1.138%, top 1.488% and 1.415% with each partition's current spread over its area, totals 2.668% and 2.553% | `partition-26`, `top-19`, `checks-08` |
 | DRC, LVS, routing, equivalence, gate simulation | no violation | pass at both levels in both revisions (LVS traces metal to pins, as the kit has no device deck) | `partition-26`, `partition-27-sat`, `top-19` |
-| Slew | 320 ps | partition: no pin over at SS, TT or FF; saturating revision: 2 pins over at SS on one scan-enable net, worst 320.7 ps; top: 4 pins over at SS (2 at TT, none at FF), worst 394.5 ps, at wire repeaters of the soft-bit bus's west stage | `partition-26`, `partition-27-sat`, `top-19` |
+| Slew | 320 ps | partition: no pin over at SS, TT or FF; saturating revision: 2 pins over at SS on one scan-enable net, worst 320.7 ps; top: 1 pin over at SS, 342.3 ps at the input buffer of `ring_in_data[2]`, none at TT or FF | `partition-30`, `partition-27-sat`, `top-20` |
 
 ## Using the repository
 
@@ -69,6 +69,8 @@ Make `build/` a link to a folder under `/var/cache` before a long run. A stage i
 | `runs/` | the run table and the record of each run that decided something |
 
 ## Status
+
+Latest runs: commit `4915b7a` changed the reset control after the crossing change of commit `197aa90` (issue of the flag clear taken again after a minimum ring reset, run `function-06`). The partition was built again and signs off (run `partition-30`), and the top was laid out again and signed off with the result given above (run `top-20`, `runs/top-20.rst`). The items below that name runs `top-19`, `partition-27-sat`, `handoff-05` or `checks-08` are of the layout and RTL before commit `4915b7a`; the saturating revision, its views, the integration notes' figures and the own checks have not yet been brought to the new RTL.
 
 The RTL was frozen at commit `635a1c7` (specification, RTL freeze); commit `197aa90` changed the hold-register crossing and the saturating revision's clear crossing after it, to mend the transfers lost after a reset (run `function-05`). Landed: the specification with the cases of two reviews, the RTL of both levels at full size with `LAGS = 2`, the reference model and the twelve-run testbench with its directed cases, both levels routed to GDS on the current RTL with a full `signoff run` each, the hand-off views of both revisions, and the project's own checks.
 
