@@ -40,6 +40,7 @@ nse_top,exceptions,13
 nse_top,hold_slack_ns,0.000492
 nse_top,max_delays_ns,0.9
 nse_top,period_ns,0.909
+nse_top,power_mw,505.679
 nse_top,setup_slack_ns,0.028157
 nse_top,synth_cells,26588
 nse_top,timed_endpoints,27892
