@@ -19,6 +19,13 @@ setup +10.57 ps at SS, hold +13.16 ps at SS and +2.01 ps at FF.
 Sign-off
 --------
 
-The pending row for slew at SS was removed before this run, because a first sign-off of the same database failed only
-on it: nothing failed under it (``pending/slew/*/SS: nothing fails under the pending row``). The run's verdict and
-figures are given in ``runs/top-sat-04.rst``, with the saturating top that merges this partition.
+A first full run of this database failed only on the pending row for slew at SS, under which nothing failed any longer
+(``pending/slew/*/SS: nothing fails under the pending row``); it was stopped, the row removed, and the run made again
+with ``--record`` (1,720 s at 6 jobs)::
+
+    SIGNOFF PASS nse_partition_sat: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Figures: setup +10.57 ps at SS, hold +13.16 / +8.73 / +2.01 ps at SS / TT / FF in both modes, no slew pin over 320 ps,
+4,687.75 um2 of cells, 202,260 um of wire, 59.95 mW, 223 ECO cells; written to ``runs/signoff.csv``. The mutants check
+passes (96.7% of all, 85.0% of control mutants); survivor 102 (``rtl/sat/nse_bin_engine.sv:84``, lane 0's reset
+stuck at 0 in the logic of lane 2's ``valid_b2``) has no test that kills it.

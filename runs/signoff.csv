@@ -16,20 +16,20 @@ nse_partition,timed_endpoints,13820
 nse_partition,wire_length_um,199790
 nse_partition_sat,bench_fit_cycles,1024
 nse_partition_sat,bench_symbols_per_cycle,32
-nse_partition_sat,cell_area_um2,4687.66
+nse_partition_sat,cell_area_um2,4687.75
 nse_partition_sat,core_area_um2,10051.6
 nse_partition_sat,die_area_um2,10272.3
-nse_partition_sat,eco_cells,222
+nse_partition_sat,eco_cells,223
 nse_partition_sat,excepted_endpoints,38
 nse_partition_sat,exceptions,8
-nse_partition_sat,hold_slack_ns,0.001889
+nse_partition_sat,hold_slack_ns,0.00201
 nse_partition_sat,max_delays_ns,0.9
 nse_partition_sat,period_ns,0.909
-nse_partition_sat,power_mw,59.9499
-nse_partition_sat,setup_slack_ns,0.010281
+nse_partition_sat,power_mw,59.9501
+nse_partition_sat,setup_slack_ns,0.010571
 nse_partition_sat,synth_cells,34468
 nse_partition_sat,timed_endpoints,13984
-nse_partition_sat,wire_length_um,202250
+nse_partition_sat,wire_length_um,202260
 nse_top,bench_fit_cycles,1024
 nse_top,bench_symbols_per_cycle,32
 nse_top,cell_area_um2,5397.24
