@@ -78,3 +78,7 @@ function-06,2026-12-28,4915b7a and 336c689,both,function,,,,,,,,"flag_reset (sev
 partition-30,2026-12-28,"336c689 (partition flow of 83cab36) at 8 threads, sign-off at 3 jobs",partition,signoff,9.5,,5.5,,0,4659.0,35514,"rebuilt from synthesis on an empty machine in 12,227 s; every stage figure and the four views equal to partition-24 and the committed ones; full sign-off with --record: SIGNOFF PASS, 29 checks; mutant survivor 100 (control)"
 top-20,2026-12-28,"4915b7a (RTL) and bc1ec96 (flow) at 7 threads on the committed partition views, sign-off at 6 jobs at 6ef9cad",top,signoff,28.2,,0.5,0,0,5397.2,,"tree-stage hold margins 25 ps (ring, soft-bit, scan) and 55 ps (tap), 771 drive-4 upsizes; 3,762 hold buffers; route 9,154 / 1,021 / 537 / 22 / 0; full sign-off: SIGNOFF FAIL, 24 passed, shift hold met (+0.5 ps FF); open: slew 1 pin 342.3 ps at a ring input buffer; failed: crossings (new synchronizer unlisted, entry added after), clocks (port skew 47.9 ps at FF), power, ir and levels errored (partition report not yet written)"
 handoff-06,2026-12-28,6ef9cad at 3 threads,base,handoff,,,,,,,,"base hand-off folder from top-20 and partition-30, 15 of 15 files in the manifest; views/base written again (LEF unchanged); the saturating revision not written"
+partition-32,2026-12-29,"68a00e8 (partition flow of 83cab36) at 8 threads, sign-off at 3 jobs",partition,signoff,9.5,,5.5,,0,4659.0,,"rebuilt from synthesis on an empty machine in 9,884 s; route 11,261 / 1,792 / 1,385 / 84 / 31 / 31 / 0 as in partition-30; the four views byte-equal to views/partition; SIGNOFF PASS, 30 checks; mutant survivor 100 unanswered"
+top-21,2026-12-29,"68a00e8 (flow of bc1ec96, RTL of 4915b7a) at 7 threads (finish at 4) on the committed partition views, sign-off at 6 jobs",top,signoff,28.2,,0.5,0,0,5397.2,,"top-20's layout built again (route 9,154 / 1,021 / 537 / 22 / 0, routed repair figures and hand-off views equal); SIGNOFF FAIL, 26 passed: rebuilt (hand-off not yet written; passes alone after it) and record (power_mw missing; recorded 505.68 mW); open slew 1 pin 342.3 ps, port skew FF 47.9 ps (cause: six north leaves of the first soft-bit stage 150 um of wire off one tree repeater, balanced at SS only), IR 1.775 / 1.783%; crossings, power, levels pass; mutant survivor 98"
+partition-33-sat,2026-12-29,"68a00e8 at 6 threads on the final database of partition-32, sign-off at 6 jobs",partition_sat,signoff,10.6,,2.0,,0,4687.75,,"ECO of 223 cells, route 7,714 / 921 / 635 / 88 / 30 / 29 / 29 / 0; 4,741 of 4,741 endpoints proved; no slew pin over 320 ps (pending row removed); SIGNOFF PASS, 29 checks, recorded; mutant survivor 102 unanswered"
+handoff-07,2026-12-29,68a00e8 at 2 threads,both,handoff,,,,,,,,"hand-off folders of both revisions from top-21, partition-32 and partition-33-sat, 15 of 15 files in each manifest; views/base byte-equal to handoff-06; views/sat written again (LEF unchanged); rebuilt 6 of 6 in each revision"
