@@ -3,7 +3,7 @@ Tubesnout-NSE integration notes
 
 ``nse_top`` is delivered to the chip as one hard macro in ASAP7. It holds eight hardened copies of ``nse_partition`` in two rows of four and a strip of top logic between them, runs its core at 1.1 GHz on ``clk`` and its register ring at 200 MHz on ``ring_clk``, and carries the 512-bit soft-bit bus straight across from the west edge to the east edge. You place it as a block, feed its M7 supply straps from the chip's M8, and time it with its Liberty views or flat with its netlists and parasitics.
 
-The die is 440.262 x 275.130 um (121,124 um2), and the views of both revisions (run ``handoff-05``) are written from the final top of run ``top-19``, which does not yet sign off (see What was not checked). Take the outline, pins and timing from the abstract and views of the hand-off, never from this text.
+The die is 440.262 x 275.130 um (121,124 um2), and the views of both revisions (run ``handoff-07``) are written from the final top of run ``top-21``, which does not sign off (see What was not checked). Take the outline, pins and timing from the abstract and views of the hand-off, never from this text.
 
 Hand-off views
 --------------
@@ -42,7 +42,7 @@ You check a folder against its manifest with ``make handoff-check``. It fails on
 
 Each Liberty view is written from constraints that hold only the two clocks and the bounds of the crossings and resets (900 ps, no hold). They carry no uncertainty, derate, port delay or driving cell, so you apply your own. A driving cell on ``clk`` would be counted into every arc of the model, and a session with several corners loaded gives the fast view the slow clock-to-output, which hides hold at the chip. Every arc counts from the ``clk`` or ``ring_clk`` port and includes the block's own clock insertion delay.
 
-The top's netlist and the saturating partition's hold RVT cells beside the LVT and SLVT ones, because their last hold misses were mended by swapping cells to their RVT twins (runs ``top-19`` and ``partition-27-sat``); the base partition of run ``partition-24`` has none. Read the RVT Liberty of each corner too when you time the block flat, and merge the kit's RVT layouts if you stream it from its DEF. The ASAP7 kit has one set of extraction rules, so the three SPEF files of a level carry the same parasitics. For flat timing you link ``nse_top.v`` with ``nse_partition.v``, read the top's SPEF and read the partition's SPEF once for each copy with ``-path`` (``u_part_x0`` to ``u_part_x3`` and ``u_part_y0`` to ``u_part_y3``). The SDC files are in ps and fF, and they name registers inside the block as the reference pins of the port budgets.
+The top's netlist and the saturating partition's hold RVT cells beside the LVT and SLVT ones, because their last hold misses were mended by swapping cells to their RVT twins (runs ``top-21`` and ``partition-33-sat``); the base partition of run ``partition-32`` has none. Read the RVT Liberty of each corner too when you time the block flat, and merge the kit's RVT layouts if you stream it from its DEF. The ASAP7 kit has one set of extraction rules, so the three SPEF files of a level carry the same parasitics. For flat timing you link ``nse_top.v`` with ``nse_partition.v``, read the top's SPEF and read the partition's SPEF once for each copy with ``-path`` (``u_part_x0`` to ``u_part_x3`` and ``u_part_y0`` to ``u_part_y3``). The SDC files are in ps and fF, and they name registers inside the block as the reference pins of the port budgets.
 
 Ports
 -----
@@ -154,7 +154,7 @@ The supply pins are the block's M7 straps, 0.544 um wide at a 5.4 um pitch, VDD 
 
 The block's IR analysis assumes that your M8 straps run east to west every 35 um, the first 17.5 um above the south edge of the die, and feed the M7 straps where they cross. On the die of run ``top-07`` that is eight rows (17.5 to 262.5 um) and 81 straps of each net, 648 feed points a net (the block's sign-off configuration). Place a VDD and a VSS strap at every row and join each to every M7 strap of its net that it crosses. The drop along an M7 strap grows with the square of the feed pitch, and the specification (Clock, power and scan) puts it at about 0.5% at 35 um for 710 mA at TT.
 
-The static drop is budgeted at 2% a rail, 1.4% in the top and 0.6% in a partition. The full sign-off of the top, fed only at those 648 points a net, reads 1.775% on VDD and 1.783% on VSS, worst over a partition (run ``top-19``), over the 1.4% of the top. That analysis draws each partition's whole current on the row through its centre; the project's own check, fed at the same points with each partition's current spread over its area where its cells and register files lie, reads 1.488% and 1.415% with vectorless activity (run ``checks-08``). The partition reads 0.437% in its own sign-off, fed at the 868 crossings a net of the top's M6 straps with its M5 straps at a 2.7 um pitch (run ``partition-26``); the project's own check of the partition, fed at the same crossings with 2 mW a register file and vectorless activity, reads 1.180% and 1.138%.
+The static drop is budgeted at 2% a rail, 1.4% in the top and 0.6% in a partition. The full sign-off of the top, fed only at those 648 points a net, reads 1.775% on VDD and 1.783% on VSS, worst over a partition (run ``top-21``), over the 1.4% of the top. That analysis draws each partition's whole current on the row through its centre; the project's own check, fed at the same points with each partition's current spread over its area where its cells and register files lie, reads 1.488% and 1.415% with vectorless activity (run ``checks-08``, on the layout of run ``top-19``, whose grid the current top keeps). The partition reads 0.437% in its own sign-off, fed at the 868 crossings a net of the top's M6 straps with its M5 straps at a 2.7 um pitch (run ``partition-26``); the project's own check of the partition, fed at the same crossings with 2 mW a register file and vectorless activity, reads 1.180% and 1.138%.
 
 Clocks
 ------
@@ -177,27 +177,29 @@ Clocks
 
 Both clocks enter on the south edge. Each partition has its own ``clk`` and ``ring_clk`` trees, and the top balances its registers against the partitions' clock pins plus their insertion delay. Nothing crosses between the two clocks except through toggle-qualified hold registers and two-stage synchronizers, so you can treat them as asynchronous.
 
-The insertion delay from the clock port to the block's own registers, in the views of run ``handoff-05`` (final top of run ``top-19``, the same in both revisions), is:
+The insertion delay from the clock port to the block's own registers, on the final top of run ``top-21`` (the same in both revisions) with its extracted wires, one corner a session, is:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``clk``, mean and range at the top's 5,770 registers
-     - ``ring_clk``, mean and range at the top's 350 registers
+     - ``clk``, mean and range at the top's 5,772 registers
+     - ``ring_clk``, mean and range at the top's 366 registers
    * - SS
-     - 410.6 ps, 391.9 to 447.8 ps
-     - 356.4 ps, 326.0 to 445.0 ps
+     - 423.8 ps, 398.9 to 488.1 ps
+     - 401.9 ps, 378.2 to 692.4 ps
    * - TT
-     - 321.8 ps, 303.1 to 355.2 ps
-     - 275.8 ps, 252.1 to 344.0 ps
+     - 327.0 ps, 303.9 to 369.0 ps
+     - 307.1 ps, 286.8 to 531.0 ps
    * - FF
-     - 272.9 ps, 253.5 to 313.5 ps
-     - 230.9 ps, 210.0 to 288.2 ps
+     - 274.7 ps, 252.2 to 322.6 ps
+     - 255.1 ps, 236.3 to 444.0 ps
+
+The means are those that the top's sign-off reads (run ``top-21``). The latest ``clk`` registers at FF are the 49 of the first soft-bit stage that miss the port-register skew limit (see What was not checked).
 
 The top's tree is balanced so that the partitions' registers sit at the same arrival (partition ``clk`` registers 231.6 ps mean at SS, 176.9 ps at TT and 147.4 ps at FF behind the partition's pins, in the views of run ``partition-24``, written one corner a session).
 
-Balance your tree to the register arrivals above. The ``min_clock_tree_path`` and ``max_clock_tree_path`` that ``write_timing_model`` writes for ``clk`` (179.2 to 214.9 ps at SS in run ``handoff-05``) lie near the arrival at the partitions' clock pins, without the partitions' own insertion delay, so a tool that balances to those attributes alone does not see the mean above. The setup, hold and clock-to-output arcs of the views all count from the clock port and already hold the full insertion delay, so your timing of the block is right either way.
+Balance your tree to the register arrivals above. The ``min_clock_tree_path`` and ``max_clock_tree_path`` that ``write_timing_model`` writes for ``clk`` (161.9 to 466.9 ps, rising, at SS in the views of run ``handoff-07``) are not the mean above, so a tool that balances to those attributes alone does not see it. The setup, hold and clock-to-output arcs of the views all count from the clock port and already hold the full insertion delay, so your timing of the block is right either way.
 
 Resets
 ------
@@ -245,7 +247,7 @@ To shift, hold ``scan_en`` and ``test_mode`` at 1 and clock ``clk`` and ``ring_c
      - chains 0 and 4: 1,926 flops, not inverted; 2, 6, 8 and 12: 1,928, not inverted; 10 and 14: 1,927, inverted; 1 and 5: 1,928, not inverted; 3, 7, 9, 11, 13 and 15: 1,929, inverted
      - not flushed on the current layout
 
-The base revision's figures are from the scan flush on the netlists written from the final databases of runs ``partition-24`` and ``top-19`` (run ``checks-08``: every chain walked from ``scan_in`` to ``scan_out``, and a pattern shifted through each in simulation, whose length and polarity at ``scan_out`` equal the walk's). The saturating revision was not flushed on its current layout (run ``partition-27-sat``): its 41 new flops join the existing chains on their clock leaves, so its chain lengths, and possibly their polarities, differ from the base's, and a pattern set for one revision does not serve the other.
+The base revision's figures are from the scan flush on the netlists written from the final databases of runs ``partition-24`` and ``top-19`` (run ``checks-08``), before the reset control of commit ``4915b7a`` added two ``clk`` registers to the top (5,772 against 5,770); the current top was not flushed, so one or two of its chains may be longer than the table gives (in run ``checks-08``: every chain walked from ``scan_in`` to ``scan_out``, and a pattern shifted through each in simulation, whose length and polarity at ``scan_out`` equal the walk's). The saturating revision was not flushed on its current layout (run ``partition-33-sat``): its 41 new flops join the existing chains on their clock leaves, so its chain lengths, and possibly their polarities, differ from the base's, and a pattern set for one revision does not serve the other.
 
 Soft-bit bus
 ------------
@@ -358,7 +360,7 @@ The two revisions differ only inside the partition. The top, its pins, the outli
      - 8 ``clk`` cycles later, so it holds the window's last overflows
    * - partition layout
      - built by the partition flow
-     - a functional ECO of the routed base partition, beside the macros: 222 cells added, 21 removed and 10 swapped in place to another threshold voltage (at most 300 added or moved, specification, Saturating revision), run ``partition-27-sat``, whose sign-off stays open on slew at two pins of one scan-enable net (see What was not checked)
+     - a functional ECO of the routed base partition, beside the macros: 223 cells added, 21 removed and 10 swapped in place to another threshold voltage (at most 300 added or moved, specification, Saturating revision), run ``partition-33-sat``, signed off
    * - hand-off folder
      - ``build/handoff/base``, ``views/base``
      - ``build/handoff/sat``, ``views/sat``
@@ -368,9 +370,9 @@ When you write 0 to ``PART_STATUS`` of any partition, the base revision returns 
 What was not checked
 --------------------
 
-* The block is not signed off. The base revision of the partition signs off (runs ``partition-24`` and ``partition-26``); the saturating revision's sign-off stays open on slew at two pins of one scan-enable net, 320.7 and 320.1 ps against 320 ps (run ``partition-27-sat``). The full sign-off of the top fails (run ``top-19``): hold in ``shift`` at input ports, where those inputs have no hold budget (met at SS, -1.4 ps at TT and -11.0 ps at FF, worst at ``ring_in_data[1]``; ``func`` hold is met at every corner), slew on 4 pins at SS (worst 394.5 ps against 320 ps, at wire repeaters of the soft-bit bus's west stage), and static IR drop of 1.78% against 1.4%. The hand-off views of run ``handoff-05`` are written from those final databases and carry those misses.
-* The views of both revisions are committed under ``views/base`` and ``views/sat`` from run ``handoff-05``; the top's LEF is the same in both, every signal pin of each Liberty view has its setup and hold or clock-to-output arcs, and the top's sign-off compares the committed views with those just built (``[[rebuilt]]``, 6 of 6 in each revision in run ``top-19``).
-* The block was never timed in a chip context. Flat timing of the top with its eight partitions (run ``checks-08``, final databases of runs ``partition-24`` and ``top-19``) meets setup in both modes at SS and FF and hold inside the partition copies in both modes, and misses hold by 3.8 ps at FF at one tap-to-partition path in both modes. The top's shift constraints cut hold from each partition copy's crossing registers into ``clk`` as the partition's own do, so use them when you time the block flat in shift mode.
-* The static IR drop with your M8 straps as the only feed, at the 648 points where they cross the top's M7 straps, is 1.775% on VDD and 1.783% on VSS on the routed top (run ``top-19``), over the 1.4% of the specification; no dynamic drop was analysed. Current density was not checked, because the kit gives no limit.
+* The block is not signed off. Both revisions of the partition sign off (runs ``partition-32`` and ``partition-33-sat``). The full sign-off of the top (run ``top-21``) meets setup (+28.2 ps at SS) and hold in both modes at every corner, and leaves three items open: slew on one pin at SS (342.3 ps against 320 ps, at the input buffer of ``ring_in_data[2]``, placed in the strip about 165 um from its port), port-register skew at FF (47.9 ps against 45.45 ps, at 49 registers of the first soft-bit stage, whose clock leaves hang on a long wire of the tree), and static IR drop of 1.78% against 1.4%. The saturating revision's top, the same layout, reads the same timing (run ``top-sat-04``). The hand-off views of run ``handoff-07`` are written from those final databases and carry those misses.
+* The views of both revisions are committed under ``views/base`` and ``views/sat`` from run ``handoff-07``; the top's LEF is the same in both, every signal pin of each Liberty view has its setup and hold or clock-to-output arcs, and the top's sign-off compares the committed views with those just built (``[[rebuilt]]``, 6 of 6 in each revision).
+* The block was never timed in a chip context. Flat timing of the top with its eight partitions was last run on the layout of run ``top-19`` (run ``checks-08``, final databases of runs ``partition-24`` and ``top-19``); it met setup in both modes at SS and FF and hold inside the partition copies in both modes, and missed hold by 3.8 ps at FF at one tap-to-partition path in both modes. The top's shift constraints cut hold from each partition copy's crossing registers into ``clk`` as the partition's own do, so use them when you time the block flat in shift mode.
+* The static IR drop with your M8 straps as the only feed, at the 648 points where they cross the top's M7 straps, is 1.775% on VDD and 1.783% on VSS on the routed top (run ``top-21``), over the 1.4% of the specification; no dynamic drop was analysed. Current density was not checked, because the kit gives no limit.
 * The kit has no antenna rules in the sign-off, so antennas at your wires into the block's pins are not checked here. LVS traces metal and vias to the cells' pins, since the kit has no device deck.
 * Scan was flushed in simulation only. No test patterns were generated, and the bench keeps ``scan_en`` and ``test_mode`` at 0.
