@@ -82,3 +82,4 @@ partition-32,2026-12-29,"68a00e8 (partition flow of 83cab36) at 8 threads, sign-
 top-21,2026-12-29,"68a00e8 (flow of bc1ec96, RTL of 4915b7a) at 7 threads (finish at 4) on the committed partition views, sign-off at 6 jobs",top,signoff,28.2,,0.5,0,0,5397.2,,"top-20's layout built again (route 9,154 / 1,021 / 537 / 22 / 0, routed repair figures and hand-off views equal); SIGNOFF FAIL, 26 passed: rebuilt (hand-off not yet written; passes alone after it) and record (power_mw missing; recorded 505.68 mW); open slew 1 pin 342.3 ps, port skew FF 47.9 ps (cause: six north leaves of the first soft-bit stage 150 um of wire off one tree repeater, balanced at SS only), IR 1.775 / 1.783%; crossings, power, levels pass; mutant survivor 98"
 partition-33-sat,2026-12-29,"68a00e8 at 6 threads on the final database of partition-32, sign-off at 6 jobs",partition_sat,signoff,10.6,,2.0,,0,4687.75,,"ECO of 223 cells, route 7,714 / 921 / 635 / 88 / 30 / 29 / 29 / 0; 4,741 of 4,741 endpoints proved; no slew pin over 320 ps (pending row removed); SIGNOFF PASS, 29 checks, recorded; mutant survivor 102 unanswered"
 handoff-07,2026-12-29,68a00e8 at 2 threads,both,handoff,,,,,,,,"hand-off folders of both revisions from top-21, partition-32 and partition-33-sat, 15 of 15 files in each manifest; views/base byte-equal to handoff-06; views/sat written again (LEF unchanged); rebuilt 6 of 6 in each revision"
+top-sat-04,2026-12-29,"68a00e8 on the final top of top-21 with the saturating partition of partition-33-sat merged; timing at 4 jobs, full sign-off at 9 jobs",top_sat,signoff,28.2,,0.5,0,0,5397.2,,"timing-only run with --record renewed setup (+28.157 ps) and excepted endpoints (617); stale pending rows (shift hold TT/FF, slew TT) removed; full sign-off SIGNOFF OPEN, 27 passed, open slew 1 pin 342.3 ps, port skew FF 47.9 ps, IR 1.776 / 1.785%; all figures recorded; mutant survivor 101 (= top survivor 98)"

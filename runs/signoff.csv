@@ -47,7 +47,7 @@ nse_top,timed_endpoints,27892
 nse_top,wire_length_um,638330
 nse_top_sat,bench_fit_cycles,1024
 nse_top_sat,bench_symbols_per_cycle,32
-nse_top_sat,cell_area_um2,5356.25
+nse_top_sat,cell_area_um2,5397.24
 nse_top_sat,core_area_um2,118057
 nse_top_sat,die_area_um2,121129
 nse_top_sat,excepted_endpoints,617
@@ -55,8 +55,8 @@ nse_top_sat,exceptions,13
 nse_top_sat,hold_slack_ns,0.000492
 nse_top_sat,max_delays_ns,0.9
 nse_top_sat,period_ns,0.909
-nse_top_sat,power_mw,506.466
+nse_top_sat,power_mw,506.19
 nse_top_sat,setup_slack_ns,0.028157
-nse_top_sat,synth_cells,26527
+nse_top_sat,synth_cells,26588
 nse_top_sat,timed_endpoints,27892
-nse_top_sat,wire_length_um,630655
+nse_top_sat,wire_length_um,638330

@@ -6,7 +6,7 @@ Tubesnout-NSE is the linear and nonlinear noise separator of one line port of an
 
 The picture is the final top of run `top-20`, whose layout run `top-21` built again (its hand-off views are byte for byte the same): the eight partitions in two rows of four (north row mirrored), and between them the 30 um strip with the soft-bit stages (green) at the west edge, in the middle channel and at the east edge, the tap registers (blue) along the partition edges, the drain combiner (orange), the fit engine (purple) and the ring and reset logic (cyan). Grey is filler. The soft-bit bus runs straight over the partitions on M6 (its wires are not drawn). The routed partition is in `runs/img/partition-24-routed.png`.
 
-**The partition and its saturating revision are signed off; the top is not.** The partition ends `SIGNOFF PASS` with 30 checks (run `partition-32`: setup +9.5 ps at SS, hold +5.5 ps at FF), and the saturating revision's partition, an ECO of 223 cells on it, ends `SIGNOFF PASS` with 29 checks (run `partition-33-sat`). The top (run `top-21`, die 440.262 x 275.130 um) meets setup (+28.2 ps at SS) and hold in both modes at every corner, and passes DRC, LVS, crossings, power and the bench. Three items are open in `signoff/pending`: slew on one pin at a ring input buffer (342.3 ps against 320 ps), port-register skew at FF (47.9 ps against 45.45 ps) and static IR drop (1.775% VDD, 1.783% VSS against 1.4%). The saturating top, the base top's layout with the revision's partition merged, reads the same timing and the same open slew and port-skew items (run `top-sat-04`). The hand-off views under `views/base` and `views/sat` are those of run `handoff-07`. See Status.
+**The partition and its saturating revision are signed off; the top is not.** The partition ends `SIGNOFF PASS` with 30 checks (run `partition-32`: setup +9.5 ps at SS, hold +5.5 ps at FF), and the saturating revision's partition, an ECO of 223 cells on it, ends `SIGNOFF PASS` with 29 checks (run `partition-33-sat`). The top (run `top-21`, die 440.262 x 275.130 um) meets setup (+28.2 ps at SS) and hold in both modes at every corner, and passes DRC, LVS, crossings, power and the bench. Three items are open in `signoff/pending`: slew on one pin at a ring input buffer (342.3 ps against 320 ps), port-register skew at FF (47.9 ps against 45.45 ps) and static IR drop (1.775% VDD, 1.783% VSS against 1.4%). The saturating top, the base top's layout with the revision's partition merged, ends `SIGNOFF OPEN` on the same three items (run `top-sat-04`). The hand-off views under `views/base` and `views/sat` are those of run `handoff-07`. See Status.
 
 ## Targets and results
 
@@ -81,11 +81,11 @@ Not signed off; each miss stands in `signoff/pending` with its figure:
   - slew on one pin at SS, 342.3 ps at `input34/A`: the input buffer of `ring_in_data[2]`, which placement put in the strip about 165 um from its port on the south edge.
   - port-register skew at FF, 47.9 ps against 45.45 ps: the six north leaves of the first soft-bit stage hang about 150 um of wire off one long-wire repeater of the tree (58 ps of wire delay at every corner), and the tree stage balances the leaves at SS only, where they are the latest; at FF they lie 46 to 48 ps after the mean. A repeater beside those leaves, or a balance that also holds at FF, changes the tree and the whole top.
   - static IR drop 1.775% VDD and 1.783% VSS against 1.4%, worst over a partition, with the grid fed only from the chip's M8 rows; the own check reads 1.488% and 1.415% with each partition's current spread over its area (run `checks-08`).
-- Saturating top (run `top-sat-04`, `runs/top-sat-04.rst`): the base top's layout with the revision's partition merged into the GDS and timed from the revision's own views. Its timing checks (`signoff run --only timing --record`) read the base top's figures: setup +28.2 ps at SS, hold met in both modes at every corner (+0.5 ps in shift at FF), and open on the same slew pin and the same port-register skew at FF; its figures are recorded. Its IR drop was last read on the layout of run `top-19` (1.777% VDD, 1.785% VSS).
+- Saturating top (run `top-sat-04`, `runs/top-sat-04.rst`): the base top's layout with the revision's partition merged into the GDS and timed from the revision's own views. Its full sign-off ends `SIGNOFF OPEN` with 27 checks passed, DRC, LVS, `rebuilt`, `levels` and the timing of setup and hold among them (setup +28.2 ps at SS, hold +0.5 ps in shift at FF); open on the base top's slew pin and port-register skew at FF, and on IR drop of 1.776% VDD and 1.785% VSS. Its figures are recorded.
 - Own checks (`make check-all`, run `checks-08`): of the layout of run `top-19` and the RTL before commit `4915b7a`, and not run on the current layout. Their misses (flat hold at FF at one tap-to-partition path, port skew against 30 ps, the partition's starting utilization 52.18%, IR against the per-level shares) stand in `signoff/pending` with that run's figures.
-- Mutants: the mutants check passes at both levels, and these survivors have no test that kills them: 98 in the top (`rtl/nse_reset_ctrl.sv:80`, `~test_mode` stuck at 1 in the logic of `u_reset_ctrl.cross_reset`, run `top-21`), 100 in the base partition (`rtl/nse_bin_engine.sv:80`, lane 0's reset stuck at 0 in the logic of lane 2's `valid_b2`, run `partition-32`), 102 in the saturating partition (`rtl/sat/nse_bin_engine.sv:84`, the same in the revision's module, run `partition-33-sat`), and 21 in the saturating partition from an earlier draw (`rtl/nse_lag_correlator.sv:45`, run `partition-27-sat`).
+- Mutants: the mutants check passes at both levels, and these survivors have no test that kills them: 98 in the top (`rtl/nse_reset_ctrl.sv:80`, `~test_mode` stuck at 1 in the logic of `u_reset_ctrl.cross_reset`, run `top-21`; 101 of run `top-sat-04` is the same mutant), 100 in the base partition (`rtl/nse_bin_engine.sv:80`, lane 0's reset stuck at 0 in the logic of lane 2's `valid_b2`, run `partition-32`), 102 in the saturating partition (`rtl/sat/nse_bin_engine.sv:84`, the same in the revision's module, run `partition-33-sat`), and 21 in the saturating partition from an earlier draw (`rtl/nse_lag_correlator.sv:45`, run `partition-27-sat`).
 - Comments that are inputs of partition stages, left as they are because changing them redoes the partition from synthesis: the title of `constraints/nse_partition.common.sdc` still lists crossings, and the shift setup cut from `scan_in` in `flow/nse_partition/flow.sdc` says "as in func mode" where func mode times those paths.
-- Release 1.0: not made. `make signoff` builds every level at the thread counts of the recorded runs (partition 8, top 7, saturating ECO 6, hand-off 2) and runs its steps one after another; on this machine its builds took about 5 h (partition 2.75 h, top 1.1 h, saturating ECO 0.9 h, hand-off 0.15 h) and its sign-offs about 3 h (runs `partition-32`, `top-21`, `partition-33-sat`, `top-sat-04`).
+- Release 1.0: not made. `make signoff` builds every level at the thread counts of the recorded runs (partition 8, top 7, saturating ECO 6, hand-off 2) and runs its steps one after another; on this machine its builds took about 5 h (partition 2.75 h, top 1.1 h, saturating ECO 0.9 h, hand-off 0.15 h) and its sign-offs about 2.5 h (runs `partition-32`, `top-21`, `partition-33-sat`, `top-sat-04`).
 - Both levels are larger than the estimate: the partition by about 40% at `LAGS = 2`, the top by a factor of 2.6 (most of the top's adders sit in the drain combiner and fit engine, which the flow maps with Kogge-Stone trees and the ABC speed script, and hold repair adds buffers).
 
 Also in place: shift-mode constraints at both levels keep the clock-to-clock exceptions in func mode only, and cut hold in shift only on the hold-register crossings' own `ring_clk`-to-`clk` paths, so the scan chains' lockup-latch hand-offs keep setup and hold. The hand-off folders of both revisions (run `handoff-07`, from runs `top-21`, `partition-32` and `partition-33-sat`) hold 15 of 15 files in each manifest, and the committed views under `views/base` and `views/sat` equal them (`rebuilt`, 6 of 6 in each revision).
